@@ -1,0 +1,21 @@
+# ==========================================================================
+# model.mk    Reference model, test vectors and protocol models
+# ==========================================================================
+
+PYTHON      ?= python3
+MODEL_BUILD := build/model
+
+.PHONY: cases cases-check model-test
+
+# Test vectors
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf $(MODEL_BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases
+	diff -r tests/cases $(MODEL_BUILD)/cases
+
+# Model checks
+model-test:
+	$(PYTHON) model/test_model.py
