@@ -1,0 +1,148 @@
+# ==========================================================================
+# vinca_gpe.shift.sdc    Top-level constraints, scan shift mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# clk_core
+# --------------------------------------------------------------------------
+
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold  8   [get_clocks clk_core]
+
+# --------------------------------------------------------------------------
+# clk_cfg
+# --------------------------------------------------------------------------
+
+# clk_cfg is the output of the divider's clock gate. scan_en holds its test
+# enable, so the gate passes every clk_core pulse in this mode.
+create_generated_clock -name clk_cfg -source [get_ports clk_core] \
+    -edges {1 2 3} [get_pins u_clock.u_cfg_gate.u_icg/GCLK]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold  8   [get_clocks clk_cfg]
+
+# The AXI master runs on clk_cfg_out, a buffered copy of clk_cfg.
+create_generated_clock -name clk_cfg_out -source [get_pins u_clock.u_cfg_gate.u_icg/GCLK] \
+    -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg_out]
+set_clock_uncertainty -hold  8   [get_clocks clk_cfg_out]
+
+# --------------------------------------------------------------------------
+# clk_wg0 to clk_wg7
+# --------------------------------------------------------------------------
+
+for {set lane 0} {$lane < 8} {incr lane} {
+    create_clock -name clk_wg$lane -period 10000 [get_ports clk_wg$lane]
+    set_clock_uncertainty -setup 300 [get_clocks clk_wg$lane]
+    set_clock_uncertainty -hold  8   [get_clocks clk_wg$lane]
+}
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Scan shift: every scan flop takes its scan input and every clock gate is
+# held open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Drivers, loads and variation
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take twice the derate.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Gate bus (clk_core)
+# --------------------------------------------------------------------------
+
+set core_clock [at_mean_arrival clk_core]
+
+set gate_inputs [get_ports {gate_valid gate_data[*]}]
+set_input_delay  {*}$core_clock -max 3000 $gate_inputs
+set_input_delay  {*}$core_clock -min 0    $gate_inputs
+set_output_delay {*}$core_clock -max 3000 [get_ports gate_ready]
+set_output_delay {*}$core_clock -min 0    [get_ports gate_ready]
+
+# --------------------------------------------------------------------------
+# AXI4-Lite (clk_cfg)
+# --------------------------------------------------------------------------
+
+set cfg_clock [at_mean_arrival clk_cfg]
+
+set axi_inputs [get_ports {
+    axi_awvalid axi_awaddr[*]
+    axi_wvalid  axi_wdata[*] axi_wstrb[*]
+    axi_bready
+    axi_arvalid axi_araddr[*]
+    axi_rready
+}]
+set axi_outputs [get_ports {
+    axi_awready
+    axi_wready
+    axi_bvalid  axi_bresp[*]
+    axi_arready
+    axi_rvalid  axi_rdata[*] axi_rresp[*]
+}]
+set_input_delay  {*}$cfg_clock -max 3000 $axi_inputs
+set_input_delay  {*}$cfg_clock -min 0    $axi_inputs
+set_output_delay {*}$cfg_clock -max 3000 $axi_outputs
+set_output_delay {*}$cfg_clock -min 0    $axi_outputs
+
+# --------------------------------------------------------------------------
+# Pulse lanes (clk_wg0 to clk_wg7)
+# --------------------------------------------------------------------------
+
+for {set lane 0} {$lane < 8} {incr lane} {
+    set wg_clock [at_mean_arrival clk_wg$lane]
+    set pulse_outputs [get_ports "pulse${lane}_valid pulse${lane}_data\[*\]"]
+    set_input_delay  {*}$wg_clock -max 3000 [get_ports pulse${lane}_ready]
+    set_input_delay  {*}$wg_clock -min 0    [get_ports pulse${lane}_ready]
+    set_output_delay {*}$wg_clock -max 3000 $pulse_outputs
+    set_output_delay {*}$wg_clock -min 0    $pulse_outputs
+}
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+# Chains 8i to 8i+6 are lane i's on clk_core and chain 8i+7 is its clk_wg
+# chain. Chains 64 to 78 hold the top's clk_core flops and chain 79 its
+# clk_cfg flops.
+for {set chain 0} {$chain < 80} {incr chain} {
+    if {$chain == 79} {
+        set scan_clock $cfg_clock
+    } elseif {$chain < 64 && $chain % 8 == 7} {
+        set scan_clock [at_mean_arrival clk_wg[expr {$chain / 8}]]
+    } else {
+        set scan_clock $core_clock
+    }
+    set_input_delay  {*}$scan_clock -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$scan_clock -min 0    [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_clock -max 3000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_clock -min 0    [get_ports "scan_out\[$chain\]"]
+}
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+# Every reset is asynchronous at its pin and enters a two-flop synchronizer
+# (the waveform resets do so inside their lanes). Each is bounded to 1 ns so
+# that the synchronizer keeps most of its cycle to resolve, and its hold
+# check is dropped because the pin has no fixed relation to any clock.
+set reset_ports [get_ports {rst_core_n rst_cfg_n rst_wg*_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
