@@ -10,3 +10,64 @@ patience = 4
 synth = "build/vinca_gpe/synth/vinca_gpe.v"
 def   = "build/vinca_gpe/final/vinca_gpe.def"
 gds   = "build/vinca_gpe/final/vinca_gpe.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vinca_gpe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vinca_gpe.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+# In func the scan ports keep the shift budget's 30% of their chain's clock.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after the first placement"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit's own model of this register file has the wrong ports.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "gpe_lane"
+lef  = "build/gpe_lane/final/gpe_lane.lef"
+gds  = "build/gpe_lane/final/gpe_lane.gds"
+lib  = { slow = "build/gpe_lane/final/gpe_lane_slow.lib", typical = "build/gpe_lane/final/gpe_lane_typical.lib", fast = "build/gpe_lane/final/gpe_lane_fast.lib" }
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_wg*_n"]
+reason = "asynchronous waveform reset pins, synchronized inside their lanes"
