@@ -1,0 +1,142 @@
+.. ==========================================================================
+.. design_review.rst    Review findings of the plan
+.. ==========================================================================
+
+=======================
+Vinca-GPE Design Review
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. The plan was corrected for every finding below. Rows DR1 to DR12
+come from the first round and rows R1 to R4 from the second. Each names the
+testbench run or check that covers it. The outcomes and bounds that these
+fixes set are given in the Vinca-GPE Interface Specification and the
+Vinca-GPE Design Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1 Release time goes backward
+     - A pulse held behind a virtual Z (start 1000) set the release time back
+       to 1000, so a lane 1 pulse at 1020 waited for a gate that never came
+       and the ingress deadlocked.
+     - Critical
+     - Release time is the lower of the oldest held start and the highest
+       accepted start, never decreases, compared modulo 2^48.
+     - Bench run test=ordering, frame-loop model
+   * - DR2 clk_cfg stops or doubles during its own reset
+     - With the divider reset by rst_cfg_n, clk_cfg had no edges during the
+       reset and the cfg synchronizer never released.
+     - Critical
+     - The divider gate is never held. Its toggle is cleared for one cycle at
+       the assertion and then runs freely.
+     - Bench run test=reset_cfg
+   * - DR3 A one-sided reset breaks the asynchronous FIFO
+     - rst_wg alone on an idle lane reset the read pointer while the frozen
+       write pointer read 5, and five stale commands went out.
+     - Critical
+     - The FIFO sides are reset as a pair through synchronizers, and
+       clk_core_free clocks the lane control and write pointer.
+     - Bench run test=reset_wg
+   * - DR4 Loads bypass the ordering unit
+     - A frame write over AXI in cycle 6 was overwritten by the write-back of
+       a virtual Z that had read the frame in cycle 3.
+     - Major
+     - Loads are whole 64-bit words. A frame load goes through the ordering
+       unit, and a calibration load takes a cycle in which its bank is not
+       read.
+     - Bench run test=loads
+   * - DR5 Throughput claim fails without a frame wait
+     - Two-qubit gates with both frames in one lane run at 450 M/s, and a
+       pulse burst to one lane drains at 500 M/s.
+     - Major
+     - The throughput condition counts the second read as a frame wait and
+       sends no lane pulses faster than one per clk_wg cycle.
+     - Bench runs test=workload and test=backpressure
+   * - DR6 Gated share counted only for drained lanes
+     - Two lanes holding pulses behind stalled waveform generators kept their
+       gates open and put the idle share under 78%.
+     - Major
+     - The regional gate closes in every cycle without work, and only
+       clk_core_free watches for FIFO room.
+     - Bench run test=gating, trunk report
+   * - DR7 A two-qubit gate on one frame twice loses an update
+     - Both reads return phase a before the first write lands, so the frame
+       ends at a + d instead of a + p + d.
+     - Major
+     - Such a gate is not executed and is counted in ERR_SAME_FRAME.
+     - Bench run test=ordering
+   * - DR8 Two-qubit amplitude scaled by a frame address
+     - Scaling by the angle field, which carries frame B and its increment,
+       played the pulse at 39% of its amplitude.
+     - Minor
+     - The angle scales the PULSE action only. A two-qubit pulse plays at the
+       record's amplitude.
+     - Bench run test=ordering
+   * - DR9 Top band too small for its contents
+     - At 77 um the calibration block and frame columns left 10.8 um for
+       channels and logic, and 4,600 hold buffers were not counted.
+     - Major
+     - The band is about 100 um wide (die about 342 x 171 um), and the
+       outline is fixed at freeze from measured areas.
+     - First top placement, utilization script
+   * - DR10 IR split favoured the lane
+     - Point-fed bumps gave 2.7% at the top against a 2.4% share, while a
+       lane's own drop measured near 0.2%.
+     - Major
+     - The split is 2.5% top and 0.5% lane, with bumps modelled as pad
+       footprints over the frame columns.
+     - Sign-off ir check, both levels
+   * - DR11 Cell ceilings twice the estimates
+     - The locked ceilings are 46,000 and 33,000 cells against estimates of
+       23,000 and 16,500.
+     - Minor
+     - None. The ceiling allows for synthesis settings, and the size is held
+       by the first-synthesis counts, QUEUE_DEPTH and the outline.
+     - First-synthesis cell counts
+   * - DR12 clk_cfg in shift defined at 20 ns
+     - Edges 1, 2 and 5 of a 10 ns clk_core give 20 ns, while the gate
+       passes every edge in shift.
+     - Minor
+     - In shift clk_cfg is created on the same pin with edges 1, 2 and 3.
+     - Sign-off sdc check in shift
+   * - R1 AXI master blind to the clk_cfg phase
+     - No port carried clk_cfg, so a master on the other phase lost writes and
+       output timing was left with 111 ps.
+     - Critical
+     - Output clk_cfg_out carries clk_cfg and the AXI budgets are taken
+       against it. A cfg reset may stretch one clk_cfg cycle to three
+       clk_core cycles and never shortens one, without a glitch.
+     - Bench run test=reset_cfg, sign-off sdc and slack checks
+   * - R2 Asynchronous reset assertion
+     - An asynchronous assertion fed synchronous-reset D logic directly and
+       could corrupt a running domain.
+     - Major
+     - Each reset passes through two plain clocked flip-flops, so assertion
+       and release are both clocked.
+     - Bench run test=reset_random
+   * - R3 Calibration load starved by full-rate traffic
+     - Legal full-rate traffic on one bank left a calibration load without a
+       free cycle for ever.
+     - Major
+     - After 16 cycles of waiting the load takes one gate cycle, so it lands
+       within 18 clk_core cycles.
+     - Bench run test=loads
+   * - R4 Release time stuck after a core reset
+     - With start times in the upper half of their range, the release time
+       stayed at its reset value 0 and pulses left out of order.
+     - Critical
+     - The first accepted gate after a core reset sets the highest start and
+       the release time without a comparison and is no order error.
+     - Bench run test=ordering
