@@ -47,6 +47,7 @@ module lane_queue
   logic [DEPTH:0] place;
   logic [DEPTH:0] after;
   logic [DEPTH:0] after_above;
+  logic [DEPTH:0] after_popped;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -64,7 +65,9 @@ module lane_queue
     end
   end
 
-  assign after_above = {after[DEPTH-1:0], 1'b0};
+  // Position of the entry above, before and after the head leaves
+  assign after_above  = {after[DEPTH-1:0], 1'b0};
+  assign after_popped = {after[DEPTH:1], 1'b0};
 
   // ------------------------------------------------------------------------
   // Shift
@@ -88,7 +91,7 @@ module lane_queue
       if (pop) begin
         take[i] = TAKE_BELOW;
         if (insert && after[i+1]) begin
-          take[i] = after_above[i+1] ? TAKE_OWN : TAKE_NEW;
+          take[i] = after_popped[i] ? TAKE_OWN : TAKE_NEW;
         end
       end else if (insert && after[i]) begin
         take[i] = after_above[i] ? TAKE_ABOVE : TAKE_NEW;
