@@ -51,9 +51,10 @@ module gpe_lane
 );
 
   // A pulse requested in cycle C is written into the queue at the end of
-  // cycle C+4 and can be released from cycle C+5 on.
-  localparam int QUEUE_LATENCY = 5;
-  localparam int CARRY_STAGES  = QUEUE_LATENCY - 2;
+  // cycle C+4 and can be released from cycle C+5 on. The top delays the
+  // release time by the package's QUEUE_LATENCY, which must not be less.
+  localparam int LANE_QUEUE_LATENCY = 5;
+  localparam int CARRY_STAGES       = LANE_QUEUE_LATENCY - 2;
 
   // Scan chains are stitched in layout
   assign scan_out = '0;
