@@ -73,3 +73,38 @@ output_pct = [0.0, 30.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after the first placement"
+
+# --------------------------------------------------------------------------
+# Crossings between clk_core and clk_wg
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_wg_n"]
+reason = "asynchronous waveform reset pin, synchronized on clk_wg and on clk_core_free"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.write_reset", "u_fifo.halted", "u_fifo.cleared"]
+reason = "levels of the four-phase reset handshake between the FIFO's two sides"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+to     = ["u_fifo.pulse_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
