@@ -7,7 +7,9 @@ package gpe_pkg;
   // Sizes
   localparam int LANES       = 8;
   localparam int FRAMES      = 64;
+  /* verilator lint_off UNUSEDPARAM */
   localparam int RECORDS     = 1024;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int LANE_CHAINS = 8;
   localparam int TOP_CHAINS  = 16;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
@@ -32,6 +34,20 @@ package gpe_pkg;
   localparam int PHASE_W      = 24;
   localparam int PULSE_W      = 112;
 
+  // Ordering, lane timing and loads. LANE_CREDITS must equal the lane's
+  // QUEUE_DEPTH, and the lane's QUEUE_LATENCY must not exceed the one here.
+  localparam int KEY_W              = 9;
+  localparam int HOLD_DEPTH         = 8;
+  localparam int LANE_CREDITS       = 12;
+  localparam int QUEUE_LATENCY      = 6;
+  localparam int ISSUE_TO_REQUEST   = 2;
+  localparam int WRITE_BACK_LATENCY = 5;
+  localparam int RELEASE_DELAY      = ISSUE_TO_REQUEST + QUEUE_LATENCY;
+  localparam int CALIB_WAIT_LIMIT   = 16;
+
+  localparam logic [1:0] LOAD_KIND_CALIBRATION = 2'd1;
+  localparam logic [1:0] LOAD_KIND_FRAME       = 2'd2;
+
   // Record actions
   typedef enum logic [1:0] {
     ACT_PULSE     = 2'd0,
@@ -50,7 +66,18 @@ package gpe_pkg;
     OP_LOAD      = 3'd5
   } lane_op_t;
 
+  // Request fields carried from the record stage to the lane
+  typedef struct packed {
+    logic [START_W-1:0]  start;
+    logic [ANGLE_W-1:0]  angle;
+    logic [AMP_W-1:0]    amplitude;
+    logic [ENV_W-1:0]    envelope;
+    logic [DUR_W-1:0]    duration;
+    logic [OFFSET_W-1:0] offset;
+  } request_t;
+
   // Gate word fields
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [5:0] gate_reserved(input logic [GATE_W-1:0] gate);
     return gate[95:90];
   endfunction
@@ -95,6 +122,8 @@ package gpe_pkg;
   function automatic logic [OFFSET_W-1:0] rec_offset(input logic [RECORD_W-1:0] rec);
     return rec[15:0];
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Start times compare modulo 2^48
   function automatic logic start_earlier(input logic [START_W-1:0] a, input logic [START_W-1:0] b);
