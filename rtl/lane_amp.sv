@@ -18,35 +18,51 @@ module lane_amp
 );
 
   // ------------------------------------------------------------------------
-  // Stage 1: two 16-bit partial products
+  // Stage 1: byte partial products
   // ------------------------------------------------------------------------
 
-  // The angle is signed Q2.30. Its upper half is signed and its lower
-  // half unsigned, so the low product takes a zero-extended operand.
-  logic signed [31:0] product_high;
-  logic signed [32:0] product_low;
-  logic signed [16:0] product_low_upper;
+  // The amplitude is signed and the angle signed Q2.30, so the top byte of
+  // each is signed and the lower bytes are zero-extended. Products wider
+  // than 8 by 8 bits miss the cycle at the slow corner.
+  logic signed [8:0]  amp_byte   [2];
+  logic signed [8:0]  angle_byte [4];
+  logic signed [17:0] slice      [2][4];
 
-  assign product_high      = $signed(req_amplitude) * $signed(req_angle[31:16]);
-  assign product_low       = $signed(req_amplitude) * $signed({1'b0, req_angle[15:0]});
-  assign product_low_upper = 17'(product_low >>> 16);
+  always_comb begin
+    amp_byte[0] = $signed({1'b0, req_amplitude[7:0]});
+    amp_byte[1] = $signed({req_amplitude[15], req_amplitude[15:8]});
+    for (int j = 0; j < 3; j++) begin
+      angle_byte[j] = $signed({1'b0, req_angle[8*j +: 8]});
+    end
+    angle_byte[3] = $signed({req_angle[31], req_angle[31:24]});
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        slice[i][j] = amp_byte[i] * angle_byte[j];
+      end
+    end
+  end
 
-  logic signed [31:0] s1_product_high;
-  logic signed [16:0] s1_product_low;
+  logic signed [17:0] s1_slice [2][4];
   logic               s1_unscaled;
   logic [AMP_W-1:0]   s1_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_product_high <= '0;
-      s1_product_low  <= '0;
-      s1_unscaled     <= 1'b0;
-      s1_record       <= '0;
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          s1_slice[i][j] <= '0;
+        end
+      end
+      s1_unscaled <= 1'b0;
+      s1_record   <= '0;
     end else begin
-      s1_product_high <= product_high;
-      s1_product_low  <= product_low_upper;
-      s1_unscaled     <= req_op == OP_TQ_PULSE;
-      s1_record       <= req_amplitude;
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          s1_slice[i][j] <= slice[i][j];
+        end
+      end
+      s1_unscaled <= req_op == OP_TQ_PULSE;
+      s1_record   <= req_amplitude;
     end
   end
 
@@ -54,13 +70,23 @@ module lane_amp
   // Stage 2: sum and round half up
   // ------------------------------------------------------------------------
 
-  // Bits 47:16 of product + 2^29. The low 16 bits of the low product
-  // cannot carry into them, so they are not kept.
-  logic signed [31:0] upper_sum;
+  // Bits 47:8 of product + 2^29. The low byte of the lowest slice cannot
+  // carry into them, so it is shifted out first.
+  logic signed [39:0] upper_sum;
   logic signed [17:0] rounded;
 
-  assign upper_sum = s1_product_high + 32'(s1_product_low) + 32'sd8192;
-  assign rounded   = 18'(upper_sum >>> 14);
+  always_comb begin
+    upper_sum = 40'(s1_slice[0][0] >>> 8) + 40'sd2097152;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (i + j > 0) begin
+          upper_sum = upper_sum + (40'(s1_slice[i][j]) <<< (8 * (i + j - 1)));
+        end
+      end
+    end
+  end
+
+  assign rounded = 18'(upper_sum >>> 22);
 
   logic signed [17:0] s2_rounded;
   logic               s2_unscaled;
