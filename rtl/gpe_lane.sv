@@ -64,6 +64,21 @@ module gpe_lane
   assign unused_scan = scan_en ^ (^scan_in);
 
   // ------------------------------------------------------------------------
+  // Datapath reset
+  // ------------------------------------------------------------------------
+
+  // The core reset reaches some thousands of datapath flops, more than its
+  // input budget leaves time for, so it passes one register first. This
+  // register is on clk_core_free so that it follows the reset pin while the
+  // gate is closed. The control keeps the reset pin itself, which its
+  // handshake timing counts on.
+  logic datapath_rst_n;
+
+  always_ff @(posedge clk_core_free) begin
+    datapath_rst_n <= rst_core_n;
+  end
+
+  // ------------------------------------------------------------------------
   // Input register
   // ------------------------------------------------------------------------
 
@@ -80,7 +95,7 @@ module gpe_lane
   logic [FRAME_WORD_W-1:0] in_frame_word;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!datapath_rst_n) begin
       in_valid      <= 1'b0;
       in_op         <= OP_PULSE;
       in_frame      <= '0;
@@ -116,7 +131,7 @@ module gpe_lane
 
   lane_phase u_phase (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (datapath_rst_n),
     .req_valid  (in_valid),
     .req_op     (in_op),
     .req_frame  (in_frame),
@@ -133,7 +148,7 @@ module gpe_lane
 
   lane_amp u_amp (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (datapath_rst_n),
     .req_op        (in_op),
     .req_amplitude (in_amplitude),
     .req_angle     (in_angle),
@@ -150,7 +165,7 @@ module gpe_lane
   logic [DUR_W-1:0]   carry_duration [CARRY_STAGES];
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!datapath_rst_n) begin
       for (int i = 0; i < CARRY_STAGES; i++) begin
         carry_pulse[i]    <= 1'b0;
         carry_start[i]    <= '0;
@@ -185,7 +200,7 @@ module gpe_lane
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (datapath_rst_n),
     .insert       (carry_pulse[CARRY_STAGES-1]),
     .insert_start (carry_start[CARRY_STAGES-1]),
     .insert_body  ({phase, amplitude, carry_envelope[CARRY_STAGES-1], carry_duration[CARRY_STAGES-1]}),
@@ -210,7 +225,7 @@ module gpe_lane
     .clk_core      (clk_core),
     .clk_core_free (clk_core_free),
     .clk_wg        (clk_wg),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (datapath_rst_n),
     .rst_wg_n      (rst_wg_n),
     .write         (release_head),
     .write_data    ({head_start, head_body}),
