@@ -59,6 +59,20 @@ gds  = "build/gpe_lane/final/gpe_lane.gds"
 lib  = { slow = "build/gpe_lane/final/gpe_lane_slow.lib", typical = "build/gpe_lane/final/gpe_lane_typical.lib", fast = "build/gpe_lane/final/gpe_lane_fast.lib" }
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every AXI access answers OKAY, unmapped addresses included"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are whole 32-bit words, so the byte offset is not decoded"
+
+# --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
 
