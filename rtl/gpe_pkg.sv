@@ -125,11 +125,14 @@ package gpe_pkg;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Start times compare modulo 2^48
+  // Start times compare modulo 2^48: a is earlier than b when (b - a) mod
+  // 2^48 lies in [1, 2^47). The top bit of that difference is formed from a
+  // magnitude compare of the lower bits, which builds a shallower tree than
+  // the subtraction.
   function automatic logic start_earlier(input logic [START_W-1:0] a, input logic [START_W-1:0] b);
-    logic [START_W-1:0] diff;
-    diff = b - a;
-    return (diff != '0) && !diff[START_W-1];
+    logic borrow;
+    borrow = b[START_W-2:0] < a[START_W-2:0];
+    return (a != b) && !(a[START_W-1] ^ b[START_W-1] ^ borrow);
   endfunction
 
 endpackage
