@@ -13,6 +13,10 @@ module gpe_dispatch
   input  logic                          issue_valid,
   input  logic [2:0]                    issue_op,
   input  logic [KEY_W-1:0]              issue_key_a,
+  input  logic [KEY_W-1:0]              issue_key_b,
+  input  logic [LANES-1:0]              issue_lanes_a,
+  input  logic [LANES-1:0]              issue_lanes_b,
+  input  logic                          issue_one_lane,
   input  request_t                      issue_request,
   output logic                          issue_hold,
 
@@ -57,21 +61,19 @@ module gpe_dispatch
   logic                                 dispatch_second;
   logic [2:0]                           dispatch_op;
   logic [KEY_W-1:0]                     dispatch_key_a;
+  logic [KEY_W-1:0]                     dispatch_key_b;
   request_t                             dispatch_request;
 
-  logic [KEY_W-1:0]                     dispatch_key_b;
   logic                                 dispatch_two;
   logic                                 dispatch_one_lane;
   logic                                 port_a_valid;
   logic                                 port_b_valid;
 
-  assign dispatch_key_b    = dispatch_request.angle[31:23];
   assign dispatch_two      = dispatch_op == OP_TQ_PULSE;
   assign dispatch_one_lane = dispatch_two & (dispatch_key_a[8:6] == dispatch_key_b[8:6]);
 
   // A two-qubit gate with both frames in one lane reads frame B a cycle
   // later, and the ordering unit issues nothing in that cycle.
-  assign issue_hold   = dispatch_valid & dispatch_one_lane & !dispatch_second;
   assign port_a_valid = dispatch_valid & !dispatch_second;
   assign port_b_valid = dispatch_valid & dispatch_two & (!dispatch_one_lane | dispatch_second);
 
@@ -79,9 +81,11 @@ module gpe_dispatch
     if (!core_rst_n) begin
       dispatch_valid  <= 1'b0;
       dispatch_second <= 1'b0;
+      issue_hold      <= 1'b0;
     end else begin
       dispatch_valid  <= issue_valid | issue_hold;
       dispatch_second <= issue_hold;
+      issue_hold      <= issue_valid & issue_one_lane;
     end
   end
 
@@ -89,6 +93,7 @@ module gpe_dispatch
     if (issue_valid) begin
       dispatch_op      <= issue_op;
       dispatch_key_a   <= issue_key_a;
+      dispatch_key_b   <= issue_key_b;
       dispatch_request <= issue_request;
     end
   end
@@ -97,31 +102,29 @@ module gpe_dispatch
   // Frame store read address
   // ------------------------------------------------------------------------
 
-  logic [KEY_W-1:0]                     issue_key_b;
-  logic                                 issue_two;
+  logic [LANES-1:0]                     hold_lane_b;
 
-  assign issue_key_b = issue_request.angle[31:23];
-  assign issue_two   = issue_op == OP_TQ_PULSE;
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      hold_lane_b[l] = issue_hold & (dispatch_key_b[8:6] == 3'(l));
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       frame_ren <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        frame_ren[l] <= (issue_valid & (issue_key_a[8:6] == 3'(l)))
-                      | (issue_valid & issue_two & (issue_key_b[8:6] == 3'(l)))
-                      | (issue_hold & (dispatch_key_b[8:6] == 3'(l)));
-      end
+      frame_ren <= issue_lanes_a | issue_lanes_b | hold_lane_b;
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
-      if (issue_valid & (issue_key_a[8:6] == 3'(l))) begin
+      if (issue_lanes_a[l]) begin
         frame_raddr[l] <= issue_key_a[5:0];
-      end else if (issue_valid & issue_two & (issue_key_b[8:6] == 3'(l))) begin
+      end else if (issue_lanes_b[l]) begin
         frame_raddr[l] <= issue_key_b[5:0];
-      end else if (issue_hold & (dispatch_key_b[8:6] == 3'(l))) begin
+      end else if (hold_lane_b[l]) begin
         frame_raddr[l] <= dispatch_key_b[5:0];
       end
     end
@@ -262,17 +265,26 @@ module gpe_dispatch
   // ------------------------------------------------------------------------
 
   logic [LANES-1:0] drop_seen;
+  logic [LANES-1:0] drop_low_full;
 
+  // A flag for a full low half keeps each carry chain at 16 bits
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       credit_returned <= '0;
       drop_seen       <= '0;
       drop_count      <= '0;
+      drop_low_full   <= '0;
     end else begin
       credit_returned <= credit_return;
       drop_seen       <= pulse_dropped;
       for (int l = 0; l < LANES; l++) begin
-        drop_count[l] <= drop_count[l] + 32'(drop_seen[l]);
+        if (drop_seen[l]) begin
+          drop_count[l][15:0] <= drop_count[l][15:0] + 16'd1;
+          drop_low_full[l]    <= drop_count[l][15:0] == 16'hFFFE;
+          if (drop_low_full[l]) begin
+            drop_count[l][31:16] <= drop_count[l][31:16] + 16'd1;
+          end
+        end
       end
     end
   end

@@ -116,28 +116,54 @@ module gpe_ingress
   logic field_seen;
   logic order_seen;
   logic clear_seen;
+  logic gate_low_full;
+  logic field_low_full;
+  logic order_low_full;
 
+  // A flag for a full low half keeps each carry chain at 16 bits
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      accept_seen <= 1'b0;
-      field_seen  <= 1'b0;
-      order_seen  <= 1'b0;
-      clear_seen  <= 1'b0;
-      gate_count  <= '0;
-      err_field   <= '0;
-      err_order   <= '0;
+      accept_seen    <= 1'b0;
+      field_seen     <= 1'b0;
+      order_seen     <= 1'b0;
+      clear_seen     <= 1'b0;
+      gate_count     <= '0;
+      gate_low_full  <= 1'b0;
     end else begin
       accept_seen <= push;
       field_seen  <= head_discard;
       order_seen  <= head_take & !head_in_order;
       clear_seen  <= clear_errors;
-      gate_count  <= gate_count + 32'(accept_seen);
-      if (clear_seen) begin
-        err_field <= '0;
-        err_order <= '0;
-      end else begin
-        err_field <= err_field + 32'(field_seen);
-        err_order <= err_order + 32'(order_seen);
+      if (accept_seen) begin
+        gate_count[15:0] <= gate_count[15:0] + 16'd1;
+        gate_low_full    <= gate_count[15:0] == 16'hFFFE;
+        if (gate_low_full) begin
+          gate_count[31:16] <= gate_count[31:16] + 16'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || clear_seen) begin
+      err_field      <= '0;
+      err_order      <= '0;
+      field_low_full <= 1'b0;
+      order_low_full <= 1'b0;
+    end else begin
+      if (field_seen) begin
+        err_field[15:0] <= err_field[15:0] + 16'd1;
+        field_low_full  <= err_field[15:0] == 16'hFFFE;
+        if (field_low_full) begin
+          err_field[31:16] <= err_field[31:16] + 16'd1;
+        end
+      end
+      if (order_seen) begin
+        err_order[15:0] <= err_order[15:0] + 16'd1;
+        order_low_full  <= err_order[15:0] == 16'hFFFE;
+        if (order_low_full) begin
+          err_order[31:16] <= err_order[31:16] + 16'd1;
+        end
       end
     end
   end

@@ -37,6 +37,10 @@ module gpe_order
   output logic                          issue_valid,
   output logic [2:0]                    issue_op,
   output logic [KEY_W-1:0]              issue_key_a,
+  output logic [KEY_W-1:0]              issue_key_b,
+  output logic [LANES-1:0]              issue_lanes_a,
+  output logic [LANES-1:0]              issue_lanes_b,
+  output logic                          issue_one_lane,
   output request_t                      issue_request,
   output logic [LANES-1:0]              lane_wake,
 
@@ -79,7 +83,7 @@ module gpe_order
   // Busy map, indexed by {lane, frame}
   logic [LANES*FRAMES-1:0]              busy_map;
 
-  // Frames set by last cycle's issue, not yet in the map or the slots
+  // Frames written by last cycle's issue, not yet in the map
   logic [1:0]                           set_valid;
   logic [1:0][KEY_W-1:0]                set_key;
 
@@ -89,6 +93,9 @@ module gpe_order
   logic [KEY_W-1:0]                     new_key_a;
   logic                                 new_busy_a;
   logic                                 new_busy_b;
+  logic                                 new_ready;
+  logic [HOLD_DEPTH-1:0]                new_shares_a;
+  logic [HOLD_DEPTH-1:0]                new_shares_b;
   request_t                             new_request;
 
   // Hold queue slots
@@ -97,7 +104,9 @@ module gpe_order
   logic [HOLD_DEPTH-1:0][KEY_W-1:0]     slot_key_a;
   logic [HOLD_DEPTH-1:0]                slot_busy_a;
   logic [HOLD_DEPTH-1:0]                slot_busy_b;
-  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_depends;
+  logic [HOLD_DEPTH-1:0]                slot_ready;
+  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_shares_a;
+  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_shares_b;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_older;
   request_t [HOLD_DEPTH-1:0]            slot_request;
   logic [SLOT_W-1:0]                    slot_count;
@@ -121,10 +130,13 @@ module gpe_order
   logic                                 oldest_valid;
   logic [START_W-1:0]                   bound_highest;
   logic                                 bound_valid;
-  logic [START_W-1:0]                   candidate_start;
+  logic                                 oldest_first;
+  logic [START_W-1:0]                   oldest_held;
+  logic [START_W-1:0]                   highest_held;
   logic                                 candidate_valid;
   logic [START_W-1:0]                   release_start;
   logic                                 release_formed;
+  logic                                 release_moved;
 
   // ------------------------------------------------------------------------
   // Record decode
@@ -192,43 +204,73 @@ module gpe_order
   end
 
   // ------------------------------------------------------------------------
-  // Busy map lookup for the entering gate or load
+  // Held entries
   // ------------------------------------------------------------------------
 
-  logic [KEY_W-1:0]                     enter_key_a;
-  logic                                 enter_busy_a;
-  logic                                 enter_busy_b;
+  logic [HOLD_DEPTH-1:0]                slot_two;
+  logic [HOLD_DEPTH-1:0]                slot_writes;
+  logic [HOLD_DEPTH-1:0][KEY_W-1:0]     slot_key_b;
+  logic                                 new_two;
+  logic                                 new_writes;
+  logic [KEY_W-1:0]                     new_key_b;
 
-  // The map lags the issue by a cycle and the slots see this cycle's
-  // clears at the edge, so both are folded into the lookup here.
-  assign enter_key_a  = load_enter ? load_addr_seen : record_key_a;
-  assign enter_busy_a = (busy_map[enter_key_a] & !key_hit(enter_key_a, clear_valid, clear_key))
-                      | key_hit(enter_key_a, set_valid, set_key);
-  assign enter_busy_b = (busy_map[record_key_b] & !key_hit(record_key_b, clear_valid, clear_key))
-                      | key_hit(record_key_b, set_valid, set_key);
+  always_comb begin
+    for (int e = 0; e < HOLD_DEPTH; e++) begin
+      slot_two[e]    = slot_op[e] == OP_TQ_PULSE;
+      slot_writes[e] = slot_op[e] != OP_PULSE;
+      slot_key_b[e]  = slot_request[e].angle[31:23];
+    end
+  end
+
+  assign new_two    = new_op == OP_TQ_PULSE;
+  assign new_writes = new_op != OP_PULSE;
+  assign new_key_b  = new_request.angle[31:23];
+
+  // Lanes read at issue. Frame B of a two-qubit gate in one lane is read a
+  // cycle later by dispatch.
+  logic [HOLD_DEPTH-1:0][LANES-1:0]     slot_lanes_a;
+  logic [HOLD_DEPTH-1:0][LANES-1:0]     slot_lanes_b;
+  logic [LANES-1:0]                     new_lanes_a;
+  logic [LANES-1:0]                     new_lanes_b;
+
+  always_comb begin
+    for (int e = 0; e < HOLD_DEPTH; e++) begin
+      slot_lanes_a[e] = lane_bit(slot_key_a[e][8:6]);
+      slot_lanes_b[e] = '0;
+      if (slot_two[e] & (slot_key_b[e][8:6] != slot_key_a[e][8:6])) begin
+        slot_lanes_b[e] = lane_bit(slot_key_b[e][8:6]);
+      end
+    end
+    new_lanes_a = lane_bit(new_key_a[8:6]);
+    new_lanes_b = '0;
+    if (new_two & (new_key_b[8:6] != new_key_a[8:6])) begin
+      new_lanes_b = lane_bit(new_key_b[8:6]);
+    end
+  end
+
+  logic [HOLD_DEPTH-1:0]                slot_one_lane;
+  logic                                 new_one_lane;
+
+  always_comb begin
+    for (int e = 0; e < HOLD_DEPTH; e++) begin
+      slot_one_lane[e] = slot_two[e] & (slot_key_b[e][8:6] == slot_key_a[e][8:6]);
+    end
+  end
+
+  assign new_one_lane = new_two & (new_key_b[8:6] == new_key_a[8:6]);
 
   // ------------------------------------------------------------------------
   // Eligibility
   // ------------------------------------------------------------------------
 
-  logic [HOLD_DEPTH-1:0]                slot_two;
-  logic [HOLD_DEPTH-1:0][KEY_W-1:0]     slot_key_b;
-  logic [HOLD_DEPTH-1:0]                slot_blocked_a;
-  logic [HOLD_DEPTH-1:0]                slot_blocked_b;
+  // Readiness is registered, so the issue decision starts at the clock.
+  // Frames shared with older entries are found when an entry arrives, and
+  // a writer that issues marks its sharers busy at the same edge.
   logic [HOLD_DEPTH-1:0]                slot_eligible;
   logic [HOLD_DEPTH-1:0]                slot_pick;
   logic                                 held_issue;
 
-  always_comb begin
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      slot_two[e]       = slot_op[e] == OP_TQ_PULSE;
-      slot_key_b[e]     = slot_request[e].angle[31:23];
-      slot_blocked_a[e] = slot_busy_a[e] | key_hit(slot_key_a[e], set_valid, set_key);
-      slot_blocked_b[e] = slot_two[e] & (slot_busy_b[e] | key_hit(slot_key_b[e], set_valid, set_key));
-      slot_eligible[e]  = slot_valid[e] & !slot_blocked_a[e] & !slot_blocked_b[e]
-                        & !(|slot_depends[e]) & !issue_hold;
-    end
-  end
+  assign slot_eligible = slot_ready & {HOLD_DEPTH{!issue_hold}};
 
   // Oldest eligible slot
   always_comb begin
@@ -244,31 +286,76 @@ module gpe_order
 
   assign held_issue = |slot_eligible;
 
-  logic                                 new_two;
-  logic [KEY_W-1:0]                     new_key_b;
-  logic [HOLD_DEPTH-1:0]                new_conflict;
-  logic                                 new_blocked;
+  logic [HOLD_DEPTH-1:0]                new_conflict_a;
+  logic [HOLD_DEPTH-1:0]                new_conflict_b;
   logic                                 new_eligible;
   logic                                 new_issue;
 
-  assign new_two   = new_op == OP_TQ_PULSE;
-  assign new_key_b = new_request.angle[31:23];
+  assign new_conflict_a = new_shares_a & slot_valid;
+  assign new_conflict_b = new_shares_b & slot_valid;
+  assign new_eligible   = new_valid & new_ready & !issue_hold;
+  assign new_issue      = new_eligible & !held_issue;
 
-  // Held slots that share a frame with the new gate
+  logic                                 new_to_slot;
+  logic [HOLD_DEPTH-1:0]                slot_free;
+  logic [HOLD_DEPTH-1:0]                slot_fill;
+
+  assign new_to_slot = new_valid & !new_issue;
+
+  // Lowest free slot
   always_comb begin
-    for (int k = 0; k < HOLD_DEPTH; k++) begin
-      new_conflict[k] = slot_valid[k]
-                      & ((new_key_a == slot_key_a[k])
-                      | (slot_two[k] & (new_key_a == slot_key_b[k]))
-                      | (new_two & (new_key_b == slot_key_a[k]))
-                      | (new_two & slot_two[k] & (new_key_b == slot_key_b[k])));
+    slot_free = '0;
+    for (int e = HOLD_DEPTH - 1; e >= 0; e--) begin
+      if (!slot_valid[e]) begin
+        slot_free = '0;
+        slot_free[e] = 1'b1;
+      end
     end
   end
 
-  assign new_blocked  = new_busy_a | key_hit(new_key_a, set_valid, set_key)
-                      | (new_two & (new_busy_b | key_hit(new_key_b, set_valid, set_key)));
-  assign new_eligible = new_valid & !new_blocked & !(|new_conflict) & !issue_hold;
-  assign new_issue    = new_eligible & !held_issue;
+  assign slot_fill = slot_free & {HOLD_DEPTH{new_to_slot}};
+
+  // ------------------------------------------------------------------------
+  // Frames of the entering gate or load
+  // ------------------------------------------------------------------------
+
+  logic [KEY_W-1:0]                     enter_key_a;
+  logic                                 enter_two;
+  logic [HOLD_DEPTH-1:0]                enter_shares_a;
+  logic [HOLD_DEPTH-1:0]                enter_shares_b;
+  logic                                 enter_shares_new_a;
+  logic                                 enter_shares_new_b;
+  logic                                 enter_written_a;
+  logic                                 enter_written_b;
+  logic                                 enter_busy_a;
+  logic                                 enter_busy_b;
+
+  assign enter_key_a = load_enter ? load_addr_seen : record_key_a;
+  assign enter_two   = !load_enter & record_two;
+
+  // Frames shared with each held slot and with the new-gate register
+  always_comb begin
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      enter_shares_a[k] = (enter_key_a == slot_key_a[k])
+                        | (slot_two[k] & (enter_key_a == slot_key_b[k]));
+      enter_shares_b[k] = enter_two
+                        & ((record_key_b == slot_key_a[k]) | (slot_two[k] & (record_key_b == slot_key_b[k])));
+    end
+  end
+
+  assign enter_shares_new_a = (enter_key_a == new_key_a) | (new_two & (enter_key_a == new_key_b));
+  assign enter_shares_new_b = enter_two & ((record_key_b == new_key_a) | (new_two & (record_key_b == new_key_b)));
+
+  // Written by this cycle's issue
+  assign enter_written_a = (|(enter_shares_a & slot_pick & slot_writes)) | (enter_shares_new_a & new_issue & new_writes);
+  assign enter_written_b = (|(enter_shares_b & slot_pick & slot_writes)) | (enter_shares_new_b & new_issue & new_writes);
+
+  // The map holds issues up to two cycles back. Last cycle's issue is in
+  // the set registers, and this cycle's clears land at the edge.
+  assign enter_busy_a = (busy_map[enter_key_a] & !key_hit(enter_key_a, clear_valid, clear_key))
+                      | key_hit(enter_key_a, set_valid, set_key) | enter_written_a;
+  assign enter_busy_b = (busy_map[record_key_b] & !key_hit(record_key_b, clear_valid, clear_key))
+                      | key_hit(record_key_b, set_valid, set_key) | enter_written_b;
 
   // ------------------------------------------------------------------------
   // Issue
@@ -278,10 +365,18 @@ module gpe_order
   always_comb begin
     issue_op      = {3{new_issue}} & new_op;
     issue_key_a   = {KEY_W{new_issue}} & new_key_a;
+    issue_key_b   = {KEY_W{new_issue}} & new_key_b;
+    issue_lanes_a = {LANES{new_issue}} & new_lanes_a;
+    issue_lanes_b = {LANES{new_issue}} & new_lanes_b;
+    issue_one_lane = new_issue & new_one_lane;
     issue_request = {$bits(request_t){new_issue}} & new_request;
     for (int e = 0; e < HOLD_DEPTH; e++) begin
       issue_op      = issue_op | ({3{slot_pick[e]}} & slot_op[e]);
       issue_key_a   = issue_key_a | ({KEY_W{slot_pick[e]}} & slot_key_a[e]);
+      issue_key_b   = issue_key_b | ({KEY_W{slot_pick[e]}} & slot_key_b[e]);
+      issue_lanes_a = issue_lanes_a | ({LANES{slot_pick[e]}} & slot_lanes_a[e]);
+      issue_lanes_b = issue_lanes_b | ({LANES{slot_pick[e]}} & slot_lanes_b[e]);
+      issue_one_lane = issue_one_lane | (slot_pick[e] & slot_one_lane[e]);
       issue_request = issue_request | ({$bits(request_t){slot_pick[e]}} & slot_request[e]);
     end
   end
@@ -305,25 +400,14 @@ module gpe_order
 
   always_ff @(posedge clk_core) begin
     set_key[0] <= issue_key_a;
-    set_key[1] <= issue_request.angle[31:23];
+    set_key[1] <= issue_key_b;
   end
 
   // Lanes that may take a request at the end of this cycle
   always_comb begin
-    lane_wake = '0;
+    lane_wake = {LANES{new_eligible}} & (new_lanes_a | new_lanes_b);
     for (int e = 0; e < HOLD_DEPTH; e++) begin
-      if (slot_eligible[e]) begin
-        lane_wake = lane_wake | lane_bit(slot_key_a[e][8:6]);
-      end
-      if (slot_eligible[e] & slot_two[e]) begin
-        lane_wake = lane_wake | lane_bit(slot_key_b[e][8:6]);
-      end
-    end
-    if (new_eligible) begin
-      lane_wake = lane_wake | lane_bit(new_key_a[8:6]);
-    end
-    if (new_eligible & new_two) begin
-      lane_wake = lane_wake | lane_bit(new_key_b[8:6]);
+      lane_wake = lane_wake | ({LANES{slot_eligible[e]}} & (slot_lanes_a[e] | slot_lanes_b[e]));
     end
   end
 
@@ -351,6 +435,91 @@ module gpe_order
   end
 
   // ------------------------------------------------------------------------
+  // Hold queue
+  // ------------------------------------------------------------------------
+
+  logic [HOLD_DEPTH-1:0]                slot_written_a;
+  logic [HOLD_DEPTH-1:0]                slot_written_b;
+  logic                                 new_written_a;
+  logic                                 new_written_b;
+  logic [HOLD_DEPTH-1:0]                slot_valid_next;
+  logic [HOLD_DEPTH-1:0]                slot_two_next;
+  logic [HOLD_DEPTH-1:0]                slot_busy_a_next;
+  logic [HOLD_DEPTH-1:0]                slot_busy_b_next;
+  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_shares_a_next;
+  logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0] slot_shares_b_next;
+  logic [HOLD_DEPTH-1:0]                slot_ready_next;
+
+  assign new_written_a = |(new_conflict_a & slot_pick & slot_writes);
+  assign new_written_b = |(new_conflict_b & slot_pick & slot_writes);
+
+  // Next state of each slot, with the readiness that the next issue uses
+  always_comb begin
+    for (int e = 0; e < HOLD_DEPTH; e++) begin
+      slot_written_a[e] = |(slot_shares_a[e] & slot_pick & slot_writes);
+      slot_written_b[e] = |(slot_shares_b[e] & slot_pick & slot_writes);
+      if (slot_fill[e]) begin
+        slot_valid_next[e]    = 1'b1;
+        slot_two_next[e]      = new_two;
+        slot_busy_a_next[e]   = (new_busy_a | new_written_a) & !key_hit(new_key_a, clear_valid, clear_key);
+        slot_busy_b_next[e]   = (new_busy_b | new_written_b) & !key_hit(new_key_b, clear_valid, clear_key);
+        slot_shares_a_next[e] = new_conflict_a & ~slot_pick;
+        slot_shares_b_next[e] = new_conflict_b & ~slot_pick;
+      end else begin
+        slot_valid_next[e]    = slot_valid[e] & !slot_pick[e];
+        slot_two_next[e]      = slot_two[e];
+        slot_busy_a_next[e]   = (slot_busy_a[e] | slot_written_a[e]) & !key_hit(slot_key_a[e], clear_valid, clear_key);
+        slot_busy_b_next[e]   = (slot_busy_b[e] | slot_written_b[e]) & !key_hit(slot_key_b[e], clear_valid, clear_key);
+        slot_shares_a_next[e] = slot_shares_a[e] & ~slot_pick;
+        slot_shares_b_next[e] = slot_shares_b[e] & ~slot_pick;
+      end
+      slot_ready_next[e] = slot_valid_next[e] & !slot_busy_a_next[e] & !(slot_two_next[e] & slot_busy_b_next[e])
+                         & !(|slot_shares_a_next[e]) & !(|slot_shares_b_next[e]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      slot_valid    <= '0;
+      slot_ready    <= '0;
+      slot_busy_a   <= '0;
+      slot_busy_b   <= '0;
+      slot_shares_a <= '0;
+      slot_shares_b <= '0;
+      slot_older    <= '0;
+      slot_count    <= '0;
+    end else begin
+      slot_valid    <= slot_valid_next;
+      slot_ready    <= slot_ready_next;
+      slot_busy_a   <= slot_busy_a_next;
+      slot_busy_b   <= slot_busy_b_next;
+      slot_shares_a <= slot_shares_a_next;
+      slot_shares_b <= slot_shares_b_next;
+      for (int e = 0; e < HOLD_DEPTH; e++) begin
+        for (int k = 0; k < HOLD_DEPTH; k++) begin
+          if (slot_fill[k]) begin
+            slot_older[e][k] <= slot_valid[e];
+          end
+        end
+        if (slot_fill[e]) begin
+          slot_older[e] <= '0;
+        end
+      end
+      slot_count <= slot_count + SLOT_W'(new_to_slot) - SLOT_W'(held_issue);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < HOLD_DEPTH; e++) begin
+      if (slot_fill[e]) begin
+        slot_op[e]      <= new_op;
+        slot_key_a[e]   <= new_key_a;
+        slot_request[e] <= new_request;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // New gate register
   // ------------------------------------------------------------------------
 
@@ -365,88 +534,39 @@ module gpe_order
   // A frame load carries its word in the angle and the low start bits
   always_ff @(posedge clk_core) begin
     if (load_enter) begin
-      new_op                <= OP_LOAD;
-      new_key_a             <= load_addr_seen;
-      new_busy_a            <= enter_busy_a;
-      new_busy_b            <= 1'b0;
-      new_request           <= '0;
-      new_request.angle     <= load_data[63:32];
-      new_request.start     <= {16'b0, load_data[31:0]};
+      new_op            <= OP_LOAD;
+      new_key_a         <= load_addr_seen;
+      new_request       <= '0;
+      new_request.angle <= load_data[63:32];
+      new_request.start <= {16'b0, load_data[31:0]};
     end else if (gate_enter) begin
-      new_op                <= record_op;
-      new_key_a             <= record_key_a;
-      new_busy_a            <= enter_busy_a;
-      new_busy_b            <= enter_busy_b;
-      new_request           <= record_request;
+      new_op            <= record_op;
+      new_key_a         <= record_key_a;
+      new_request       <= record_request;
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Hold queue
-  // ------------------------------------------------------------------------
+  // The new-gate register moves to the lowest free slot if it stays, so
+  // its sharing with that slot is its sharing with the new-gate register.
+  logic [HOLD_DEPTH-1:0]                enter_conflict_a;
+  logic [HOLD_DEPTH-1:0]                enter_conflict_b;
 
-  logic                                 new_to_slot;
-  logic [HOLD_DEPTH-1:0]                slot_free;
-  logic [HOLD_DEPTH-1:0]                slot_fill;
-
-  assign new_to_slot = new_valid & !new_issue;
-
-  // Lowest free slot
+  // Sharing as it stands once the new-gate register has moved on
   always_comb begin
-    slot_free = '0;
-    for (int e = HOLD_DEPTH - 1; e >= 0; e--) begin
-      if (!slot_valid[e]) begin
-        slot_free = '0;
-        slot_free[e] = 1'b1;
-      end
-    end
-  end
-
-  assign slot_fill = slot_free & {HOLD_DEPTH{new_to_slot}};
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      slot_valid   <= '0;
-      slot_busy_a  <= '0;
-      slot_busy_b  <= '0;
-      slot_depends <= '0;
-      slot_older   <= '0;
-      slot_count   <= '0;
-    end else begin
-      for (int e = 0; e < HOLD_DEPTH; e++) begin
-        slot_busy_a[e]  <= (slot_busy_a[e] | key_hit(slot_key_a[e], set_valid, set_key))
-                         & !key_hit(slot_key_a[e], clear_valid, clear_key);
-        slot_busy_b[e]  <= (slot_busy_b[e] | key_hit(slot_key_b[e], set_valid, set_key))
-                         & !key_hit(slot_key_b[e], clear_valid, clear_key);
-        slot_depends[e] <= slot_depends[e] & ~slot_pick;
-        if (slot_pick[e]) begin
-          slot_valid[e] <= 1'b0;
-        end
-        for (int k = 0; k < HOLD_DEPTH; k++) begin
-          if (slot_fill[k]) begin
-            slot_older[e][k] <= slot_valid[e];
-          end
-        end
-        if (slot_fill[e]) begin
-          slot_valid[e]   <= 1'b1;
-          slot_busy_a[e]  <= (new_busy_a | key_hit(new_key_a, set_valid, set_key))
-                           & !key_hit(new_key_a, clear_valid, clear_key);
-          slot_busy_b[e]  <= (new_busy_b | key_hit(new_key_b, set_valid, set_key))
-                           & !key_hit(new_key_b, clear_valid, clear_key);
-          slot_depends[e] <= new_conflict & ~slot_pick;
-          slot_older[e]   <= '0;
-        end
-      end
-      slot_count <= slot_count + SLOT_W'(new_to_slot) - SLOT_W'(held_issue);
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      enter_conflict_a[k] = slot_valid_next[k] & (slot_free[k] ? enter_shares_new_a : enter_shares_a[k]);
+      enter_conflict_b[k] = slot_valid_next[k] & (slot_free[k] ? enter_shares_new_b : enter_shares_b[k]);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      if (slot_fill[e]) begin
-        slot_op[e]      <= new_op;
-        slot_key_a[e]   <= new_key_a;
-        slot_request[e] <= new_request;
+    if (load_enter | gate_enter) begin
+      new_busy_a <= enter_busy_a;
+      new_busy_b <= enter_busy_b;
+      new_ready  <= !enter_busy_a & !(enter_two & enter_busy_b) & !(|enter_conflict_a) & !(|enter_conflict_b);
+      for (int k = 0; k < HOLD_DEPTH; k++) begin
+        new_shares_a[k] <= slot_free[k] ? enter_shares_new_a : enter_shares_a[k];
+        new_shares_b[k] <= slot_free[k] ? enter_shares_new_b : enter_shares_b[k];
       end
     end
   end
@@ -578,31 +698,43 @@ module gpe_order
     end
   end
 
-  // Three register stages: oldest held start, candidate, running maximum
+  // Three register stages: oldest held start and highest start, their
+  // compares, and the running maximum. The compares against the maximum
+  // hold only while it stays put, so it moves at most every second cycle
+  // and may trail the candidate by a cycle, which only delays releases.
+  logic move_to_oldest;
+  logic move_to_highest;
+  logic release_move;
+
+  assign release_move = candidate_valid
+                      & (!release_formed | (!release_moved & (oldest_first ? move_to_oldest : move_to_highest)));
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       oldest_valid    <= 1'b0;
       bound_valid     <= 1'b0;
       candidate_valid <= 1'b0;
       release_formed  <= 1'b0;
+      release_moved   <= 1'b0;
     end else begin
       oldest_valid    <= |slot_timed;
       bound_valid     <= highest_valid;
       candidate_valid <= bound_valid;
       release_formed  <= release_formed | candidate_valid;
+      release_moved   <= release_move;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    oldest_start  <= oldest_start_next;
-    bound_highest <= highest_start;
-    if (oldest_valid & start_earlier(oldest_start, bound_highest)) begin
-      candidate_start <= oldest_start;
-    end else begin
-      candidate_start <= bound_highest;
-    end
-    if (candidate_valid & (!release_formed | start_earlier(release_start, candidate_start))) begin
-      release_start <= candidate_start;
+    oldest_start    <= oldest_start_next;
+    bound_highest   <= highest_start;
+    oldest_first    <= oldest_valid & start_earlier(oldest_start, bound_highest);
+    move_to_oldest  <= start_earlier(release_start, oldest_start);
+    move_to_highest <= start_earlier(release_start, bound_highest);
+    oldest_held     <= oldest_start;
+    highest_held    <= bound_highest;
+    if (release_move) begin
+      release_start <= oldest_first ? oldest_held : highest_held;
     end
   end
 
@@ -634,19 +766,28 @@ module gpe_order
 
   logic same_frame_seen;
   logic clear_seen;
+  logic same_frame_low_full;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       same_frame_seen <= 1'b0;
       clear_seen      <= 1'b0;
-      err_same_frame  <= '0;
     end else begin
       same_frame_seen <= rec_valid & record_same_frame;
       clear_seen      <= clear_errors;
-      if (clear_seen) begin
-        err_same_frame <= '0;
-      end else begin
-        err_same_frame <= err_same_frame + 32'(same_frame_seen);
+    end
+  end
+
+  // A flag for a full low half keeps the carry chain at 16 bits
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || clear_seen) begin
+      err_same_frame      <= '0;
+      same_frame_low_full <= 1'b0;
+    end else if (same_frame_seen) begin
+      err_same_frame[15:0] <= err_same_frame[15:0] + 16'd1;
+      same_frame_low_full  <= err_same_frame[15:0] == 16'hFFFE;
+      if (same_frame_low_full) begin
+        err_same_frame[31:16] <= err_same_frame[31:16] + 16'd1;
       end
     end
   end

@@ -254,6 +254,10 @@ module vinca_gpe
   logic                              issue_valid;
   logic [2:0]                        issue_op;
   logic [KEY_W-1:0]                  issue_key_a;
+  logic [KEY_W-1:0]                  issue_key_b;
+  logic [LANES-1:0]                  issue_lanes_a;
+  logic [LANES-1:0]                  issue_lanes_b;
+  logic                              issue_one_lane;
   request_t                          issue_request;
   logic [LANES-1:0]                  lane_wake;
   logic [1:0]                        clear_valid;
@@ -286,6 +290,10 @@ module vinca_gpe
     .issue_valid      (issue_valid),
     .issue_op         (issue_op),
     .issue_key_a      (issue_key_a),
+    .issue_key_b      (issue_key_b),
+    .issue_lanes_a    (issue_lanes_a),
+    .issue_lanes_b    (issue_lanes_b),
+    .issue_one_lane   (issue_one_lane),
     .issue_request    (issue_request),
     .lane_wake        (lane_wake),
     .clear_valid      (clear_valid),
@@ -321,6 +329,10 @@ module vinca_gpe
     .issue_valid     (issue_valid),
     .issue_op        (issue_op),
     .issue_key_a     (issue_key_a),
+    .issue_key_b     (issue_key_b),
+    .issue_lanes_a   (issue_lanes_a),
+    .issue_lanes_b   (issue_lanes_b),
+    .issue_one_lane  (issue_one_lane),
     .issue_request   (issue_request),
     .issue_hold      (issue_hold),
     .frame_ren       (frame_ren),
