@@ -1,0 +1,62 @@
+# ==========================================================================
+# global_place.tcl    First global placement, for the scan order
+# ==========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+global_placement -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------------------
+# Scan flops by clock
+# --------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+# A register behind a generated clock is also reached by its master, so the
+# generated clock names its domain.
+array set domain {}
+array set generated {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set generated($clock_name) [get_property $clock is_generated]
+    foreach cell [all_registers -clock $clock_name -cells] {
+        lappend domain([string map {\\ {}} [get_full_name $cell]]) $clock_name
+    }
+}
+foreach name [array names domain] {
+    set own [lmap clock_name $domain($name) {
+        expr {$generated($clock_name) ? $clock_name : [continue]}
+    }]
+    if {[llength $own]} {
+        set domain($name) $own
+    }
+}
+
+set flops [open $::env(STAGE_OUT).flops.tsv w]
+puts $flops "name\tx\ty\tclock"
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set clocks [lsort -unique [expr {[info exists domain($name)] ? $domain($name) : {none}}]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts $flops "$name\t[format %.3f $x]\t[format %.3f $y]\t[join $clocks ,]"
+}
+close $flops
+
+set pins [open $::env(STAGE_OUT).pins.tsv w]
+puts $pins "name\tx\ty"
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts $pins "[$bterm getName]\t[format %.3f $x]\t[format %.3f $y]"
+}
+close $pins
+
+stage_hook global_place
+source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,76 @@
+# ==========================================================================
+# vinca_gpe.mk    Top-level flow settings
+# ==========================================================================
+
+export DESIGN          = vinca_gpe
+export DESIGN_JSON     = design.json
+export SDC_FILE        = constraints/vinca_gpe.func.sdc
+FLOORPLAN_KIND         = top
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# The lane is a black box, timed by the view of the placed lane.
+LANE_VIEWS             = 1
+LANE_LEF               = $(BUILD)/gpe_lane/views/gpe_lane.lef
+LANE_LIB               = $(BUILD)/gpe_lane/views/gpe_lane_slow.lib
+
+export SYNTH_EFFORT    = medium
+export SYNTH_THREADS   = 4
+export BLACKBOXES      = gpe_lane
+export MACRO_LEFS      = $(LANE_LEF) $(KIT_LEF_DIR)/fakeram_256x64.lef \
+                         $(KIT_LEF_DIR)/fakeregfile_64x64.lef
+export MACRO_LIBS      = $(KIT_LIB_DIR)/fakeram_256x64.lib \
+                         $(KIT_LIB_DIR)/fakeregfile_64x64.lib $(LANE_LIB)
+CELL_ESTIMATE          = 16500
+CELL_CEILING           = 33000
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+export CORE_UTILIZATION = 53
+CORE_MARGIN            = 1.08
+ASPECT_RATIO           = 2
+KEEPOUT_SHARE          = 0.15 0.25
+export KEEPOUT_LAYERS  = M1 M2 M3 M4 M5 M6 M7
+export MACRO_HALO      = 2
+
+# Channels of the band, west to east, in um
+CALIB_CHANNEL          = 12
+ORDER_WIDTH            = 12
+FRAME_CHANNEL          = 15
+LANE_CHANNEL           = 10
+
+PINS_WEST              = gate_*
+PINS_NORTH             = axi_* clk_cfg_out
+PINS_SOUTH             = clk_core rst_core_n rst_cfg_n rst_wg* scan_en scan_in scan_out
+PINS_EAST              = pulse* clk_wg*
+PINS_EAST_MAP          = pulse(\d+)_(.*)=pulse_\2 clk_wg(\d+)=clk_wg
+PINS_SPACING           = 2
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+export PDN_TCL         = flow/pdn_top.tcl
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+SCAN_CHAINS            = clk_core:64-78 clk_cfg:79
+SCAN_MAX_FLOPS         = 500
+export SCAN_EXCLUDE    = sync_stage
+SCAN_CLOCK_MAP         =
+SCAN_GENERATED         = u_clock.u_cfg_gate.u_icg=clk_cfg
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export ROUTING_LAYERS  = M2-M7
+export PLACE_DENSITY   = 0.6
+export PNR_THREADS     = 4
+PLACE_THREADS          = 8

@@ -1,0 +1,250 @@
+# ==========================================================================
+# flow.mk    Synthesis and layout stages of both levels
+# ==========================================================================
+
+# The level targets call this file again with LEVEL set, so that each level
+# reads its own settings under the same variable names.
+
+BUILD     ?= build
+FLOW_MAKE  = $(MAKE) --no-print-directory -f mk/flow.mk BUILD=$(BUILD)
+
+ifeq ($(LEVEL),)
+
+# --------------------------------------------------------------------------
+# Level targets
+# --------------------------------------------------------------------------
+
+LANE_STAGES = synth floorplan pdn scan global-place place views image
+TOP_STAGES  = synth floorplan pdn scan global-place place image
+
+.PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) \
+        ci-flow floorplan-check floorplan-check-top
+
+$(addsuffix -lane,$(LANE_STAGES)):
+	@$(FLOW_MAKE) LEVEL=gpe_lane $(@:-lane=)
+
+$(addsuffix -top,$(TOP_STAGES)):
+	@$(FLOW_MAKE) LEVEL=vinca_gpe $(@:-top=)
+
+ci-flow:
+	@$(FLOW_MAKE) LEVEL=gpe_lane ci
+
+floorplan-check:
+	@$(FLOW_MAKE) LEVEL=gpe_lane check
+
+floorplan-check-top:
+	@$(FLOW_MAKE) LEVEL=vinca_gpe check
+
+else
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+OUT                  = $(BUILD)/$(DESIGN)
+export FLOW_DIR      = flow
+export PNR_HOOK_DIR  = tools/hooks
+STAMP                = python3 flow/stamp.py
+PYTHON               = python3
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+SETTINGS    = mk/flow.mk flow/platform.mk flow/$(LEVEL).mk tools/tools.mk
+STAMP_TEXT  = "$(VT_LIST) | $(SDC_FILE) | $(PLATFORM_DIR) | $(LEVEL)"
+LOAD_TCL    = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
+PNR         = $(PNR_RUN) -threads $(PNR_THREADS)
+quote       = $(foreach word,$(1),'$(word)')
+
+# $(call stage,NAME,INPUT FILES,COMMAND): runs COMMAND unless the stamp of
+# NAME holds the hash of its inputs and settings, and then writes it.
+define stage
+	@mkdir -p $(OUT)/$(1)
+	@if $(STAMP) check $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT); then \
+	    echo "$(DESIGN) $(1): up to date"; \
+	else \
+	    echo "$(DESIGN) $(1): running"; \
+	    rm -f $(OUT)/$(1)/stamp; \
+	    start=$$(date +%s); \
+	    if ! ( $(3) ) > $(OUT)/$(1)/log.txt 2>&1; then \
+	        tail -n 25 $(OUT)/$(1)/log.txt; \
+	        echo "$(DESIGN) $(1): failed, see $(OUT)/$(1)/log.txt"; \
+	        exit 1; \
+	    fi; \
+	    echo "$(DESIGN) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	    $(STAMP) write $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT); \
+	fi
+endef
+
+.PHONY: synth floorplan pdn scan global-place place views image ci check \
+        lane-views FORCE
+
+synth:        $(OUT)/synth/stamp
+floorplan:    $(OUT)/floorplan/stamp
+pdn:          $(OUT)/pdn/stamp
+scan:         $(OUT)/scan/stamp
+global-place: $(OUT)/global_place/stamp
+place:        $(OUT)/place/stamp
+views:        $(OUT)/views/stamp
+
+# --------------------------------------------------------------------------
+# Lane views for the top
+# --------------------------------------------------------------------------
+
+ifneq ($(LANE_VIEWS),)
+LANE_VIEW_STAMP = $(BUILD)/gpe_lane/views/stamp
+lane-views:
+	@$(FLOW_MAKE) LEVEL=gpe_lane views
+$(LANE_VIEW_STAMP): lane-views
+endif
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/cell_counts.py \
+               $(LANE_VIEW_STAMP)
+
+$(OUT)/synth/stamp: $(LANE_VIEW_STAMP) FORCE
+	$(call stage,synth,$(SYNTH_INPUTS), \
+	    RTL_FILES="$(RTL_FILES)" SDC_DIR=/opt/signoff SYNTH_DIR=$(OUT)/synth \
+	    $(SYNTH_RUN) && \
+	    $(PYTHON) flow/cell_counts.py --netlist $(OUT)/synth/$(DESIGN).v \
+	        --top $(DESIGN) --estimate $(CELL_ESTIMATE) --ceiling $(CELL_CEILING) \
+	        --out $(OUT)/synth/cell_counts.txt)
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(OUT)/synth/stamp $(LANE_VIEW_STAMP) flow/floorplan.py \
+                   flow/pins.py flow/design_data.py flow/floorplan.tcl $(LOAD_TCL)
+FLOORPLAN_DIR    = $(OUT)/floorplan
+FLOORPLAN_LEFS   = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+ifeq ($(FLOORPLAN_KIND),lane)
+FLOORPLAN_PLAN = \
+    $(PYTHON) flow/floorplan.py lane --netlist $(OUT)/synth/$(DESIGN).v \
+        --top $(DESIGN) --lef $(FLOORPLAN_LEFS) --utilization $(CORE_UTILIZATION) \
+        --tap-cell $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --rows $(CORE_ROWS) \
+        --margin-x $(CORE_MARGIN_X) --margin-y $(CORE_MARGIN_Y) \
+        --scan-exclude $(SCAN_EXCLUDE) \
+        --plan $(FLOORPLAN_DIR)/outline.tcl --derivation $(FLOORPLAN_DIR)/derivation.txt && \
+    $(PYTHON) flow/pins.py lane --netlist $(OUT)/synth/$(DESIGN).v --top $(DESIGN) \
+        --tracks $(TRACKS_TCL) \
+        --die $$(sed -n 's/^set die_area *{0 0 \(.*\)}/\1/p' $(FLOORPLAN_DIR)/outline.tcl) \
+        --west $(call quote,$(PINS_WEST)) --east $(call quote,$(PINS_EAST)) \
+        --west-layers $(PINS_WEST_LAYERS) --east-layers $(PINS_EAST_LAYERS) \
+        --spacing $(PINS_SPACING) --out $(FLOORPLAN_DIR)/pins.tcl
+else
+FLOORPLAN_PLAN = \
+    $(PYTHON) flow/floorplan.py top --netlist $(OUT)/synth/$(DESIGN).v \
+        --top $(DESIGN) --lef $(FLOORPLAN_LEFS) --utilization $(CORE_UTILIZATION) \
+        --tap-cell $(TAP_CELL) --scan-exclude $(SCAN_EXCLUDE) \
+        --margin $(CORE_MARGIN) --aspect $(ASPECT_RATIO) --keepout $(KEEPOUT_SHARE) \
+        --halo $(MACRO_HALO) --calib-channel $(CALIB_CHANNEL) \
+        --frame-channel $(FRAME_CHANNEL) --lane-channel $(LANE_CHANNEL) \
+        --order-width $(ORDER_WIDTH) \
+        --plan $(FLOORPLAN_DIR)/outline.tcl --derivation $(FLOORPLAN_DIR)/derivation.txt \
+        --geometry $(FLOORPLAN_DIR)/geometry.json --macros $(FLOORPLAN_DIR)/macros.tcl && \
+    $(PYTHON) flow/pins.py top --netlist $(OUT)/synth/$(DESIGN).v --top $(DESIGN) \
+        --tracks $(TRACKS_TCL) --geometry $(FLOORPLAN_DIR)/geometry.json \
+        --west $(call quote,$(PINS_WEST)) --north $(call quote,$(PINS_NORTH)) --south $(call quote,$(PINS_SOUTH)) \
+        --east $(call quote,$(PINS_EAST)) --east-map $(call quote,$(PINS_EAST_MAP)) \
+        --lane-lef $(LANE_LEF) --spacing $(PINS_SPACING) --out $(FLOORPLAN_DIR)/pins.tcl
+endif
+
+$(OUT)/floorplan/stamp: $(OUT)/synth/stamp FORCE
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS), \
+	    $(FLOORPLAN_PLAN) && \
+	    NETLIST=$(OUT)/synth/$(DESIGN).v STAGE_OUT=$(FLOORPLAN_DIR)/$(DESIGN) \
+	    OUTLINE_TCL=$(FLOORPLAN_DIR)/outline.tcl PINS_TCL=$(FLOORPLAN_DIR)/pins.tcl \
+	    $(if $(filter top,$(FLOORPLAN_KIND)),MACRO_TCL=$(FLOORPLAN_DIR)/macros.tcl) \
+	    $(PNR) flow/floorplan.tcl)
+
+# --------------------------------------------------------------------------
+# Power grid, scan swap, first placement
+# --------------------------------------------------------------------------
+
+$(OUT)/pdn/stamp: $(OUT)/floorplan/stamp FORCE
+	$(call stage,pdn,$< flow/pdn.tcl $(PDN_TCL) $(LOAD_TCL), \
+	    STAGE_IN=$(OUT)/floorplan/$(DESIGN).odb STAGE_OUT=$(OUT)/pdn/$(DESIGN) \
+	    $(PNR) flow/pdn.tcl)
+
+$(OUT)/scan/stamp: $(OUT)/pdn/stamp FORCE
+	$(call stage,scan,$< flow/scan_swap.tcl $(LOAD_TCL), \
+	    STAGE_IN=$(OUT)/pdn/$(DESIGN).odb STAGE_OUT=$(OUT)/scan/$(DESIGN) \
+	    $(PNR) flow/scan_swap.tcl)
+
+$(OUT)/global_place/stamp: $(OUT)/scan/stamp FORCE
+	$(call stage,global_place,$< flow/global_place.tcl $(LOAD_TCL), \
+	    STAGE_IN=$(OUT)/scan/$(DESIGN).odb STAGE_OUT=$(OUT)/global_place/$(DESIGN) \
+	    $(PNR) flow/global_place.tcl)
+
+# --------------------------------------------------------------------------
+# Scan stitch and placement
+# --------------------------------------------------------------------------
+
+PLACE_INPUTS = $(OUT)/global_place/stamp flow/scan_chains.py flow/scan_stitch.tcl \
+               flow/place.tcl flow/timing_report.tcl $(LOAD_TCL)
+
+$(OUT)/place/stamp: $(OUT)/global_place/stamp FORCE
+	$(call stage,place,$(PLACE_INPUTS), \
+	    $(PYTHON) flow/scan_chains.py --flops $(OUT)/global_place/$(DESIGN).flops.tsv \
+	        --pins $(OUT)/global_place/$(DESIGN).pins.tsv --chains $(SCAN_CHAINS) \
+	        --max-flops $(SCAN_MAX_FLOPS) --buffer $(SCAN_BUFFER) \
+	        --edits $(OUT)/place/scan_edits.tsv --report $(OUT)/place/scan_chains.tsv && \
+	    STAGE_IN=$(OUT)/global_place/$(DESIGN).odb STAGE_OUT=$(OUT)/place/$(DESIGN) \
+	    SCAN_EDITS=$(OUT)/place/scan_edits.tsv PNR_THREADS=$(PLACE_THREADS) \
+	    $(PNR_RUN) -threads $(PLACE_THREADS) flow/place.tcl)
+
+PLACE_THREADS ?= $(PNR_THREADS)
+IMAGE_WIDTH   ?= 1200
+
+# --------------------------------------------------------------------------
+# Views of the placed lane
+# --------------------------------------------------------------------------
+
+$(OUT)/views/stamp: $(OUT)/place/stamp FORCE
+	$(call stage,views,$< flow/views.tcl $(SDC_FILE) $(LOAD_TCL), \
+	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/views/view.sdc && \
+	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/views/$(DESIGN) \
+	    STAGE_SDC=$(OUT)/views/view.sdc $(PNR) flow/views.tcl)
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+image: $(OUT)/place/stamp
+	@mkdir -p $(OUT)/image
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/place/$(DESIGN).def \
+	LAYOUT_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	LAYOUT_PNG=$(OUT)/image/$(DESIGN).png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
+	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+ci: $(OUT)/place/stamp
+	@STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/ci/$(DESIGN) \
+	    $(PNR) flow/ci_check.tcl > $(OUT)/place/ci_check.log 2>&1; \
+	    status=$$?; grep '^ci check' $(OUT)/place/ci_check.log; exit $$status
+
+check: $(OUT)/place/stamp
+	$(PYTHON) checks/floorplan_check.py $(FLOORPLAN_KIND) \
+	    --def $(OUT)/place/$(DESIGN).def --start-def $(OUT)/scan/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
+	    --limits signoff/$(DESIGN).limits.toml \
+	    --clock-map $(SCAN_CLOCK_MAP) --generated $(SCAN_GENERATED)
+	$(PYTHON) checks/vt_share.py --def $(OUT)/place/$(DESIGN).def \
+	    --netlist $(OUT)/synth/$(DESIGN).v
+
+FORCE:
+
+endif
