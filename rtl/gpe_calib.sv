@@ -208,14 +208,14 @@ module gpe_calib
     end
   end
 
+  // Loaded on every edge of the calibration clock, and used only when
+  // read_valid says that the address stage moved
   always_ff @(posedge clk_calib) begin
-    if (address_moves) begin
-      read_bank     <= address_bank;
-      read_lane     <= address_lane;
-      read_angle    <= address_angle;
-      read_start    <= address_start;
-      read_in_order <= address_in_order;
-    end
+    read_bank     <= address_bank;
+    read_lane     <= address_lane;
+    read_angle    <= address_angle;
+    read_start    <= address_start;
+    read_in_order <= address_in_order;
   end
 
   // Read registers, entry 0 fixed at the head

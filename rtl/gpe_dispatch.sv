@@ -18,7 +18,6 @@ module gpe_dispatch
   input  logic [LANES-1:0]              issue_lanes_b,
   input  logic                          issue_one_lane,
   input  request_t                      issue_request,
-  output logic                          issue_hold,
 
   // Frame store read port
   output logic [LANES-1:0]              frame_ren,
@@ -59,6 +58,7 @@ module gpe_dispatch
 
   logic                                 dispatch_valid;
   logic                                 dispatch_second;
+  logic                                 issue_hold;
   logic [2:0]                           dispatch_op;
   logic [KEY_W-1:0]                     dispatch_key_a;
   logic [KEY_W-1:0]                     dispatch_key_b;
@@ -73,7 +73,7 @@ module gpe_dispatch
   assign dispatch_one_lane = dispatch_two & (dispatch_key_a[8:6] == dispatch_key_b[8:6]);
 
   // A two-qubit gate with both frames in one lane reads frame B a cycle
-  // later, and the ordering unit issues nothing in that cycle.
+  // later. The ordering unit issues nothing in that cycle (issue_hold).
   assign port_a_valid = dispatch_valid & !dispatch_second;
   assign port_b_valid = dispatch_valid & dispatch_two & (!dispatch_one_lane | dispatch_second);
 
@@ -124,7 +124,7 @@ module gpe_dispatch
         frame_raddr[l] <= issue_key_a[5:0];
       end else if (issue_lanes_b[l]) begin
         frame_raddr[l] <= issue_key_b[5:0];
-      end else if (hold_lane_b[l]) begin
+      end else begin
         frame_raddr[l] <= dispatch_key_b[5:0];
       end
     end
@@ -169,15 +169,16 @@ module gpe_dispatch
       end
     end
 
+    // The fields follow dispatch on every edge of the lane clock, since
+    // the lane reads them only with req_valid.
     always_ff @(posedge clk_lane[l]) begin
+      lane_fields <= lane_request;
       if (lane_port_b[l]) begin
-        lane_op     <= OP_TQ_ADD;
-        lane_frame  <= dispatch_key_b[5:0];
-        lane_fields <= lane_request;
-      end else if (lane_port_a[l]) begin
-        lane_op     <= dispatch_op;
-        lane_frame  <= dispatch_key_a[5:0];
-        lane_fields <= lane_request;
+        lane_op    <= OP_TQ_ADD;
+        lane_frame <= dispatch_key_b[5:0];
+      end else begin
+        lane_op    <= dispatch_op;
+        lane_frame <= dispatch_key_a[5:0];
       end
     end
 

@@ -35,10 +35,8 @@ module gpe_frame
     end
 
     always_ff @(posedge clk_lane[l]) begin
-      if (wb_valid[l]) begin
-        write_frame <= wb_frame[l];
-        write_data  <= wb_data[l];
-      end
+      write_frame <= wb_frame[l];
+      write_data  <= wb_data[l];
     end
 
     gpe_sram_frame u_sram (

@@ -33,7 +33,6 @@ module gpe_order
   input  logic [LANES-1:0]              credit_return,
 
   // Issue
-  input  logic                          issue_hold,
   output logic                          issue_valid,
   output logic [2:0]                    issue_op,
   output logic [KEY_W-1:0]              issue_key_a,
@@ -265,12 +264,14 @@ module gpe_order
 
   // Readiness is registered, so the issue decision starts at the clock.
   // Frames shared with older entries are found when an entry arrives, and
-  // a writer that issues marks its sharers busy at the same edge.
+  // a writer that issues marks its sharers busy at the same edge. Nothing
+  // is ready in the cycle after a two-qubit gate with both frames in one
+  // lane issues, because dispatch then reads its frame B.
   logic [HOLD_DEPTH-1:0]                slot_eligible;
   logic [HOLD_DEPTH-1:0]                slot_pick;
   logic                                 held_issue;
 
-  assign slot_eligible = slot_ready & {HOLD_DEPTH{!issue_hold}};
+  assign slot_eligible = slot_ready;
 
   // Oldest eligible slot
   always_comb begin
@@ -293,7 +294,7 @@ module gpe_order
 
   assign new_conflict_a = new_shares_a & slot_valid;
   assign new_conflict_b = new_shares_b & slot_valid;
-  assign new_eligible   = new_valid & new_ready & !issue_hold;
+  assign new_eligible   = new_valid & new_ready;
   assign new_issue      = new_eligible & !held_issue;
 
   logic                                 new_to_slot;
@@ -490,7 +491,7 @@ module gpe_order
       slot_count    <= '0;
     end else begin
       slot_valid    <= slot_valid_next;
-      slot_ready    <= slot_ready_next;
+      slot_ready    <= slot_ready_next & {HOLD_DEPTH{!issue_one_lane}};
       slot_busy_a   <= slot_busy_a_next;
       slot_busy_b   <= slot_busy_b_next;
       slot_shares_a <= slot_shares_a_next;
@@ -531,7 +532,8 @@ module gpe_order
     end
   end
 
-  // A frame load carries its word in the angle and the low start bits
+  // Loaded in every cycle and marked by new_valid. A frame load carries its
+  // word in the angle and the low start bits.
   always_ff @(posedge clk_core) begin
     if (load_enter) begin
       new_op            <= OP_LOAD;
@@ -539,7 +541,7 @@ module gpe_order
       new_request       <= '0;
       new_request.angle <= load_data[63:32];
       new_request.start <= {16'b0, load_data[31:0]};
-    end else if (gate_enter) begin
+    end else begin
       new_op            <= record_op;
       new_key_a         <= record_key_a;
       new_request       <= record_request;
@@ -560,14 +562,13 @@ module gpe_order
   end
 
   always_ff @(posedge clk_core) begin
-    if (load_enter | gate_enter) begin
-      new_busy_a <= enter_busy_a;
-      new_busy_b <= enter_busy_b;
-      new_ready  <= !enter_busy_a & !(enter_two & enter_busy_b) & !(|enter_conflict_a) & !(|enter_conflict_b);
-      for (int k = 0; k < HOLD_DEPTH; k++) begin
-        new_shares_a[k] <= slot_free[k] ? enter_shares_new_a : enter_shares_a[k];
-        new_shares_b[k] <= slot_free[k] ? enter_shares_new_b : enter_shares_b[k];
-      end
+    new_busy_a <= enter_busy_a;
+    new_busy_b <= enter_busy_b;
+    new_ready  <= !enter_busy_a & !(enter_two & enter_busy_b) & !(|enter_conflict_a) & !(|enter_conflict_b)
+                & !issue_one_lane;
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      new_shares_a[k] <= slot_free[k] ? enter_shares_new_a : enter_shares_a[k];
+      new_shares_b[k] <= slot_free[k] ? enter_shares_new_b : enter_shares_b[k];
     end
   end
 

@@ -250,7 +250,6 @@ module vinca_gpe
   // Ordering
   // ------------------------------------------------------------------------
 
-  logic                              issue_hold;
   logic                              issue_valid;
   logic [2:0]                        issue_op;
   logic [KEY_W-1:0]                  issue_key_a;
@@ -286,7 +285,6 @@ module vinca_gpe
     .load_landed      (load_landed),
     .frame_load_done  (frame_load_done),
     .credit_return    (credit_returned),
-    .issue_hold       (issue_hold),
     .issue_valid      (issue_valid),
     .issue_op         (issue_op),
     .issue_key_a      (issue_key_a),
@@ -334,7 +332,6 @@ module vinca_gpe
     .issue_lanes_b   (issue_lanes_b),
     .issue_one_lane  (issue_one_lane),
     .issue_request   (issue_request),
-    .issue_hold      (issue_hold),
     .frame_ren       (frame_ren),
     .frame_raddr     (frame_raddr),
     .req_valid       (req_valid),
