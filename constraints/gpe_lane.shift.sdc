@@ -102,5 +102,8 @@ set_false_path -hold -from [get_clocks clk_wg] -to [get_clocks clk_core]
 
 # rst_wg_n is asynchronous at the pin and enters a synchronizer on clk_wg and
 # one on clk_core_free. It is bounded like a crossing and has no hold check.
+# The zero input delay only gives its paths a start point, because the
+# bound replaces their setup check.
+set_input_delay 0 {*}$wg_clock [get_ports rst_wg_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_wg_n]
 set_false_path -hold -from [get_ports rst_wg_n]

@@ -142,7 +142,13 @@ for {set chain 0} {$chain < 80} {incr chain} {
 # Every reset is asynchronous at its pin and enters a two-flop synchronizer
 # (the waveform resets do so inside their lanes). Each is bounded to 1 ns so
 # that the synchronizer keeps most of its cycle to resolve, and its hold
-# check is dropped because the pin has no fixed relation to any clock.
+# check is dropped because the pin has no fixed relation to any clock. The
+# zero input delays only give the paths a start point, since the bound
+# replaces their setup check.
+set_input_delay 0 {*}$core_clock [get_ports {rst_core_n rst_cfg_n}]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set_input_delay 0 {*}[at_mean_arrival clk_wg$lane] [get_ports rst_wg${lane}_n]
+}
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_wg*_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
