@@ -5,7 +5,7 @@
 module gpe_lane
   import gpe_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = LANE_QUEUE_DEPTH
 ) (
   input  logic                    clk_core,
   input  logic                    clk_core_free,

@@ -57,6 +57,7 @@ module gpe_order
 );
 
   localparam int SLOT_W = $clog2(HOLD_DEPTH + 1);
+  localparam int CREDIT_W = $clog2(LANE_CREDITS + 1);
 
   // ------------------------------------------------------------------------
   // Frame key helpers
@@ -111,7 +112,7 @@ module gpe_order
   logic [SLOT_W-1:0]                    slot_count;
 
   // Credits
-  logic [LANES-1:0][3:0]                lane_credits;
+  logic [LANES-1:0][CREDIT_W-1:0]       lane_credits;
 
   // Frame load
   logic                                 load_req_seen;
@@ -188,7 +189,7 @@ module gpe_order
   // count that leaves room for it is enough.
   assign new_room = (slot_count + SLOT_W'(new_valid)) < SLOT_W'(HOLD_DEPTH);
 
-  assign credit_ok        = lane_credits[rec_lane] != 4'd0;
+  assign credit_ok        = lane_credits[rec_lane] != '0;
   assign frame_load_ready = frame_load_waiting & (frame_load_ahead == 3'd0) & load_req;
   assign load_enter       = frame_load_ready & new_room;
   assign gate_enter       = rec_valid & !record_same_frame & new_room & !load_enter
@@ -579,11 +580,11 @@ module gpe_order
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        lane_credits[l] <= 4'(LANE_CREDITS);
+        lane_credits[l] <= CREDIT_W'(LANE_CREDITS);
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        lane_credits[l] <= lane_credits[l] - 4'(credit_take[l]) + 4'(credit_return[l]);
+        lane_credits[l] <= lane_credits[l] - CREDIT_W'(credit_take[l]) + CREDIT_W'(credit_return[l]);
       end
     end
   end

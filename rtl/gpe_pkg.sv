@@ -10,7 +10,7 @@ package gpe_pkg;
   /* verilator lint_off UNUSEDPARAM */
   localparam int RECORDS     = 1024;
   /* verilator lint_on UNUSEDPARAM */
-  localparam int LANE_CHAINS = 8;
+  localparam int LANE_CHAINS = 10;
   localparam int TOP_CHAINS  = 16;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
@@ -34,11 +34,12 @@ package gpe_pkg;
   localparam int PHASE_W      = 24;
   localparam int PULSE_W      = 112;
 
-  // Ordering, lane timing and loads. LANE_CREDITS must equal the lane's
-  // QUEUE_DEPTH, and the lane's QUEUE_LATENCY must not exceed the one here.
+  // Ordering, lane timing and loads. The lane's queue latency must not
+  // exceed QUEUE_LATENCY.
+  localparam int LANE_QUEUE_DEPTH   = 16;
   localparam int KEY_W              = 9;
   localparam int HOLD_DEPTH         = 8;
-  localparam int LANE_CREDITS       = 12;
+  localparam int LANE_CREDITS       = LANE_QUEUE_DEPTH;
   localparam int QUEUE_LATENCY      = 6;
   localparam int ISSUE_TO_REQUEST   = 2;
   localparam int WRITE_BACK_LATENCY = 5;

@@ -400,8 +400,8 @@ module vinca_gpe
     .pulse_data    (pulse0_data),
     .pulse_ready   (pulse0_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:0]),
-    .scan_out      (scan_out[7:0])
+    .scan_in       (scan_in[LANE_CHAINS*0 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*0 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane1 (
@@ -434,8 +434,8 @@ module vinca_gpe
     .pulse_data    (pulse1_data),
     .pulse_ready   (pulse1_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:8]),
-    .scan_out      (scan_out[15:8])
+    .scan_in       (scan_in[LANE_CHAINS*1 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*1 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane2 (
@@ -468,8 +468,8 @@ module vinca_gpe
     .pulse_data    (pulse2_data),
     .pulse_ready   (pulse2_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:16]),
-    .scan_out      (scan_out[23:16])
+    .scan_in       (scan_in[LANE_CHAINS*2 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*2 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane3 (
@@ -502,8 +502,8 @@ module vinca_gpe
     .pulse_data    (pulse3_data),
     .pulse_ready   (pulse3_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:24]),
-    .scan_out      (scan_out[31:24])
+    .scan_in       (scan_in[LANE_CHAINS*3 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*3 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane4 (
@@ -536,8 +536,8 @@ module vinca_gpe
     .pulse_data    (pulse4_data),
     .pulse_ready   (pulse4_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[39:32]),
-    .scan_out      (scan_out[39:32])
+    .scan_in       (scan_in[LANE_CHAINS*4 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*4 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane5 (
@@ -570,8 +570,8 @@ module vinca_gpe
     .pulse_data    (pulse5_data),
     .pulse_ready   (pulse5_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[47:40]),
-    .scan_out      (scan_out[47:40])
+    .scan_in       (scan_in[LANE_CHAINS*5 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*5 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane6 (
@@ -604,8 +604,8 @@ module vinca_gpe
     .pulse_data    (pulse6_data),
     .pulse_ready   (pulse6_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[55:48]),
-    .scan_out      (scan_out[55:48])
+    .scan_in       (scan_in[LANE_CHAINS*6 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*6 +: LANE_CHAINS])
   );
 
   gpe_lane u_lane7 (
@@ -638,8 +638,8 @@ module vinca_gpe
     .pulse_data    (pulse7_data),
     .pulse_ready   (pulse7_ready),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[63:56]),
-    .scan_out      (scan_out[63:56])
+    .scan_in       (scan_in[LANE_CHAINS*7 +: LANE_CHAINS]),
+    .scan_out      (scan_out[LANE_CHAINS*7 +: LANE_CHAINS])
   );
 
   // ------------------------------------------------------------------------
