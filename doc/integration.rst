@@ -31,7 +31,7 @@ West   gate_valid, gate_data[95:0], gate_ready, above the   clk_core
 North  axi_* (16-bit address, 32-bit data), clk_cfg_out     clk_cfg
 South  clk_core just east of the keep-out, rst_core_n,      async, shift
        rst_cfg_n, rst_wg0_n to rst_wg7_n, scan_en,
-       scan_in[79:0], scan_out[79:0]
+       scan_in[95:0], scan_out[95:0]
 East   clk_wg<i>, pulse<i>_valid, pulse<i>_data[111:0],     clk_wg<i>
        pulse<i>_ready, lane 0 southmost
 =====  ===================================================  ===============

@@ -68,12 +68,12 @@ pulse<i>_valid           out    1      clk_wg<i>     East   Pulse command valid,
 pulse<i>_data            out    112    clk_wg<i>     East   Pulse command (section 3.4)
 pulse<i>_ready           in     1      clk_wg<i>     East   Waveform generator takes the command
 scan_en                  in     1                    South  Scan shift enable
-scan_in                  in     80                   South  Scan chain inputs
-scan_out                 out    80                   South  Scan chain outputs
+scan_in                  in     96                   South  Scan chain inputs
+scan_out                 out    96                   South  Scan chain outputs
 =======================  =====  =====  ============  =====  =====================================
 
 The AXI outputs, gate_ready and the pulse outputs come from registers.
-Chains 8i to 8i + 7 belong to lane i, and chains 64 to 79 belong to the
+Chains 10i to 10i + 9 belong to lane i, and chains 80 to 95 belong to the
 top. The chains are stitched in layout, so in the RTL every scan_out
 bit is 0 and scan_en only opens the clock gates and selects the shift
 clocking of clk_cfg.
@@ -95,7 +95,7 @@ All ports in shift mode  10 ns      30%          30%
 ------------------
 
 The ports of ``gpe_lane`` are listed below. The lane has one parameter,
-QUEUE_DEPTH, set to 12. At lane level clk_core and clk_core_free are one
+QUEUE_DEPTH, set to 16. At lane level clk_core and clk_core_free are one
 clock.
 
 ===============  ===  =====  =============  ==================================================
@@ -130,8 +130,8 @@ pulse_valid      out  1      clk_wg         Pulse command valid (registered)
 pulse_data       out  112    clk_wg         Pulse command (registered)
 pulse_ready      in   1      clk_wg         Waveform generator takes the command
 scan_en          in   1                     Scan shift enable
-scan_in          in   8                     Chains 0 to 6 on clk_core, chain 7 on clk_wg
-scan_out         out  8                     Tied to 0 in the RTL
+scan_in          in   10                    Chains 0 to 8 on clk_core, chain 9 on clk_wg
+scan_out         out  10                    Tied to 0 in the RTL
 ===============  ===  =====  =============  ==================================================
 
 The request operations are listed below. For each operation the lane reads
@@ -329,7 +329,7 @@ its updates. The place of a frame load in this order is given in section
 5.2 Release of pulses
 ---------------------
 
-Each lane keeps up to QUEUE_DEPTH (12) pulses in start-time order and
+Each lane keeps up to QUEUE_DEPTH (16) pulses in start-time order and
 passes them through an 8-entry FIFO to its pulse port. The top keeps a
 release time and a lane releases the earliest pulse of its queue when the
 FIFO has room and the pulse's start is not later than the release time,

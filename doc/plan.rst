@@ -67,8 +67,10 @@ lane_ctrl      Credit return, drop counting, need_clock, waveform reset
                handling
 =============  ==============================================================
 
-QUEUE_DEPTH is the parameter that moves lane size most. It is planned at
-12, and values from 8 to 16 are accepted. The memories and library cells
+QUEUE_DEPTH is the parameter that moves lane size most. It was planned at
+12, and values from 8 to 16 are accepted. The first lane synthesis gave
+16,118 cells at 12, far under the 23,000-cell estimate, so QUEUE_DEPTH is
+set to 16, the value that comes nearest the estimate. The memories and library cells
 below are used behind wrappers.
 
 ================  ==================  =====  ===================================
@@ -254,7 +256,7 @@ frame is busy, which lasts up to the 10-cycle frame loop. A TWO_QUBIT gate
 with both frames in one lane needs two reads of one read port, which alone
 would limit such traffic to 450 million gates per second. A lane drains one
 pulse per clk_wg cycle, 500 million per second, so a burst to one lane
-fills its 12 credits and then throttles the gate bus. The workload run of
+fills its 16 credits and then throttles the gate bus. The workload run of
 the testbench keeps to the condition and reports ``FIGURE gate_rate_mgps``.
 
 6. Clock Structure
@@ -431,7 +433,7 @@ and the gated share, and synthesis replaces them.
 ===================================  ========  ==============================
 Group                                Flops     Clock
 ===================================  ========  ==============================
-Lane queue, 12 x 113                 1,360     lane clk_core (gated)
+Lane queue, 16 x 113                 1,810     lane clk_core (gated)
 Lane FIFO array, 8 x 112             900       lane clk_core (gated)
 Lane input, pipeline, write-back     950       lane clk_core (gated)
 Lane control and pointers            60        clk_core_free
@@ -484,17 +486,16 @@ synchronizers stay off the chains. The chains are listed below.
 ========  =================  ======  =======================  ==========
 Level     Chains             Count   Domain                   Capacity
 ========  =================  ======  =======================  ==========
-Lane      scan_in[6:0]       7       clk_core (gated, free)   3,500
-Lane      scan_in[7]         1       clk_wg                   500
-Top       scan_in[78:64]     15      clk_core                 7,500
-Top       scan_in[79]        1       clk_cfg                  500
+Lane      scan_in[8:0]       9       clk_core (gated, free)   4,500
+Lane      scan_in[9]         1       clk_wg                   500
+Top       scan_in[94:80]     15      clk_core                 7,500
+Top       scan_in[95]        1       clk_cfg                  500
 ========  =================  ======  =======================  ==========
 
-At the top level, chains 8i to 8i + 7 of scan_in[79:0] and scan_out[79:0]
-are lane i's. The lane's 7 clk_core chains hold about 3,270 flip-flops at
-QUEUE_DEPTH 12, within their 3,500. Each queue entry adds about 113, so
-with eight chains per lane a QUEUE_DEPTH above 14 does not fit, although
-the accepted range reaches 16. The lane declares its own scan ports in its
+At the top level, chains 10i to 10i + 9 of scan_in[95:0] and scan_out[95:0]
+are lane i's. The first lane synthesis had about 3,660 clk_core flip-flops
+at QUEUE_DEPTH 12, and each queue entry adds about 113, so the lane has
+nine clk_core chains, which hold QUEUE_DEPTH 16 with room to spare. The lane declares its own scan ports in its
 RTL.
 
 9.2 Verification
