@@ -217,6 +217,7 @@ def plan_top(args, macros):
     with open(args.geometry, "w") as out:
         json.dump(dict(die=[0.0, 0.0, width, height], core=list(core),
                        keepout=list(keepout_box), lane_west=lane_x,
+                       frame_channel=round((west_x + frame.width + east_x) / 2, 3),
                        lane_y={index: round(lane_y0 + index * lane.height, 4)
                                for index, _ in lanes}), out, indent=1)
 

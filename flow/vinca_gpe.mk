@@ -55,12 +55,14 @@ PINS_SPACING           = 2
 # --------------------------------------------------------------------------
 
 export PDN_TCL         = flow/pdn_top.tcl
+BUMP_PITCH             = 50
+BUMP_PAD               = 16
 
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 
-SCAN_CHAINS            = clk_core:64-78 clk_cfg:79
+SCAN_CHAINS            = clk_core:80-94 clk_cfg:95
 SCAN_MAX_FLOPS         = 500
 export SCAN_EXCLUDE    = sync_stage
 SCAN_CLOCK_MAP         =

@@ -171,10 +171,16 @@ $(OUT)/floorplan/stamp: $(OUT)/synth/stamp FORCE
 # Power grid, scan swap, first placement
 # --------------------------------------------------------------------------
 
+ifeq ($(FLOORPLAN_KIND),top)
+BUMP_PLAN = && $(PYTHON) flow/bumps.py --def $(OUT)/pdn/$(DESIGN).def \
+    --geometry $(FLOORPLAN_DIR)/geometry.json --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+    --out $(OUT)/pdn/bumps.tsv --sources $(OUT)/pdn/power_sources.toml
+endif
+
 $(OUT)/pdn/stamp: $(OUT)/floorplan/stamp FORCE
-	$(call stage,pdn,$< flow/pdn.tcl $(PDN_TCL) $(LOAD_TCL), \
+	$(call stage,pdn,$< flow/pdn.tcl flow/bumps.py $(PDN_TCL) $(LOAD_TCL), \
 	    STAGE_IN=$(OUT)/floorplan/$(DESIGN).odb STAGE_OUT=$(OUT)/pdn/$(DESIGN) \
-	    $(PNR) flow/pdn.tcl)
+	    $(PNR) flow/pdn.tcl $(BUMP_PLAN))
 
 $(OUT)/scan/stamp: $(OUT)/pdn/stamp FORCE
 	$(call stage,scan,$< flow/scan_swap.tcl $(LOAD_TCL), \
