@@ -18,7 +18,7 @@ STARTING_UTILIZATION = {"lane": 58.0, "top": 53.0}
 UTILIZATION_TOLERANCE = 2.0
 KEEPOUT_SHARE = (0.15, 0.25)
 CHAIN_LIMIT = 500
-CHAIN_NUMBERS = {"lane": range(0, 8), "top": range(64, 80)}
+CHAIN_NUMBERS = {"lane": range(0, 10), "top": range(80, 96)}
 
 # Edges of the ports, as the specification places them.
 LANE_EDGES = {

@@ -48,7 +48,7 @@ export PDN_TCL         = flow/pdn_lane.tcl
 # Scan
 # --------------------------------------------------------------------------
 
-SCAN_CHAINS            = clk_core:0-6 clk_wg:7
+SCAN_CHAINS            = clk_core:0-8 clk_wg:9
 SCAN_MAX_FLOPS         = 500
 export SCAN_EXCLUDE    = sync_stage
 SCAN_CLOCK_MAP         = clk_core_free=clk_core
