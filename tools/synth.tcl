@@ -17,6 +17,10 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
 set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high $::env(TIE_HIGH) -low $::env(TIE_LOW) -per_port
 
+# Paths are built 5% longer than the constraints' own derate, because the
+# estimate of the wires fell short of placement on the ordering unit.
+set_layout_estimate -figures {derate 0.05}
+
 # --------------------------------------------------------------------------
 # Sources and settings
 # --------------------------------------------------------------------------
