@@ -11,7 +11,7 @@ FLOORPLAN_KIND         = lane
 # Synthesis
 # --------------------------------------------------------------------------
 
-export SYNTH_EFFORT    = medium
+export SYNTH_EFFORT    = high
 export SYNTH_THREADS   = 4
 export BLACKBOXES      =
 export MACRO_LEFS      =

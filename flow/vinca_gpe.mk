@@ -16,7 +16,7 @@ LANE_VIEWS             = 1
 LANE_LEF               = $(BUILD)/gpe_lane/views/gpe_lane.lef
 LANE_LIB               = $(BUILD)/gpe_lane/views/gpe_lane_slow.lib
 
-export SYNTH_EFFORT    = medium
+export SYNTH_EFFORT    = high
 export SYNTH_THREADS   = 4
 export BLACKBOXES      = gpe_lane
 export MACRO_LEFS      = $(LANE_LEF) $(KIT_LEF_DIR)/fakeram_256x64.lef \
