@@ -86,19 +86,22 @@ set_output_delay {*}$wg_clock -min 0   [get_ports {pulse_valid pulse_data[*]}]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Chains 0 to 6 hold clk_core flops and chain 7 the clk_wg flops. The budget
+# The last chain holds the clk_wg flops and the others clk_core flops. The budget
 # is 30% of each clock's period, as in shift.
-set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$core_clock -max 333 $core_scan
-set_input_delay  {*}$core_clock -min 0   $core_scan
-set_input_delay  {*}$wg_clock   -max 600 [get_ports scan_in[7]]
-set_input_delay  {*}$wg_clock   -min 0   [get_ports scan_in[7]]
-
-set core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_clock -max 333 $core_scan
-set_output_delay {*}$core_clock -min 0   $core_scan
-set_output_delay {*}$wg_clock   -max 600 [get_ports scan_out[7]]
-set_output_delay {*}$wg_clock   -min 0   [get_ports scan_out[7]]
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$chain == $chains - 1} {
+        set scan_clock $wg_clock
+        set budget 600
+    } else {
+        set scan_clock $core_clock
+        set budget 333
+    }
+    set_input_delay  {*}$scan_clock -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$scan_clock -min 0       [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_clock -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_clock -min 0       [get_ports "scan_out\[$chain\]"]
+}
 
 # --------------------------------------------------------------------------
 # Crossings between clk_core and clk_wg

@@ -118,14 +118,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Chains 8i to 8i+6 are lane i's on clk_core and chain 8i+7 is its clk_wg
-# chain. Chains 64 to 78 hold the top's clk_core flops and chain 79 its
-# clk_cfg flops.
-for {set chain 0} {$chain < 80} {incr chain} {
-    if {$chain == 79} {
+# Each lane's chains come first, lane by lane, with the last of each lane on
+# clk_wg. The top's own sixteen follow, the last of them on clk_cfg.
+set chains      [llength [get_ports scan_in*]]
+set lane_chains [expr {($chains - 16) / 8}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$chain == $chains - 1} {
         set scan_clock $cfg_clock
-    } elseif {$chain < 64 && $chain % 8 == 7} {
-        set scan_clock [at_mean_arrival clk_wg[expr {$chain / 8}]]
+    } elseif {$chain < 8 * $lane_chains && $chain % $lane_chains == $lane_chains - 1} {
+        set scan_clock [at_mean_arrival clk_wg[expr {$chain / $lane_chains}]]
     } else {
         set scan_clock $core_clock
     }
