@@ -95,94 +95,51 @@ reason = "asynchronous waveform reset pins, synchronized inside their lanes"
 # Power
 # --------------------------------------------------------------------------
 
-# Each rail has 16 um bumps at a 50 um pitch in rows at y = 35.5, 85.5 and
-# 135.5 um, with VSS 25 um east of VDD, so that a VDD and a VSS column lie
-# over the frame SRAMs. A bump feeds the two M9 straps of its rail under it,
-# each at five points across the pad. The points follow the top grid's M9
-# straps (offset 3.0 um, pitch 12.5 um from the core edge at 1.08 um).
+# The bump plan of the power grid stage for the current outline: 16 um bumps
+# at 50 um for each rail, VSS offset by half a pitch both ways, one VDD
+# column over the frame channel. Each bump feeds its M9 strap at nine points
+# under the pad. The points are taken again whenever the outline changes.
 [power]
 sources.VDD = [
-    ["M9",   4.88,  27.5], ["M9",   4.88,  31.5], ["M9",   4.88,  35.5], ["M9",   4.88,  39.5], ["M9",   4.88,  43.5],
-    ["M9",  17.38,  27.5], ["M9",  17.38,  31.5], ["M9",  17.38,  35.5], ["M9",  17.38,  39.5], ["M9",  17.38,  43.5],
-    ["M9",  54.88,  27.5], ["M9",  54.88,  31.5], ["M9",  54.88,  35.5], ["M9",  54.88,  39.5], ["M9",  54.88,  43.5],
-    ["M9",  67.38,  27.5], ["M9",  67.38,  31.5], ["M9",  67.38,  35.5], ["M9",  67.38,  39.5], ["M9",  67.38,  43.5],
-    ["M9", 104.88,  27.5], ["M9", 104.88,  31.5], ["M9", 104.88,  35.5], ["M9", 104.88,  39.5], ["M9", 104.88,  43.5],
-    ["M9", 117.38,  27.5], ["M9", 117.38,  31.5], ["M9", 117.38,  35.5], ["M9", 117.38,  39.5], ["M9", 117.38,  43.5],
-    ["M9", 154.88,  27.5], ["M9", 154.88,  31.5], ["M9", 154.88,  35.5], ["M9", 154.88,  39.5], ["M9", 154.88,  43.5],
-    ["M9", 167.38,  27.5], ["M9", 167.38,  31.5], ["M9", 167.38,  35.5], ["M9", 167.38,  39.5], ["M9", 167.38,  43.5],
-    ["M9", 204.88,  27.5], ["M9", 204.88,  31.5], ["M9", 204.88,  35.5], ["M9", 204.88,  39.5], ["M9", 204.88,  43.5],
-    ["M9", 217.38,  27.5], ["M9", 217.38,  31.5], ["M9", 217.38,  35.5], ["M9", 217.38,  39.5], ["M9", 217.38,  43.5],
-    ["M9", 254.88,  27.5], ["M9", 254.88,  31.5], ["M9", 254.88,  35.5], ["M9", 254.88,  39.5], ["M9", 254.88,  43.5],
-    ["M9", 267.38,  27.5], ["M9", 267.38,  31.5], ["M9", 267.38,  35.5], ["M9", 267.38,  39.5], ["M9", 267.38,  43.5],
-    ["M9", 304.88,  27.5], ["M9", 304.88,  31.5], ["M9", 304.88,  35.5], ["M9", 304.88,  39.5], ["M9", 304.88,  43.5],
-    ["M9", 317.38,  27.5], ["M9", 317.38,  31.5], ["M9", 317.38,  35.5], ["M9", 317.38,  39.5], ["M9", 317.38,  43.5],
-    ["M9",   4.88,  77.5], ["M9",   4.88,  81.5], ["M9",   4.88,  85.5], ["M9",   4.88,  89.5], ["M9",   4.88,  93.5],
-    ["M9",  17.38,  77.5], ["M9",  17.38,  81.5], ["M9",  17.38,  85.5], ["M9",  17.38,  89.5], ["M9",  17.38,  93.5],
-    ["M9",  54.88,  77.5], ["M9",  54.88,  81.5], ["M9",  54.88,  85.5], ["M9",  54.88,  89.5], ["M9",  54.88,  93.5],
-    ["M9",  67.38,  77.5], ["M9",  67.38,  81.5], ["M9",  67.38,  85.5], ["M9",  67.38,  89.5], ["M9",  67.38,  93.5],
-    ["M9", 104.88,  77.5], ["M9", 104.88,  81.5], ["M9", 104.88,  85.5], ["M9", 104.88,  89.5], ["M9", 104.88,  93.5],
-    ["M9", 117.38,  77.5], ["M9", 117.38,  81.5], ["M9", 117.38,  85.5], ["M9", 117.38,  89.5], ["M9", 117.38,  93.5],
-    ["M9", 154.88,  77.5], ["M9", 154.88,  81.5], ["M9", 154.88,  85.5], ["M9", 154.88,  89.5], ["M9", 154.88,  93.5],
-    ["M9", 167.38,  77.5], ["M9", 167.38,  81.5], ["M9", 167.38,  85.5], ["M9", 167.38,  89.5], ["M9", 167.38,  93.5],
-    ["M9", 204.88,  77.5], ["M9", 204.88,  81.5], ["M9", 204.88,  85.5], ["M9", 204.88,  89.5], ["M9", 204.88,  93.5],
-    ["M9", 217.38,  77.5], ["M9", 217.38,  81.5], ["M9", 217.38,  85.5], ["M9", 217.38,  89.5], ["M9", 217.38,  93.5],
-    ["M9", 254.88,  77.5], ["M9", 254.88,  81.5], ["M9", 254.88,  85.5], ["M9", 254.88,  89.5], ["M9", 254.88,  93.5],
-    ["M9", 267.38,  77.5], ["M9", 267.38,  81.5], ["M9", 267.38,  85.5], ["M9", 267.38,  89.5], ["M9", 267.38,  93.5],
-    ["M9", 304.88,  77.5], ["M9", 304.88,  81.5], ["M9", 304.88,  85.5], ["M9", 304.88,  89.5], ["M9", 304.88,  93.5],
-    ["M9", 317.38,  77.5], ["M9", 317.38,  81.5], ["M9", 317.38,  85.5], ["M9", 317.38,  89.5], ["M9", 317.38,  93.5],
-    ["M9",   4.88, 127.5], ["M9",   4.88, 131.5], ["M9",   4.88, 135.5], ["M9",   4.88, 139.5], ["M9",   4.88, 143.5],
-    ["M9",  17.38, 127.5], ["M9",  17.38, 131.5], ["M9",  17.38, 135.5], ["M9",  17.38, 139.5], ["M9",  17.38, 143.5],
-    ["M9",  54.88, 127.5], ["M9",  54.88, 131.5], ["M9",  54.88, 135.5], ["M9",  54.88, 139.5], ["M9",  54.88, 143.5],
-    ["M9",  67.38, 127.5], ["M9",  67.38, 131.5], ["M9",  67.38, 135.5], ["M9",  67.38, 139.5], ["M9",  67.38, 143.5],
-    ["M9", 104.88, 127.5], ["M9", 104.88, 131.5], ["M9", 104.88, 135.5], ["M9", 104.88, 139.5], ["M9", 104.88, 143.5],
-    ["M9", 117.38, 127.5], ["M9", 117.38, 131.5], ["M9", 117.38, 135.5], ["M9", 117.38, 139.5], ["M9", 117.38, 143.5],
-    ["M9", 154.88, 127.5], ["M9", 154.88, 131.5], ["M9", 154.88, 135.5], ["M9", 154.88, 139.5], ["M9", 154.88, 143.5],
-    ["M9", 167.38, 127.5], ["M9", 167.38, 131.5], ["M9", 167.38, 135.5], ["M9", 167.38, 139.5], ["M9", 167.38, 143.5],
-    ["M9", 204.88, 127.5], ["M9", 204.88, 131.5], ["M9", 204.88, 135.5], ["M9", 204.88, 139.5], ["M9", 204.88, 143.5],
-    ["M9", 217.38, 127.5], ["M9", 217.38, 131.5], ["M9", 217.38, 135.5], ["M9", 217.38, 139.5], ["M9", 217.38, 143.5],
-    ["M9", 254.88, 127.5], ["M9", 254.88, 131.5], ["M9", 254.88, 135.5], ["M9", 254.88, 139.5], ["M9", 254.88, 143.5],
-    ["M9", 267.38, 127.5], ["M9", 267.38, 131.5], ["M9", 267.38, 135.5], ["M9", 267.38, 139.5], ["M9", 267.38, 143.5],
-    ["M9", 304.88, 127.5], ["M9", 304.88, 131.5], ["M9", 304.88, 135.5], ["M9", 304.88, 139.5], ["M9", 304.88, 143.5],
-    ["M9", 317.38, 127.5], ["M9", 317.38, 131.5], ["M9", 317.38, 135.5], ["M9", 317.38, 139.5], ["M9", 317.38, 143.5],
+    ["M9",  32.280,  17.000], ["M9",  32.280,  19.000], ["M9",  32.280,  21.000], ["M9",  32.280,  23.000], ["M9",  32.280,  25.000], ["M9",  32.280,  27.000], ["M9",  32.280,  29.000], ["M9",  32.280,  31.000], ["M9",  32.280,  33.000],
+    ["M9",  82.280,  17.000], ["M9",  82.280,  19.000], ["M9",  82.280,  21.000], ["M9",  82.280,  23.000], ["M9",  82.280,  25.000], ["M9",  82.280,  27.000], ["M9",  82.280,  29.000], ["M9",  82.280,  31.000], ["M9",  82.280,  33.000],
+    ["M9", 132.280,  17.000], ["M9", 132.280,  19.000], ["M9", 132.280,  21.000], ["M9", 132.280,  23.000], ["M9", 132.280,  25.000], ["M9", 132.280,  27.000], ["M9", 132.280,  29.000], ["M9", 132.280,  31.000], ["M9", 132.280,  33.000],
+    ["M9", 182.280,  17.000], ["M9", 182.280,  19.000], ["M9", 182.280,  21.000], ["M9", 182.280,  23.000], ["M9", 182.280,  25.000], ["M9", 182.280,  27.000], ["M9", 182.280,  29.000], ["M9", 182.280,  31.000], ["M9", 182.280,  33.000],
+    ["M9", 232.280,  17.000], ["M9", 232.280,  19.000], ["M9", 232.280,  21.000], ["M9", 232.280,  23.000], ["M9", 232.280,  25.000], ["M9", 232.280,  27.000], ["M9", 232.280,  29.000], ["M9", 232.280,  31.000], ["M9", 232.280,  33.000],
+    ["M9", 282.280,  17.000], ["M9", 282.280,  19.000], ["M9", 282.280,  21.000], ["M9", 282.280,  23.000], ["M9", 282.280,  25.000], ["M9", 282.280,  27.000], ["M9", 282.280,  29.000], ["M9", 282.280,  31.000], ["M9", 282.280,  33.000],
+    ["M9", 332.280,  17.000], ["M9", 332.280,  19.000], ["M9", 332.280,  21.000], ["M9", 332.280,  23.000], ["M9", 332.280,  25.000], ["M9", 332.280,  27.000], ["M9", 332.280,  29.000], ["M9", 332.280,  31.000], ["M9", 332.280,  33.000],
+    ["M9",  32.280,  67.000], ["M9",  32.280,  69.000], ["M9",  32.280,  71.000], ["M9",  32.280,  73.000], ["M9",  32.280,  75.000], ["M9",  32.280,  77.000], ["M9",  32.280,  79.000], ["M9",  32.280,  81.000], ["M9",  32.280,  83.000],
+    ["M9",  82.280,  67.000], ["M9",  82.280,  69.000], ["M9",  82.280,  71.000], ["M9",  82.280,  73.000], ["M9",  82.280,  75.000], ["M9",  82.280,  77.000], ["M9",  82.280,  79.000], ["M9",  82.280,  81.000], ["M9",  82.280,  83.000],
+    ["M9", 132.280,  67.000], ["M9", 132.280,  69.000], ["M9", 132.280,  71.000], ["M9", 132.280,  73.000], ["M9", 132.280,  75.000], ["M9", 132.280,  77.000], ["M9", 132.280,  79.000], ["M9", 132.280,  81.000], ["M9", 132.280,  83.000],
+    ["M9", 182.280,  67.000], ["M9", 182.280,  69.000], ["M9", 182.280,  71.000], ["M9", 182.280,  73.000], ["M9", 182.280,  75.000], ["M9", 182.280,  77.000], ["M9", 182.280,  79.000], ["M9", 182.280,  81.000], ["M9", 182.280,  83.000],
+    ["M9", 232.280,  67.000], ["M9", 232.280,  69.000], ["M9", 232.280,  71.000], ["M9", 232.280,  73.000], ["M9", 232.280,  75.000], ["M9", 232.280,  77.000], ["M9", 232.280,  79.000], ["M9", 232.280,  81.000], ["M9", 232.280,  83.000],
+    ["M9", 282.280,  67.000], ["M9", 282.280,  69.000], ["M9", 282.280,  71.000], ["M9", 282.280,  73.000], ["M9", 282.280,  75.000], ["M9", 282.280,  77.000], ["M9", 282.280,  79.000], ["M9", 282.280,  81.000], ["M9", 282.280,  83.000],
+    ["M9", 332.280,  67.000], ["M9", 332.280,  69.000], ["M9", 332.280,  71.000], ["M9", 332.280,  73.000], ["M9", 332.280,  75.000], ["M9", 332.280,  77.000], ["M9", 332.280,  79.000], ["M9", 332.280,  81.000], ["M9", 332.280,  83.000],
+    ["M9",  32.280, 117.000], ["M9",  32.280, 119.000], ["M9",  32.280, 121.000], ["M9",  32.280, 123.000], ["M9",  32.280, 125.000], ["M9",  32.280, 127.000], ["M9",  32.280, 129.000], ["M9",  32.280, 131.000], ["M9",  32.280, 133.000],
+    ["M9",  82.280, 117.000], ["M9",  82.280, 119.000], ["M9",  82.280, 121.000], ["M9",  82.280, 123.000], ["M9",  82.280, 125.000], ["M9",  82.280, 127.000], ["M9",  82.280, 129.000], ["M9",  82.280, 131.000], ["M9",  82.280, 133.000],
+    ["M9", 132.280, 117.000], ["M9", 132.280, 119.000], ["M9", 132.280, 121.000], ["M9", 132.280, 123.000], ["M9", 132.280, 125.000], ["M9", 132.280, 127.000], ["M9", 132.280, 129.000], ["M9", 132.280, 131.000], ["M9", 132.280, 133.000],
+    ["M9", 182.280, 117.000], ["M9", 182.280, 119.000], ["M9", 182.280, 121.000], ["M9", 182.280, 123.000], ["M9", 182.280, 125.000], ["M9", 182.280, 127.000], ["M9", 182.280, 129.000], ["M9", 182.280, 131.000], ["M9", 182.280, 133.000],
+    ["M9", 232.280, 117.000], ["M9", 232.280, 119.000], ["M9", 232.280, 121.000], ["M9", 232.280, 123.000], ["M9", 232.280, 125.000], ["M9", 232.280, 127.000], ["M9", 232.280, 129.000], ["M9", 232.280, 131.000], ["M9", 232.280, 133.000],
+    ["M9", 282.280, 117.000], ["M9", 282.280, 119.000], ["M9", 282.280, 121.000], ["M9", 282.280, 123.000], ["M9", 282.280, 125.000], ["M9", 282.280, 127.000], ["M9", 282.280, 129.000], ["M9", 282.280, 131.000], ["M9", 282.280, 133.000],
+    ["M9", 332.280, 117.000], ["M9", 332.280, 119.000], ["M9", 332.280, 121.000], ["M9", 332.280, 123.000], ["M9", 332.280, 125.000], ["M9", 332.280, 127.000], ["M9", 332.280, 129.000], ["M9", 332.280, 131.000], ["M9", 332.280, 133.000],
 ]
 sources.VSS = [
-    ["M9",  33.08,  27.5], ["M9",  33.08,  31.5], ["M9",  33.08,  35.5], ["M9",  33.08,  39.5], ["M9",  33.08,  43.5],
-    ["M9",  45.58,  27.5], ["M9",  45.58,  31.5], ["M9",  45.58,  35.5], ["M9",  45.58,  39.5], ["M9",  45.58,  43.5],
-    ["M9",  83.08,  27.5], ["M9",  83.08,  31.5], ["M9",  83.08,  35.5], ["M9",  83.08,  39.5], ["M9",  83.08,  43.5],
-    ["M9",  95.58,  27.5], ["M9",  95.58,  31.5], ["M9",  95.58,  35.5], ["M9",  95.58,  39.5], ["M9",  95.58,  43.5],
-    ["M9", 133.08,  27.5], ["M9", 133.08,  31.5], ["M9", 133.08,  35.5], ["M9", 133.08,  39.5], ["M9", 133.08,  43.5],
-    ["M9", 145.58,  27.5], ["M9", 145.58,  31.5], ["M9", 145.58,  35.5], ["M9", 145.58,  39.5], ["M9", 145.58,  43.5],
-    ["M9", 183.08,  27.5], ["M9", 183.08,  31.5], ["M9", 183.08,  35.5], ["M9", 183.08,  39.5], ["M9", 183.08,  43.5],
-    ["M9", 195.58,  27.5], ["M9", 195.58,  31.5], ["M9", 195.58,  35.5], ["M9", 195.58,  39.5], ["M9", 195.58,  43.5],
-    ["M9", 233.08,  27.5], ["M9", 233.08,  31.5], ["M9", 233.08,  35.5], ["M9", 233.08,  39.5], ["M9", 233.08,  43.5],
-    ["M9", 245.58,  27.5], ["M9", 245.58,  31.5], ["M9", 245.58,  35.5], ["M9", 245.58,  39.5], ["M9", 245.58,  43.5],
-    ["M9", 283.08,  27.5], ["M9", 283.08,  31.5], ["M9", 283.08,  35.5], ["M9", 283.08,  39.5], ["M9", 283.08,  43.5],
-    ["M9", 295.58,  27.5], ["M9", 295.58,  31.5], ["M9", 295.58,  35.5], ["M9", 295.58,  39.5], ["M9", 295.58,  43.5],
-    ["M9", 333.08,  27.5], ["M9", 333.08,  31.5], ["M9", 333.08,  35.5], ["M9", 333.08,  39.5], ["M9", 333.08,  43.5],
-    ["M9",  33.08,  77.5], ["M9",  33.08,  81.5], ["M9",  33.08,  85.5], ["M9",  33.08,  89.5], ["M9",  33.08,  93.5],
-    ["M9",  45.58,  77.5], ["M9",  45.58,  81.5], ["M9",  45.58,  85.5], ["M9",  45.58,  89.5], ["M9",  45.58,  93.5],
-    ["M9",  83.08,  77.5], ["M9",  83.08,  81.5], ["M9",  83.08,  85.5], ["M9",  83.08,  89.5], ["M9",  83.08,  93.5],
-    ["M9",  95.58,  77.5], ["M9",  95.58,  81.5], ["M9",  95.58,  85.5], ["M9",  95.58,  89.5], ["M9",  95.58,  93.5],
-    ["M9", 133.08,  77.5], ["M9", 133.08,  81.5], ["M9", 133.08,  85.5], ["M9", 133.08,  89.5], ["M9", 133.08,  93.5],
-    ["M9", 145.58,  77.5], ["M9", 145.58,  81.5], ["M9", 145.58,  85.5], ["M9", 145.58,  89.5], ["M9", 145.58,  93.5],
-    ["M9", 183.08,  77.5], ["M9", 183.08,  81.5], ["M9", 183.08,  85.5], ["M9", 183.08,  89.5], ["M9", 183.08,  93.5],
-    ["M9", 195.58,  77.5], ["M9", 195.58,  81.5], ["M9", 195.58,  85.5], ["M9", 195.58,  89.5], ["M9", 195.58,  93.5],
-    ["M9", 233.08,  77.5], ["M9", 233.08,  81.5], ["M9", 233.08,  85.5], ["M9", 233.08,  89.5], ["M9", 233.08,  93.5],
-    ["M9", 245.58,  77.5], ["M9", 245.58,  81.5], ["M9", 245.58,  85.5], ["M9", 245.58,  89.5], ["M9", 245.58,  93.5],
-    ["M9", 283.08,  77.5], ["M9", 283.08,  81.5], ["M9", 283.08,  85.5], ["M9", 283.08,  89.5], ["M9", 283.08,  93.5],
-    ["M9", 295.58,  77.5], ["M9", 295.58,  81.5], ["M9", 295.58,  85.5], ["M9", 295.58,  89.5], ["M9", 295.58,  93.5],
-    ["M9", 333.08,  77.5], ["M9", 333.08,  81.5], ["M9", 333.08,  85.5], ["M9", 333.08,  89.5], ["M9", 333.08,  93.5],
-    ["M9",  33.08, 127.5], ["M9",  33.08, 131.5], ["M9",  33.08, 135.5], ["M9",  33.08, 139.5], ["M9",  33.08, 143.5],
-    ["M9",  45.58, 127.5], ["M9",  45.58, 131.5], ["M9",  45.58, 135.5], ["M9",  45.58, 139.5], ["M9",  45.58, 143.5],
-    ["M9",  83.08, 127.5], ["M9",  83.08, 131.5], ["M9",  83.08, 135.5], ["M9",  83.08, 139.5], ["M9",  83.08, 143.5],
-    ["M9",  95.58, 127.5], ["M9",  95.58, 131.5], ["M9",  95.58, 135.5], ["M9",  95.58, 139.5], ["M9",  95.58, 143.5],
-    ["M9", 133.08, 127.5], ["M9", 133.08, 131.5], ["M9", 133.08, 135.5], ["M9", 133.08, 139.5], ["M9", 133.08, 143.5],
-    ["M9", 145.58, 127.5], ["M9", 145.58, 131.5], ["M9", 145.58, 135.5], ["M9", 145.58, 139.5], ["M9", 145.58, 143.5],
-    ["M9", 183.08, 127.5], ["M9", 183.08, 131.5], ["M9", 183.08, 135.5], ["M9", 183.08, 139.5], ["M9", 183.08, 143.5],
-    ["M9", 195.58, 127.5], ["M9", 195.58, 131.5], ["M9", 195.58, 135.5], ["M9", 195.58, 139.5], ["M9", 195.58, 143.5],
-    ["M9", 233.08, 127.5], ["M9", 233.08, 131.5], ["M9", 233.08, 135.5], ["M9", 233.08, 139.5], ["M9", 233.08, 143.5],
-    ["M9", 245.58, 127.5], ["M9", 245.58, 131.5], ["M9", 245.58, 135.5], ["M9", 245.58, 139.5], ["M9", 245.58, 143.5],
-    ["M9", 283.08, 127.5], ["M9", 283.08, 131.5], ["M9", 283.08, 135.5], ["M9", 283.08, 139.5], ["M9", 283.08, 143.5],
-    ["M9", 295.58, 127.5], ["M9", 295.58, 131.5], ["M9", 295.58, 135.5], ["M9", 295.58, 139.5], ["M9", 295.58, 143.5],
-    ["M9", 333.08, 127.5], ["M9", 333.08, 131.5], ["M9", 333.08, 135.5], ["M9", 333.08, 139.5], ["M9", 333.08, 143.5],
+    ["M9",  54.080,  42.000], ["M9",  54.080,  44.000], ["M9",  54.080,  46.000], ["M9",  54.080,  48.000], ["M9",  54.080,  50.000], ["M9",  54.080,  52.000], ["M9",  54.080,  54.000], ["M9",  54.080,  56.000], ["M9",  54.080,  58.000],
+    ["M9", 104.080,  42.000], ["M9", 104.080,  44.000], ["M9", 104.080,  46.000], ["M9", 104.080,  48.000], ["M9", 104.080,  50.000], ["M9", 104.080,  52.000], ["M9", 104.080,  54.000], ["M9", 104.080,  56.000], ["M9", 104.080,  58.000],
+    ["M9", 154.080,  42.000], ["M9", 154.080,  44.000], ["M9", 154.080,  46.000], ["M9", 154.080,  48.000], ["M9", 154.080,  50.000], ["M9", 154.080,  52.000], ["M9", 154.080,  54.000], ["M9", 154.080,  56.000], ["M9", 154.080,  58.000],
+    ["M9", 204.080,  42.000], ["M9", 204.080,  44.000], ["M9", 204.080,  46.000], ["M9", 204.080,  48.000], ["M9", 204.080,  50.000], ["M9", 204.080,  52.000], ["M9", 204.080,  54.000], ["M9", 204.080,  56.000], ["M9", 204.080,  58.000],
+    ["M9", 254.080,  42.000], ["M9", 254.080,  44.000], ["M9", 254.080,  46.000], ["M9", 254.080,  48.000], ["M9", 254.080,  50.000], ["M9", 254.080,  52.000], ["M9", 254.080,  54.000], ["M9", 254.080,  56.000], ["M9", 254.080,  58.000],
+    ["M9", 304.080,  42.000], ["M9", 304.080,  44.000], ["M9", 304.080,  46.000], ["M9", 304.080,  48.000], ["M9", 304.080,  50.000], ["M9", 304.080,  52.000], ["M9", 304.080,  54.000], ["M9", 304.080,  56.000], ["M9", 304.080,  58.000],
+    ["M9",  54.080,  92.000], ["M9",  54.080,  94.000], ["M9",  54.080,  96.000], ["M9",  54.080,  98.000], ["M9",  54.080, 100.000], ["M9",  54.080, 102.000], ["M9",  54.080, 104.000], ["M9",  54.080, 106.000], ["M9",  54.080, 108.000],
+    ["M9", 104.080,  92.000], ["M9", 104.080,  94.000], ["M9", 104.080,  96.000], ["M9", 104.080,  98.000], ["M9", 104.080, 100.000], ["M9", 104.080, 102.000], ["M9", 104.080, 104.000], ["M9", 104.080, 106.000], ["M9", 104.080, 108.000],
+    ["M9", 154.080,  92.000], ["M9", 154.080,  94.000], ["M9", 154.080,  96.000], ["M9", 154.080,  98.000], ["M9", 154.080, 100.000], ["M9", 154.080, 102.000], ["M9", 154.080, 104.000], ["M9", 154.080, 106.000], ["M9", 154.080, 108.000],
+    ["M9", 204.080,  92.000], ["M9", 204.080,  94.000], ["M9", 204.080,  96.000], ["M9", 204.080,  98.000], ["M9", 204.080, 100.000], ["M9", 204.080, 102.000], ["M9", 204.080, 104.000], ["M9", 204.080, 106.000], ["M9", 204.080, 108.000],
+    ["M9", 254.080,  92.000], ["M9", 254.080,  94.000], ["M9", 254.080,  96.000], ["M9", 254.080,  98.000], ["M9", 254.080, 100.000], ["M9", 254.080, 102.000], ["M9", 254.080, 104.000], ["M9", 254.080, 106.000], ["M9", 254.080, 108.000],
+    ["M9", 304.080,  92.000], ["M9", 304.080,  94.000], ["M9", 304.080,  96.000], ["M9", 304.080,  98.000], ["M9", 304.080, 100.000], ["M9", 304.080, 102.000], ["M9", 304.080, 104.000], ["M9", 304.080, 106.000], ["M9", 304.080, 108.000],
+    ["M9",  54.080, 142.000], ["M9",  54.080, 144.000], ["M9",  54.080, 146.000], ["M9",  54.080, 148.000], ["M9",  54.080, 150.000], ["M9",  54.080, 152.000], ["M9",  54.080, 154.000], ["M9",  54.080, 156.000], ["M9",  54.080, 158.000],
+    ["M9", 104.080, 142.000], ["M9", 104.080, 144.000], ["M9", 104.080, 146.000], ["M9", 104.080, 148.000], ["M9", 104.080, 150.000], ["M9", 104.080, 152.000], ["M9", 104.080, 154.000], ["M9", 104.080, 156.000], ["M9", 104.080, 158.000],
+    ["M9", 154.080, 142.000], ["M9", 154.080, 144.000], ["M9", 154.080, 146.000], ["M9", 154.080, 148.000], ["M9", 154.080, 150.000], ["M9", 154.080, 152.000], ["M9", 154.080, 154.000], ["M9", 154.080, 156.000], ["M9", 154.080, 158.000],
+    ["M9", 204.080, 142.000], ["M9", 204.080, 144.000], ["M9", 204.080, 146.000], ["M9", 204.080, 148.000], ["M9", 204.080, 150.000], ["M9", 204.080, 152.000], ["M9", 204.080, 154.000], ["M9", 204.080, 156.000], ["M9", 204.080, 158.000],
+    ["M9", 254.080, 142.000], ["M9", 254.080, 144.000], ["M9", 254.080, 146.000], ["M9", 254.080, 148.000], ["M9", 254.080, 150.000], ["M9", 254.080, 152.000], ["M9", 254.080, 154.000], ["M9", 254.080, 156.000], ["M9", 254.080, 158.000],
+    ["M9", 304.080, 142.000], ["M9", 304.080, 144.000], ["M9", 304.080, 146.000], ["M9", 304.080, 148.000], ["M9", 304.080, 150.000], ["M9", 304.080, 152.000], ["M9", 304.080, 154.000], ["M9", 304.080, 156.000], ["M9", 304.080, 158.000],
 ]
