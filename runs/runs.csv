@@ -1,0 +1,7 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,record
+flow-lane-chains-1,gpe_lane,place,before 8becf54,,,,,,,,,runs/flow-lane-chains-1.rst
+flow-top-pdn-1,vinca_gpe,pdn,before 3d64a43,,,,,,,,,runs/flow-top-pdn-1.rst
+flow-top-place-1,vinca_gpe,place,661e71b,-899.6,-9172.0,,0.0987,,4130.7,28901,47.8,runs/flow-top-place-1.rst
+flow-checks-1,both,checks,b40bd57,,,,,,,,,runs/flow-checks-1.rst
+flow-lane-place-2,gpe_lane,place,be716bd,68.6,0.0,,0.0998,,3181.5,20286,59.8,runs/flow-place-2.rst
+flow-top-place-2,vinca_gpe,place,be716bd,46.4,0.0,,0.0995,,4129.1,29243,47.3,runs/flow-place-2.rst
