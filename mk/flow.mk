@@ -210,7 +210,7 @@ $(OUT)/place/stamp: $(OUT)/global_place/stamp FORCE
 	    $(PNR_RUN) -threads $(PLACE_THREADS) flow/place.tcl)
 
 PLACE_THREADS ?= $(PNR_THREADS)
-IMAGE_WIDTH   ?= 1200
+IMAGE_WIDTH   ?= 1600
 
 # --------------------------------------------------------------------------
 # Views of the placed lane
@@ -230,8 +230,9 @@ image: $(OUT)/place/stamp
 	@mkdir -p $(OUT)/image
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/place/$(DESIGN).def \
 	LAYOUT_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
-	LAYOUT_PNG=$(OUT)/image/$(DESIGN).png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
+	LAYOUT_PNG=$(OUT)/image/full.png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
 	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
+	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN).png
 
 # --------------------------------------------------------------------------
 # Checks

@@ -8,16 +8,12 @@ flow-top-pdn-1: top power grid
 
 The first top grid had M5 and M6 straps in the band, M8 and M9 over the
 whole die, and stacked vias from M8 to M5 and from M9 to M6, since M8 runs
-parallel to M6. The grid generator stopped::
-
-    [WARNING PDN-0178] Remaining channel (1.0800, 1.0710) - (131.2780, 174.9210) on M6 for nets: VDD, VSS
-    [ERROR PDN-0179] Unable to repair all channels.
-
-and its connectivity check showed the lanes cut off from the band, and
-three end cells on the first row above the keep-out with no VSS::
-
-    [WARNING PSM-9098] Cut off from the main part of net VSS: 4 part(s) with 3 cell and 8 block pins.
-    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_160_2_Left_606/VSS at location (21.924um, 44.280um).
+parallel to M6. The grid generator stopped because it could not fill the
+channels that it found without M6 straps, which covered the whole band.
+Its connectivity check showed the eight lanes' VSS pins joined to one
+another and to the M9 port but cut off from the band, and three end cells
+on the first row above the keep-out with no VSS. The log lines stand in
+``tools/logs/pdn_top_first.txt``.
 
 The stacks did not form, so neither the band nor the lanes' M6 pins reached
 the mesh. The row on the keep-out's north edge has its rail on the blocked
@@ -34,7 +30,7 @@ The table below compares the two runs.
 ==============================  ==============  ==============
 Figure                          Before          After
 ==============================  ==============  ==============
-Grid built                      no (PDN-0179)   yes
+Grid built                      no              yes
 Lane supply pins on the mesh    no              yes
 check_power_grid VDD and VSS    not reached     pass
 ==============================  ==============  ==============
