@@ -15,16 +15,34 @@ file mkdir [file dirname $::env(STAGE_OUT)]
 # Constraints that match nothing
 # --------------------------------------------------------------------------
 
-# Each object query of the SDC is wrapped so that an empty answer is kept.
+# Each object query of the SDC is wrapped, and every pattern that it names
+# is looked up alone, so that a list with one dead name is caught too.
 set empty_queries {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query sdc_$query
     proc $query {args} [string map [list QUERY $query] {
-        set found [sdc_QUERY {*}$args]
-        if {[llength $found] == 0} {
-            lappend ::empty_queries "QUERY $args"
+        set patterns {}
+        set options {}
+        set by_objects 0
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            if {$word in {-of_objects -filter}} {
+                set by_objects [expr {$by_objects || $word eq "-of_objects"}]
+                lappend options $word [lindex $args [incr index]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
         }
-        return $found
+        if {!$by_objects} {
+            foreach pattern $patterns {
+                if {[llength [sdc_QUERY -quiet {*}$options $pattern]] == 0} {
+                    lappend ::empty_queries "QUERY $pattern"
+                }
+            }
+        }
+        return [sdc_QUERY {*}$args]
     }]
 }
 read_sdc $::env(SDC_FILE)

@@ -152,6 +152,3 @@ def track_positions(tracks, layer, axis, low, high):
 def snap_up(value, grid):
     return round(-(-round(value / grid, 6) // 1) * grid, 4)
 
-
-def snap_down(value, grid):
-    return round((round(value / grid, 6) // 1) * grid, 4)
