@@ -87,9 +87,9 @@ from   = ["rst_core_n", "rst_cfg_n"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer on its own clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_wg*_n"]
-reason = "asynchronous waveform reset pins, synchronized inside their lanes"
+reason = "asynchronous waveform reset pins, passed straight to their lanes, whose own sign-off checks the synchronizers on clk_wg and clk_core_free"
 
 # --------------------------------------------------------------------------
 # Power
