@@ -30,9 +30,12 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("--files", nargs="*", default=[])
     parser.add_argument("--text", nargs="*", default=[])
+    parser.add_argument("--outputs", nargs="*", default=[])
     args = parser.parse_args()
 
-    value = digest(args.files, args.text)
+    # The stamp holds the hash of the inputs and that of the outputs, so a
+    # stage also runs again when one of its results was removed or changed.
+    value = digest(args.files, args.text) + " " + digest(args.outputs, [])
     if args.action == "write":
         with open(args.stamp, "w") as out:
             out.write(value + "\n")

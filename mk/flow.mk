@@ -62,10 +62,12 @@ PNR         = $(PNR_RUN) -threads $(PNR_THREADS)
 quote       = $(foreach word,$(1),'$(word)')
 
 # $(call stage,NAME,INPUT FILES,COMMAND): runs COMMAND unless the stamp of
-# NAME holds the hash of its inputs and settings, and then writes it.
+# NAME holds the hash of its inputs and settings and of its results
+# (STAGE/DESIGN.*), and then writes it.
 define stage
 	@mkdir -p $(OUT)/$(1)
-	@if $(STAMP) check $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT); then \
+	@if $(STAMP) check $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT) \
+	        --outputs $$(ls $(OUT)/$(1)/$(DESIGN).* 2>/dev/null); then \
 	    echo "$(DESIGN) $(1): up to date"; \
 	else \
 	    echo "$(DESIGN) $(1): running"; \
@@ -77,7 +79,8 @@ define stage
 	        exit 1; \
 	    fi; \
 	    echo "$(DESIGN) $(1): done in $$(( $$(date +%s) - start )) s"; \
-	    $(STAMP) write $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT); \
+	    $(STAMP) write $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT) \
+	        --outputs $$(ls $(OUT)/$(1)/$(DESIGN).* 2>/dev/null); \
 	fi
 endef
 
