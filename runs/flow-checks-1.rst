@@ -32,6 +32,8 @@ Check                    Bad input                                   Result
 ``ci_check.tcl``         lane constraints with ``wb_*`` renamed      ``constraint matches nothing: get_ports
                          to ``wb_nothing*``                          wb_nothing*``, 71 outputs without
                                                                      delay, 73 unconstrained endpoints
+``ci_check.tcl``         lane constraints with ``clk_gone`` beside    ``constraint matches nothing: get_ports
+                         the two clock ports of one query            clk_gone`` (after commit 8cfad55)
 ``ci_check.tcl``         lane constraints of d85bd1d, where          ``There is 1 input port missing
                          ``rst_wg_n`` had a bound and no delay       set_input_delay``, ``There are 2
                                                                      unconstrained endpoints``
