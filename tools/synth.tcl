@@ -45,7 +45,7 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 # Build
 # --------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results            > $out/results.rpt
 report_estimate           > $out/estimate.rpt
