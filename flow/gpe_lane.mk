@@ -53,6 +53,14 @@ SCAN_MAX_FLOPS         = 500
 export SCAN_EXCLUDE    = sync_stage
 SCAN_CLOCK_MAP         = clk_core_free=clk_core
 SCAN_GENERATED         =
+SCAN_OUTPUTS           = scan_out
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+EQUIV_CLOCKS           = clk_core clk_core_free clk_wg
+EQUIV_CONSTANTS        = scan_en=0
 
 # --------------------------------------------------------------------------
 # Placement

@@ -14,7 +14,7 @@ ifeq ($(LEVEL),)
 # Level targets
 # --------------------------------------------------------------------------
 
-LANE_STAGES = synth floorplan pdn scan global-place place views image
+LANE_STAGES = synth floorplan pdn scan global-place place views image equiv
 TOP_STAGES  = synth floorplan pdn scan global-place place image
 
 .PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) \
@@ -84,7 +84,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global-place place views image ci check \
+.PHONY: synth floorplan pdn scan global-place place views image ci check equiv \
         lane-views FORCE
 
 synth:        $(OUT)/synth/stamp
@@ -236,6 +236,22 @@ image: $(OUT)/place/stamp
 	LAYOUT_PNG=$(OUT)/image/full.png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
 	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
 	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN).png
+
+# --------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# --------------------------------------------------------------------------
+
+EQUIV_DIR = $(abspath $(realpath $(BUILD)))/$(DESIGN)/equiv
+
+equiv: $(OUT)/place/stamp
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@$(EQUIV_REF_RUN) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
+	    $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	@$(PYTHON) flow/drop_outputs.py --netlist $(OUT)/place/$(DESIGN).v --top $(DESIGN) \
+	    --ports $(SCAN_OUTPUTS) --out $(EQUIV_DIR)/in/net.v
+	@cp -r $(OUT)/synth/stages $(EQUIV_DIR)/in/stages
+	@cd $(EQUIV_DIR) && $(EQUIV_JOB) > job.yaml && \
+	    { $(EQUIV_RUN) > log.txt 2>&1; status=$$?; tail -n 1 log.txt; exit $$status; }
 
 # --------------------------------------------------------------------------
 # Checks
