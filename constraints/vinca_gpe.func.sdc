@@ -14,8 +14,8 @@ set_clock_uncertainty -hold  8    [get_clocks clk_core]
 # clk_cfg
 # --------------------------------------------------------------------------
 
-# clk_cfg is the output of the divider's clock gate, whose enable toggles on
-# every clk_core edge, so the gate passes every second clk_core pulse.
+# clk_cfg is the output of the divider's clock gate, whose enable toggles in
+# every clk_core cycle, so the gate passes every second clk_core pulse.
 create_generated_clock -name clk_cfg -source [get_ports clk_core] \
     -edges {1 2 5} [get_pins u_clock.u_cfg_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 66.7 [get_clocks clk_cfg]
@@ -107,6 +107,7 @@ set_output_delay {*}$cfg_clock -min 0    $axi_outputs
 
 for {set lane 0} {$lane < 8} {incr lane} {
     set wg_clock [at_mean_arrival clk_wg$lane]
+    set wg_clocks($lane) $wg_clock
     set pulse_outputs [get_ports "pulse${lane}_valid pulse${lane}_data\[*\]"]
     set_input_delay  {*}$wg_clock -max 900 [get_ports pulse${lane}_ready]
     set_input_delay  {*}$wg_clock -min 0   [get_ports pulse${lane}_ready]
@@ -128,7 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set scan_clock $cfg_clock
         set budget 667
     } elseif {$chain < 8 * $lane_chains && $chain % $lane_chains == $lane_chains - 1} {
-        set scan_clock [at_mean_arrival clk_wg[expr {$chain / $lane_chains}]]
+        set scan_clock $wg_clocks([expr {$chain / $lane_chains}])
         set budget 600
     } else {
         set scan_clock $core_clock
@@ -152,7 +153,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # replaces their setup check.
 set_input_delay 0 {*}$core_clock [get_ports {rst_core_n rst_cfg_n}]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set_input_delay 0 {*}[at_mean_arrival clk_wg$lane] [get_ports rst_wg${lane}_n]
+    set_input_delay 0 {*}$wg_clocks($lane) [get_ports rst_wg${lane}_n]
 }
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_wg*_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports

@@ -107,6 +107,7 @@ set_output_delay {*}$cfg_clock -min 0    $axi_outputs
 
 for {set lane 0} {$lane < 8} {incr lane} {
     set wg_clock [at_mean_arrival clk_wg$lane]
+    set wg_clocks($lane) $wg_clock
     set pulse_outputs [get_ports "pulse${lane}_valid pulse${lane}_data\[*\]"]
     set_input_delay  {*}$wg_clock -max 3000 [get_ports pulse${lane}_ready]
     set_input_delay  {*}$wg_clock -min 0    [get_ports pulse${lane}_ready]
@@ -126,7 +127,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$chain == $chains - 1} {
         set scan_clock $cfg_clock
     } elseif {$chain < 8 * $lane_chains && $chain % $lane_chains == $lane_chains - 1} {
-        set scan_clock [at_mean_arrival clk_wg[expr {$chain / $lane_chains}]]
+        set scan_clock $wg_clocks([expr {$chain / $lane_chains}])
     } else {
         set scan_clock $core_clock
     }
@@ -148,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # replaces their setup check.
 set_input_delay 0 {*}$core_clock [get_ports {rst_core_n rst_cfg_n}]
 for {set lane 0} {$lane < 8} {incr lane} {
-    set_input_delay 0 {*}[at_mean_arrival clk_wg$lane] [get_ports rst_wg${lane}_n]
+    set_input_delay 0 {*}$wg_clocks($lane) [get_ports rst_wg${lane}_n]
 }
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_wg*_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
