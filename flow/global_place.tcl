@@ -13,6 +13,7 @@ global_placement -density $::env(PLACE_DENSITY)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
 # A register behind a generated clock is also reached by its master, so the
 # generated clock names its domain.
 array set domain {}

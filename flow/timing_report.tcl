@@ -34,4 +34,5 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/limits.rpt
 report_design_area > $report_dir/area.rpt
+report_cell_usage  > $report_dir/cell_usage.rpt
 check_setup -verbose > $report_dir/check_setup.rpt
