@@ -155,7 +155,8 @@
   "model": "model/gpe_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "gpe_lane"
   ],
   "platform": "asap7",
   "flow": {
