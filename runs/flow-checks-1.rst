@@ -34,6 +34,12 @@ Check                    Bad input                                   Result
                                                                      delay, 73 unconstrained endpoints
 ``ci_check.tcl``         lane constraints with ``clk_gone`` beside    ``constraint matches nothing: get_ports
                          the two clock ports of one query            clk_gone`` (after commit 8cfad55)
+``ci_check.tcl``         lane database with one cell's VDD pin       ``supply pin _18796_/VDD is
+                         disconnected                                unconnected``
+``ci_check.tcl``         top database with u_lane3 moved onto        ``macro u_lane3 overlaps u_lane1``,
+                         lanes 1 and 2                               ``... overlaps u_lane2``, ``... lies
+                                                                     outside the core``, and both supply
+                                                                     nets cut
 ``ci_check.tcl``         lane constraints of d85bd1d, where          ``There is 1 input port missing
                          ``rst_wg_n`` had a bound and no delay       set_input_delay``, ``There are 2
                                                                      unconstrained endpoints``
