@@ -23,13 +23,14 @@ gives the structure that produces it, and the floorplan and clocking.
 
 The design has two levels. The lane is hardened once and placed eight
 times, and it is tested where it stands by the top-level testbench
-(instance ``dut.u_lane0``).
+(instance ``dut.u_lane0``). The levels are listed below with their
+synthesized cell counts from run flow-place-2.
 
 =============  ==========  ==========================  =================
-Level          Module      Instances                   Planned cells
+Level          Module      Instances                   Cells
 =============  ==========  ==========================  =================
-Top            vinca_gpe   1                           16,500
-Lane           gpe_lane    u_lane0 to u_lane7          23,000 each
+Top            vinca_gpe   1                           21,921
+Lane           gpe_lane    u_lane0 to u_lane7          18,206 each
 =============  ==========  ==========================  =================
 
 2. Units and Memories
@@ -62,7 +63,8 @@ lane_phase     32 x 32 low-half multiplier, phase and frame update adders,
                write-back register
 lane_amp       Amplitude times angle, rounded and saturated
 lane_queue     QUEUE_DEPTH entries in start-time order, release check
-lane_fifo      8 x 112-bit asynchronous FIFO, Gray pointers, registered output
+lane_fifo      8 x 112-bit asynchronous FIFO, Gray pointers, registered output,
+               read pointer counting delivered commands
 lane_ctrl      Credit return, drop counting, need_clock, waveform reset
                handling
 =============  ==============================================================
@@ -70,8 +72,9 @@ lane_ctrl      Credit return, drop counting, need_clock, waveform reset
 QUEUE_DEPTH is the parameter that moves lane size most. It was planned at
 12, and values from 8 to 16 are accepted. The first lane synthesis gave
 16,118 cells at 12, far under the 23,000-cell estimate, so QUEUE_DEPTH is
-set to 16, the value that comes nearest the estimate. The memories and library cells
-below are used behind wrappers.
+set to 16, the value that comes nearest the estimate. At 16 the lane
+synthesizes to 18,206 cells. The memories and library cells below are used
+behind wrappers.
 
 ================  ==================  =====  ===================================
 Wrapper           Holds               Count  Use
@@ -114,9 +117,12 @@ never held, so clk_cfg runs through every reset and the cfg reset
 synchronizer sees its edges.
 
 clk_cfg_out is clk_cfg forwarded to a north-edge pin through a clock
-buffer at the end of the clk_cfg branch, beside the AXI ports. The AXI
-budgets are taken against it, so an AXI master runs on the block's own
-clk_cfg edges whatever phase the divider has.
+buffer at the end of the clk_cfg branch, beside the AXI ports, so an AXI
+master runs on the block's own clk_cfg edges whatever phase the divider
+has. Like every port budget, the AXI budgets count from the mean arrival of
+the clock at the block's registers, here clk_cfg at the AXI registers. The
+edge at clk_cfg_out is offset from that mean by the skew of the port's own
+branch, which chip integration must allow for.
 
 The block has two modes, each with one SDC per level.
 
@@ -161,33 +167,41 @@ Specification, section 9.
 --------------------------
 
 The top accepts one gate per clk_core cycle. The cycle plan of one gate is
-listed below. Cycle 4 is the lane request cycle C.
+listed below. Cycle 6 is the lane request cycle C.
 
 =====  ============  ================================================================
 Cycle  Where         Step
 =====  ============  ================================================================
-0      top           Skid register, field and order checks
-1      top           Calibration SRAM read
-2      top           Busy map check, hold or issue, credit taken
-3      top           Frame SRAM read address, request registers toward the lane
-4      top to lane   Request and frame word captured in the lane input register (C)
-5-7    lane          Multiply, phase and amplitude (C + 1 to C + 3)
-8      lane          Add, new frame word into the write-back register (C + 4)
-9      lane to top   wb_valid, captured beside the frame SRAM (C + 5)
-10     top           Frame SRAM write, busy bit cleared (C + 6)
+0      top           Skid head, field discard and order check
+1      top           Calibration address register, SRAM read at the end of the cycle
+2      top           Record captured in the read register beside the SRAMs
+3      top           Record stage: busy map lookup, credit, same-frame check, entry
+                     into the ordering unit
+4      top           Issue, frame read address and dispatch registers loaded
+5      top           Frame SRAM read, request registers toward the lane loaded
+6      top to lane   Request and frame word captured in the lane input register (C)
+7-9    lane          Multiply, phase and amplitude (C + 1 to C + 3)
+10     lane          Add, new frame word into the write-back register (C + 4)
+11     lane to top   wb_valid, captured beside the frame SRAM (C + 5)
+12     top           Frame SRAM write, busy bit clear in this cycle (C + 6)
 =====  ============  ================================================================
 
-The frame loop runs from the calibration read to the frame write. It
-crosses the partition boundary twice and takes 10 cycles, which is the
-limit. The busy bit holds a later gate on the frame until the write has
-landed, so a frame read never meets a write of that frame in one cycle.
+The frame loop runs from the frame read in cycle 5 to the frame write in
+cycle 12. It crosses the partition boundary twice and takes 8 cycles,
+within the limit of 10. The busy bit holds a later gate on the frame until
+the write has landed, so dependent gates on one frame issue 8 cycles apart
+and a frame read never meets a write of that frame in one cycle. From the
+calibration read to the frame write is 12 cycles, but no later gate waits
+on the calibration read.
 
-A pulse enters its lane queue at a fixed latency after C. The lane gives
-it as the localparam QUEUE_LATENCY (cycles from C to the first cycle in
-which the entry can be released), which must be at most 6. The top delays
-the release time by the issue-to-queue latency of 2 + 6 = 8 cycles, so a
-gate issued before a value of the release time was formed is in its queue
-when the lane sees that value.
+A request reaches its lane 2 cycles after issue (ISSUE_TO_REQUEST). The
+lane writes a pulse into its queue at the end of C + 4, so the entry can be
+released from C + 5 on. The lane states this as its localparam
+LANE_QUEUE_LATENCY (5), and issue to queue takes 2 + 5 = 7 cycles. The top
+allows the lane up to QUEUE_LATENCY (6) cycles and delays the release time
+by RELEASE_DELAY = 2 + 6 = 8 cycles, so a gate issued before a value of the
+release time was formed is in its queue when the lane sees that value, with
+one cycle to spare.
 
 5.2 Ordering unit
 -----------------
@@ -218,21 +232,35 @@ the ordering unit, so a held gate always has its queue entry. Each lane has
 QUEUE_DEPTH credits, and the lane returns them one per cycle. A gate
 without a credit waits ahead of the ordering unit.
 
-A frame load enters the ordering unit like a writing gate, with priority
-over the new gate of that cycle, and travels the lane pipeline as op LOAD.
-A calibration load is written in a cycle in which its bank is not read.
-After it has waited 16 clk_core cycles, the calibration read stage takes no
-new gate for one cycle, so the load lands within 18 cycles of reaching the
-core side even under full-rate traffic on its bank.
+A load first waits until the gates that were past the gate bus when it
+reached the core side have moved on, so that they see the old word. A
+calibration load waits for at most three gates to be read (skid buffer and
+address stage). A frame load waits for at most six gates to enter the
+ordering unit (skid buffer to record stage), then enters it like a writing
+gate, with priority over the new gate of that cycle, and travels the lane
+pipeline as op LOAD. A calibration load is written in a cycle in which its
+bank is not read. After it has waited 16 clk_core cycles, the calibration
+read stage takes no new gate for one cycle, so full-rate traffic on its
+bank cannot starve it. The gates ahead of a load move only while the
+pipeline moves, so a gate that waits for a credit holds the load too. The
+bounds that follow are given in the Vinca-GPE Interface Specification,
+section 7.3.
 
 5.3 Release time
 ----------------
 
 The release time keeps each lane's pulses in start order. In each cycle the
 candidate is the lower, modulo 2^48, of the oldest held gate's start time
-and the highest start time accepted. The release time becomes the later of
-its previous value and the candidate, so it never decreases, and it is sent
-to the lanes through the 8-cycle delay of section 5.1. A lane releases the
+and the highest start time of the gates that have entered the ordering
+unit (a TWO_QUBIT gate that names one frame twice counts as it is dropped
+there). The highest start is taken at that entry, not at the gate bus,
+because a gate between the gate bus and the ordering unit can wait there
+for a credit for any length of time, and the release delay covers only
+issue to queue. The release time becomes the later of its previous value
+and the candidate, so it never decreases, and it is sent to the lanes
+through the 8-cycle delay of section 5.1. The maximum is formed in three
+register stages and moves at most every second cycle, so it can trail the
+candidate by a cycle, which only delays releases. A lane releases the
 earliest pulse of its queue when its FIFO has room and the pulse's start is
 not later than the release time.
 
@@ -252,12 +280,43 @@ loop cycle by cycle with the busy map and the hold queue.
 The engine issues one gate per cycle, 900 million gates per second, under
 the condition given in the Vinca-GPE Interface Specification, section 6.4.
 The condition follows from three limits of the plan. A gate waits while its
-frame is busy, which lasts up to the 10-cycle frame loop. A TWO_QUBIT gate
-with both frames in one lane needs two reads of one read port, which alone
-would limit such traffic to 450 million gates per second. A lane drains one
-pulse per clk_wg cycle, 500 million per second, so a burst to one lane
-fills its 16 credits and then throttles the gate bus. The workload run of
-the testbench keeps to the condition and reports ``FIGURE gate_rate_mgps``.
+frame is busy, so dependent gates on one frame issue at most once in 8
+cycles. A TWO_QUBIT gate with both frames in one lane needs two reads of
+one read port, which alone would limit such traffic to 450 million gates
+per second. A lane drains one pulse per clk_wg cycle, 500 million per
+second, so a burst to one lane fills its 16 credits and then throttles the
+gate bus. The workload run of the testbench keeps to the condition and
+reports ``FIGURE gate_rate_mgps``.
+
+5.5 Lane port budgets
+---------------------
+
+Every clk_core signal between the top and a lane crosses the boundary in
+one cycle of the plan in section 5.1, from a register on one side to a
+register on the other. The top keeps its registers beside the SRAMs, so the
+part outside the lane is a register or SRAM output and the channel from the
+top band to the lane's west pins. The pulse ports pass the top without a
+register. The lane's constraints give the outside part the budgets below,
+counted from the mean arrival of the port's clock at the lane's registers.
+The lane keeps the rest of the cycle less the setup uncertainty.
+
+===============================  ======  ======  ============================================
+Ports                            Dir     Budget  Outside the lane
+===============================  ======  ======  ============================================
+req_*, release_*, rst_core_n     in      550 ps  Request, release or reset register in the
+                                                 band and the channel to the west pins
+frame_rdata                      in      700 ps  Frame SRAM read in cycle 5 (218 ps clock to
+                                                 output, 240 ps derated) and the short route
+                                                 from the SRAM level with the lane
+wb_*                             out     500 ps  Route to the write-back register beside the
+                                                 frame SRAM, and its setup
+credit_return, pulse_dropped,    out     550 ps  Channel to the dispatch and status registers
+wg_in_reset
+need_clock                       out     600 ps  Route to the lane's enable register beside
+                                                 its gate at the clock root
+pulse_valid, pulse_data,         out,    950 ps  The top's 900 ps at its pulse ports and
+pulse_ready                      in              50 ps from the strip's east edge to them
+===============================  ======  ======  ============================================
 
 6. Clock Structure
 ==================
@@ -301,9 +360,9 @@ while a register at leaf latency would present its enable late. Each
 enable therefore leaves a flip-flop placed beside its gate and reaches the
 gate with no logic between them, in one clk_core cycle. The enable is set
 one cycle ahead of the first edge that needs the clock. For a lane this is
-the issue decision in cycle 2, which opens the gate for the request
-registers at the end of cycle 3, and the gate stays open through the frame
-write in cycle 10 and while need_clock is 1.
+the issue decision in cycle 4, which opens the gate for the frame read and
+the request registers at the end of cycle 5, and the gate stays open
+through the frame write in cycle 12 and while need_clock is 1.
 
 Each waveform clock enters on the east edge beside its lane and clocks only
 the FIFO read side and the output registers of that lane.
@@ -328,8 +387,8 @@ the height. It holds the PLL and carries no cells, pins or signal routing.
 The eight lanes are strips stacked north to south along the east edge,
 lane 0 southmost, each a whole number of rows tall. Data crosses each strip
 from west to east. A strip's west edge carries the request, write-back,
-release, clock, reset and scan pins, and its east edge carries clk_wg and
-the pulse ports.
+release, clock, core reset and scan pins, and its east edge carries clk_wg,
+rst_wg_n and the pulse ports.
 
 The top band fills the west part of the die. The calibration SRAMs form a
 2 x 2 block above the keep-out, with their pins facing a shared channel
@@ -343,40 +402,55 @@ north edge. Every macro has a 2 um halo.
 7.2 Area derivation
 -------------------
 
-The figures below are a planning estimate. First synthesis and a first
-placement replace them with measured areas, and the outline is fixed at
-RTL freeze.
+The outline is derived from the synthesized netlists and checked against
+the first placement, both from run flow-place-2 at QUEUE_DEPTH 16. Each
+level's standard-cell area, with the area that the scan swap adds before
+placement, is set against its starting utilization. The figures are listed
+below.
 
-==================  ===============================================================
-Item                Estimate
-==================  ===============================================================
-Lane cells          23,000 x 0.13 um2 = 3,000 um2, at 58%: 5,170 um2
-Top cells           16,500 x 0.12 um2 = 1,980 um2, plus about 4,600 hold buffers on
-                    SRAM inputs (335 um2), 2,315 um2, at 53%: 4,370 um2
-Calibration SRAMs   4 x 16.72 x 42.0 um = 2,809 um2
-Frame SRAMs         8 x 8.36 x 28.0 um = 1,873 um2
-SRAM halos          2 um on each side: 2,300 um2
-Keep-out            0.15 x 0.25 of the die = 3.75%, 51.3 x 42.8 um = 2,190 um2
-Die                 342 x 171 um = 58,500 um2
-Lane strip          242 x 21.33 um (79 rows of 0.27 um) = 5,160 um2
-Top band            100 x 171 um = 17,100 um2
-==================  ===============================================================
+==============================  =====================  =====================
+Item                            Lane                   Top
+==============================  =====================  =====================
+Synthesized cells               18,206                 21,921
+Standard-cell area              2,721.5 um2            3,280.6 um2
+Scan swap                       4,236 flops,           6,254 flops,
+                                308.8 um2              455.9 um2
+Tap and end cells               16.1 um2
+SRAMs                                                  4 x 16.72 x 42.0 um and
+                                                       8 x 8.36 x 28.0 um,
+                                                       4,681.6 um2
+Free core area                  5,253.5 um2            8,735.3 um2
+Starting utilization            58.0%                  44.2%
+Placed cells                    20,286                 29,243
+Placed cell area                3,181.5 um2            4,129.1 um2
+Placed utilization              60.6%                  47.3%
+==============================  =====================  =====================
 
-The lane strips set the height (8 x 21.33 = 170.7 um). The top band's
-width is set by what must sit side by side in it, not by its cell area.
-The calibration block with halos takes 41.4 um, the two frame columns
-24.7 um, and the channel for ingress, ordering and dispatch about 34 um.
-At 77 um the band left only 10.8 um for that channel.
+The lane strip is 79 rows of 0.27 um (21.33 um) tall. At 58% its
+3,046.4 um2 of cells need a core 246.294 um long, and with margins of
+0.54 and 0.27 um the strip is 247.374 x 21.870 um.
+
+The top's height is set by the stack of eight strips with the 1.08 um core
+margins, 177.12 um, which is more than the 176.35 um that the band's
+contents need. The 2:1 outline then gives a die of 354.24 x 177.12 um and a
+keep-out of 53.136 x 44.280 um. The band west of the lanes is 104.7 um
+wide, and the calibration block, the two frame columns, their halos and the
+channels between them need 103.16 um of it.
 
 Utilization is standard-cell area (taps, tree and repair buffers
 included) over the free core area, which is the core less macros, lane
-partitions, halos and the keep-out. The project's own script measures it,
-because sign-off counts the bounding box. In the lane the estimate gives
-3,000 / 5,160 = 58%. In the top band the free area is 17,100 - 2,190 -
-4,682 - 2,300 = 7,930 um2, and the estimated cell area of 2,315 um2 fills
-29% of it. At this outline the top will therefore measure well below its
-starting utilization of 53%. The first top placement measures the figure,
-and the outline is settled against it at RTL freeze.
+partitions, halos and the keep-out. The floorplan check measures it,
+because sign-off counts the bounding box. The top starts at 44.2%, below
+its 53%, because the 2:1 outline and the lane stack fix the band and the
+top's cells need less than the SRAM blocks and channels leave them. The
+spare area lies in the channel to the lane pins, which carries about 3,300
+signals.
+
+The planning estimate before synthesis was 23,000 cells for the lane and
+16,500 for the top, with a die of about 342 x 171 um. The lane came to 79%
+of its estimate and the top to 133%. The top carries about 6,300
+inverters, because every register keeps its stored polarity and each scan
+flip-flop has only a QN output.
 
 7.3 Pins
 --------
@@ -388,21 +462,21 @@ north and south edges the vertical layers M5 (48 nm) and M7 (64 nm).
 =====================  ==============================================  ====  ============
 Edge                   Pins                                            Pins  Edge length
 =====================  ==============================================  ====  ============
-Top west               gate_valid, gate_data, gate_ready, above the    98    128 um
+Top west               gate_valid, gate_data, gate_ready, above the    98    132.8 um
                        keep-out
-Top north              axi_*, clk_cfg_out, over the top band           115   100 um
-Top south              clk_core, resets, scan_en, scan_in, scan_out,   172   48.7 um
+Top north              axi_*, clk_cfg_out, over the top band           115   104.7 um
+Top south              clk_core, resets, scan_en, scan_in, scan_out,   204   52.7 um
                        between the keep-out and lane 0
-Top east               clk_wg<i> and pulse<i>_* in lane order          920   171 um
-Lane west              Request, frame word, write-back, release,       419   21.33 um
-                       credits, clocks, resets, scan
-Lane east              clk_wg, pulse_valid, pulse_data, pulse_ready    115   21.33 um
+Top east               clk_wg<i> and pulse<i>_* in lane order          920   177.1 um
+Lane west              Request, frame word, write-back, release,       422   21.87 um
+                       credits, clocks, core reset, scan
+Lane east              clk_wg, rst_wg_n, pulse_valid, pulse_data,      116   21.87 um
+                       pulse_ready
 =====================  ==============================================  ====  ============
 
-The lane's west edge is the densest. Its 21.33 um offer 444 M4 and 333 M6
-tracks, and its 419 pins take 54% of them. The first lane placement
-checks that the pins can be reached, and the pin script spreads them over
-both layers.
+The lane's west edge is the densest. Its 21.87 um offer 455 M4 and 341 M6
+tracks, and its 422 pins take 53% of them. The pin script spreads them
+over both layers.
 
 7.4 Routing and power
 ---------------------
@@ -421,7 +495,7 @@ columns, which carry 16 mW of SRAM power in a narrow strip.
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top takes 2.5% and the lane 0.5%. Each 256x64 SRAM is
 taken at 3 mW and each 64x64 SRAM at 2 mW. At about 1.6 W/mm2 the die draws
-about 94 mW, of which the SRAMs take 28 mW.
+about 100 mW, of which the SRAMs take 28 mW.
 
 7.5 Flip-flop and gating estimate
 ---------------------------------
@@ -447,7 +521,9 @@ Top configuration                    300       clk_cfg
 
 Per lane this is about 3,210 gated flip-flops. Over the block about
 28,100 clk_core flip-flops are gated and 3,880 are not, a gated share of
-about 88% with the gate bus idle.
+about 88% with the gate bus idle. Synthesis in run flow-place-2 gives 4,262
+registers in the lane and 6,260 at the top, of which all but the
+synchronizers (26 and 6) are swapped to scan flip-flops.
 
 8. Targets
 ==========
@@ -465,8 +541,8 @@ Regional gate outputs matched                30 ps               Trunk report
 Gated clk_core flops, gate bus idle          85% min             Trunk report
 Static IR drop, top                          2.5% max            Sign-off ir check
 Static IR drop, lane                         0.5% max            Sign-off ir check
-SLVT cells, each level                       28% max             Project script
-Starting utilization, top / lane             53% / 58%           Utilization script
+SLVT cells, each level                       28% max             VT share check
+Starting utilization, top / lane             53% / 58%           Floorplan check
 Gate rate at the throughput condition        900 Mgates/s min    Workload run
 Setup uncertainty                            3% of each period   Constraints
 Hold uncertainty                             8 ps                Constraints
@@ -495,8 +571,10 @@ Top       scan_in[95]        1       clk_cfg                  500
 At the top level, chains 10i to 10i + 9 of scan_in[95:0] and scan_out[95:0]
 are lane i's. The first lane synthesis had about 3,660 clk_core flip-flops
 at QUEUE_DEPTH 12, and each queue entry adds about 113, so the lane has
-nine clk_core chains, which hold QUEUE_DEPTH 16 with room to spare. The lane declares its own scan ports in its
-RTL.
+nine clk_core chains. At QUEUE_DEPTH 16 they hold 456 or 457 flip-flops
+each and the clk_wg chain 124, and the top's chains hold 405 or 406
+(clk_core) and 167 (clk_cfg), in run flow-place-2. The lane declares its
+own scan ports in its RTL.
 
 9.2 Verification
 ----------------
