@@ -78,8 +78,10 @@ top. The chains are stitched in layout, so in the RTL every scan_out
 bit is 0 and scan_en only opens the clock gates and selects the shift
 clocking of clk_cfg.
 
-The port budgets below are taken against the clock at the block's pins.
-Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+The port budgets below count from the mean arrival of each port's clock at
+the block's registers. For the AXI ports this is clk_cfg at the AXI
+registers, not clk_cfg_out at its pin (section 6.3). Every port is driven
+by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
 =======================  =========  ===========  ============
 Ports                    Clock      Input delay  Output delay
@@ -330,19 +332,22 @@ its updates. The place of a frame load in this order is given in section
 ---------------------
 
 Each lane keeps up to QUEUE_DEPTH (16) pulses in start-time order and
-passes them through an 8-entry FIFO to its pulse port. The top keeps a
-release time and a lane releases the earliest pulse of its queue when the
-FIFO has room and the pulse's start is not later than the release time,
-compared modulo 2^48 as in section 4.6.
+passes them through an 8-entry FIFO to its pulse port. The command shown
+on pulse<i>_data takes one of the 8 entries until it is delivered. The top
+keeps a release time and a lane releases the earliest pulse of its queue
+when the FIFO has room and the pulse's start is not later than the release
+time, compared modulo 2^48 as in section 4.6.
 
-The release time is formed from two values, the highest start time
-accepted and the start time of the oldest gate held in the ordering unit.
-It is the lower of the two (modulo 2^48), it never decreases, and the
-lanes see it delayed by the latency from issue to queue. It is undefined
-from a core reset until the first gate that passes the order check, and no
-lane releases while it is undefined. With the gate bus idle and no gate
-held, the release time equals the highest start time, so every queued
-pulse is delivered as its waveform generator takes it.
+The release time is formed from two values, the highest start time of the
+gates that have entered the ordering unit and the start time of the oldest
+gate held there. A gate that has been accepted but waits ahead of the
+ordering unit, for example for a queue credit, does not raise it. It is
+the lower of the two (modulo 2^48), it never decreases, and the lanes see
+it delayed by the latency from issue to queue. It is undefined from a core
+reset until the first gate that passes the order check, and no lane
+releases while it is undefined. With the gate bus idle and no gate held,
+the release time equals the highest start time, so every queued pulse is
+delivered as its waveform generator takes it.
 
 5.3 Pulse order on each lane
 ----------------------------
@@ -400,9 +405,14 @@ that passes every second clk_core pulse, so it is high for half a clk_core
 period and low for one and a half, with a period of 2.222 ns. In shift mode
 it passes every clk_core pulse. It runs through every reset. When
 rst_cfg_n is asserted, the divider restarts and one clk_cfg cycle can last
-three clk_core periods instead of two. No clk_cfg cycle is shorter than two
-clk_core periods, and no high pulse differs from a clk_core high phase, so
-the output never glitches.
+three clk_core periods (3.333 ns) instead of two. No clk_cfg cycle is
+shorter than two clk_core periods (2.222 ns), and no high pulse differs
+from a clk_core high phase, so the output never glitches.
+
+clk_cfg_out leaves through a clock buffer at the end of the clk_cfg branch.
+Its edge at the pin is therefore offset from the mean arrival of clk_cfg at
+the AXI registers, from which the AXI budgets count, by the skew of the
+port's own branch.
 
 6.4 Throughput
 --------------
@@ -411,7 +421,7 @@ The engine accepts one gate per clk_core cycle, 900 million gates per
 second, for as long as every condition below holds.
 
 * No gate waits on a frame. A gate waits when one of its frames has a write
-  in flight, that is, when a gate or frame load accepted fewer than 10
+  in flight, that is, when a gate or frame load accepted fewer than 8
   clk_core cycles earlier writes it. The second frame read of a TWO_QUBIT
   gate whose frames lie in one lane counts as a wait of one cycle.
 * No lane is sent pulses faster than its waveform generator takes them.
@@ -425,8 +435,9 @@ second, for as long as every condition below holds.
 7.1 Register map
 ----------------
 
-The registers are 32 bits wide at byte offsets on the AXI4-Lite port. The
-counters live in the clk_core domain and are 32 bits wide and wrap.
+The registers are 32 bits wide at byte offsets on the AXI4-Lite port, and
+address bits [1:0] are ignored. The counters live in the clk_core domain
+and are 32 bits wide and wrap.
 
 =============  ===============  ===========  ============================================
 Offset         Name             Access       Contents
@@ -454,15 +465,23 @@ clear only on a core reset.
 7.2 Access rules
 ----------------
 
-* Write address and write data may arrive in either order or together.
-* Out of reset, each ready is given within 2 clk_cfg cycles of its valid,
-  and the response within 2 clk_cfg cycles of the last handshake of the
-  access. Writes that wait for a load (section 7.3) are the exception.
+* Write address and write data may arrive in either order or together. A
+  write executes at the later of its two handshakes, and its B response is
+  given in the next clk_cfg cycle. A LOAD_CMD write that commits a load is
+  the exception (section 7.3).
+* The data of a read is given in the clk_cfg cycle after its address
+  handshake.
+* One write and one read are open at a time. axi_arready is 1 while no
+  read data waits to be taken. axi_awready and axi_wready are 1 until their
+  own handshake and again within 2 clk_cfg cycles after the B response is
+  taken, and both are 0 while a load is busy.
 * Every response is OKAY. A read of an unmapped address returns 0, and a
   write to it or to a read-only register is ignored.
 * axi_wstrb is honoured on LOAD_DATA_LO, LOAD_DATA_HI and LOAD_ADDR. A
   write to CTRL or LOAD_CMD takes effect only when axi_wstrb[0] is 1.
-* A LOAD_CMD write of any value other than 1 or 2 is ignored.
+* A LOAD_CMD write commits a load only when its value, with the bytes whose
+  strobe is 0 read as 0, is exactly 1 or 2. Any other LOAD_CMD write is
+  ignored.
 * A counter read returns the count at one clk_core cycle between the read's
   address handshake and its data. Events counted in the clk_cfg cycle in
   which a clear is applied may or may not be counted. A read whose address
@@ -479,20 +498,33 @@ it as the frame word of lane LOAD_ADDR[8:6], frame LOAD_ADDR[5:0].
 
 The load is busy from the LOAD_CMD write until it has landed in its SRAM.
 Then the B response of the LOAD_CMD write is given. While a load is busy,
-STATUS[1] and LOAD_CMD[0] read 1, and a write to any of the four load
-registers is held (axi_awready stays 0) until it lands. Reads stay
-available. The staging registers keep their values after a load, so a
-word can be loaded to several addresses by rewriting LOAD_ADDR alone.
+STATUS[1] and LOAD_CMD[0] read 1, and they read 0 from the cycle in which
+the B response is given. Every write is held (axi_awready and axi_wready
+stay 0) until the load lands, and reads stay available. The staging
+registers keep their values after a load, so a word can be loaded to
+several addresses by rewriting LOAD_ADDR alone.
 
-With the core out of reset, a calibration load lands within 18 clk_core
-cycles of reaching the core side, even under full-rate traffic on its
-bank. After it has waited 16 cycles for a cycle in which its bank is not
-read, the calibration read stage takes no gate for one cycle. Its B
-response is given within 32 clk_core cycles of the LOAD_CMD write's
-handshake. A frame load enters the ordering unit with priority over the
-new gate of that cycle and waits, like a gate, for earlier writes of its
-frame. Its B response is given within 128 clk_core cycles of the
-handshake.
+A load waits until the gates that were past the gate bus when it reached
+the core side have moved on, so that they see the old word. Those gates
+move only while the pipeline moves. While it is held, for example by a
+gate whose pulse lane has no queue credit, the load waits with it. Each
+bound below therefore counts from the later of the point that it names and
+the cycle from which the pipeline ahead of the load moves again, with the
+core out of reset.
+
+* A calibration load is written in a cycle in which its bank is not read.
+  After it has waited 16 clk_core cycles, the calibration read stage takes
+  no gate for one cycle, so the load lands within 18 clk_core cycles of
+  reaching the core side even under full-rate traffic on its bank. Its B
+  response is given within 32 clk_core cycles of the LOAD_CMD write's
+  handshake.
+* A frame load enters the ordering unit with priority over the new gate of
+  that cycle and waits, like a gate, for earlier writes of its frame. Its B
+  response is given within 128 clk_core cycles of the handshake.
+
+Without backpressure, a calibration load landed 5 clk_core cycles and a
+frame load 13 cycles after reaching the core side in a smoke simulation of
+the RTL. These are not sign-off figures.
 
 8. Requests on One Resource
 ===========================
