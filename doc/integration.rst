@@ -9,18 +9,18 @@ Vinca-GPE Integration Notes
 1. Block
 ========
 
-Vinca-GPE is a hard macro of about 342 x 171 um in ASAP7 at 900 MHz. The
-chip carries two. Each receives decoded gates on its west edge, is
-configured over AXI4-Lite on its north edge, and drives eight waveform
-generators from its east edge. The port list, word layouts and register
-map are given in the Vinca-GPE Interface Specification, and the outline is
-fixed at RTL freeze.
+Vinca-GPE is a hard macro of 354.24 x 177.12 um in ASAP7 at 900 MHz, the
+outline of run flow-place-2. The chip carries two. Each receives decoded
+gates on its west edge, is configured over AXI4-Lite on its north edge,
+and drives eight waveform generators from its east edge. The port list,
+word layouts and register map are given in the Vinca-GPE Interface
+Specification, and the outline is fixed at RTL freeze.
 
 2. Pins by Edge
 ===============
 
 The pins are grouped by edge as listed below. The south-west corner holds a
-keep-out of 51.3 x 42.8 um for the PLL, with no pins, cells or signal
+keep-out of 53.136 x 44.280 um for the PLL, with no pins, cells or signal
 routing of the block.
 
 =====  ===================================================  ===============
@@ -47,11 +47,19 @@ clk_wg<i> (2.000 ns) comes from its converter tile and is asynchronous to
 clk_core and to the other lanes. In shift mode every clock runs at 10 ns.
 
 clk_cfg (2.222 ns) is divided from clk_core inside the block and leaves on
-clk_cfg_out. The AXI master must be clocked from clk_cfg_out, launching and
-sampling on its rising edges, with 1,000 ps of input and output delay at the
-block's pins. clk_cfg_out is high for half a clk_core period in each cycle,
+clk_cfg_out through a clock buffer at the end of the clk_cfg branch. The
+AXI master must be clocked from clk_cfg_out, launching and sampling on its
+rising edges. clk_cfg_out is high for half a clk_core period in each cycle,
 so the master must not use its falling edge. One cycle can last three
-clk_core periods when rst_cfg_n is asserted, and no cycle is ever shorter.
+clk_core periods (3.333 ns) when rst_cfg_n is asserted, and no cycle is
+ever shorter than 2.222 ns.
+
+The AXI ports have 1,000 ps of input and output delay, counted from the
+mean arrival of clk_cfg at the block's AXI registers, as for every port of
+the block. The edge at clk_cfg_out is offset from that mean by the skew of
+the port's own branch, early or late. Chip timing must take this offset
+out of the master's side of both budgets. It is known once the block's
+clock tree is built, and it has not been measured yet.
 
 4. Resets
 =========
