@@ -33,8 +33,9 @@ Vinca-GPE Design Specification.
        and the ingress deadlocked.
      - Critical
      - Release time is the lower of the oldest held start and the highest
-       accepted start, never decreases, compared modulo 2^48.
-     - Bench run test=ordering, frame-loop model
+       start that has entered the ordering unit, never decreases, compared
+       modulo 2^48.
+     - Bench run test=ordering, both Murphi models
    * - DR2 clk_cfg stops or doubles during its own reset
      - With the divider reset by rst_cfg_n, clk_cfg had no edges during the
        reset and the cfg synchronizer never released.
@@ -70,7 +71,7 @@ Vinca-GPE Design Specification.
      - Major
      - The regional gate closes in every cycle without work, and only
        clk_core_free watches for FIFO room.
-     - Bench run test=gating, trunk report
+     - Bench run test=gating, trunk report (planned)
    * - DR7 A two-qubit gate on one frame twice loses an update
      - Both reads return phase a before the first write lands, so the frame
        ends at a + d instead of a + p + d.
@@ -88,9 +89,9 @@ Vinca-GPE Design Specification.
      - At 77 um the calibration block and frame columns left 10.8 um for
        channels and logic, and 4,600 hold buffers were not counted.
      - Major
-     - The band is about 100 um wide (die about 342 x 171 um), and the
-       outline is fixed at freeze from measured areas.
-     - First top placement, utilization script
+     - The band is sized from measured areas. In run flow-place-2 it is
+       104.7 um wide in a die of 354.24 x 177.12 um.
+     - Run flow-place-2, floorplan check
    * - DR10 IR split favoured the lane
      - Point-fed bumps gave 2.7% at the top against a 2.4% share, while a
        lane's own drop measured near 0.2%.
@@ -104,7 +105,7 @@ Vinca-GPE Design Specification.
      - Minor
      - None. The ceiling allows for synthesis settings, and the size is held
        by the first-synthesis counts, QUEUE_DEPTH and the outline.
-     - First-synthesis cell counts
+     - Sign-off size check, run flow-place-2
    * - DR12 clk_cfg in shift defined at 20 ns
      - Edges 1, 2 and 5 of a 10 ns clk_core give 20 ns, while the gate
        passes every edge in shift.
@@ -115,10 +116,11 @@ Vinca-GPE Design Specification.
      - No port carried clk_cfg, so a master on the other phase lost writes and
        output timing was left with 111 ps.
      - Critical
-     - Output clk_cfg_out carries clk_cfg and the AXI budgets are taken
-       against it. A cfg reset may stretch one clk_cfg cycle to three
+     - Output clk_cfg_out carries clk_cfg to the master. The AXI budgets
+       count from clk_cfg at the registers, and integration allows for the
+       port's skew. A cfg reset may stretch one clk_cfg cycle to three
        clk_core cycles and never shortens one, without a glitch.
-     - Bench run test=reset_cfg, sign-off sdc and slack checks
+     - Bench run test=reset_cfg, sign-off sdc, clocks and slack checks
    * - R2 Asynchronous reset assertion
      - An asynchronous assertion fed synchronous-reset D logic directly and
        could corrupt a running domain.
@@ -131,7 +133,7 @@ Vinca-GPE Design Specification.
        free cycle for ever.
      - Major
      - After 16 cycles of waiting the load takes one gate cycle, so it lands
-       within 18 clk_core cycles.
+       within 18 clk_core cycles once the gates ahead of it can move.
      - Bench run test=loads
    * - R4 Release time stuck after a core reset
      - With start times in the upper half of their range, the release time
