@@ -84,8 +84,8 @@ def main():
 
     lines = [
         "input_paths:",
-        f"  - [{quote(reference)}, {quote(reference + '.boxes')}]",
-        f"  - [{quote('in/' + candidate.name)}, {quote(reference + '.boxes')}]",
+        f"  - {quote(reference)}",
+        f"  - {quote('in/' + candidate.name)}",
         f"verilog_design1_top: {quote(top)}",
         f"verilog_design2_top: {quote(top)}",
         f"liberty_files: {quoted_list(str(Path(lib).resolve()) for lib in args.libs)}",
