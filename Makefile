@@ -15,13 +15,13 @@ export BUILD THREADS
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: test lock function early signoff clean
+.PHONY: test lock function early signoff own-checks clean
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
-test: lock function ci-flow early floorplan-check equiv-lane
+test: lock function ci-flow early floorplan-check equiv-lane xcheck scan-sim-lane
 
 lock:
 	signoff lock
@@ -40,6 +40,10 @@ early: synth-top place-lane
 signoff: final-lane final-top
 	signoff run signoff/gpe_lane.toml -j $(THREADS)
 	signoff run signoff/vinca_gpe.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+# The project's own checks of what the sign-off command does not measure
+own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check floorplan-check-top
 
 clean:
 	rm -rf $(BUILD)/*
