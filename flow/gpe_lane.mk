@@ -67,5 +67,29 @@ EQUIV_CONSTANTS        = scan_en=0
 # --------------------------------------------------------------------------
 
 export ROUTING_LAYERS  = M2-M6
-export PLACE_DENSITY   = 0.68
+# At 0.68 the queue's mux logic packed over the M2-to-M5 via stacks of the
+# supply straps and left M4 overflowing there at global route.
+export PLACE_DENSITY   = 0.64
 export PNR_THREADS     = 4
+
+# --------------------------------------------------------------------------
+# Repair and routing
+# --------------------------------------------------------------------------
+
+export MACRO_LIBS_SLOW    =
+export MACRO_LIBS_TYPICAL =
+export MACRO_LIBS_FAST    =
+
+# Margins in ps. The lane keeps 10 ps of hold in hand, because flat timing
+# at the top reads hold inside a block a few ps worse than the block alone.
+export SETUP_MARGIN        = 10
+export HOLD_MARGIN         = 10
+export HOLD_BUFFER_PERCENT = 20
+export ROUTE_SETUP_FLOOR   = -40
+export ECO_SETUP_TARGET    = 0
+export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
+
+export CLOCK_LAYERS        = M4-M6
+# Horizontal wires cross the strip from west to east, so M4 and M6 keep
+# more of their tracks than the pin layer M2 and the vertical layers.
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15

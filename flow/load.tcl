@@ -23,8 +23,20 @@ if {[info exists ::env(STAGE_IN)]} {
         read_lef $lef
     }
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+
+# After the tree, each stage times a slow and a fast corner at once.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set upper [string toupper $corner]
+        foreach lib [concat $::env(LIB_FILES_$upper) $::env(MACRO_LIBS_$upper)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 if {![info exists ::env(STAGE_IN)]} {
     read_verilog $::env(NETLIST)
@@ -35,12 +47,21 @@ if {![info exists ::env(STAGE_IN)]} {
 # Constraints and wires
 # --------------------------------------------------------------------------
 
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the SDC takes only once ::clock_tree_built is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+
 # The views are timed without the SDC's port driver, which would count
 # into every arc.
 if {[info exists ::env(STAGE_SDC)]} {
     read_sdc $::env(STAGE_SDC)
 } else {
     read_sdc $::env(SDC_FILE)
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
 }
 source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)

@@ -76,3 +76,27 @@ export ROUTING_LAYERS  = M2-M7
 export PLACE_DENSITY   = 0.6
 export PNR_THREADS     = 4
 PLACE_THREADS          = 8
+
+# --------------------------------------------------------------------------
+# Repair and routing
+# --------------------------------------------------------------------------
+
+# The SRAMs have a typical view only, which serves every corner. The lane
+# is timed by the routed lane's own view of each corner.
+SRAM_LIBS                 = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+ROUTED_LANE               = $(BUILD)/gpe_lane/final/gpe_lane
+export MACRO_LIBS_SLOW    = $(SRAM_LIBS) $(ROUTED_LANE)_slow.lib
+export MACRO_LIBS_TYPICAL = $(SRAM_LIBS) $(ROUTED_LANE)_typical.lib
+export MACRO_LIBS_FAST    = $(SRAM_LIBS) $(ROUTED_LANE)_fast.lib
+
+# Margins in ps
+export SETUP_MARGIN        = 10
+export HOLD_MARGIN         = 5
+export HOLD_BUFFER_PERCENT = 20
+export ROUTE_SETUP_FLOOR   = -40
+export ECO_SETUP_TARGET    = 0
+export ECO_HOLD_TARGET     = 0
+
+export CLOCK_LAYERS        = M4-M7
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_THREADS              = 8

@@ -14,8 +14,10 @@ ifeq ($(LEVEL),)
 # Level targets
 # --------------------------------------------------------------------------
 
-LANE_STAGES = synth floorplan pdn scan global-place place views image equiv
-TOP_STAGES  = synth floorplan pdn scan global-place place image
+LANE_STAGES = synth floorplan pdn scan global-place place place-views repair \
+              global-route route eco fill final views image equiv
+TOP_STAGES  = synth floorplan pdn scan global-place place repair global-route \
+              route eco fill final image
 
 .PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) \
         ci-flow floorplan-check floorplan-check-top
@@ -61,13 +63,14 @@ LOAD_TCL    = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
 PNR         = $(PNR_RUN) -threads $(PNR_THREADS)
 quote       = $(foreach word,$(1),'$(word)')
 
-# $(call stage,NAME,INPUT FILES,COMMAND): runs COMMAND unless the stamp of
-# NAME holds the hash of its inputs and settings and of its results
-# (STAGE/DESIGN.*), and then writes it.
+# $(call stage,NAME,INPUT FILES,COMMAND[,RESULTS]): runs COMMAND unless the
+# stamp of NAME holds the hash of its inputs and settings and of its results
+# (STAGE/DESIGN.* unless named), and then writes it.
+results = $(if $(1),$(1),$(OUT)/$(2)/$(DESIGN).*)
 define stage
 	@mkdir -p $(OUT)/$(1)
 	@if $(STAMP) check $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT) \
-	        --outputs $$(ls $(OUT)/$(1)/$(DESIGN).* 2>/dev/null); then \
+	        --outputs $$(ls $(call results,$(4),$(1)) 2>/dev/null); then \
 	    echo "$(DESIGN) $(1): up to date"; \
 	else \
 	    echo "$(DESIGN) $(1): running"; \
@@ -80,12 +83,13 @@ define stage
 	    fi; \
 	    echo "$(DESIGN) $(1): done in $$(( $$(date +%s) - start )) s"; \
 	    $(STAMP) write $(OUT)/$(1)/stamp --files $(2) $(SETTINGS) --text $(STAMP_TEXT) \
-	        --outputs $$(ls $(OUT)/$(1)/$(DESIGN).* 2>/dev/null); \
+	        --outputs $$(ls $(call results,$(4),$(1)) 2>/dev/null); \
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global-place place views image ci check equiv \
-        lane-views FORCE
+.PHONY: synth floorplan pdn scan global-place place place-views repair \
+        global-route route eco fill final views image ci check equiv \
+        lane-views lane-final FORCE
 
 synth:        $(OUT)/synth/stamp
 floorplan:    $(OUT)/floorplan/stamp
@@ -93,7 +97,14 @@ pdn:          $(OUT)/pdn/stamp
 scan:         $(OUT)/scan/stamp
 global-place: $(OUT)/global_place/stamp
 place:        $(OUT)/place/stamp
-views:        $(OUT)/views/stamp
+place-views:  $(OUT)/views/stamp
+repair:       $(OUT)/repair/stamp
+global-route: $(OUT)/global_route/stamp
+route:        $(OUT)/detail_route/stamp
+eco:          $(OUT)/eco/stamp
+fill:         $(OUT)/fill/stamp
+final:        $(OUT)/final/stamp
+views:        $(OUT)/routed_views/stamp
 
 # --------------------------------------------------------------------------
 # Lane views for the top
@@ -102,8 +113,14 @@ views:        $(OUT)/views/stamp
 ifneq ($(LANE_VIEWS),)
 LANE_VIEW_STAMP = $(BUILD)/gpe_lane/views/stamp
 lane-views:
-	@$(FLOW_MAKE) LEVEL=gpe_lane views
+	@$(FLOW_MAKE) LEVEL=gpe_lane place-views
 $(LANE_VIEW_STAMP): lane-views
+
+# From the tree on, the top is timed and streamed with the routed lane.
+LANE_FINAL_STAMP = $(BUILD)/gpe_lane/routed_views/stamp
+lane-final:
+	@$(FLOW_MAKE) LEVEL=gpe_lane views
+$(LANE_FINAL_STAMP): lane-final
 endif
 
 # --------------------------------------------------------------------------
@@ -219,11 +236,99 @@ IMAGE_WIDTH   ?= 1600
 # Views of the placed lane
 # --------------------------------------------------------------------------
 
+# The top is synthesized and placed against these. Its abstract has the
+# routed lane's pins and obstructions.
 $(OUT)/views/stamp: $(OUT)/place/stamp FORCE
 	$(call stage,views,$< flow/views.tcl $(SDC_FILE) $(LOAD_TCL), \
 	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/views/view.sdc && \
-	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/views/$(DESIGN) \
-	    STAGE_SDC=$(OUT)/views/view.sdc $(PNR) flow/views.tcl)
+	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_SDC=$(OUT)/views/view.sdc \
+	    VIEW_DIR=$(OUT)/views VIEW_CORNER=slow VIEW_LEF=$(OUT)/views/$(DESIGN).lef \
+	    $(PNR) flow/views.tcl)
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The clock tree stages have their own make include and targets.
+LEVEL_TARGET = $(if $(filter lane,$(FLOORPLAN_KIND)),lane,top)
+
+$(OUT)/cts/stamp: FORCE
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) cts-$(LEVEL_TARGET)
+
+# --------------------------------------------------------------------------
+# Repair, routing and ECO
+# --------------------------------------------------------------------------
+
+# Every stage from here on repairs and reports at both corners, with the
+# clocks propagated through the tree.
+POST_CTS     = CORNERS="slow fast" CLOCK_TREE_BUILT=1
+ROUTE_INPUTS = $(LOAD_TCL) flow/timing_report.tcl $(LANE_FINAL_STAMP)
+
+$(OUT)/repair/stamp: $(OUT)/cts/stamp $(LANE_FINAL_STAMP) FORCE
+	$(call stage,repair,$< flow/repair.tcl $(ROUTE_INPUTS), \
+	    STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/repair/$(DESIGN) \
+	    $(POST_CTS) $(PNR) flow/repair.tcl)
+
+$(OUT)/global_route/stamp: $(OUT)/repair/stamp FORCE
+	$(call stage,global_route,$< flow/global_route.tcl $(ROUTE_INPUTS), \
+	    STAGE_IN=$(OUT)/repair/$(DESIGN).odb STAGE_OUT=$(OUT)/global_route/$(DESIGN) \
+	    $(POST_CTS) $(PNR) flow/global_route.tcl)
+
+$(OUT)/detail_route/stamp: $(OUT)/global_route/stamp FORCE
+	$(call stage,detail_route,$< flow/detail_route.tcl $(ROUTE_INPUTS), \
+	    STAGE_IN=$(OUT)/global_route/$(DESIGN).odb STAGE_OUT=$(OUT)/detail_route/$(DESIGN) \
+	    $(POST_CTS) $(PNR_RUN) -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+
+$(OUT)/eco/stamp: $(OUT)/detail_route/stamp FORCE
+	$(call stage,eco,$< flow/eco.tcl $(ROUTE_INPUTS), \
+	    STAGE_IN=$(OUT)/detail_route/$(DESIGN).odb STAGE_OUT=$(OUT)/eco/$(DESIGN) \
+	    $(POST_CTS) $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco.tcl)
+
+ROUTE_THREADS ?= $(PNR_THREADS)
+
+# --------------------------------------------------------------------------
+# Fill and hand-off files
+# --------------------------------------------------------------------------
+
+$(OUT)/fill/stamp: $(OUT)/eco/stamp FORCE
+	$(call stage,fill,$< flow/fill.tcl $(LOAD_TCL), \
+	    STAGE_IN=$(OUT)/eco/$(DESIGN).odb STAGE_OUT=$(OUT)/fill/$(DESIGN) \
+	    $(POST_CTS) $(PNR) flow/fill.tcl)
+
+ifneq ($(LANE_VIEWS),)
+BLOCK_GDS = $(BUILD)/gpe_lane/final/gpe_lane.gds
+endif
+
+FINAL_RESULTS = $(addprefix $(OUT)/final/$(DESIGN).,odb def v gds sdc slow.spef typical.spef fast.spef)
+
+$(OUT)/final/stamp: $(OUT)/fill/stamp FORCE
+	$(call stage,final,$< flow/final.tcl flow/gds_merge.py $(ROUTE_INPUTS), \
+	    STAGE_IN=$(OUT)/fill/$(DESIGN).odb STAGE_OUT=$(OUT)/final/$(DESIGN) \
+	    CORNERS="slow typical fast" CLOCK_TREE_BUILT=1 $(PNR) flow/final.tcl && \
+	    $(PYTHON) flow/gds_merge.py --def $(OUT)/final/$(DESIGN).def --top $(DESIGN) \
+	        --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	        --cells $(SC_GDS) --blocks $(BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	        --out $(OUT)/final/$(DESIGN).gds,$(FINAL_RESULTS))
+
+# --------------------------------------------------------------------------
+# Views of the routed lane
+# --------------------------------------------------------------------------
+
+# One session a corner, on the routed lane's own parasitics, into the
+# folder that the top's sign-off reads.
+VIEW_RESULTS = $(OUT)/final/$(DESIGN).lef $(OUT)/final/$(DESIGN)_*.lib
+VIEW_SESSION = STAGE_IN=$(OUT)/final/$(DESIGN).odb STAGE_SDC=$(OUT)/routed_views/view.sdc \
+               CLOCK_TREE_BUILT=1 VIEW_DIR=$(OUT)/final
+
+$(OUT)/routed_views/stamp: $(OUT)/final/stamp FORCE
+	$(call stage,routed_views,$< flow/views.tcl $(SDC_FILE) $(LOAD_TCL), \
+	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/routed_views/view.sdc && \
+	    $(VIEW_SESSION) VIEW_CORNER=slow VIEW_SPEF=$(OUT)/final/$(DESIGN).slow.spef \
+	        VIEW_LEF=$(OUT)/final/$(DESIGN).lef $(PNR) flow/views.tcl && \
+	    $(VIEW_SESSION) VIEW_CORNER=typical VIEW_SPEF=$(OUT)/final/$(DESIGN).typical.spef \
+	        LIB_FILES="$(LIB_FILES_TYPICAL)" $(PNR) flow/views.tcl && \
+	    $(VIEW_SESSION) VIEW_CORNER=fast VIEW_SPEF=$(OUT)/final/$(DESIGN).fast.spef \
+	        LIB_FILES="$(LIB_FILES_FAST)" $(PNR) flow/views.tcl,$(VIEW_RESULTS))
 
 # --------------------------------------------------------------------------
 # Picture

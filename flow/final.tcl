@@ -1,0 +1,44 @@
+# ==========================================================================
+# final.tcl    Hand-off files and timing on extracted parasitics
+# ==========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+set report_dir [file dirname $::env(STAGE_OUT)]
+
+# --------------------------------------------------------------------------
+# Layout files
+# --------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database, so the layout
+# is written first.
+stage_hook final
+source $::env(FLOW_DIR)/save.tcl
+write_sdc $::env(STAGE_OUT).sdc
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# The platform gives the M8 and M9 straps no resistance. These are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# ASAP7 has one set of extraction rules, so every corner's file holds the
+# same parasitics. Each corner reads its own, as sign-off does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach corner $::env(CORNERS) {
+    write_spef $::env(STAGE_OUT).$corner.spef
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(STAGE_OUT).$corner.spef
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/timing_report.tcl
+report_clock_skew -digits 1 > $report_dir/clock_skew.rpt
+report_power -corner slow > $report_dir/power.rpt

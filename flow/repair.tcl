@@ -1,0 +1,32 @@
+# ==========================================================================
+# repair.tcl    Setup and hold repair behind the clock tree
+# ==========================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# The tree's wires are estimated on M5, where the tree was built, not at
+# the platform's mean clock resistance.
+set_wire_rc -clock -layer M5
+
+# --------------------------------------------------------------------------
+# Repair at both corners
+# --------------------------------------------------------------------------
+
+stage_hook repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/timing_report.tcl
+source $::env(FLOW_DIR)/save.tcl
