@@ -15,7 +15,6 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 # --------------------------------------------------------------------------
 
 stage_hook global_route
-file delete $report_dir/congestion.rpt
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # --------------------------------------------------------------------------
@@ -28,18 +27,26 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# The router keeps the first route's congestion markers unless new ones
+# replace them, so they are cleared before the last route is judged.
+set block    [ord::get_db_block]
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
+file delete $report_dir/congestion.rpt
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement -verbose
 
-# The router accepts a little overflow. Every gcell edge still listed in
-# the report, written only where some remain, stops the stage.
+# The router accepts a little overflow. Every gcell edge that it still
+# marks stops the stage.
 set overflow 0
-if {[file exists $report_dir/congestion.rpt]} {
-    set report [open $report_dir/congestion.rpt]
-    set overflow [regexp -all -line {^violation type} [read $report]]
-    close $report
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    set overflow [$category getMarkerCount]
 }
 puts "overflow: $overflow gcell edges"
 if {$overflow > 0} {

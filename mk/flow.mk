@@ -253,7 +253,7 @@ $(OUT)/views/stamp: $(OUT)/place/stamp FORCE
 LEVEL_TARGET = $(if $(filter lane,$(FLOORPLAN_KIND)),lane,top)
 
 $(OUT)/cts/stamp: FORCE
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) cts-$(LEVEL_TARGET)
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL= cts-$(LEVEL_TARGET)
 
 # --------------------------------------------------------------------------
 # Repair, routing and ECO
