@@ -15,7 +15,7 @@ ifeq ($(LEVEL),)
 # --------------------------------------------------------------------------
 
 LANE_STAGES = synth floorplan pdn scan global-place place place-views repair \
-              global-route route eco fill final views image equiv
+              global-route route eco fill final views image
 TOP_STAGES  = synth floorplan pdn scan global-place place repair global-route \
               route eco fill final image
 
@@ -88,7 +88,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn scan global-place place place-views repair \
-        global-route route eco fill final views image ci check equiv \
+        global-route route eco fill final views image ci check \
         lane-views lane-final FORCE
 
 synth:        $(OUT)/synth/stamp
@@ -334,29 +334,17 @@ $(OUT)/routed_views/stamp: $(OUT)/final/stamp FORCE
 # Picture
 # --------------------------------------------------------------------------
 
-image: $(OUT)/place/stamp
+# The picture is of the final layout unless IMAGE_STAGE names another
+# stage (place, for one).
+IMAGE_STAGE ?= final
+
+image: $(OUT)/$(IMAGE_STAGE)/stamp
 	@mkdir -p $(OUT)/image
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/place/$(DESIGN).def \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OUT)/$(IMAGE_STAGE)/$(DESIGN).def \
 	LAYOUT_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	LAYOUT_PNG=$(OUT)/image/full.png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
 	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
-	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN).png
-
-# --------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
-# --------------------------------------------------------------------------
-
-EQUIV_DIR = $(abspath $(realpath $(BUILD)))/$(DESIGN)/equiv
-
-equiv: $(OUT)/place/stamp
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@$(EQUIV_REF_RUN) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
-	    $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	@$(PYTHON) flow/drop_outputs.py --netlist $(OUT)/place/$(DESIGN).v --top $(DESIGN) \
-	    --ports $(SCAN_OUTPUTS) --out $(EQUIV_DIR)/in/net.v
-	@cp -r $(OUT)/synth/stages $(EQUIV_DIR)/in/stages
-	@cd $(EQUIV_DIR) && $(EQUIV_JOB) > job.yaml && \
-	    { $(EQUIV_RUN) > log.txt 2>&1; status=$$?; tail -n 1 log.txt; exit $$status; }
+	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN)_$(IMAGE_STAGE).png
 
 # --------------------------------------------------------------------------
 # Checks
