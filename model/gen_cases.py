@@ -60,6 +60,9 @@ EXPECT_PULSE, EXPECT_COUNTER, EXPECT_FRAME = 1, 2, 3
 FRAME_SPACING = 12
 LANE_SPACING = 2
 
+HOLD_DEPTH = 8
+QUEUE_DEPTH = 16
+
 ONE = 1 << 30
 
 
@@ -317,7 +320,7 @@ def case_ordering():
     limit = 400
 
     # Records: PULSE 0, VIRTUAL_Z 1, FREQ_SET 2, TWO_QUBIT 3, PULSE on a second frame 4
-    qubits = [0, 16, 32, 33, 48, 64, 65, 80, 96, 112]
+    qubits = [0, 1, 16, 32, 33, 48, 64, 65, 80, 96, 112]
     for qubit in qubits:
         f0 = 4 * (qubit & 15)
         case.record(qubit, 0, gm.PULSE, f0)
@@ -395,6 +398,41 @@ def case_ordering():
     case.gate(1, 33, 0x0000_0001, 1900, gap=20)
     for step in range(12):
         case.gate(0, 33, ONE, 1901 + step, gap=step % 2)
+    case.drain(limit)
+
+    # Protocol model traces: a two-qubit gate passes a held pulse of its lane
+    case.gate(1, 0, 0x0000_0100, 2000, gap=20)
+    case.gate(0, 0, ONE, 2000)
+    case.gate(3, 1, two_qubit_angle(1, 0, 0x00_0010), 2001)
+    case.drain(limit)
+
+    # Two writes to one frame two cycles apart
+    case.gate(1, 0, 0x0000_0010, 2100, gap=20)
+    case.gate(0, 16, ONE, 2100)
+    case.gate(1, 0, 0x0000_0020, 2100)
+    case.gate(0, 0, ONE, 2101)
+    case.drain(limit)
+
+    # A pulse passes one held behind a two-qubit gate
+    case.gate(3, 1, two_qubit_angle(1, 0, 0x00_0020), 2200, gap=20)
+    case.gate(0, 16, ONE, 2200)
+    case.gate(0, 0, ONE, 2201)
+    case.drain(limit)
+
+    # Later pulses use every credit of the lane behind a held pulse
+    case.gate(1, 0, 0x0000_0001, 2300, gap=20)
+    case.gate(0, 0, ONE, 2300)
+    for _ in range(QUEUE_DEPTH + 1):
+        case.gate(0, 1, ONE >> 2, 2301)
+    case.drain(limit)
+
+    # Frame load behind a gate stalled ahead of the ordering unit
+    case.gate(1, 32, 0x0000_0001, 2400, gap=20)
+    for step in range(HOLD_DEPTH + 2):
+        case.gate(0, 32, ONE, 2400 + step)
+    case.gate(1, 0, 0x4000_0000, 2410)
+    case.load_frame(0, 0, gm.frame_word(0x0001_0000, 0x1234_5678))
+    case.gate(0, 0, ONE, 2411)
     case.drain(limit)
 
     return case
