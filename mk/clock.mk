@@ -1,0 +1,184 @@
+# ==========================================================================
+# clock.mk    Clock tree stages and the trunk report
+# ==========================================================================
+
+# The level targets call this file again with LEVEL set, as the flow does,
+# so that each level reads its own settings.
+
+BUILD      ?= build
+CLOCK_MAKE  = $(MAKE) --no-print-directory -f mk/clock.mk BUILD=$(BUILD)
+
+ifeq ($(LEVEL),)
+
+# --------------------------------------------------------------------------
+# Level targets
+# --------------------------------------------------------------------------
+
+.PHONY: cts-lane cts-top trunk-report
+
+cts-lane:
+	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
+
+cts-top:
+	@$(CLOCK_MAKE) LEVEL=vinca_gpe cts
+
+trunk-report:
+	@$(CLOCK_MAKE) LEVEL=vinca_gpe trunk-report
+
+else
+
+# --------------------------------------------------------------------------
+# Settings of the level
+# --------------------------------------------------------------------------
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+OUT                 = $(BUILD)/$(DESIGN)
+export FLOW_DIR     = flow
+export PNR_HOOK_DIR = tools/hooks
+PNR                 = $(PNR_RUN) -threads $(PNR_THREADS)
+PYTHON              = python3
+STAMP               = $(PYTHON) flow/stamp.py
+SETTINGS            = mk/clock.mk flow/platform.mk flow/$(LEVEL).mk tools/tools.mk
+LOAD_TCL            = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
+FAST_LIBS           = $(strip $(call corner_libs,FF))
+FLOW_MAKE           = $(MAKE) --no-print-directory -f mk/flow.mk BUILD=$(BUILD) LEVEL=$(LEVEL)
+
+# --------------------------------------------------------------------------
+# Clock tree settings
+# --------------------------------------------------------------------------
+
+clock_cells                 = $(foreach size,$(1),BUFx$(size)_ASAP7_75t_$(PRIMARY_TAG))
+
+export CLOCK_LAYER          = M5
+export CLOCK_ROOT_BUFFER    = $(call clock_cells,16f)
+export CLOCK_TREE_BUFFERS   = $(call clock_cells,16f 12 8 4)
+export CLOCK_TRUNK_BUFFER   = $(call clock_cells,12)
+export CLOCK_MACRO_BUFFER   = $(call clock_cells,16f)
+export CLOCK_PAD_BUFFER     = $(call clock_cells,2)
+export CLOCK_SINK_CLUSTER   = 30
+export CLOCK_SINK_DIAMETER  = 50
+export CLOCK_TRUNK_STEP     = 80
+export CLOCK_PAD_STEP       = 20
+
+# --------------------------------------------------------------------------
+# Stage rule
+# --------------------------------------------------------------------------
+
+# $(call clock_stage,INPUT FILES,COMMAND): runs COMMAND unless the stamp of
+# the cts folder holds the hash of its inputs, settings and results.
+define clock_stage
+	@mkdir -p $(OUT)/cts
+	@if $(STAMP) check $(OUT)/cts/stamp --files $(1) $(SETTINGS) --text $(LEVEL) \
+	        --outputs $$(ls $(OUT)/cts/$(DESIGN).* 2>/dev/null); then \
+	    echo "$(DESIGN) cts: up to date"; \
+	else \
+	    echo "$(DESIGN) cts: running"; \
+	    rm -f $(OUT)/cts/stamp; \
+	    start=$$(date +%s); \
+	    if ! ( $(2) ) > $(OUT)/cts/log.txt 2>&1; then \
+	        tail -n 25 $(OUT)/cts/log.txt; \
+	        echo "$(DESIGN) cts: failed, see $(OUT)/cts/log.txt"; \
+	        exit 1; \
+	    fi; \
+	    echo "$(DESIGN) cts: done in $$(( $$(date +%s) - start )) s"; \
+	    $(STAMP) write $(OUT)/cts/stamp --files $(1) $(SETTINGS) --text $(LEVEL) \
+	        --outputs $$(ls $(OUT)/cts/$(DESIGN).* 2>/dev/null); \
+	fi
+endef
+
+.PHONY: cts placed lane-clock trunk-report FORCE
+
+cts: $(OUT)/cts/stamp
+
+placed:
+	@$(FLOW_MAKE) place
+$(OUT)/place/stamp: placed
+
+CLOCK_INPUTS = $(OUT)/place/stamp flow/clock_procs.tcl flow/clock_report.tcl $(LOAD_TCL)
+
+# Setup and hold behind the tree, one corner a session
+clock_report = STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
+               REPORT_CORNER=$(1) $(2) $(PNR) flow/clock_report.tcl
+
+# --------------------------------------------------------------------------
+# Lane trees and their views
+# --------------------------------------------------------------------------
+
+ifeq ($(FLOORPLAN_KIND),lane)
+
+# The views are timed without the port driver, as the placed views are.
+clock_view = STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
+             STAGE_SDC=$(OUT)/cts/view.sdc VIEW_CORNER=$(1) $(2) $(PNR) flow/clock_view.tcl
+
+$(OUT)/cts/stamp: $(OUT)/place/stamp FORCE
+	$(call clock_stage,$(CLOCK_INPUTS) flow/clock_lane.tcl flow/clock_view.tcl $(SDC_FILE), \
+	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
+	    $(PNR) flow/clock_lane.tcl && \
+	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/cts/view.sdc && \
+	    $(call clock_view,slow) && \
+	    $(call clock_view,fast,LIB_FILES="$(FAST_LIBS)") && \
+	    $(call clock_report,slow) && \
+	    $(call clock_report,fast,LIB_FILES="$(FAST_LIBS)"))
+
+endif
+
+# --------------------------------------------------------------------------
+# Top trunk and trees
+# --------------------------------------------------------------------------
+
+ifeq ($(FLOORPLAN_KIND),top)
+
+# The top is timed and balanced against the lane behind its own trees.
+LANE_CLOCK       = $(BUILD)/gpe_lane/cts
+LANE_CLOCK_STAMP = $(LANE_CLOCK)/stamp
+SRAM_LIBS        = $(filter-out $(LANE_LIB),$(MACRO_LIBS))
+
+lane-clock:
+	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
+$(LANE_CLOCK_STAMP): lane-clock
+
+TOP_CLOCK = MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib" \
+            LANE_LATENCY=$(LANE_CLOCK)/clock_latency.tsv
+
+$(OUT)/cts/stamp: $(OUT)/place/stamp $(LANE_CLOCK_STAMP) FORCE
+	$(call clock_stage,$(CLOCK_INPUTS) flow/clock_top.tcl $(LANE_CLOCK_STAMP), \
+	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
+	    $(TOP_CLOCK) $(PNR) flow/clock_top.tcl && \
+	    $(call clock_report,slow,MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib") && \
+	    $(call clock_report,fast,LIB_FILES="$(FAST_LIBS)" \
+	        MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_fast.lib"))
+
+# --------------------------------------------------------------------------
+# Trunk report
+# --------------------------------------------------------------------------
+
+# The report reads the clock stage's databases by default. A routed run
+# names its own, with the routed lane's view, for example
+#   make trunk-report TRUNK_TOP_DB=... TRUNK_LANE_DB=... TRUNK_LANE_LIB=...
+TRUNK_TOP_DB   ?= $(OUT)/cts/$(DESIGN).odb
+TRUNK_LANE_DB  ?= $(LANE_CLOCK)/gpe_lane.odb
+TRUNK_LANE_LIB ?= $(LANE_CLOCK)/gpe_lane_slow.lib
+TRUNK_DIR      ?= $(OUT)/cts/trunk
+TRUNK_RUN      ?=
+LANE_SDC        = constraints/gpe_lane.func.sdc
+
+trunk_sinks = TRUNK_DB=$(1) TRUNK_LIBS="$(2)" TRUNK_SDC=$(3) TRUNK_OUT=$(TRUNK_DIR)/$(4).tsv \
+              RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR) checks/trunk_report.tcl \
+              > $(TRUNK_DIR)/$(4).log 2>&1 || { tail -n 20 $(TRUNK_DIR)/$(4).log; exit 1; }
+
+trunk-report: $(OUT)/cts/stamp
+	@rm -rf $(TRUNK_DIR) && mkdir -p $(TRUNK_DIR)
+	@$(call trunk_sinks,$(TRUNK_LANE_DB),$(LIB_FILES),$(LANE_SDC),lane_sinks)
+	@$(call trunk_sinks,$(TRUNK_TOP_DB),$(LIB_FILES) $(SRAM_LIBS) $(TRUNK_LANE_LIB),$(SDC_FILE),top_sinks)
+	@$(PYTHON) checks/trunk_report.py --top $(TRUNK_DIR)/top_sinks.tsv \
+	    --lane $(TRUNK_DIR)/lane_sinks.tsv --run "$(TRUNK_RUN)" > $(TRUNK_DIR)/trunk_report.txt; \
+	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
+
+endif
+
+endif
