@@ -5,3 +5,4 @@ flow-top-place-1,vinca_gpe,place,661e71b,-899.6,-9172.0,,0.0987,,4130.7,28901,47
 flow-checks-1,both,checks,b40bd57,,,,,,,,,runs/flow-checks-1.rst
 flow-lane-place-2,gpe_lane,place,be716bd,68.6,0.0,,0.0998,,3181.5,20286,59.8,runs/flow-place-2.rst
 flow-top-place-2,vinca_gpe,place,be716bd,46.4,0.0,,0.0995,,4129.1,29243,47.3,runs/flow-place-2.rst
+clock-top-1,vinca_gpe,cts,adb949e,-270.6,-335.9,-81.6,,,4224.4,29779,48.4,runs/clock-top-1.rst
