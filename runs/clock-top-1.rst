@@ -85,7 +85,9 @@ earliest clk_core register is in lane 5 at 464.9 ps, the latest in lane 2
 at 494.3 ps. Spanning earliest early to latest late arrival, without credit
 for the common path, clk_core covers 95.3 ps. The SRAM clock pins arrive
 within -6.1 and +11.9 ps of the registers' mean, and clk_cfg_out 1.5 ps
-after the clk_cfg registers' mean.
+after the clk_cfg registers' mean. Measured at FF with the lane's fast
+view, the same trunk gives clk_core an insertion delay of 304.1 ps and a
+skew of 31.0 ps, so the pads hold the balance across corners.
 
 The gated share counts 34,422 of 39,099 clk_core registers behind a lane
 or calibration gate. Each lane gate holds 217 registers at the top and the
