@@ -39,6 +39,12 @@ set free_pads [pad_clock $free_head $free_sinks [mean_arrival $gated_sinks] 0.0 
                    [iterm_location [lindex [$free_net getBTerms] 0]] clk_core_free_pad]
 puts "clock_lane: $free_pads buffers ahead of the clk_core_free tree"
 
+# Later repairs leave the pads as built.
+foreach inst [$block getInsts] {
+    if {[string match clk_core_free_pad_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -45,7 +45,6 @@ PYTHON              = python3
 STAMP               = $(PYTHON) flow/stamp.py
 SETTINGS            = mk/clock.mk flow/platform.mk flow/$(LEVEL).mk tools/tools.mk
 LOAD_TCL            = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
-FAST_LIBS           = $(strip $(call corner_libs,FF))
 FLOW_MAKE           = $(MAKE) --no-print-directory -f mk/flow.mk BUILD=$(BUILD) LEVEL=$(LEVEL)
 
 # --------------------------------------------------------------------------
@@ -121,9 +120,9 @@ $(OUT)/cts/stamp: $(OUT)/place/stamp FORCE
 	    $(PNR) flow/clock_lane.tcl && \
 	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/cts/view.sdc && \
 	    $(call clock_view,slow) && \
-	    $(call clock_view,fast,LIB_FILES="$(FAST_LIBS)") && \
+	    $(call clock_view,fast,LIB_FILES="$(LIB_FILES_FAST)") && \
 	    $(call clock_report,slow) && \
-	    $(call clock_report,fast,LIB_FILES="$(FAST_LIBS)"))
+	    $(call clock_report,fast,LIB_FILES="$(LIB_FILES_FAST)"))
 
 endif
 
@@ -150,7 +149,7 @@ $(OUT)/cts/stamp: $(OUT)/place/stamp $(LANE_CLOCK_STAMP) FORCE
 	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
 	    $(TOP_CLOCK) $(PNR) flow/clock_top.tcl && \
 	    $(call clock_report,slow,MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib") && \
-	    $(call clock_report,fast,LIB_FILES="$(FAST_LIBS)" \
+	    $(call clock_report,fast,LIB_FILES="$(LIB_FILES_FAST)" \
 	        MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_fast.lib"))
 
 # --------------------------------------------------------------------------
