@@ -29,6 +29,8 @@ if {[info exists ::env(TRUNK_SPEF)]} {
     set parasitics "spef"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(TRUNK_OUT).spef
+    read_spef $::env(TRUNK_OUT).spef
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement

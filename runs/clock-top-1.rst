@@ -176,9 +176,10 @@ Lane cells             20,238       20,406
 =============
 
 Every figure rests on placement estimates. The routed databases must be
-measured again with ``make trunk-report`` and the routed lane's view,
-because a top balanced to the lane's tree view can miss once the lane is
-routed. The report adds the lane's latency as measured with its own port
+measured again with ``make trunk-report`` and the routed lane's view. In a
+trial with the lane's detail-routed database of the same build folder,
+extracted, in place of its tree, the lane's registers arrived about 20 ps
+earlier and clk_core skew rose to 47.8 ps. The report adds the lane's latency as measured with its own port
 driver, while at the top a BUFx12 drives each lane pin, so the lane share
 of a register's latency may be off by a few ps. Skew is judged on late
 arrivals; the early-to-late span of 95.3 ps is shown beside it.
