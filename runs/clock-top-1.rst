@@ -20,9 +20,9 @@ the clk_wg tree with the tree builder, on BUFx16f to BUFx4 cells. The
 builder balances each tree alone, so the free tree (88 registers) came out
 at 110 to 114 ps against 225 to 237 ps for the gated one. Seven BUFx2 pads
 at its root bring it to the gated tree's latency, since paths join
-registers on the two trees.
-The stage writes the lane's slow and fast views from the tree and a table of
-pin-to-register latency, which the top balances to.
+registers on the two trees. The stage writes the lane's slow and fast
+views from the tree and a table of pin-to-register latency, which the top
+balances to.
 
 The top stage places the root buffer just north of the clk_core pin and the
 ten gates east of it in two tiers, each gate with its enable register and
@@ -179,10 +179,11 @@ Every figure rests on placement estimates. The routed databases must be
 measured again with ``make trunk-report`` and the routed lane's view. In a
 trial with the lane's detail-routed database of the same build folder,
 extracted, in place of its tree, the lane's registers arrived about 20 ps
-earlier and clk_core skew rose to 47.8 ps. The report adds the lane's latency as measured with its own port
-driver, while at the top a BUFx12 drives each lane pin, so the lane share
-of a register's latency may be off by a few ps. Skew is judged on late
-arrivals; the early-to-late span of 95.3 ps is shown beside it.
+earlier and clk_core skew rose to 47.8 ps. The report adds the lane's
+latency as measured with its own port driver, while at the top a BUFx12
+drives each lane pin, so the lane share of a register's latency may be off
+by a few ps. Skew is judged on late arrivals, and the early-to-late span of
+95.3 ps is shown beside it.
 
 The waveform ports' hold into the lanes (``pulse<i>_ready``, -16.4 ps at
 FF after the repair trial) is a port budget taken from the clock edge,
