@@ -5,7 +5,7 @@
 PYTHON      ?= python3
 MODEL_BUILD := build/model
 
-.PHONY: cases cases-check model-test
+.PHONY: cases cases-check model-test model
 
 # Test vectors
 cases:
@@ -19,3 +19,7 @@ cases-check:
 # Model checks
 model-test:
 	$(PYTHON) model/test_model.py
+
+# Protocol models, outside CI
+model:
+	$(PYTHON) model/murphi/run_models.py --build $(MODEL_BUILD)/murphi
