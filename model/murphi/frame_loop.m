@@ -590,16 +590,14 @@ ruleset k : input_t; step : 0..1; load_in : 0..1; ready : 0..1 do
     n         : count_t;
     s         : stamp_t;
   begin
-    -- Release time formed from this cycle's state
+    -- Release time formed from this cycle's state; with starts in order the
+    -- candidate alone never falls, so the maximum is checked, not taken
     next_rel := candidate();
     if release.valid then
-      if VARIANT = 5 then
-        if next_rel.valid & next_rel.value < release.value then
-          error "release time decreased";
-        end;
-      elsif !next_rel.valid | next_rel.value < release.value then
-        next_rel := release;
+      if next_rel.valid & next_rel.value < release.value then
+        error "release time decreased";
       end;
+      if !next_rel.valid then next_rel := release; end;
     end;
 
     -- A load request marks the gates past the bus; it enters a cycle later at the earliest
