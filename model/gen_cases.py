@@ -329,13 +329,13 @@ def case_ordering():
         case.record(qubit, 3, gm.TWO_QUBIT, f0, amplitude=-23170)
         case.record(qubit, 4, gm.PULSE, f0 + 1)
 
-    # Release time behind a held pulse
+    # release_behind_held_pulse
     case.gate(1, 0, 0x1234_5678, 1000)
     case.gate(0, 0, ONE, 1000)
     case.gate(0, 16, ONE, 1020)
     case.drain(limit)
 
-    # Later gates on a held frame wait behind it, others pass
+    # held_frame_order
     case.gate(1, 32, 0x0100_0000, 1100, gap=20)
     case.gate(0, 32, ONE >> 1, 1100)
     case.gate(1, 32, 0x0200_0000, 1100)
@@ -344,14 +344,14 @@ def case_ordering():
     case.gate(0, 32, ONE, 1101)
     case.drain(limit)
 
-    # Frequency change seen by the next pulse on its frame
+    # freq_set_then_pulse
     case.gate(2, 48, 0x0123_4567, 1200, gap=20)
     case.gate(0, 48, ONE, 1210)
     case.gate(2, 48, 0x7654_3210, 1220)
     case.gate(0, 48, ONE, 1230)
     case.drain(limit)
 
-    # Two-qubit in two lanes, both frames held until both writes land
+    # two_qubit_two_lanes
     frame_b = 4 * (80 & 15)
     case.gate(3, 64, two_qubit_angle(5, frame_b, 0x12_3456), 1300, gap=20)
     case.gate(0, 64, ONE, 1300)
@@ -361,7 +361,7 @@ def case_ordering():
     case.gate(0, 80, ONE, 1302)
     case.drain(limit)
 
-    # Two-qubit in one lane, two reads of one frame store
+    # two_qubit_one_lane
     frame_b = 4 * (65 & 15)
     case.gate(3, 64, two_qubit_angle(4, frame_b, 0x00_0001), 1400, gap=20)
     case.gate(0, 65, ONE, 1400)
@@ -370,63 +370,63 @@ def case_ordering():
     case.gate(0, 64, ONE, 1402)
     case.drain(limit)
 
-    # Two-qubit naming one frame twice is not executed
+    # two_qubit_same_frame
     case.gate(3, 96, two_qubit_angle(6, 0, 0x00_0100), 1500, gap=20)
     case.gate(0, 96, ONE, 1500)
     case.drain(limit)
 
-    # Two-qubit pulse plays at the record's amplitude whatever the angle
+    # two_qubit_amplitude
     case.gate(3, 112, two_qubit_angle(7, 4, 0x7F_FFFF), 1600, gap=20)
     case.gate(3, 112, two_qubit_angle(0, 4, 0x00_0000), 1601)
     case.drain(limit)
 
-    # A gate held at the ordering unit after a later gate was accepted
+    # held_after_later_accept
     case.gate(1, 0, 0x0800_0000, 1700, gap=20)
     case.gate(0, 0, ONE, 1701)
     case.gate(0, 16, ONE, 1710)
     case.gate(4, 0, ONE, 1710)
     case.drain(limit)
 
-    # Hold queue full, the bus stalls behind it
+    # hold_queue_full
     case.gate(1, 32, 0x0000_1000, 1800, gap=20)
     for step in range(10):
         case.gate(0, 32, (ONE >> 4) * (step + 1), 1800 + step)
     case.gate(4, 32, ONE, 1810)
     case.drain(limit)
 
-    # Pulses arriving around the write-back of their frame
+    # pulses_around_write_back
     case.gate(1, 33, 0x0000_0001, 1900, gap=20)
     for step in range(12):
         case.gate(0, 33, ONE, 1901 + step, gap=step % 2)
     case.drain(limit)
 
-    # Protocol model traces: a two-qubit gate passes a held pulse of its lane
+    # two_qubit_passes_held_pulse
     case.gate(1, 0, 0x0000_0100, 2000, gap=20)
     case.gate(0, 0, ONE, 2000)
     case.gate(3, 1, two_qubit_angle(1, 0, 0x00_0010), 2001)
     case.drain(limit)
 
-    # Two writes to one frame two cycles apart
+    # writes_two_cycles_apart
     case.gate(1, 0, 0x0000_0010, 2100, gap=20)
     case.gate(0, 16, ONE, 2100)
     case.gate(1, 0, 0x0000_0020, 2100)
     case.gate(0, 0, ONE, 2101)
     case.drain(limit)
 
-    # A pulse passes one held behind a two-qubit gate
+    # pulse_passes_two_qubit_hold
     case.gate(3, 1, two_qubit_angle(1, 0, 0x00_0020), 2200, gap=20)
     case.gate(0, 16, ONE, 2200)
     case.gate(0, 0, ONE, 2201)
     case.drain(limit)
 
-    # Later pulses use every credit of the lane behind a held pulse
+    # credits_behind_held_pulse
     case.gate(1, 0, 0x0000_0001, 2300, gap=20)
     case.gate(0, 0, ONE, 2300)
     for _ in range(QUEUE_DEPTH + 1):
         case.gate(0, 1, ONE >> 2, 2301)
     case.drain(limit)
 
-    # Frame load behind a gate stalled ahead of the ordering unit
+    # load_behind_stalled_gate
     case.gate(1, 32, 0x0000_0001, 2400, gap=20)
     for step in range(HOLD_DEPTH + 2):
         case.gate(0, 32, ONE, 2400 + step)
