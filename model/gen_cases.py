@@ -113,7 +113,7 @@ class Case:
         if gm.split_record(self.engine.calibration[index])["action"] == gm.TWO_QUBIT:
             self.frame(angle >> 29 & 7, angle >> 23 & 63)
         self.stimulus.append((GATE, gap, word))
-        return self.engine.gate(word)
+        self.engine.gate(word)
 
     def load_calibration(self, qubit, gate_type, action, frame, gap=0, **fields):
         self.frame(qubit >> 4, frame)
@@ -147,7 +147,7 @@ class Case:
 
         lines = []
         for lane in range(gm.LANES):
-            for command, free in self.engine.expected_pulses(lane):
+            for command, free in self.engine.pulses[lane]:
                 lines.append("%032x" % (EXPECT_PULSE << 124 | int(free) << 120
                                         | lane << 112 | command))
         for offset in gm.COUNTERS:

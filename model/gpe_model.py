@@ -120,7 +120,6 @@ class Engine:
         self.calibration = {}
         self.frames = {}
         self.pulses = [[] for _ in range(LANES)]
-        self.trace = []
         self.reset_core()
 
     def reset_core(self):
@@ -146,7 +145,6 @@ class Engine:
 
     # Gate bus
     def gate(self, word):
-        """Execute one accepted gate and return a short description of what it did."""
         fields = split_gate(word)
         start = fields["start"]
         angle = fields["angle"]
@@ -154,7 +152,7 @@ class Engine:
 
         if fields["reserved"]:
             self.count(ERR_FIELD)
-            return self.note("field_error", fields)
+            return
 
         # The first gate after a core reset is never an order error
         out_of_order = self.highest is not None and earlier(start, self.highest)
@@ -175,19 +173,18 @@ class Engine:
                                  scale_amplitude(record["amplitude"], angle),
                                  record["envelope"], record["duration"])
             self.emit(lane, command, out_of_order)
-            return self.note("pulse", fields, lane=lane, frame=frame, command=command,
-                             out_of_order=out_of_order)
+            return
 
         if action == VIRTUAL_Z:
             frequency, phase = self.read_frame(lane, frame)
             self.write_frame(lane, frame, frequency, phase + angle)
-            return self.note("virtual_z", fields, lane=lane, frame=frame, out_of_order=out_of_order)
+            return
 
         if action == FREQ_SET:
             frequency, phase = self.read_frame(lane, frame)
             phase += (frequency - angle) * (start & MASK32)
             self.write_frame(lane, frame, angle, phase)
-            return self.note("freq_set", fields, lane=lane, frame=frame, out_of_order=out_of_order)
+            return
 
         # Two-qubit: angle carries frame B and its increment
         lane_b = angle >> 29 & 0x7
@@ -195,7 +192,7 @@ class Engine:
         increment_b = (angle & 0x7FFFFF) << 9
         if (lane_b, frame_b) == (lane, frame):
             self.count(ERR_SAME_FRAME)
-            return self.note("same_frame", fields, lane=lane, frame=frame, out_of_order=out_of_order)
+            return
 
         frequency, phase = self.read_frame(lane, frame)
         command = pulse_word(start, pulse_phase(frequency, phase, start, 0),
@@ -204,23 +201,8 @@ class Engine:
         self.write_frame(lane, frame, frequency, phase + (record["offset"] << 16))
         frequency_b, phase_b = self.read_frame(lane_b, frame_b)
         self.write_frame(lane_b, frame_b, frequency_b, phase_b + increment_b)
-        return self.note("two_qubit", fields, lane=lane, frame=frame, lane_b=lane_b,
-                         frame_b=frame_b, command=command, out_of_order=out_of_order)
 
+    # In-order pulses leave in program order. A pulse of an out-of-order gate
+    # is flagged, because its place depends on the release time it meets.
     def emit(self, lane, command, out_of_order):
         self.pulses[lane].append((command, out_of_order))
-
-    def note(self, kind, fields, **extra):
-        entry = dict(kind=kind, **fields, **extra)
-        self.trace.append(entry)
-        return entry
-
-    # Results
-    def expected_pulses(self, lane):
-        """Pulses of one lane in delivery order.
-
-        In-order pulses leave in program order, which is nondecreasing start
-        time modulo 2^48. A pulse of an out-of-order gate is flagged, because
-        its place among the others depends on the release time when it arrives.
-        """
-        return list(self.pulses[lane])
