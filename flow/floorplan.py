@@ -13,6 +13,13 @@ from design_data import read_lef_macros, read_netlist, snap_up
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
+
+# Block pins lie on the M4 (48 nm) and M6 (64 nm) tracks counted from the
+# block's own origin, and the router reaches no pin off the top's tracks.
+# A lane's origin therefore sits on both grids and an SRAM's on the M4 one.
+LANE_GRID = 0.192
+SRAM_GRID = 0.048
+LANE_GAP  = 0.1
 SCAN_TWINS = [(re.compile(r"^DFFHQNx([123])_(ASAP7_75t_\w+)$"), r"SDFHx\1_\2"),
               (re.compile(r"^DFFLQNx([123])_(ASAP7_75t_\w+)$"), r"SDFLx\1_\2")]
 
@@ -164,7 +171,19 @@ def plan_top(args, macros):
         binding = "band width" if height <= height_by_band + ROW_HEIGHT \
             else "top cell area"
 
-    core = (margin, margin, round(width - margin, 4), round(height - margin, 4))
+    # The lanes stand on the track grid, so their stack is taller than eight
+    # lanes. Their obstructions cover M1 to M6 up to the edge, so a gap
+    # between two lanes must hold the wide-metal spacing; one more grid step
+    # gives 210 nm. Rows are added at the south and north core edges until
+    # the stack fits.
+    lane_pitch = snap_up(lane.height, LANE_GRID)
+    if lane_pitch - lane.height < LANE_GAP:
+        lane_pitch = round(lane_pitch + LANE_GRID, 4)
+    pitched_stack = 7 * lane_pitch + lane.height
+    margin_y = margin
+    while height - 2 * margin_y < pitched_stack:
+        margin_y = round(margin_y - ROW_HEIGHT, 4)
+    core = (margin, margin_y, round(width - margin, 4), round(height - margin_y, 4))
     keepout_box = (0.0, 0.0, snap_up(keepout_width_share * width, SITE_WIDTH),
                    snap_up(keepout_height_share * height, ROW_HEIGHT))
     places = []
@@ -172,12 +191,12 @@ def plan_top(args, macros):
     # Lanes stacked against the east edge, lane 0 southmost, centred in
     # height.
     lane_x = round(core[2] - lane.width, 4)
-    lane_y0 = snap_up(core[1] + (core[3] - core[1] - stack) / 2, ROW_HEIGHT)
+    lane_y0 = snap_up(core[1] + (core[3] - core[1] - pitched_stack) / 2, LANE_GRID)
+    lane_y = {index: round(lane_y0 + index * lane_pitch, 4) for index, _ in lanes}
     lane_centres = []
     for index, name in lanes:
-        y = round(lane_y0 + index * lane.height, 4)
-        places.append((name, lane_x, y, "R0"))
-        lane_centres.append(y + lane.height / 2)
+        places.append((name, lane_x, lane_y[index], "R0"))
+        lane_centres.append(lane_y[index] + lane.height / 2)
 
     # Frame columns: even lanes in the east column and odd lanes in the
     # west one, each SRAM level with its lane, pins facing the channel.
@@ -187,7 +206,7 @@ def plan_top(args, macros):
         x, orient = (east_x, "R0") if index % 2 == 0 else (west_x, "MY")
         y = lane_centres[index] - frame.height / 2
         y = min(max(y, core[1] + halo), core[3] - halo - frame.height)
-        places.append((name, x, snap_up(y, ROW_HEIGHT), orient))
+        places.append((name, x, snap_up(y, SRAM_GRID), orient))
 
     # Calibration block above the keep-out, west column mirrored so that
     # both columns face the shared channel.
@@ -198,7 +217,7 @@ def plan_top(args, macros):
     for index, name in calibs:
         x, orient = (calib_west, "MY") if index % 2 == 0 else (calib_east, "R0")
         y = calib_y + (index // 2) * (calib.height + 2 * halo)
-        places.append((name, x, snap_up(y, ROW_HEIGHT), orient))
+        places.append((name, x, snap_up(y, SRAM_GRID), orient))
 
     calib_top = calib_y + 2 * calib.height + 2 * halo
     if calib_top > core[3] - halo or calib_east + calib.width + halo > west_x:
@@ -218,8 +237,7 @@ def plan_top(args, macros):
         json.dump(dict(die=[0.0, 0.0, width, height], core=list(core),
                        keepout=list(keepout_box), lane_west=lane_x,
                        frame_channel=round((west_x + frame.width + east_x) / 2, 3),
-                       lane_y={index: round(lane_y0 + index * lane.height, 4)
-                               for index, _ in lanes}), out, indent=1)
+                       lane_y=lane_y), out, indent=1)
 
     macro_total = 4 * calib.width * calib.height + 8 * frame.width * frame.height
     band_area = (lane_x - halo - core[0]) * (core[3] - core[1])
