@@ -67,6 +67,8 @@ EQUIV_CONSTANTS        = scan_en=0
 # --------------------------------------------------------------------------
 
 export ROUTING_LAYERS  = M2-M6
+export CLOCK_OUTPUTS   =
+
 # At 0.68 the queue's mux logic packed over the M2-to-M5 via stacks of the
 # supply straps and left M4 overflowing there at global route.
 export PLACE_DENSITY   = 0.64
@@ -91,5 +93,9 @@ export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
 export CLOCK_LAYERS        = M4-M6
 # Horizontal wires cross the strip from west to east, so M4 and M6 keep
-# more of their tracks than the pin layer M2 and the vertical layers.
-export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15
+# more of their tracks than the pin layer M2 and the vertical layers. The
+# queue's muxes load M4 a track past any reserve over a few gcells, which
+# lower placement density, sparser straps and cell padding did not cure,
+# while detailed routing closed there every time. M4 is therefore judged
+# at its real tracks.
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0 M5 0.25 M6 0.15

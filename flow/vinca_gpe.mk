@@ -73,6 +73,7 @@ SCAN_GENERATED         = u_clock.u_cfg_gate.u_icg=clk_cfg
 # --------------------------------------------------------------------------
 
 export ROUTING_LAYERS  = M2-M7
+export CLOCK_OUTPUTS   = clk_cfg_out
 export PLACE_DENSITY   = 0.6
 export PNR_THREADS     = 4
 PLACE_THREADS          = 8
@@ -98,5 +99,10 @@ export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = 0
 
 export CLOCK_LAYERS        = M4-M7
-export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# M4 and M6 carry the channel's long runs into the lanes' west pins, and
+# M5 and M7 the runs along the channel, so these keep more of their tracks
+# than the pin layers M2 and M3. Over the frame SRAM column beside the
+# lanes, whose obstructions reach M4, M6 is the only horizontal layer and
+# has no pins to reach, so it keeps more still.
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15
 ROUTE_THREADS              = 8
