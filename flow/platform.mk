@@ -48,11 +48,13 @@ export LIB_FILES_FAST    = $(strip $(call corner_libs,FF))
 # --------------------------------------------------------------------------
 
 # The kit's smallest drives crowd the pins, DFFHQx4 has no scan twin, and
-# flops of the other flavours would leave the clock tree unbalanced.
+# flops of the other flavours would leave the clock tree unbalanced. Repair
+# keeps to plain buffers and inverters, because the scan chain check
+# follows only those through a chain's links.
 KIT_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 SEQ_DONT_USE   = $(foreach tag,$(OTHER_TAGS),DFF*_$(tag) SDF*_$(tag) ICG*_$(tag) DHL*_$(tag) DLL*_$(tag))
 export DONT_USE_CELLS = $(KIT_DONT_USE) $(SEQ_DONT_USE) SDF* ICG* DHL* DLL* DFFASRHQN*
-export PNR_DONT_USE   = $(KIT_DONT_USE) $(SEQ_DONT_USE) DHL* DLL* DFFASRHQN*
+export PNR_DONT_USE   = $(KIT_DONT_USE) $(SEQ_DONT_USE) DHL* DLL* DFFASRHQN* CKINVDC*
 
 export TIE_HIGH       = TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
 export TIE_LOW        = TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
