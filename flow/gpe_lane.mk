@@ -91,6 +91,7 @@ export ROUTE_SETUP_FLOOR   = -40
 export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
+export PIN_TIMED_INPUTS    = clk_wg:pulse_ready clk_wg:scan_in[9]
 export CLOCK_LAYERS        = M4-M6
 # Horizontal wires cross the strip from west to east, so M4 and M6 keep
 # more of their tracks than the pin layer M2 and the vertical layers. The

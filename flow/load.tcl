@@ -63,6 +63,16 @@ if {[info exists ::env(STAGE_SDC)]} {
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set_propagated_clock [all_clocks]
 }
+
+# The top drives a lane's waveform inputs straight from its ports, with no
+# tree of that clock in between, so the layout holds them against the
+# clock at the lane's pin rather than at its registers' mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(PIN_TIMED_INPUTS)]} {
+    foreach pair $::env(PIN_TIMED_INPUTS) {
+        lassign [split $pair :] clock port
+        set_input_delay -min 0 -clock $clock [get_ports $port]
+    }
+}
 source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)
 
