@@ -62,6 +62,7 @@ export TAP_CELL       = TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
 export TAP_DISTANCE   = 25
 export SCAN_BUFFER    = BUFx4_ASAP7_75t_$(PRIMARY_TAG)
 export PORT_BUFFER    = BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+export SCAN_ENABLE    = scan_en
 # Fillers of every flavour, because a gap takes the implant of its cells.
 export FILL_CELLS     = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 

@@ -90,13 +90,16 @@ export MACRO_LIBS_SLOW    = $(SRAM_LIBS) $(ROUTED_LANE)_slow.lib
 export MACRO_LIBS_TYPICAL = $(SRAM_LIBS) $(ROUTED_LANE)_typical.lib
 export MACRO_LIBS_FAST    = $(SRAM_LIBS) $(ROUTED_LANE)_fast.lib
 
-# Margins in ps
+# Margins in ps. The first top sign-off read hold up to 4.9 ps short on
+# scan links between the gated branches and the trunk, which the flow had
+# read as met with 5 ps in hand. The top keeps 15 ps, and the ECO stage
+# repairs any end left under it.
 export SETUP_MARGIN        = 10
-export HOLD_MARGIN         = 5
+export HOLD_MARGIN         = 15
 export HOLD_BUFFER_PERCENT = 20
 export ROUTE_SETUP_FLOOR   = -40
 export ECO_SETUP_TARGET    = 0
-export ECO_HOLD_TARGET     = 0
+export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
 export CLOCK_LAYERS        = M4-M7
 # M4 and M6 carry the channel's long runs into the lanes' west pins, and
