@@ -16,7 +16,13 @@ lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 $scan_enable
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" \
+          $setup_before $hold_before $slew_before]
 
 # Each cell by name with its master and place, to find what the repair
 # added, resized or moved.
@@ -33,11 +39,12 @@ proc cell_places {block} {
 # --------------------------------------------------------------------------
 
 stage_hook eco
-if {$setup_before < $::env(ECO_SETUP_TARGET) || $hold_before < $::env(ECO_HOLD_TARGET)} {
+if {$setup_before < $::env(ECO_SETUP_TARGET) || $hold_before < $::env(ECO_HOLD_TARGET)
+    || $slew_before > 0} {
     set before [cell_places $block]
 
     global_route -start_incremental
-    repair_design
+    repair_limits
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement

@@ -76,4 +76,14 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(PIN_TIMED_INPUTS
 source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)
 
+# Repair passes over nets that case analysis holds constant, which leaves
+# the scan enable tree's slew unmended, so its case analysis is lifted
+# while slew and load are repaired.
+proc repair_limits {} {
+    set scan_enable [get_ports $::env(SCAN_ENABLE)]
+    unset_case_analysis $scan_enable
+    repair_design
+    set_case_analysis 0 $scan_enable
+}
+
 stage_hook load

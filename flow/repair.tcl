@@ -13,16 +13,20 @@ set_wire_rc -clock -layer M5
 # Repair at both corners
 # --------------------------------------------------------------------------
 
+# A net that bears the name of an instance loses its parasitics when a
+# SPEF is read back, because both share the file's name map, so such nets
+# of the clock trunk are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
 stage_hook repair
 estimate_parasitics -placement
-
-# Repair passes over nets that case analysis holds constant, which leaves
-# the scan enable tree's slew unmended, so its case analysis is lifted
-# while slew and load are repaired.
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
-unset_case_analysis $scan_enable
-repair_design
-set_case_analysis 0 $scan_enable
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
