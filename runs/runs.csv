@@ -6,3 +6,7 @@ flow-checks-1,both,checks,b40bd57,,,,,,,,,runs/flow-checks-1.rst
 flow-lane-place-2,gpe_lane,place,be716bd,68.6,0.0,,0.0998,,3181.5,20286,59.8,runs/flow-place-2.rst
 flow-top-place-2,vinca_gpe,place,be716bd,46.4,0.0,,0.0995,,4129.1,29243,47.3,runs/flow-place-2.rst
 clock-top-1,vinca_gpe,cts,adb949e,-270.6,-335.9,-81.6,,,4224.4,29779,48.4,runs/clock-top-1.rst
+flow-lane-route-1,gpe_lane,final,7cc6e90,42.8,0.0,12.3,0,0,3297.0,21502,62.8,runs/flow-route-1.rst
+flow-top-route-1,vinca_gpe,final,7cc6e90,133.3,0.0,-3.2,0,0,4789.0,36457,,runs/flow-route-1.rst
+signoff-lane-1,gpe_lane,signoff,39f1e8b,,,,,,,,,runs/signoff-lane-1.rst
+signoff-top-1,vinca_gpe,signoff,0ecae7c,90.8,0.0,-4.8,,,,,,runs/signoff-top-1.rst
