@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -36,20 +37,28 @@ def main():
     if top is None:
         sys.exit(f"gds_merge: the DEF has no cell {args.top}")
 
+    library = set()
+    for path in args.cells:
+        cells = db.Layout()
+        cells.read(path)
+        library.update(cell.name for cell in cells.each_cell())
+
     # Blocks come first with their own copies of the cells, which the
-    # library files then leave as they are.
+    # library files then leave as they are. A block's own cells, such as
+    # its vias, take the block's name as a prefix, because the top's DEF
+    # may hold other cells of the same name.
     for path in args.blocks:
         block = db.Layout()
         block.read(path)
         for source in block.top_cells():
-            target = layout.cell(source.name)
-            if target is None:
-                continue
-            mapping = db.CellMapping()
-            mapping.from_names_full(target, source)
-            layers = db.LayerMapping()
-            layers.create_full(layout, block)
-            target.copy_tree_shapes(source, mapping, layers)
+            for index in source.called_cells():
+                cell = block.cell(index)
+                if cell.name not in library:
+                    cell.name = f"{source.name}_{cell.name}"
+        renamed = f"{args.out}.block.gds"
+        block.write(renamed)
+        layout.read(renamed)
+        os.remove(renamed)
 
     read = db.LoadLayoutOptions()
     read.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
