@@ -10,3 +10,7 @@ flow-lane-route-1,gpe_lane,final,7cc6e90,42.8,0.0,12.3,0,0,3297.0,21502,62.8,run
 flow-top-route-1,vinca_gpe,final,7cc6e90,133.3,0.0,-3.2,0,0,4789.0,36457,,runs/flow-route-1.rst
 signoff-lane-1,gpe_lane,signoff,39f1e8b,,,,,,,,,runs/signoff-lane-1.rst
 signoff-top-1,vinca_gpe,signoff,0ecae7c,90.8,0.0,-4.8,,,,,,runs/signoff-top-1.rst
+flow-lane-route-2,gpe_lane,final,24d49da,31.8,0.0,12.3,0,0,3314.0,21710,63.1,runs/signoff-lane-2.rst
+flow-top-route-2,vinca_gpe,final,64d19a9,122.9,0.0,15.0,0,0,5069.0,40057,,runs/signoff-top-2.rst
+signoff-lane-2,gpe_lane,signoff,24d49da,,,,,,,,,runs/signoff-lane-2.rst
+signoff-top-2,vinca_gpe,signoff,64d19a9,138.5,0.0,14.8,,,,,,runs/signoff-top-2.rst
