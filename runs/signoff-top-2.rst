@@ -23,7 +23,7 @@ Group     Time (s)   Verdict    Failing items
 ========  =========  =========  =============================================
 timing    472        FAIL       electrical ``port_buffers``
 layout    818        FAIL       ir ``drop/VDD``, ``drop/VSS``
-decks     (running)  (running)  lvs passed in 163 s
+decks     978        PARTIAL    none; drc and lvs pass
 ========  =========  =========  =============================================
 
 The timing run passed ``slack`` at every mode and corner, with a worst
@@ -31,6 +31,8 @@ setup slack of +138.5 ps and a worst hold slack of +14.8 ps, and passed
 ``parasitics``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``.
 The layout run passed placement, grid, macros (the routed lane's LEF
 matches the one the top was built with), routing and power (48.0 mW).
+The decks run passed drc (3 of 3 items, in 976 s) and lvs (7 of 7), on
+the flow's KLayout deck and the kit's net trace.
 
 The failing lines were these::
 
