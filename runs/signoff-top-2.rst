@@ -11,7 +11,9 @@ a whole run of a design this size (about 190,000 cells with the eight
 lanes) was not expected to fit in 48 GB beside the lane's run. Timing and
 layout ran on the layout of commit 24d49da, and decks on the same layout
 streamed again by commit 64d19a9, which changed only the GDS merge. Each
-group ran with ``-j 4``. The function and logic groups were not run.
+group ran with ``-j 4``. The function group (bench, coverage, mutants,
+gate simulation) was not run on the top. Its bench is the testbench that
+fails on RTL in ``signoff-lane-2``.
 
 1 Verdicts
 ==========
@@ -24,6 +26,7 @@ Group     Time (s)   Verdict    Failing items
 timing    472        FAIL       electrical ``port_buffers``
 layout    818        FAIL       ir ``drop/VDD``, ``drop/VSS``
 decks     978        PARTIAL    none; drc and lvs pass
+logic     66         PARTIAL    none; structure, equiv, rtl, crossings pass
 ========  =========  =========  =============================================
 
 The timing run passed ``slack`` at every mode and corner, with a worst
