@@ -14,3 +14,4 @@ flow-lane-route-2,gpe_lane,final,24d49da,31.8,0.0,12.3,0,0,3314.0,21710,63.1,run
 flow-top-route-2,vinca_gpe,final,64d19a9,122.9,0.0,15.0,0,0,5069.0,40057,,runs/signoff-top-2.rst
 signoff-lane-2,gpe_lane,signoff,24d49da,,,,,,,,,runs/signoff-lane-2.rst
 signoff-top-2,vinca_gpe,signoff,64d19a9,138.5,0.0,14.8,,,,,,runs/signoff-top-2.rst
+flat-timing-1,vinca_gpe,flat,24d49da,51.6,0.0,-4.9,,,,205324,,runs/flat-timing-1.rst
