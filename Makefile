@@ -43,7 +43,7 @@ signoff: final-lane final-top
 	$(MAKE) own-checks
 
 # The project's own checks of what the sign-off command does not measure
-own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check floorplan-check-top
+own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check floorplan-check-top flat-timing trunk-report
 
 clean:
 	rm -rf $(BUILD)/*
