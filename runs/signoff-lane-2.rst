@@ -31,7 +31,17 @@ electrical     PASS     1937       13 of 13
 parasitics     PASS     1937       3 of 3
 slack          PASS     1938       30 of 30
 corners        PASS     1938       11 of 11
+power          PASS     2602       5 of 5
+clocks         PASS     2612       16 of 16
+constrained    PASS     2612       19 of 19
+exceptions     PASS     2612       3 of 3
+sdc            PASS     2613       24 of 24
 =============  =======  =========  ==========================================
+
+After 55 minutes drc, ir, mutants and the gate simulation had not yet
+reported. Drc runs the flow's deck window by window, at 10 to 30 minutes
+a window on the loaded machine. The run was left going, and its verdict is
+not part of this record.
 
 The failing lines were these::
 
