@@ -91,6 +91,13 @@ export ROUTE_SETUP_FLOOR   = -40
 export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
+# Links from the gated clk_core tree into the clk_core_free tree lost up to
+# 27 ps of hold in flat timing at the top (lane alone 30.0 ps, flat 3.3 ps
+# at SS), because the two trees part at the top's clock root. Repair holds
+# the free tree's registers against 25 ps more than the SDC's 8 ps.
+export FREE_TREE_PORT              = clk_core_free
+export FREE_TREE_HOLD_UNCERTAINTY  = 33
+
 export PIN_TIMED_INPUTS    = clk_wg:pulse_ready clk_wg:scan_in[9]
 export CLOCK_LAYERS        = M4-M6
 # Horizontal wires cross the strip from west to east, so M4 and M6 keep

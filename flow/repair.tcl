@@ -24,6 +24,8 @@ foreach net [$block getNets] {
     }
 }
 
+source $::env(FLOW_DIR)/free_tree_hold.tcl
+
 stage_hook repair
 estimate_parasitics -placement
 repair_limits

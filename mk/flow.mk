@@ -262,7 +262,8 @@ $(OUT)/cts/stamp: FORCE
 # Every stage from here on repairs and reports at both corners, with the
 # clocks propagated through the tree.
 POST_CTS     = CORNERS="slow fast" CLOCK_TREE_BUILT=1
-ROUTE_INPUTS = $(LOAD_TCL) flow/timing_report.tcl $(LANE_FINAL_STAMP)
+ROUTE_INPUTS = $(LOAD_TCL) flow/timing_report.tcl flow/free_tree_hold.tcl \
+               $(LANE_FINAL_STAMP)
 
 $(OUT)/repair/stamp: $(OUT)/cts/stamp $(LANE_FINAL_STAMP) FORCE
 	$(call stage,repair,$< flow/repair.tcl $(ROUTE_INPUTS), \
