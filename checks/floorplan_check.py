@@ -217,7 +217,7 @@ def columns_face(items, masters, findings, label):
                           f"on side {side}, away from the channel")
 
 
-def check_macros(layout, masters, keepout, findings):
+def check_macros(layout, masters, keepout, settings, findings):
     blocks = [component for component in layout.components.values()
               if masters[component.master].kind.startswith("BLOCK")]
     lanes = {index_of(c.name): component_box(c, masters[c.master])
@@ -234,12 +234,17 @@ def check_macros(layout, masters, keepout, findings):
         if component.orient not in ("N", "FS") and component.master == "gpe_lane":
             findings.fail(f"{component.name} is turned ({component.orient})")
 
-    # Lanes stacked against the east edge, lane 0 southmost.
+    # Lanes stacked along the east edge behind the port strip, lane 0
+    # southmost.
     east = layout.die[2]
+    strip = float(settings.get("EAST_STRIP", "0"))
     for index in range(8):
         box = lanes[index]
-        if east - box[2] > 2.0:
+        if east - box[2] > strip + 2.0:
             findings.fail(f"lane {index} stands {east - box[2]:.2f} um from the east edge")
+        if strip and east - box[2] < strip:
+            findings.fail(f"lane {index} leaves {east - box[2]:.2f} um of the "
+                          f"{strip:.2f} um port strip")
         if index and box[1] < lanes[index - 1][3] - 1e-6:
             findings.fail(f"lane {index} is not north of lane {index - 1}")
 
@@ -438,7 +443,7 @@ def main():
     lanes = {}
     if args.level == "top":
         keepout = check_keepout(layout, masters, signal_layers, findings)
-        lanes = check_macros(layout, masters, keepout, findings)
+        lanes = check_macros(layout, masters, keepout, settings, findings)
     check_utilization(args, layout, start, masters, settings, keepout, findings)
     check_pins(args, layout, lanes, keepout, findings)
     check_chains(args, layout, masters, settings, findings)

@@ -139,16 +139,18 @@ def plan_top(args, macros):
 
     # Width of the top band, west to east: the calibration block with its
     # channel, the ordering area, two frame columns round their channel,
-    # and the channel in front of the lane pins.
+    # and the channel in front of the lane pins. The strip east of the
+    # lanes holds the pulse ports' buffers, behind the lanes' halo.
     calib_block = 2 * calib.width + args.calib_channel
     frame_block = 2 * frame.width + args.frame_channel + args.lane_channel
     band = calib_block + args.order_width + frame_block + 2 * halo
+    strip = args.east_strip
 
     # The height is the lane stack or half the width, whichever is larger,
     # and the width follows from the 2:1 outline.
     stack = 8 * lane.height
     height_by_lanes = stack + 2 * margin
-    height_by_band = (band + lane.width + 2 * margin) / args.aspect
+    height_by_band = (band + strip + lane.width + 2 * margin) / args.aspect
     keepout_width_share, keepout_height_share = args.keepout
     height = max(height_by_lanes, height_by_band)
 
@@ -157,7 +159,7 @@ def plan_top(args, macros):
     for _ in range(20):
         width = args.aspect * height
         keepout = keepout_width_share * width * keepout_height_share * height
-        band_width = width - 2 * margin - lane.width
+        band_width = width - 2 * margin - lane.width - strip
         macro_area = (4 * (calib.width + 2 * halo) * (calib.height + 2 * halo)
                       + 8 * (frame.width + 2 * halo) * (frame.height + 2 * halo))
         free = band_width * (height - 2 * margin) - keepout - macro_area
@@ -188,9 +190,10 @@ def plan_top(args, macros):
                    snap_up(keepout_height_share * height, ROW_HEIGHT))
     places = []
 
-    # Lanes stacked against the east edge, lane 0 southmost, centred in
-    # height.
-    lane_x = round(core[2] - lane.width, 4)
+    # Lanes stacked along the east edge behind the strip, lane 0 southmost,
+    # centred in height.
+    lane_x = round(math.floor((core[2] - strip - lane.width) / SITE_WIDTH)
+                   * SITE_WIDTH, 4)
     lane_y0 = snap_up(core[1] + (core[3] - core[1] - pitched_stack) / 2, LANE_GRID)
     lane_y = {index: round(lane_y0 + index * lane_pitch, 4) for index, _ in lanes}
     lane_centres = []
@@ -236,10 +239,13 @@ def plan_top(args, macros):
     with open(args.geometry, "w") as out:
         json.dump(dict(die=[0.0, 0.0, width, height], core=list(core),
                        keepout=list(keepout_box), lane_west=lane_x,
+                       lane_east=round(lane_x + lane.width, 4),
                        frame_channel=round((west_x + frame.width + east_x) / 2, 3),
                        lane_y=lane_y), out, indent=1)
 
     macro_total = 4 * calib.width * calib.height + 8 * frame.width * frame.height
+    strip_rows = math.floor(lane.height / ROW_HEIGHT)
+    strip_row_width = core[2] - (lane_x + lane.width) - halo
     band_area = (lane_x - halo - core[0]) * (core[3] - core[1])
     write_lines(args.derivation, [
         f"Outline of {args.top} from {args.netlist}",
@@ -250,11 +256,13 @@ def plan_top(args, macros):
         f"  lane partition                  {lane.width:.3f} x {lane.height:.3f} um",
         f"  SRAMs                           {macro_total:10.1f} um2",
         f"  band needed by the SRAMs        {band:10.2f} um",
+        f"  port strip east of the lanes    {strip:10.2f} um",
         f"  height by the lane stack        {height_by_lanes:10.2f} um",
         f"  height by the band              {height_by_band:10.2f} um",
         f"  die                             {width:.3f} x {height:.3f} um ({binding})",
         f"  keep-out                        {keepout_box[2]:.3f} x {keepout_box[3]:.3f} um",
         f"  band west of the lanes          {lane_x - core[0]:10.2f} um",
+        f"  strip rows beside each lane     {strip_rows:10d} x {strip_row_width:.3f} um",
         f"  band area less keep-out, SRAMs  {band_area - keepout_box[2] * keepout_box[3] - macro_area:10.1f} um2",
         f"  starting utilization of it      {100 * total / (band_area - keepout_box[2] * keepout_box[3] - macro_area):10.1f} %",
     ])
@@ -284,6 +292,7 @@ def main():
     parser.add_argument("--calib-channel", type=float, default=12.0)
     parser.add_argument("--frame-channel", type=float, default=15.0)
     parser.add_argument("--lane-channel", type=float, default=10.0)
+    parser.add_argument("--east-strip", type=float, default=0.0)
     parser.add_argument("--order-width", type=float, default=12.0)
     parser.add_argument("--lane-master", default="gpe_lane")
     parser.add_argument("--calib-master", default="fakeram_256x64")

@@ -5,14 +5,22 @@
 source $::env(FLOW_DIR)/load.tcl
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
+set block [ord::get_db_block]
+
+# The first placement spreads cells off the lanes to both sides, and those
+# pushed east would sit in the strip that only the east ports' buffers may
+# use, so the strip is blocked while it runs.
+set strip_blockage [block_port_strip]
 global_placement -density $::env(PLACE_DENSITY)
+if {$strip_blockage ne "NULL"} {
+    odb::dbBlockage_destroy $strip_blockage
+}
 
 # --------------------------------------------------------------------------
 # Scan flops by clock
 # --------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 
 # A register behind a generated clock is also reached by its master, so the
 # generated clock names its domain.

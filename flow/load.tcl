@@ -86,4 +86,22 @@ proc repair_limits {} {
     set_case_analysis 0 $scan_enable
 }
 
+# Blocks the rows between the easternmost block and the core's east edge,
+# if there are any, and returns the blockage or NULL.
+proc block_port_strip {} {
+    set block [ord::get_db_block]
+    set block_east 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set block_east [expr {max($block_east, [[$inst getBBox] xMax])}]
+        }
+    }
+    set core_box [$block getCoreArea]
+    if {$block_east == 0 || $block_east >= [$core_box xMax]} {
+        return NULL
+    }
+    return [odb::dbBlockage_create $block $block_east [$core_box yMin] \
+                [$core_box xMax] [$core_box yMax]]
+}
+
 stage_hook load

@@ -37,11 +37,19 @@ KEEPOUT_SHARE          = 0.15 0.25
 export KEEPOUT_LAYERS  = M1 M2 M3 M4 M5 M6 M7
 export MACRO_HALO      = 2
 
-# Channels of the band, west to east, in um
+# Channels of the band, west to east, in um. The channel in front of the
+# lane pins is 11.5 um because at 10 um, once the band no longer had the
+# 1.5 um of slack that the old outline left, global routing overflowed
+# there by one track.
 CALIB_CHANNEL          = 12
 ORDER_WIDTH            = 12
 FRAME_CHANNEL          = 15
-LANE_CHANNEL           = 10
+LANE_CHANNEL           = 11.5
+
+# Rows between the lanes and the east edge, behind the lanes' 2 um halo,
+# hold a buffer for each pulse port beside its pin. Each lane faces 114
+# such ports over 81 rows.
+EAST_STRIP             = 6
 
 PINS_WEST              = gate_*
 PINS_NORTH             = axi_* clk_cfg_out
