@@ -52,42 +52,49 @@ def main():
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("bumps: no M9 straps in the grid")
 
-    # One bump column stands over the frame channel, which carries the SRAM
-    # power of the frame columns; the others follow at the pitch.
-    anchor = geometry["frame_channel"]
+    # The bumps stand in columns at the pitch, one of them over the frame
+    # channel, which carries the SRAM power of the frame columns; the one
+    # west of it then lies over the calibration channel. Along each column
+    # the two rails alternate at half the pitch, so each rail keeps the
+    # pitch both ways and every SRAM block has a bump of each rail within
+    # about half a pitch. VSS takes the outer rows, which reach the
+    # calibration block and the southern frame SRAMs.
     half = args.pitch / 2
+    column = geometry["frame_channel"]
+    while column - args.pitch >= die[0] + args.pad / 2:
+        column -= args.pitch
+    columns = []
+    while column <= die[2] - args.pad / 2:
+        columns.append(column)
+        column += args.pitch
+    places = int((die[3] - die[1] - args.pad) // half) + 1
+    y_first = die[1] + (die[3] - die[1] - (places - 1) * half) / 2
     rows = []
-    for net, offset in (("VDD", 0.0), ("VSS", half)):
-        x = anchor + offset
-        while x - args.pitch > die[0] + half / 2:
-            x -= args.pitch
-        y_start = half + (half if net == "VSS" else 0.0)
-        columns = []
-        while x < die[2] - args.pad / 2:
-            columns.append(min(straps[net], key=lambda strap: abs(strap - x)))
-            x += args.pitch
-        y = y_start
-        while y < die[3] - args.pad / 2:
-            rows.extend((net, column, y) for column in columns)
-            y += args.pitch
+    for place in range(places):
+        net = "VSS" if place % 2 == 0 else "VDD"
+        y = y_first + place * half
+        for x in columns:
+            strap = min(straps[net], key=lambda strap: abs(strap - x))
+            rows.append((net, strap, y))
 
     with open(args.out, "w") as out:
         out.write("net\tx\ty\tpad\n")
         for net, x, y in rows:
             out.write(f"{net}\t{x:.3f}\t{y:.3f}\t{args.pad}\n")
 
-    # Each bump feeds its strap at points along the length under its pad.
+    # Each bump feeds its strap at points along the length under its pad,
+    # one bump a line.
     lines = []
     for net in ("VDD", "VSS"):
-        points = []
+        bumps = []
         for bump_net, x, y in rows:
             if bump_net != net:
                 continue
             steps = int(args.pad / PAD_POINT_STEP)
-            for step in range(steps + 1):
-                offset = -args.pad / 2 + step * PAD_POINT_STEP
-                points.append(f'["M9", {x:.3f}, {y + offset:.3f}]')
-        lines.append(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]")
+            points = [f'["M9", {x:7.3f}, {y - args.pad / 2 + step * PAD_POINT_STEP:7.3f}]'
+                      for step in range(steps + 1)]
+            bumps.append(", ".join(points))
+        lines.append(f"sources.{net} = [\n    " + ",\n    ".join(bumps) + ",\n]")
     with open(args.sources, "w") as out:
         out.write("\n".join(lines) + "\n")
     counts = {net: sum(1 for row in rows if row[0] == net) for net in ("VDD", "VSS")}

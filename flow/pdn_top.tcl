@@ -39,6 +39,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells gpe_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# The SRAMs' supply pins run the width of each block on M4. A macro grid
+# of its own crosses them with M5 straps at a fifth of the core pitch and
+# ties those to the M6 and M7 straps over the block, because the core's
+# M5 straps alone left the SRAMs the worst drop of the die.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+    -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 1.5 2.0 1.5}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -96,50 +96,61 @@ reason = "asynchronous waveform reset pins, passed straight to their lanes, whos
 # --------------------------------------------------------------------------
 
 # The bump plan of the power grid stage for the current outline: 16 um bumps
-# at 50 um for each rail, VSS offset by half a pitch both ways, one VDD
-# column over the frame channel. Each bump feeds its M9 strap at nine points
-# under the pad. The points are taken again whenever the outline changes.
+# at 50 um for each rail, in columns 50 um apart with one over the frame
+# channel, VDD and VSS alternating 25 um apart along each column. Each bump
+# feeds its M9 strap at nine points under the pad. The points are taken
+# again whenever the outline changes.
 [power]
 sources.VDD = [
-    ["M9",  32.280,  17.000], ["M9",  32.280,  19.000], ["M9",  32.280,  21.000], ["M9",  32.280,  23.000], ["M9",  32.280,  25.000], ["M9",  32.280,  27.000], ["M9",  32.280,  29.000], ["M9",  32.280,  31.000], ["M9",  32.280,  33.000],
-    ["M9",  82.280,  17.000], ["M9",  82.280,  19.000], ["M9",  82.280,  21.000], ["M9",  82.280,  23.000], ["M9",  82.280,  25.000], ["M9",  82.280,  27.000], ["M9",  82.280,  29.000], ["M9",  82.280,  31.000], ["M9",  82.280,  33.000],
-    ["M9", 132.280,  17.000], ["M9", 132.280,  19.000], ["M9", 132.280,  21.000], ["M9", 132.280,  23.000], ["M9", 132.280,  25.000], ["M9", 132.280,  27.000], ["M9", 132.280,  29.000], ["M9", 132.280,  31.000], ["M9", 132.280,  33.000],
-    ["M9", 182.280,  17.000], ["M9", 182.280,  19.000], ["M9", 182.280,  21.000], ["M9", 182.280,  23.000], ["M9", 182.280,  25.000], ["M9", 182.280,  27.000], ["M9", 182.280,  29.000], ["M9", 182.280,  31.000], ["M9", 182.280,  33.000],
-    ["M9", 232.280,  17.000], ["M9", 232.280,  19.000], ["M9", 232.280,  21.000], ["M9", 232.280,  23.000], ["M9", 232.280,  25.000], ["M9", 232.280,  27.000], ["M9", 232.280,  29.000], ["M9", 232.280,  31.000], ["M9", 232.280,  33.000],
-    ["M9", 282.280,  17.000], ["M9", 282.280,  19.000], ["M9", 282.280,  21.000], ["M9", 282.280,  23.000], ["M9", 282.280,  25.000], ["M9", 282.280,  27.000], ["M9", 282.280,  29.000], ["M9", 282.280,  31.000], ["M9", 282.280,  33.000],
-    ["M9", 332.280,  17.000], ["M9", 332.280,  19.000], ["M9", 332.280,  21.000], ["M9", 332.280,  23.000], ["M9", 332.280,  25.000], ["M9", 332.280,  27.000], ["M9", 332.280,  29.000], ["M9", 332.280,  31.000], ["M9", 332.280,  33.000],
-    ["M9",  32.280,  67.000], ["M9",  32.280,  69.000], ["M9",  32.280,  71.000], ["M9",  32.280,  73.000], ["M9",  32.280,  75.000], ["M9",  32.280,  77.000], ["M9",  32.280,  79.000], ["M9",  32.280,  81.000], ["M9",  32.280,  83.000],
-    ["M9",  82.280,  67.000], ["M9",  82.280,  69.000], ["M9",  82.280,  71.000], ["M9",  82.280,  73.000], ["M9",  82.280,  75.000], ["M9",  82.280,  77.000], ["M9",  82.280,  79.000], ["M9",  82.280,  81.000], ["M9",  82.280,  83.000],
-    ["M9", 132.280,  67.000], ["M9", 132.280,  69.000], ["M9", 132.280,  71.000], ["M9", 132.280,  73.000], ["M9", 132.280,  75.000], ["M9", 132.280,  77.000], ["M9", 132.280,  79.000], ["M9", 132.280,  81.000], ["M9", 132.280,  83.000],
-    ["M9", 182.280,  67.000], ["M9", 182.280,  69.000], ["M9", 182.280,  71.000], ["M9", 182.280,  73.000], ["M9", 182.280,  75.000], ["M9", 182.280,  77.000], ["M9", 182.280,  79.000], ["M9", 182.280,  81.000], ["M9", 182.280,  83.000],
-    ["M9", 232.280,  67.000], ["M9", 232.280,  69.000], ["M9", 232.280,  71.000], ["M9", 232.280,  73.000], ["M9", 232.280,  75.000], ["M9", 232.280,  77.000], ["M9", 232.280,  79.000], ["M9", 232.280,  81.000], ["M9", 232.280,  83.000],
-    ["M9", 282.280,  67.000], ["M9", 282.280,  69.000], ["M9", 282.280,  71.000], ["M9", 282.280,  73.000], ["M9", 282.280,  75.000], ["M9", 282.280,  77.000], ["M9", 282.280,  79.000], ["M9", 282.280,  81.000], ["M9", 282.280,  83.000],
-    ["M9", 332.280,  67.000], ["M9", 332.280,  69.000], ["M9", 332.280,  71.000], ["M9", 332.280,  73.000], ["M9", 332.280,  75.000], ["M9", 332.280,  77.000], ["M9", 332.280,  79.000], ["M9", 332.280,  81.000], ["M9", 332.280,  83.000],
-    ["M9",  32.280, 117.000], ["M9",  32.280, 119.000], ["M9",  32.280, 121.000], ["M9",  32.280, 123.000], ["M9",  32.280, 125.000], ["M9",  32.280, 127.000], ["M9",  32.280, 129.000], ["M9",  32.280, 131.000], ["M9",  32.280, 133.000],
-    ["M9",  82.280, 117.000], ["M9",  82.280, 119.000], ["M9",  82.280, 121.000], ["M9",  82.280, 123.000], ["M9",  82.280, 125.000], ["M9",  82.280, 127.000], ["M9",  82.280, 129.000], ["M9",  82.280, 131.000], ["M9",  82.280, 133.000],
-    ["M9", 132.280, 117.000], ["M9", 132.280, 119.000], ["M9", 132.280, 121.000], ["M9", 132.280, 123.000], ["M9", 132.280, 125.000], ["M9", 132.280, 127.000], ["M9", 132.280, 129.000], ["M9", 132.280, 131.000], ["M9", 132.280, 133.000],
-    ["M9", 182.280, 117.000], ["M9", 182.280, 119.000], ["M9", 182.280, 121.000], ["M9", 182.280, 123.000], ["M9", 182.280, 125.000], ["M9", 182.280, 127.000], ["M9", 182.280, 129.000], ["M9", 182.280, 131.000], ["M9", 182.280, 133.000],
-    ["M9", 232.280, 117.000], ["M9", 232.280, 119.000], ["M9", 232.280, 121.000], ["M9", 232.280, 123.000], ["M9", 232.280, 125.000], ["M9", 232.280, 127.000], ["M9", 232.280, 129.000], ["M9", 232.280, 131.000], ["M9", 232.280, 133.000],
-    ["M9", 282.280, 117.000], ["M9", 282.280, 119.000], ["M9", 282.280, 121.000], ["M9", 282.280, 123.000], ["M9", 282.280, 125.000], ["M9", 282.280, 127.000], ["M9", 282.280, 129.000], ["M9", 282.280, 131.000], ["M9", 282.280, 133.000],
-    ["M9", 332.280, 117.000], ["M9", 332.280, 119.000], ["M9", 332.280, 121.000], ["M9", 332.280, 123.000], ["M9", 332.280, 125.000], ["M9", 332.280, 127.000], ["M9", 332.280, 129.000], ["M9", 332.280, 131.000], ["M9", 332.280, 133.000],
+    ["M9",  32.280,  31.640], ["M9",  32.280,  33.640], ["M9",  32.280,  35.640], ["M9",  32.280,  37.640], ["M9",  32.280,  39.640], ["M9",  32.280,  41.640], ["M9",  32.280,  43.640], ["M9",  32.280,  45.640], ["M9",  32.280,  47.640],
+    ["M9",  82.280,  31.640], ["M9",  82.280,  33.640], ["M9",  82.280,  35.640], ["M9",  82.280,  37.640], ["M9",  82.280,  39.640], ["M9",  82.280,  41.640], ["M9",  82.280,  43.640], ["M9",  82.280,  45.640], ["M9",  82.280,  47.640],
+    ["M9", 132.280,  31.640], ["M9", 132.280,  33.640], ["M9", 132.280,  35.640], ["M9", 132.280,  37.640], ["M9", 132.280,  39.640], ["M9", 132.280,  41.640], ["M9", 132.280,  43.640], ["M9", 132.280,  45.640], ["M9", 132.280,  47.640],
+    ["M9", 182.280,  31.640], ["M9", 182.280,  33.640], ["M9", 182.280,  35.640], ["M9", 182.280,  37.640], ["M9", 182.280,  39.640], ["M9", 182.280,  41.640], ["M9", 182.280,  43.640], ["M9", 182.280,  45.640], ["M9", 182.280,  47.640],
+    ["M9", 232.280,  31.640], ["M9", 232.280,  33.640], ["M9", 232.280,  35.640], ["M9", 232.280,  37.640], ["M9", 232.280,  39.640], ["M9", 232.280,  41.640], ["M9", 232.280,  43.640], ["M9", 232.280,  45.640], ["M9", 232.280,  47.640],
+    ["M9", 282.280,  31.640], ["M9", 282.280,  33.640], ["M9", 282.280,  35.640], ["M9", 282.280,  37.640], ["M9", 282.280,  39.640], ["M9", 282.280,  41.640], ["M9", 282.280,  43.640], ["M9", 282.280,  45.640], ["M9", 282.280,  47.640],
+    ["M9", 332.280,  31.640], ["M9", 332.280,  33.640], ["M9", 332.280,  35.640], ["M9", 332.280,  37.640], ["M9", 332.280,  39.640], ["M9", 332.280,  41.640], ["M9", 332.280,  43.640], ["M9", 332.280,  45.640], ["M9", 332.280,  47.640],
+    ["M9",  32.280,  81.640], ["M9",  32.280,  83.640], ["M9",  32.280,  85.640], ["M9",  32.280,  87.640], ["M9",  32.280,  89.640], ["M9",  32.280,  91.640], ["M9",  32.280,  93.640], ["M9",  32.280,  95.640], ["M9",  32.280,  97.640],
+    ["M9",  82.280,  81.640], ["M9",  82.280,  83.640], ["M9",  82.280,  85.640], ["M9",  82.280,  87.640], ["M9",  82.280,  89.640], ["M9",  82.280,  91.640], ["M9",  82.280,  93.640], ["M9",  82.280,  95.640], ["M9",  82.280,  97.640],
+    ["M9", 132.280,  81.640], ["M9", 132.280,  83.640], ["M9", 132.280,  85.640], ["M9", 132.280,  87.640], ["M9", 132.280,  89.640], ["M9", 132.280,  91.640], ["M9", 132.280,  93.640], ["M9", 132.280,  95.640], ["M9", 132.280,  97.640],
+    ["M9", 182.280,  81.640], ["M9", 182.280,  83.640], ["M9", 182.280,  85.640], ["M9", 182.280,  87.640], ["M9", 182.280,  89.640], ["M9", 182.280,  91.640], ["M9", 182.280,  93.640], ["M9", 182.280,  95.640], ["M9", 182.280,  97.640],
+    ["M9", 232.280,  81.640], ["M9", 232.280,  83.640], ["M9", 232.280,  85.640], ["M9", 232.280,  87.640], ["M9", 232.280,  89.640], ["M9", 232.280,  91.640], ["M9", 232.280,  93.640], ["M9", 232.280,  95.640], ["M9", 232.280,  97.640],
+    ["M9", 282.280,  81.640], ["M9", 282.280,  83.640], ["M9", 282.280,  85.640], ["M9", 282.280,  87.640], ["M9", 282.280,  89.640], ["M9", 282.280,  91.640], ["M9", 282.280,  93.640], ["M9", 282.280,  95.640], ["M9", 282.280,  97.640],
+    ["M9", 332.280,  81.640], ["M9", 332.280,  83.640], ["M9", 332.280,  85.640], ["M9", 332.280,  87.640], ["M9", 332.280,  89.640], ["M9", 332.280,  91.640], ["M9", 332.280,  93.640], ["M9", 332.280,  95.640], ["M9", 332.280,  97.640],
+    ["M9",  32.280, 131.640], ["M9",  32.280, 133.640], ["M9",  32.280, 135.640], ["M9",  32.280, 137.640], ["M9",  32.280, 139.640], ["M9",  32.280, 141.640], ["M9",  32.280, 143.640], ["M9",  32.280, 145.640], ["M9",  32.280, 147.640],
+    ["M9",  82.280, 131.640], ["M9",  82.280, 133.640], ["M9",  82.280, 135.640], ["M9",  82.280, 137.640], ["M9",  82.280, 139.640], ["M9",  82.280, 141.640], ["M9",  82.280, 143.640], ["M9",  82.280, 145.640], ["M9",  82.280, 147.640],
+    ["M9", 132.280, 131.640], ["M9", 132.280, 133.640], ["M9", 132.280, 135.640], ["M9", 132.280, 137.640], ["M9", 132.280, 139.640], ["M9", 132.280, 141.640], ["M9", 132.280, 143.640], ["M9", 132.280, 145.640], ["M9", 132.280, 147.640],
+    ["M9", 182.280, 131.640], ["M9", 182.280, 133.640], ["M9", 182.280, 135.640], ["M9", 182.280, 137.640], ["M9", 182.280, 139.640], ["M9", 182.280, 141.640], ["M9", 182.280, 143.640], ["M9", 182.280, 145.640], ["M9", 182.280, 147.640],
+    ["M9", 232.280, 131.640], ["M9", 232.280, 133.640], ["M9", 232.280, 135.640], ["M9", 232.280, 137.640], ["M9", 232.280, 139.640], ["M9", 232.280, 141.640], ["M9", 232.280, 143.640], ["M9", 232.280, 145.640], ["M9", 232.280, 147.640],
+    ["M9", 282.280, 131.640], ["M9", 282.280, 133.640], ["M9", 282.280, 135.640], ["M9", 282.280, 137.640], ["M9", 282.280, 139.640], ["M9", 282.280, 141.640], ["M9", 282.280, 143.640], ["M9", 282.280, 145.640], ["M9", 282.280, 147.640],
+    ["M9", 332.280, 131.640], ["M9", 332.280, 133.640], ["M9", 332.280, 135.640], ["M9", 332.280, 137.640], ["M9", 332.280, 139.640], ["M9", 332.280, 141.640], ["M9", 332.280, 143.640], ["M9", 332.280, 145.640], ["M9", 332.280, 147.640],
 ]
 sources.VSS = [
-    ["M9",  54.080,  42.000], ["M9",  54.080,  44.000], ["M9",  54.080,  46.000], ["M9",  54.080,  48.000], ["M9",  54.080,  50.000], ["M9",  54.080,  52.000], ["M9",  54.080,  54.000], ["M9",  54.080,  56.000], ["M9",  54.080,  58.000],
-    ["M9", 104.080,  42.000], ["M9", 104.080,  44.000], ["M9", 104.080,  46.000], ["M9", 104.080,  48.000], ["M9", 104.080,  50.000], ["M9", 104.080,  52.000], ["M9", 104.080,  54.000], ["M9", 104.080,  56.000], ["M9", 104.080,  58.000],
-    ["M9", 154.080,  42.000], ["M9", 154.080,  44.000], ["M9", 154.080,  46.000], ["M9", 154.080,  48.000], ["M9", 154.080,  50.000], ["M9", 154.080,  52.000], ["M9", 154.080,  54.000], ["M9", 154.080,  56.000], ["M9", 154.080,  58.000],
-    ["M9", 204.080,  42.000], ["M9", 204.080,  44.000], ["M9", 204.080,  46.000], ["M9", 204.080,  48.000], ["M9", 204.080,  50.000], ["M9", 204.080,  52.000], ["M9", 204.080,  54.000], ["M9", 204.080,  56.000], ["M9", 204.080,  58.000],
-    ["M9", 254.080,  42.000], ["M9", 254.080,  44.000], ["M9", 254.080,  46.000], ["M9", 254.080,  48.000], ["M9", 254.080,  50.000], ["M9", 254.080,  52.000], ["M9", 254.080,  54.000], ["M9", 254.080,  56.000], ["M9", 254.080,  58.000],
-    ["M9", 304.080,  42.000], ["M9", 304.080,  44.000], ["M9", 304.080,  46.000], ["M9", 304.080,  48.000], ["M9", 304.080,  50.000], ["M9", 304.080,  52.000], ["M9", 304.080,  54.000], ["M9", 304.080,  56.000], ["M9", 304.080,  58.000],
-    ["M9",  54.080,  92.000], ["M9",  54.080,  94.000], ["M9",  54.080,  96.000], ["M9",  54.080,  98.000], ["M9",  54.080, 100.000], ["M9",  54.080, 102.000], ["M9",  54.080, 104.000], ["M9",  54.080, 106.000], ["M9",  54.080, 108.000],
-    ["M9", 104.080,  92.000], ["M9", 104.080,  94.000], ["M9", 104.080,  96.000], ["M9", 104.080,  98.000], ["M9", 104.080, 100.000], ["M9", 104.080, 102.000], ["M9", 104.080, 104.000], ["M9", 104.080, 106.000], ["M9", 104.080, 108.000],
-    ["M9", 154.080,  92.000], ["M9", 154.080,  94.000], ["M9", 154.080,  96.000], ["M9", 154.080,  98.000], ["M9", 154.080, 100.000], ["M9", 154.080, 102.000], ["M9", 154.080, 104.000], ["M9", 154.080, 106.000], ["M9", 154.080, 108.000],
-    ["M9", 204.080,  92.000], ["M9", 204.080,  94.000], ["M9", 204.080,  96.000], ["M9", 204.080,  98.000], ["M9", 204.080, 100.000], ["M9", 204.080, 102.000], ["M9", 204.080, 104.000], ["M9", 204.080, 106.000], ["M9", 204.080, 108.000],
-    ["M9", 254.080,  92.000], ["M9", 254.080,  94.000], ["M9", 254.080,  96.000], ["M9", 254.080,  98.000], ["M9", 254.080, 100.000], ["M9", 254.080, 102.000], ["M9", 254.080, 104.000], ["M9", 254.080, 106.000], ["M9", 254.080, 108.000],
-    ["M9", 304.080,  92.000], ["M9", 304.080,  94.000], ["M9", 304.080,  96.000], ["M9", 304.080,  98.000], ["M9", 304.080, 100.000], ["M9", 304.080, 102.000], ["M9", 304.080, 104.000], ["M9", 304.080, 106.000], ["M9", 304.080, 108.000],
-    ["M9",  54.080, 142.000], ["M9",  54.080, 144.000], ["M9",  54.080, 146.000], ["M9",  54.080, 148.000], ["M9",  54.080, 150.000], ["M9",  54.080, 152.000], ["M9",  54.080, 154.000], ["M9",  54.080, 156.000], ["M9",  54.080, 158.000],
-    ["M9", 104.080, 142.000], ["M9", 104.080, 144.000], ["M9", 104.080, 146.000], ["M9", 104.080, 148.000], ["M9", 104.080, 150.000], ["M9", 104.080, 152.000], ["M9", 104.080, 154.000], ["M9", 104.080, 156.000], ["M9", 104.080, 158.000],
-    ["M9", 154.080, 142.000], ["M9", 154.080, 144.000], ["M9", 154.080, 146.000], ["M9", 154.080, 148.000], ["M9", 154.080, 150.000], ["M9", 154.080, 152.000], ["M9", 154.080, 154.000], ["M9", 154.080, 156.000], ["M9", 154.080, 158.000],
-    ["M9", 204.080, 142.000], ["M9", 204.080, 144.000], ["M9", 204.080, 146.000], ["M9", 204.080, 148.000], ["M9", 204.080, 150.000], ["M9", 204.080, 152.000], ["M9", 204.080, 154.000], ["M9", 204.080, 156.000], ["M9", 204.080, 158.000],
-    ["M9", 254.080, 142.000], ["M9", 254.080, 144.000], ["M9", 254.080, 146.000], ["M9", 254.080, 148.000], ["M9", 254.080, 150.000], ["M9", 254.080, 152.000], ["M9", 254.080, 154.000], ["M9", 254.080, 156.000], ["M9", 254.080, 158.000],
-    ["M9", 304.080, 142.000], ["M9", 304.080, 144.000], ["M9", 304.080, 146.000], ["M9", 304.080, 148.000], ["M9", 304.080, 150.000], ["M9", 304.080, 152.000], ["M9", 304.080, 154.000], ["M9", 304.080, 156.000], ["M9", 304.080, 158.000],
+    ["M9",  29.080,   6.640], ["M9",  29.080,   8.640], ["M9",  29.080,  10.640], ["M9",  29.080,  12.640], ["M9",  29.080,  14.640], ["M9",  29.080,  16.640], ["M9",  29.080,  18.640], ["M9",  29.080,  20.640], ["M9",  29.080,  22.640],
+    ["M9",  79.080,   6.640], ["M9",  79.080,   8.640], ["M9",  79.080,  10.640], ["M9",  79.080,  12.640], ["M9",  79.080,  14.640], ["M9",  79.080,  16.640], ["M9",  79.080,  18.640], ["M9",  79.080,  20.640], ["M9",  79.080,  22.640],
+    ["M9", 129.080,   6.640], ["M9", 129.080,   8.640], ["M9", 129.080,  10.640], ["M9", 129.080,  12.640], ["M9", 129.080,  14.640], ["M9", 129.080,  16.640], ["M9", 129.080,  18.640], ["M9", 129.080,  20.640], ["M9", 129.080,  22.640],
+    ["M9", 179.080,   6.640], ["M9", 179.080,   8.640], ["M9", 179.080,  10.640], ["M9", 179.080,  12.640], ["M9", 179.080,  14.640], ["M9", 179.080,  16.640], ["M9", 179.080,  18.640], ["M9", 179.080,  20.640], ["M9", 179.080,  22.640],
+    ["M9", 229.080,   6.640], ["M9", 229.080,   8.640], ["M9", 229.080,  10.640], ["M9", 229.080,  12.640], ["M9", 229.080,  14.640], ["M9", 229.080,  16.640], ["M9", 229.080,  18.640], ["M9", 229.080,  20.640], ["M9", 229.080,  22.640],
+    ["M9", 279.080,   6.640], ["M9", 279.080,   8.640], ["M9", 279.080,  10.640], ["M9", 279.080,  12.640], ["M9", 279.080,  14.640], ["M9", 279.080,  16.640], ["M9", 279.080,  18.640], ["M9", 279.080,  20.640], ["M9", 279.080,  22.640],
+    ["M9", 329.080,   6.640], ["M9", 329.080,   8.640], ["M9", 329.080,  10.640], ["M9", 329.080,  12.640], ["M9", 329.080,  14.640], ["M9", 329.080,  16.640], ["M9", 329.080,  18.640], ["M9", 329.080,  20.640], ["M9", 329.080,  22.640],
+    ["M9",  29.080,  56.640], ["M9",  29.080,  58.640], ["M9",  29.080,  60.640], ["M9",  29.080,  62.640], ["M9",  29.080,  64.640], ["M9",  29.080,  66.640], ["M9",  29.080,  68.640], ["M9",  29.080,  70.640], ["M9",  29.080,  72.640],
+    ["M9",  79.080,  56.640], ["M9",  79.080,  58.640], ["M9",  79.080,  60.640], ["M9",  79.080,  62.640], ["M9",  79.080,  64.640], ["M9",  79.080,  66.640], ["M9",  79.080,  68.640], ["M9",  79.080,  70.640], ["M9",  79.080,  72.640],
+    ["M9", 129.080,  56.640], ["M9", 129.080,  58.640], ["M9", 129.080,  60.640], ["M9", 129.080,  62.640], ["M9", 129.080,  64.640], ["M9", 129.080,  66.640], ["M9", 129.080,  68.640], ["M9", 129.080,  70.640], ["M9", 129.080,  72.640],
+    ["M9", 179.080,  56.640], ["M9", 179.080,  58.640], ["M9", 179.080,  60.640], ["M9", 179.080,  62.640], ["M9", 179.080,  64.640], ["M9", 179.080,  66.640], ["M9", 179.080,  68.640], ["M9", 179.080,  70.640], ["M9", 179.080,  72.640],
+    ["M9", 229.080,  56.640], ["M9", 229.080,  58.640], ["M9", 229.080,  60.640], ["M9", 229.080,  62.640], ["M9", 229.080,  64.640], ["M9", 229.080,  66.640], ["M9", 229.080,  68.640], ["M9", 229.080,  70.640], ["M9", 229.080,  72.640],
+    ["M9", 279.080,  56.640], ["M9", 279.080,  58.640], ["M9", 279.080,  60.640], ["M9", 279.080,  62.640], ["M9", 279.080,  64.640], ["M9", 279.080,  66.640], ["M9", 279.080,  68.640], ["M9", 279.080,  70.640], ["M9", 279.080,  72.640],
+    ["M9", 329.080,  56.640], ["M9", 329.080,  58.640], ["M9", 329.080,  60.640], ["M9", 329.080,  62.640], ["M9", 329.080,  64.640], ["M9", 329.080,  66.640], ["M9", 329.080,  68.640], ["M9", 329.080,  70.640], ["M9", 329.080,  72.640],
+    ["M9",  29.080, 106.640], ["M9",  29.080, 108.640], ["M9",  29.080, 110.640], ["M9",  29.080, 112.640], ["M9",  29.080, 114.640], ["M9",  29.080, 116.640], ["M9",  29.080, 118.640], ["M9",  29.080, 120.640], ["M9",  29.080, 122.640],
+    ["M9",  79.080, 106.640], ["M9",  79.080, 108.640], ["M9",  79.080, 110.640], ["M9",  79.080, 112.640], ["M9",  79.080, 114.640], ["M9",  79.080, 116.640], ["M9",  79.080, 118.640], ["M9",  79.080, 120.640], ["M9",  79.080, 122.640],
+    ["M9", 129.080, 106.640], ["M9", 129.080, 108.640], ["M9", 129.080, 110.640], ["M9", 129.080, 112.640], ["M9", 129.080, 114.640], ["M9", 129.080, 116.640], ["M9", 129.080, 118.640], ["M9", 129.080, 120.640], ["M9", 129.080, 122.640],
+    ["M9", 179.080, 106.640], ["M9", 179.080, 108.640], ["M9", 179.080, 110.640], ["M9", 179.080, 112.640], ["M9", 179.080, 114.640], ["M9", 179.080, 116.640], ["M9", 179.080, 118.640], ["M9", 179.080, 120.640], ["M9", 179.080, 122.640],
+    ["M9", 229.080, 106.640], ["M9", 229.080, 108.640], ["M9", 229.080, 110.640], ["M9", 229.080, 112.640], ["M9", 229.080, 114.640], ["M9", 229.080, 116.640], ["M9", 229.080, 118.640], ["M9", 229.080, 120.640], ["M9", 229.080, 122.640],
+    ["M9", 279.080, 106.640], ["M9", 279.080, 108.640], ["M9", 279.080, 110.640], ["M9", 279.080, 112.640], ["M9", 279.080, 114.640], ["M9", 279.080, 116.640], ["M9", 279.080, 118.640], ["M9", 279.080, 120.640], ["M9", 279.080, 122.640],
+    ["M9", 329.080, 106.640], ["M9", 329.080, 108.640], ["M9", 329.080, 110.640], ["M9", 329.080, 112.640], ["M9", 329.080, 114.640], ["M9", 329.080, 116.640], ["M9", 329.080, 118.640], ["M9", 329.080, 120.640], ["M9", 329.080, 122.640],
+    ["M9",  29.080, 156.640], ["M9",  29.080, 158.640], ["M9",  29.080, 160.640], ["M9",  29.080, 162.640], ["M9",  29.080, 164.640], ["M9",  29.080, 166.640], ["M9",  29.080, 168.640], ["M9",  29.080, 170.640], ["M9",  29.080, 172.640],
+    ["M9",  79.080, 156.640], ["M9",  79.080, 158.640], ["M9",  79.080, 160.640], ["M9",  79.080, 162.640], ["M9",  79.080, 164.640], ["M9",  79.080, 166.640], ["M9",  79.080, 168.640], ["M9",  79.080, 170.640], ["M9",  79.080, 172.640],
+    ["M9", 129.080, 156.640], ["M9", 129.080, 158.640], ["M9", 129.080, 160.640], ["M9", 129.080, 162.640], ["M9", 129.080, 164.640], ["M9", 129.080, 166.640], ["M9", 129.080, 168.640], ["M9", 129.080, 170.640], ["M9", 129.080, 172.640],
+    ["M9", 179.080, 156.640], ["M9", 179.080, 158.640], ["M9", 179.080, 160.640], ["M9", 179.080, 162.640], ["M9", 179.080, 164.640], ["M9", 179.080, 166.640], ["M9", 179.080, 168.640], ["M9", 179.080, 170.640], ["M9", 179.080, 172.640],
+    ["M9", 229.080, 156.640], ["M9", 229.080, 158.640], ["M9", 229.080, 160.640], ["M9", 229.080, 162.640], ["M9", 229.080, 164.640], ["M9", 229.080, 166.640], ["M9", 229.080, 168.640], ["M9", 229.080, 170.640], ["M9", 229.080, 172.640],
+    ["M9", 279.080, 156.640], ["M9", 279.080, 158.640], ["M9", 279.080, 160.640], ["M9", 279.080, 162.640], ["M9", 279.080, 164.640], ["M9", 279.080, 166.640], ["M9", 279.080, 168.640], ["M9", 279.080, 170.640], ["M9", 279.080, 172.640],
+    ["M9", 329.080, 156.640], ["M9", 329.080, 158.640], ["M9", 329.080, 160.640], ["M9", 329.080, 162.640], ["M9", 329.080, 164.640], ["M9", 329.080, 166.640], ["M9", 329.080, 168.640], ["M9", 329.080, 170.640], ["M9", 329.080, 172.640],
 ]
