@@ -54,16 +54,7 @@ estimate_parasitics -placement
 
 set report_dir [file dirname $::env(STAGE_OUT)]
 
-# Pin-to-register latency of each clock port, which the top balances to
-set latency [open $report_dir/clock_latency.tsv w]
-puts $latency "pin\tregisters\tmin_ps\tmean_ps\tmax_ps"
-foreach port {clk_core clk_core_free clk_wg} {
-    set sinks [register_sinks [[$block findBTerm $port] getNet]]
-    set times [lmap iterm $sinks {late_arrival $iterm}]
-    puts $latency [format "%s\t%d\t%.1f\t%.1f\t%.1f" $port [llength $sinks] \
-        [tcl::mathfunc::min {*}$times] [mean_arrival $sinks] [tcl::mathfunc::max {*}$times]]
-}
-close $latency
+write_latency_table $report_dir/clock_latency.tsv
 
 report_cts -out_file $report_dir/cts.rpt
 source $::env(FLOW_DIR)/save.tcl

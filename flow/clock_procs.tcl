@@ -108,3 +108,22 @@ proc pad_clock {head sinks target offset location name} {
     }
     return $added
 }
+
+# --------------------------------------------------------------------------
+# Latency table
+# --------------------------------------------------------------------------
+
+# Pin-to-register latency of each clock port of the lane, which the top
+# balances to
+proc write_latency_table {path} {
+    set block [ord::get_db_block]
+    set latency [open $path w]
+    puts $latency "pin\tregisters\tmin_ps\tmean_ps\tmax_ps"
+    foreach port {clk_core clk_core_free clk_wg} {
+        set sinks [register_sinks [[$block findBTerm $port] getNet]]
+        set times [lmap iterm $sinks {late_arrival $iterm}]
+        puts $latency [format "%s\t%d\t%.1f\t%.1f\t%.1f" $port [llength $sinks] \
+            [tcl::mathfunc::min {*}$times] [mean_arrival $sinks] [tcl::mathfunc::max {*}$times]]
+    }
+    close $latency
+}

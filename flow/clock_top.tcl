@@ -495,7 +495,7 @@ estimate_parasitics -placement
 
 # Every clk_core register, the lanes' included, is brought to one mean
 # latency. A lane's registers see its pin's arrival plus the lane's own
-# pin-to-register latency, read from the lane's clock stage. Pads go ahead
+# pin-to-register latency, read from the routed lane. Pads go ahead
 # of the buffer that drives a lane pin, so the pin keeps a sharp edge; the
 # lane branch's pads also delay its top registers, which are padded after.
 set latency [open $::env(LANE_LATENCY)]

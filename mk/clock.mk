@@ -132,13 +132,14 @@ endif
 
 ifeq ($(FLOORPLAN_KIND),top)
 
-# The top is timed and balanced against the lane behind its own trees.
-LANE_CLOCK       = $(BUILD)/gpe_lane/cts
-LANE_CLOCK_STAMP = $(LANE_CLOCK)/stamp
+# The top is timed and balanced against the routed lane, whose registers
+# arrive about 20 ps earlier than the clock stage's estimate of them.
+LANE_CLOCK       = $(BUILD)/gpe_lane/final
+LANE_CLOCK_STAMP = $(BUILD)/gpe_lane/routed_views/stamp
 SRAM_LIBS        = $(filter-out $(LANE_LIB),$(MACRO_LIBS))
 
 lane-clock:
-	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
+	@$(FLOW_MAKE) LEVEL=gpe_lane views
 $(LANE_CLOCK_STAMP): lane-clock
 
 TOP_CLOCK = MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib" \
@@ -156,9 +157,9 @@ $(OUT)/cts/stamp: $(OUT)/place/stamp $(LANE_CLOCK_STAMP) FORCE
 # Trunk report
 # --------------------------------------------------------------------------
 
-# The report reads the clock stage's databases by default. A routed run
-# names its own, with the routed lane's view, for example
-#   make trunk-report TRUNK_TOP_DB=... TRUNK_LANE_DB=... TRUNK_LANE_LIB=...
+# The report reads the top's clock stage database and the routed lane by
+# default. The routed top is named, for example
+#   make trunk-report TRUNK_TOP_DB=build/vinca_gpe/final/vinca_gpe.odb
 TRUNK_TOP_DB   ?= $(OUT)/cts/$(DESIGN).odb
 TRUNK_LANE_DB  ?= $(LANE_CLOCK)/gpe_lane.odb
 TRUNK_LANE_LIB ?= $(LANE_CLOCK)/gpe_lane_slow.lib

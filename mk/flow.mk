@@ -317,15 +317,17 @@ $(OUT)/final/stamp: $(OUT)/fill/stamp FORCE
 
 # One session a corner, on the routed lane's own parasitics, into the
 # folder that the top's sign-off reads.
-VIEW_RESULTS = $(OUT)/final/$(DESIGN).lef $(OUT)/final/$(DESIGN)_*.lib
+VIEW_RESULTS = $(OUT)/final/$(DESIGN).lef $(OUT)/final/$(DESIGN)_*.lib \
+               $(OUT)/final/clock_latency.tsv
 VIEW_SESSION = STAGE_IN=$(OUT)/final/$(DESIGN).odb STAGE_SDC=$(OUT)/routed_views/view.sdc \
                CLOCK_TREE_BUILT=1 VIEW_DIR=$(OUT)/final
 
 $(OUT)/routed_views/stamp: $(OUT)/final/stamp FORCE
-	$(call stage,routed_views,$< flow/views.tcl $(SDC_FILE) $(LOAD_TCL), \
+	$(call stage,routed_views,$< flow/views.tcl flow/clock_procs.tcl $(SDC_FILE) $(LOAD_TCL), \
 	    grep -v set_driving_cell $(SDC_FILE) > $(OUT)/routed_views/view.sdc && \
 	    $(VIEW_SESSION) VIEW_CORNER=slow VIEW_SPEF=$(OUT)/final/$(DESIGN).slow.spef \
-	        VIEW_LEF=$(OUT)/final/$(DESIGN).lef $(PNR) flow/views.tcl && \
+	        VIEW_LEF=$(OUT)/final/$(DESIGN).lef VIEW_LATENCY=$(OUT)/final/clock_latency.tsv \
+	        $(PNR) flow/views.tcl && \
 	    $(VIEW_SESSION) VIEW_CORNER=typical VIEW_SPEF=$(OUT)/final/$(DESIGN).typical.spef \
 	        LIB_FILES="$(LIB_FILES_TYPICAL)" $(PNR) flow/views.tcl && \
 	    $(VIEW_SESSION) VIEW_CORNER=fast VIEW_SPEF=$(OUT)/final/$(DESIGN).fast.spef \
