@@ -30,8 +30,8 @@ LANE_EDGES = {
 TOP_EDGES = {
     "W": ["gate_*"],
     "N": ["axi_*", "clk_cfg_out"],
-    "E": ["pulse*", "clk_wg*"],
-    "S": ["clk_core", "rst_*", "scan_*"],
+    "E": ["pulse*", "clk_wg*", "rst_wg*"],
+    "S": ["clk_core", "rst_core_n", "rst_cfg_n", "scan_*"],
 }
 
 

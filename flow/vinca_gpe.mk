@@ -53,9 +53,12 @@ EAST_STRIP             = 6
 
 PINS_WEST              = gate_*
 PINS_NORTH             = axi_* clk_cfg_out
-PINS_SOUTH             = clk_core rst_core_n rst_cfg_n rst_wg* scan_en scan_in scan_out
-PINS_EAST              = pulse* clk_wg*
-PINS_EAST_MAP          = pulse(\d+)_(.*)=pulse_\2 clk_wg(\d+)=clk_wg
+# Each waveform reset enters beside its lane's rst_wg_n pin on the east
+# edge. From the south edge its wire had to cross the lane stack through
+# the 210 nm gaps between the lanes, where the router left a short.
+PINS_SOUTH             = clk_core rst_core_n rst_cfg_n scan_en scan_in scan_out
+PINS_EAST              = pulse* clk_wg* rst_wg*
+PINS_EAST_MAP          = pulse(\d+)_(.*)=pulse_\2 clk_wg(\d+)=clk_wg rst_wg(\d+)_n=rst_wg_n
 PINS_SPACING           = 2
 
 # --------------------------------------------------------------------------
@@ -114,6 +117,8 @@ export CLOCK_LAYERS        = M4-M7
 # M5 and M7 the runs along the channel, so these keep more of their tracks
 # than the pin layers M2 and M3. Over the frame SRAM column beside the
 # lanes, whose obstructions reach M4, M6 is the only horizontal layer and
-# has no pins to reach, so it keeps more still.
-export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15
+# has no pins to reach, so it keeps more still. M3 keeps 0.20, because at
+# 0.25 it overflowed by one track in the halo along the lanes' west edge,
+# where wires jog to the lane pins and no cell needs pin access.
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.15
 ROUTE_THREADS              = 8
