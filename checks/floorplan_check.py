@@ -9,7 +9,7 @@ import re
 import sys
 import tomllib
 
-from layout_files import component_box, overlap, overlap_area, read_def, \
+from layout_files import component_box, overlap, read_def, \
     read_lef, signal_pin_side
 
 # Starting utilization of the free core area, in percent, and the share of
@@ -83,21 +83,48 @@ def core_box(layout):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
+def union_area(boxes):
+    """Area covered by boxes that may overlap, such as the halos of the
+    stacked lanes."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes
+                       if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, core):
+    return (max(box[0], core[0]), max(box[1], core[1]),
+            min(box[2], core[2]), min(box[3], core[3]))
+
+
 def utilization(layout, masters, halo, keepout):
     core = core_box(layout)
-    blocked = 0.0
+    blocked = []
     cells = 0.0
     for component in layout.components.values():
         master = masters[component.master]
         box = component_box(component, master)
         if master.kind.startswith("BLOCK"):
             grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
-            blocked += overlap_area(grown, core)
+            blocked.append(clip(grown, core))
         else:
             cells += master.width * master.height
     if keepout:
-        blocked += overlap_area(keepout, core)
-    free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
+        blocked.append(clip(keepout, core))
+    blocked = [box for box in blocked if box[2] > box[0] and box[3] > box[1]]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     return 100.0 * cells / free, free
 
 
