@@ -225,7 +225,6 @@ module gpe_lane
     .clk_core      (clk_core),
     .clk_core_free (clk_core_free),
     .clk_wg        (clk_wg),
-    .rst_core_n    (datapath_rst_n),
     .rst_wg_n      (rst_wg_n),
     .write         (release_head),
     .write_data    ({head_start, head_body}),

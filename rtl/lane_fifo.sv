@@ -8,7 +8,6 @@ module lane_fifo
   input  logic               clk_core,
   input  logic               clk_core_free,
   input  logic               clk_wg,
-  input  logic               rst_core_n,
   input  logic               rst_wg_n,
 
   // Write side, clk_core
@@ -33,15 +32,15 @@ module lane_fifo
   // Storage, gated clk_core
   // ------------------------------------------------------------------------
 
+  // The entries have no reset. A core reset reaches this array several
+  // clk_wg cycles before the read side halts, and a cleared entry would be
+  // shown and delivered as a pulse. Only entries between the pointers are
+  // ever read.
   logic [PULSE_W-1:0] storage [8];
   logic [3:0]         write_bin;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      for (int i = 0; i < 8; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (write) begin
+    if (write) begin
       storage[write_bin[2:0]] <= write_data;
     end
   end
