@@ -15,3 +15,5 @@ flow-top-route-2,vinca_gpe,final,64d19a9,122.9,0.0,15.0,0,0,5069.0,40057,,runs/s
 signoff-lane-2,gpe_lane,signoff,24d49da,,,,,,,,,runs/signoff-lane-2.rst
 signoff-top-2,vinca_gpe,signoff,64d19a9,138.5,0.0,14.8,,,,,,runs/signoff-top-2.rst
 flat-timing-1,vinca_gpe,flat,24d49da,51.6,0.0,-4.9,,,,205324,,runs/flat-timing-1.rst
+flow-lane-route-3,gpe_lane,final,d2d189d,63.3,0.0,10.8,0,0,3306.0,21750,63,runs/flow-route-2.rst
+flow-top-route-3,vinca_gpe,final,d2d189d,82.5,0.0,15.4,0,0,,40785,,runs/flow-route-2.rst
