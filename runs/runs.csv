@@ -19,3 +19,4 @@ flow-lane-route-3,gpe_lane,final,d2d189d,63.3,0.0,10.8,0,0,3306.0,21750,63,runs/
 flow-top-route-3,vinca_gpe,final,d2d189d,82.5,0.0,15.4,0,0,,40785,,runs/flow-route-2.rst
 signoff-top-3,vinca_gpe,signoff,d2d189d,92.2,0.0,15.2,,,4891.5,,,runs/signoff-3.rst
 flat-timing-2,vinca_gpe,flat,d2d189d,72.4,0.0,-7.9,,,,,,runs/signoff-3.rst
+signoff-lane-3,gpe_lane,signoff,d2d189d,,,,,,,,,runs/signoff-3.rst

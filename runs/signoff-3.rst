@@ -26,7 +26,7 @@ top layout      800       FAIL       ir ``pending/drop/VDD``, ``pending/drop/VSS
                                      only
 top decks       1034      PARTIAL    none, drc and lvs pass
 top logic       66        PARTIAL    none, 5 checks passed
-lane whole      see 4     see 4      see 4
+lane whole      2,350     stopped    none among the 8 checks that reported
 ==============  ========  =========  ==========================================
 
 The only failures of the timing and layout runs were the pending rows of
@@ -109,11 +109,20 @@ on the gated registers that the free registers reach, and to pad lane 7's
 free pin to its target. The miss stands in ``signoff/pending`` under
 ``flat_timing``.
 
-4 Runs left unfinished
-======================
+4 Lane run
+==========
 
-See section 5 of this record for the state of the decks run and the lane
-run when the work stopped.
+The lane's whole run was stopped after 39 minutes, so that no run was
+left going, and it gave no verdict. The eight checks that had reported
+all passed: lock, size, structure, design, lvs (7 of 7), placement (4 of
+4, at 608 s), equiv (5 of 5) and grid (7 of 7). Crossings, routing, the
+bench, slack, clocks, electrical, power, ir, drc, mutants, coverage and
+the gate simulation had not reported. Its layout and parasitics had been
+written by then, and flat timing read them. The lane's own flow reports
+setup +63.3 ps at SS and hold +10.8 ps at FF on its extracted wires.
+The lane's whole verdict is therefore unchecked on this layout, and the
+bench's reset runs, whose rows were dropped after the FIFO storage fix,
+were not rerun by this record.
 
 5 Own checks
 ============
