@@ -9,8 +9,8 @@ Vinca-GPE Integration Notes
 1. Block
 ========
 
-Vinca-GPE is a hard macro of 354.24 x 177.12 um in ASAP7 at 900 MHz, the
-outline of run flow-place-2. The chip carries two. Each receives decoded
+Vinca-GPE is a hard macro of 360.18 x 180.09 um in ASAP7 at 900 MHz, the
+outline fixed at RTL freeze (run flow-route-2). The chip carries two. Each receives decoded
 gates on its west edge, is configured over AXI4-Lite on its north edge,
 and drives eight waveform generators from its east edge. The port list,
 word layouts and register map are given in the Vinca-GPE Interface
@@ -20,7 +20,7 @@ Specification, and the outline is fixed at RTL freeze.
 ===============
 
 The pins are grouped by edge as listed below. The south-west corner holds a
-keep-out of 53.136 x 44.280 um for the PLL, with no pins, cells or signal
+keep-out of 54.054 x 45.090 um for the PLL, with no pins, cells or signal
 routing of the block.
 
 =====  ===================================================  ===============
@@ -30,10 +30,10 @@ West   gate_valid, gate_data[95:0], gate_ready, above the   clk_core
        keep-out
 North  axi_* (16-bit address, 32-bit data), clk_cfg_out     clk_cfg
 South  clk_core just east of the keep-out, rst_core_n,      async, shift
-       rst_cfg_n, rst_wg0_n to rst_wg7_n, scan_en,
-       scan_in[95:0], scan_out[95:0]
-East   clk_wg<i>, pulse<i>_valid, pulse<i>_data[111:0],     clk_wg<i>
-       pulse<i>_ready, lane 0 southmost
+       rst_cfg_n, scan_en, scan_in[95:0], scan_out[95:0]
+East   clk_wg<i>, rst_wg<i>_n, pulse<i>_valid,              clk_wg<i>
+       pulse<i>_data[111:0], pulse<i>_ready, lane 0
+       southmost
 =====  ===================================================  ===============
 
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.

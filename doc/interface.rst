@@ -43,7 +43,7 @@ clk_wg0 .. clk_wg7       in     1 ea.                East   Waveform clocks, 2.0
 clk_cfg_out              out    1                    North  clk_cfg, forwarded (section 6.3)
 rst_core_n               in     1      async         South  Core reset
 rst_cfg_n                in     1      async         South  Configuration reset
-rst_wg0_n .. rst_wg7_n   in     1 ea.  async         South  Waveform-side reset of lane *i*
+rst_wg0_n .. rst_wg7_n   in     1 ea.  async         East   Waveform-side reset of lane *i*
 gate_valid               in     1      clk_core      West   Gate offered
 gate_data                in     96     clk_core      West   Gate word (section 3.1)
 gate_ready               out    1      clk_core      West   Gate can be accepted (registered)

@@ -426,21 +426,23 @@ Placed cell area                3,181.5 um2            4,129.1 um2
 Placed utilization              60.6%                  47.3%
 ==============================  =====================  =====================
 
-The lane strip is 79 rows of 0.27 um (21.33 um) tall. At 58% its
-3,046.4 um2 of cells need a core 246.294 um long, and with margins of
-0.54 and 0.27 um the strip is 247.374 x 21.870 um.
+The lane strip is 79 rows of 0.27 um (21.33 um) tall. At 58% its cells
+need a core 245.970 um long, and with its margins the strip is
+247.050 x 21.870 um (run flow-route-2).
 
-The top's height is set by the stack of eight strips with the 1.08 um core
-margins, 177.12 um, which is more than the 176.35 um that the band's
-contents need. The 2:1 outline then gives a die of 354.24 x 177.12 um and a
-keep-out of 53.136 x 44.280 um. The band west of the lanes is 104.7 um
-wide, and the calibration block, the two frame columns, their halos and the
-channels between them need 103.16 um of it.
+The top's outline is the one fixed at RTL freeze (run flow-route-2). Its
+width is the lane strip, a 6 um strip of rows east of the lanes that holds
+the buffers of the east-edge ports, and the band west of the lanes, which
+the calibration block, the two frame columns, their halos and channels
+need to be 104.66 um wide. The band's contents then need a height of
+179.94 um, more than the 177.12 um of the lane stack, so the 2:1 outline
+is 360.18 x 180.09 um (64,865 um2) with a keep-out of 54.054 x 45.090 um.
+Each lane faces 81 rows of the port strip.
 
 Utilization is standard-cell area (taps, tree and repair buffers
 included) over the free core area, which is the core less macros, lane
 partitions, halos and the keep-out. The floorplan check measures it,
-because sign-off counts the bounding box. The top starts at 44.2%, below
+because sign-off counts the bounding box. The top starts at 40.0%, below
 its 53%, because the 2:1 outline and the lane stack fix the band and the
 top's cells need less than the SRAM blocks and channels leave them. The
 spare area lies in the channel to the lane pins, which carries about 3,300
@@ -465,9 +467,11 @@ Edge                   Pins                                            Pins  Edg
 Top west               gate_valid, gate_data, gate_ready, above the    98    132.8 um
                        keep-out
 Top north              axi_*, clk_cfg_out, over the top band           115   104.7 um
-Top south              clk_core, resets, scan_en, scan_in, scan_out,   204   52.7 um
-                       between the keep-out and lane 0
-Top east               clk_wg<i> and pulse<i>_* in lane order          920   177.1 um
+Top south              clk_core, rst_core_n, rst_cfg_n, scan_en,       196   50.9 um
+                       scan_in, scan_out, between the keep-out and
+                       the lanes
+Top east               clk_wg<i>, rst_wg<i>_n and pulse<i>_* in lane   928   180.1 um
+                       order, each beside its lane
 Lane west              Request, frame word, write-back, release,       422   21.87 um
                        credits, clocks, core reset, scan
 Lane east              clk_wg, rst_wg_n, pulse_valid, pulse_data,      116   21.87 um
