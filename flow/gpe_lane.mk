@@ -59,8 +59,6 @@ SCAN_OUTPUTS           = scan_out
 # Equivalence
 # --------------------------------------------------------------------------
 
-EQUIV_CLOCKS           = clk_core clk_core_free clk_wg
-EQUIV_CONSTANTS        = scan_en=0
 
 # --------------------------------------------------------------------------
 # Placement
