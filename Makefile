@@ -27,7 +27,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run signoff/vinca_gpe.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/vinca_gpe.function
+	signoff run signoff/vinca_gpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/vinca_gpe.function
 
 early: synth-top place-lane
 	signoff run signoff/gpe_lane.toml --early $(BUILD)/gpe_lane/place/gpe_lane.def -j $(THREADS) --out $(BUILD)/ci/gpe_lane.early
