@@ -20,3 +20,4 @@ flow-top-route-3,vinca_gpe,final,d2d189d,82.5,0.0,15.4,0,0,,40785,,runs/flow-rou
 signoff-top-3,vinca_gpe,signoff,d2d189d,92.2,0.0,15.2,,,4891.5,,,runs/signoff-3.rst
 flat-timing-2,vinca_gpe,flat,d2d189d,72.4,0.0,-7.9,,,,,,runs/signoff-3.rst
 signoff-lane-3,gpe_lane,signoff,d2d189d,,,,,,,,,runs/signoff-3.rst
+mutants-1,vinca_gpe,mutants,8ba0b77,,,,,,,,,runs/mutants-1.rst

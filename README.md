@@ -24,8 +24,8 @@ record signoff-3, unless a row names another run.
 |---|---|
 | RTL | frozen at commit b3fc773 (see below) |
 | Bench on RTL, 11 runs | pass (CI function run at commit 59ec0b1) |
-| Coverage | pass, 3 of 3 items (sign-off coverage run at commit 59ec0b1) |
-| Mutants | see `runs/` and `signoff/pending`; not yet part of CI |
+| Coverage | pass, 3 of 3 items (sign-off coverage run on the RTL of b3fc773); in CI |
+| Mutants | **open**: 25 of 30 caught (83.3%, bar 85%), control draw passed; in CI with its open item (run at commit 8ba0b77) |
 | Top: timing, layout, decks, logic groups | pass (signoff-3, run by groups) |
 | Top: function group (bench, coverage, mutants, gate simulation on the netlists) and a whole run | not run at the top; a whole run of about 190,000 flat cells was not tried in 48 GB beside other runs |
 | Lane: whole sign-off run | see record signoff-3, section 4 |
@@ -94,7 +94,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lock, design and bench, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
+| `make test` | the CI set: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
 | `make final-lane views-lane final-top` | both levels from RTL to GDS and hand-off views (about 4 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 | `make model` | the protocol models (outside CI) |
