@@ -28,7 +28,7 @@ record signoff-3, unless a row names another run.
 | Mutants | **open**: 25 of 30 caught (83.3%, bar 85%), control draw passed; in CI with its open item (run at commit 8ba0b77) |
 | Top: timing, layout, decks, logic groups | pass (signoff-3, run by groups) |
 | Top: function group (bench, coverage, mutants, gate simulation on the netlists) and a whole run | not run at the top; a whole run of about 190,000 flat cells was not tried in 48 GB beside other runs |
-| Lane: whole sign-off run | see record signoff-3, section 4 |
+| Lane: whole sign-off run on the layout of flow-route-2 | design, lock, size, structure, lvs, placement, grid, routing, crossings, parasitics, electrical, slack, corners, equiv, constrained, clocks, exceptions and sdc passed; the run was stopped at the session's end before ir, drc, gatesim and the rest reported, so the lane has no verdict |
 | Flat timing across the levels (own check) | **fails**: hold -7.9 ps at FF in lane 7 (listed in `signoff/pending`) |
 | Trunk report (own check) | pass, 23 of 23 targets (flow-route-2) |
 | Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass (signoff-3, section 5) |
@@ -51,7 +51,7 @@ items, each with its figure and cause, stand in `signoff/pending`.
 | Regional gate outputs matched | 30 ps | 3.0 ps | flow-route-2 |
 | Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | flow-route-2 |
 | Static IR drop, top, VDD / VSS (SRAMs at 3 and 2 mW, estimate) | 2.5% | 1.69% / 1.61% | signoff-3 |
-| Static IR drop, lane | 0.5% | see signoff-3 | signoff-3 |
+| Static IR drop, lane | 0.5% | not measured on the final layout | |
 | Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | bench run test=workload |
 | SLVT share, lane / top | 28% | 3.9% / 2.9% | flow-route-2, flow-place-2 |
 | Starting utilization, lane / top | 58% / 53% | 58.0% / 40.0% | flow-route-2 |
