@@ -23,8 +23,8 @@ record signoff-3, unless a row names another run.
 | Item | State |
 |---|---|
 | RTL | frozen at commit b3fc773 (see below) |
-| Bench on RTL, 11 runs | pass (CI function run at commit 59ec0b1) |
-| Coverage | pass, 3 of 3 items (sign-off coverage run on the RTL of b3fc773); in CI |
+| Bench on RTL, 11 runs | pass, 22 of 22 items (CI run on a clean clone of commit 3233354) |
+| Coverage | pass, 3 of 3 items (CI run at commit 3233354) |
 | Mutants | **open**: 25 of 30 caught (83.3%, bar 85%), control draw passed; in CI with its open item (run at commit 8ba0b77) |
 | Top: timing, layout, decks, logic groups | pass (signoff-3, run by groups) |
 | Top: function group (bench, coverage, mutants, gate simulation on the netlists) and a whole run | not run at the top; a whole run of about 190,000 flat cells was not tried in 48 GB beside other runs |
