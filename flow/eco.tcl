@@ -13,8 +13,8 @@ lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 # Extracted timing
 # --------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/free_tree_hold.tcl
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(FLOW_DIR)/free_tree_hold.tcl
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 

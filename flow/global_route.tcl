@@ -22,6 +22,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \

@@ -84,12 +84,15 @@ export ROUTE_SETUP_FLOOR   = -40
 export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
-# Links from the gated clk_core tree into the clk_core_free tree lost up to
-# 27 ps of hold in flat timing at the top (lane alone 30.0 ps, flat 3.3 ps
-# at SS), because the two trees part at the top's clock root. Repair holds
-# the free tree's registers against 25 ps more than the SDC's 8 ps.
-export FREE_TREE_PORT              = clk_core_free
-export FREE_TREE_HOLD_UNCERTAINTY  = 33
+# The top feeds clk_core_free ahead of clk_core by the free tree's extra
+# latency, and flat timing found lanes' free registers 6 to 19 ps early
+# at FF and up to 2 ps late at SS against the gated ones (run signoff-3).
+# Repair sees the free port that much earlier or later than the measured
+# lead, plus a few ps that flat timing reads worse than the lane alone.
+export FREE_TREE_PORT      = clk_core_free
+export GATED_TREE_PORT     = clk_core
+export FREE_TREE_EARLY     = 15
+export FREE_TREE_LATE      = 8
 
 export PIN_TIMED_INPUTS    = clk_wg:pulse_ready clk_wg:scan_in[9]
 export CLOCK_LAYERS        = M4-M6

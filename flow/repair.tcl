@@ -24,10 +24,9 @@ foreach net [$block getNets] {
     }
 }
 
-source $::env(FLOW_DIR)/free_tree_hold.tcl
-
 stage_hook repair
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
