@@ -84,10 +84,12 @@ proc iterm_location {iterm} {
 # at sinks, plus offset, is within half a buffer of target. The first
 # buffer measures the step, and later ones go in as batches. Returns the
 # number of buffers added.
-proc pad_clock {head sinks target offset location name} {
+proc pad_clock {head sinks target offset location name {step ""}} {
     set cell  $::env(CLOCK_PAD_BUFFER)
     set now   [expr {[mean_arrival $sinks] + $offset}]
-    set step  $::env(CLOCK_PAD_STEP)
+    if {$step eq ""} {
+        set step $::env(CLOCK_PAD_STEP)
+    }
     set first 1
     set added 0
     while {$target - $now > $step / 2.0} {

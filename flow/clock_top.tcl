@@ -540,6 +540,28 @@ foreach pass {1 2} {
     }
 }
 
+# A lane's two pins part at the root, so links between its free and gated
+# registers see their whole difference. The earlier of the two is padded
+# to the later, to half a pad's delay. The free registers are aimed a few
+# ps late, because at FF the gated branch keeps more of its delay.
+foreach lane $lanes {
+    regexp {(\d+)$} [$lane getName] -> number
+    lassign [lsearch -inline -index 0 $groups lane${number}_pin] - pin_head pin_sinks \
+        pin_offset pin_buffer
+    lassign [lsearch -inline -index 0 $groups lane${number}_free] - free_head free_sinks \
+        free_offset free_buffer
+    set pin_now  [expr {[mean_arrival $pin_sinks] + $pin_offset + $::env(CLOCK_FREE_BIAS)}]
+    set free_now [expr {[mean_arrival $free_sinks] + $free_offset}]
+    if {$pin_now > $free_now} {
+        incr pads(lane${number}_free) [pad_clock $free_head $free_sinks $pin_now $free_offset \
+            [center $free_buffer] clk_pad_lane${number}_free $::env(CLOCK_PAIR_STEP)]
+    } else {
+        incr pads(lane${number}_pin) [pad_clock $pin_head $pin_sinks \
+            [expr {$free_now - $::env(CLOCK_FREE_BIAS)}] $pin_offset \
+            [center $pin_buffer] clk_pad_lane${number}_pin $::env(CLOCK_PAIR_STEP)]
+    }
+}
+
 set trunk [open [file dirname $::env(STAGE_OUT)]/clock_balance.tsv w]
 puts $trunk "group\tsinks\tnatural_ps\tpads\tbalanced_ps"
 foreach group $groups {

@@ -63,6 +63,8 @@ export CLOCK_SINK_CLUSTER   = 30
 export CLOCK_SINK_DIAMETER  = 50
 export CLOCK_TRUNK_STEP     = 80
 export CLOCK_PAD_STEP       = 20
+export CLOCK_PAIR_STEP      = 14
+export CLOCK_FREE_BIAS      = 4
 
 # --------------------------------------------------------------------------
 # Stage rule
