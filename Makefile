@@ -37,13 +37,26 @@ early: synth-top place-lane
 # Sign-off of every level
 # --------------------------------------------------------------------------
 
-signoff: final-lane final-top
-	signoff run signoff/gpe_lane.toml -j $(THREADS)
-	signoff run signoff/vinca_gpe.toml -j $(THREADS)
-	$(MAKE) own-checks
+# The two levels are judged side by side once both layouts are built. The
+# project's own checks follow even where a sign-off run fails, and the
+# target fails if any of them did.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
 
-# The project's own checks of what the sign-off command does not measure
-own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check floorplan-check-top flat-timing trunk-report
+signoff: final-lane final-top
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	signoff run signoff/gpe_lane.toml -j $(THREADS) > $(SIGNOFF_LOGS)/gpe_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/vinca_gpe.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vinca_gpe.log 2>&1 || status=1; \
+	wait $$lane || status=1; \
+	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log $(SIGNOFF_LOGS)/vinca_gpe.log; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of what the sign-off command does not measure,
+# on the routed layouts
+own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check \
+            floorplan-check-top flat-timing
+	$(MAKE) trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb TRUNK_RUN=signoff
 
 clean:
 	rm -rf $(BUILD)/*
