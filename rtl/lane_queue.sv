@@ -155,9 +155,18 @@ module lane_queue
   // ------------------------------------------------------------------------
 
   // Credits bound the pulses in flight, so a full queue never takes a
-  // pulse without giving one up in the same cycle.
+  // pulse without giving one up in the same cycle. The checks wait for a
+  // first reset, because a simulation may start from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(insert && !pop && valid[DEPTH-1]));
       assert (!(pop && !valid[0]));
     end
