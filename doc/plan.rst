@@ -598,9 +598,11 @@ test=ordering         Release time, holds and passing, two-qubit gates in one an
                       one frame named twice, two-qubit amplitude, upper-half start times
                       after a core reset
 test=loads            Frame load racing a virtual Z, calibration load racing reads,
-                      calibration load under full-rate traffic on one bank
+                      calibration load under full-rate traffic on one bank, calibration
+                      load held behind gates that wait for lane credits
 test=backpressure     One-lane burst, gate_ready backpressure, stalled waveform generators,
-                      credits
+                      credits, deep lane queues in which a held pulse is placed ahead of
+                      later ones
 test=reset_core       rst_core_n alone in mid-traffic, access in the first cycle after,
                       minimum length
 test=reset_cfg        rst_cfg_n alone in mid-traffic with a clk_cfg period check, AXI access
