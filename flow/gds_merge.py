@@ -77,6 +77,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No dates in the header, so that a rebuild gives the same bytes
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds_merge: wrote {args.out}, {len(top.called_cells())} cells under {args.top}")
