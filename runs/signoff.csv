@@ -1,0 +1,29 @@
+name,figure,value
+gpe_lane,bench_gate_rate_mgps,900.1
+gpe_lane,cell_area_um2,3287.41
+gpe_lane,core_area_um2,5246.54
+gpe_lane,die_area_um2,5402.98
+gpe_lane,excepted_endpoints,504
+gpe_lane,exceptions,14
+gpe_lane,hold_slack_ns,0.01045
+gpe_lane,max_delays_ns,1
+gpe_lane,period_ns,1.111
+gpe_lane,power_mw,2.09824
+gpe_lane,setup_slack_ns,0.072023
+gpe_lane,synth_cells,18208
+gpe_lane,timed_endpoints,17354
+gpe_lane,wire_length_um,133710
+vinca_gpe,bench_gate_rate_mgps,900.1
+vinca_gpe,cell_area_um2,4910.76
+vinca_gpe,core_area_um2,63702.5
+vinca_gpe,die_area_um2,64864.8
+vinca_gpe,excepted_endpoints,44
+vinca_gpe,exceptions,6
+vinca_gpe,hold_slack_ns,0.015086
+vinca_gpe,max_delays_ns,1
+vinca_gpe,period_ns,1.111
+vinca_gpe,power_mw,48.0345
+vinca_gpe,setup_slack_ns,0.057034
+vinca_gpe,synth_cells,21708
+vinca_gpe,timed_endpoints,34340
+vinca_gpe,wire_length_um,298841
