@@ -21,3 +21,5 @@ signoff-top-3,vinca_gpe,signoff,d2d189d,92.2,0.0,15.2,,,4891.5,,,runs/signoff-3.
 flat-timing-2,vinca_gpe,flat,d2d189d,72.4,0.0,-7.9,,,,,,runs/signoff-3.rst
 signoff-lane-3,gpe_lane,signoff,d2d189d,,,,,,,,,runs/signoff-3.rst
 mutants-1,vinca_gpe,mutants,8ba0b77,,,,,,,,,runs/mutants-1.rst
+flow-lane-route-4,gpe_lane,final,b075887,61.6,0.0,10.7,0,0,3303.0,21176,63,runs/flow-route-3.rst
+flow-top-route-4,vinca_gpe,final,b075887,58.3,0.0,15.3,0,0,,35575,,runs/flow-route-3.rst
