@@ -23,3 +23,4 @@ signoff-lane-3,gpe_lane,signoff,d2d189d,,,,,,,,,runs/signoff-3.rst
 mutants-1,vinca_gpe,mutants,8ba0b77,,,,,,,,,runs/mutants-1.rst
 flow-lane-route-4,gpe_lane,final,b075887,61.6,0.0,10.7,0,0,3303.0,21176,63,runs/flow-route-3.rst
 flow-top-route-4,vinca_gpe,final,b075887,58.3,0.0,15.3,0,0,,35575,,runs/flow-route-3.rst
+function-2,vinca_gpe,function,ef923a5,,,,,,,,,runs/function-2.rst
