@@ -24,3 +24,8 @@ mutants-1,vinca_gpe,mutants,8ba0b77,,,,,,,,,runs/mutants-1.rst
 flow-lane-route-4,gpe_lane,final,b075887,61.6,0.0,10.7,0,0,3303.0,21176,63,runs/flow-route-3.rst
 flow-top-route-4,vinca_gpe,final,b075887,58.3,0.0,15.3,0,0,,35575,,runs/flow-route-3.rst
 function-2,vinca_gpe,function,ef923a5,,,,,,,,,runs/function-2.rst
+signoff-lane-4,gpe_lane,signoff,b075887,72.0,0.0,10.5,,0,3287.4,21176,62.9,runs/signoff-4.rst
+signoff-top-4,vinca_gpe,signoff,b075887,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
+signoff-lane-5,gpe_lane,signoff,3840a1f,72.0,0.0,10.5,,0,3287.4,21176,62.9,runs/signoff-4.rst
+signoff-top-5,vinca_gpe,signoff,3840a1f,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
+flat-timing-3,vinca_gpe,flat,3840a1f,38.1,0.0,10.5,,,,,,runs/signoff-4.rst

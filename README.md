@@ -14,65 +14,97 @@ waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation, and every sign-off check that has been run on them passes
-except the items below. Figures come from the layouts of run flow-route-2
-(flow of commit d2d189d, RTL of commit b3fc773) and the sign-off runs of
-record signoff-3, unless a row names another run.
+The lane (`gpe_lane`) is **signed off**: its whole sign-off run on a clean
+clone of commit 3840a1f ended in SIGNOFF PASS. The top (`vinca_gpe`) is
+**not signed off**. Its whole run on the same clone passed 28 checks and
+failed one, levels, because it was judged while the lane's run was still
+going; a levels check alone after the lane's PASS passed. `make signoff`
+now judges the lane first, and no whole top run after the lane's PASS is
+recorded. Figures come from record signoff-4 (layouts of flow-route-3,
+flow of commit b075887, RTL of commit fbf366a) unless a row names another
+run.
 
 | Item | State |
 |---|---|
-| RTL | frozen at commit b3fc773 (see below) |
-| Bench on RTL, 11 runs | pass, 22 of 22 items (CI run on a clean clone of commit 3233354) |
-| Coverage | pass, 3 of 3 items (CI run at commit 3233354) |
-| Mutants | **open**: 25 of 30 caught (83.3%, bar 85%), control draw passed; in CI with its open item (run at commit 8ba0b77) |
-| Top: timing, layout, decks, logic groups | pass (signoff-3, run by groups) |
-| Top: function group (bench, coverage, mutants, gate simulation on the netlists) and a whole run | not run at the top; a whole run of about 190,000 flat cells was not tried in 48 GB beside other runs |
-| Lane: whole sign-off run on the layout of flow-route-2 | design, lock, size, structure, lvs, placement, grid, routing, crossings, parasitics, electrical, slack, corners, equiv, constrained, clocks, exceptions and sdc passed; the run was stopped at the session's end before ir, drc, gatesim and the rest reported, so the lane has no verdict |
-| Flat timing across the levels (own check) | **fails**: hold -7.9 ps at FF in lane 7 (listed in `signoff/pending`) |
-| Trunk report (own check) | pass, 23 of 23 targets (flow-route-2) |
-| Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass (signoff-3, section 5) |
+| RTL | frozen at commit fbf366a (see below) |
+| Lane: whole sign-off run | SIGNOFF PASS, 26 passed, 8 not applicable (signoff-4) |
+| Top: whole sign-off run | FAIL on levels alone, 28 passed (signoff-4); levels alone passes after the lane's PASS; no later whole run |
+| Bench on RTL, 11 runs | pass, 22 of 22 items (signoff-4; CI at commit 9ec8882) |
+| Gate simulation, synthesized and final netlists, four starts | pass, 22 of 22 at each level (signoff-4) |
+| Coverage | pass, lines 97.76%, branches 94.43% (signoff-4) |
+| Mutants | pass, 30 of 30 over all modules, 18 of 20 in control logic (signoff-4) |
+| Flat timing across the levels (own check) | pass, worst setup +38.1 ps, hold +10.5 ps (signoff-4) |
+| Trunk report (own check) | pass, 23 of 23 targets (signoff-4) |
+| Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass (signoff-4) |
+| CI (`.ci/run` on a clean clone, empty HOME) | pass in 45 minutes at commit 9ec8882 |
 
-Only the sign-off command's SIGNOFF PASS counts as signed off. The open
-items, each with its figure and cause, stand in `signoff/pending`.
+Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
+each with its figure and cause, stand in `signoff/pending`, which is empty
+at commit 8e893d9. `runs/signoff.csv` holds the main figures of each
+level, written by the sign-off command's `--record` runs, against which its
+record check compares every later run.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every mode and corner, top with lane views | >= 0 | +92.2 ps worst | signoff-3 |
-| Hold at every mode and corner, top with lane views | >= 0 | +15.2 ps worst | signoff-3 |
-| Setup / hold, lane alone (flow's final timing) | >= 0 | +63.3 ps at SS / +10.8 ps at FF | flow-route-2 |
-| Flat timing, top with eight routed lanes | >= 0 | setup +72.4 ps, hold **-7.9 ps** at FF | signoff-3 |
-| Insertion delay, clk_core | 595 ps | 484.9 ps | flow-route-2 |
-| Insertion delay, clk_cfg | 714 ps | 435.8 ps | flow-route-2 |
-| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 118.3 ps | flow-route-2 |
-| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 61.5 / 2.7 / 5.7 ps | flow-route-2 |
-| Regional gate outputs matched | 30 ps | 3.0 ps | flow-route-2 |
-| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | flow-route-2 |
-| Static IR drop, top, VDD / VSS (SRAMs at 3 and 2 mW, estimate) | 2.5% | 1.69% / 1.61% | signoff-3 |
-| Static IR drop, lane | 0.5% | not measured on the final layout | |
+| Setup at every mode and corner, top with lane views | >= 0 | +57.0 ps worst | signoff-4 |
+| Hold at every mode and corner, top with lane views | >= 0 | +15.1 ps worst | signoff-4 |
+| Setup / hold, lane alone | >= 0 | +72.0 ps at SS / +10.5 ps at FF | signoff-4 |
+| Flat timing, top with eight routed lanes | >= 0 | setup +38.1 ps at SS, hold +10.5 ps at FF | signoff-4 |
+| Insertion delay, clk_core | 595 ps | 492.8 ps | flow-route-3 |
+| Insertion delay, clk_cfg | 714 ps | 435.3 ps | flow-route-3 |
+| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 118.6 ps | flow-route-3 |
+| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 71.2 / 2.9 / 5.8 ps | flow-route-3 |
+| Regional gate outputs matched | 30 ps | 3.0 ps | flow-route-3 |
+| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | flow-route-3 |
+| Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 1.74% | signoff-4 |
+| Static IR drop, lane | 0.5% | 0.16% | signoff-4 |
+| Power, top with lanes at the workload (SRAMs estimated) / one lane | | 48.03 mW / 2.10 mW | signoff-4 |
 | Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | bench run test=workload |
-| SLVT share, lane / top | 28% | 3.9% / 2.9% | flow-route-2, flow-place-2 |
-| Starting utilization, lane / top | 58% / 53% | 58.0% / 40.0% | flow-route-2 |
-| Lane cells at first synthesis | 23,000 estimate | 18,206 (QUEUE_DEPTH 16) | flow-place-2 |
-| Top cells at first synthesis | 16,500 estimate | 21,921 | flow-place-2 |
-| DRC and LVS, top | clean | pass | signoff-3 |
+| Coverage, lines / branches (top bench) | 90% | 97.75% / 94.40% | function-2 |
+| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | function-2 |
+| SLVT share, lane / top | 28% | 3.9% / 1.0% | signoff-4 (placed) |
+| Starting utilization, lane / top | 58% / 53% | 58.0% / 40.0% | signoff-4 |
+| Lane cells at first synthesis | 23,000 estimate | 18,208 (QUEUE_DEPTH 16) | signoff-4 |
+| Top cells at first synthesis | 16,500 estimate | 21,708 | signoff-4 |
+| DRC and LVS, top and lane | clean | pass | signoff-4 |
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power,
-SRAM timing) are estimates.
+SRAM timing) are estimates. The SDC sets no limit on clock slew, so the
+project has no clock-pin slew check of its own; the sign-off command's
+worst clock slew at a register is 27.3 ps in the lane and 27.0 ps at the
+top (signoff-4).
 
 The lane comes to 79% of its cell estimate at the largest accepted
 QUEUE_DEPTH, because the estimate allowed for more logic per queue entry
-than the design needs. Nothing was added to reach it. The top is 33% over
+than the design needs. Nothing was added to reach it. The top is 32% over
 its estimate, mostly inverters: every register keeps its stored polarity
 and each ASAP7 scan flop has only QN. The top starts at 40.0% rather than
 53% because the SRAM blocks, their channels and the keep-out set the band's
 width, and the 2:1 outline and the lane stack fix the rest.
 
+## Known weaknesses
+
+- The trunk pairs each lane's free and gated clock pins only to a pad's
+  delay (15 to 20 ps). On the signed-off layout lane 2's free registers
+  are 14.9 ps late at SS and lane 6's 13.6 ps early at FF; the lane's
+  repair window (15 ps early, 8 ps late) and flat timing cover them
+  (flow-route-3).
+- Two control-logic mutants survive the bench: a high bit of a lane's
+  drop counter (2^22 drops, about 4.7 ms of simulated time, too long for
+  a run) and `wg_reset_seen` stuck at 1 in lane 4, whose only effect lies
+  in a window that the specified minimum reset lengths close before a
+  gate can reach the queue. No port-level test was found for the second.
+- Coverage reports `lane_ctrl`'s restart state and one branch after it
+  as never reached, for the same reason.
+
 ## RTL freeze and outline
 
-The RTL is frozen at commit b3fc773. The outline that follows from the
+The RTL is frozen at commit fbf366a. Its only change after b3fc773 holds
+the lane queue's assertions until a first reset, which the gate simulation
+from random starts called for; synthesis gives byte-identical netlists of
+both levels. The outline that follows from the
 measured areas (derived in `flow/floorplan.py`, recorded in
 `runs/flow-place-2.rst` and `runs/flow-route-2.rst`) is:
 
@@ -96,7 +128,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 |---|---|
 | `make test` | the CI set: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
 | `make final-lane views-lane final-top` | both levels from RTL to GDS and hand-off views (about 4 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks (about three hours with `THREADS=4`: the lane's run took 77 minutes and the top's 96 in signoff-4) |
 | `make model` | the protocol models (outside CI) |
 | `make cases` | regenerates the test vectors from the reference model |
 
