@@ -22,7 +22,7 @@ vinca_gpe,exceptions,6
 vinca_gpe,hold_slack_ns,0.015086
 vinca_gpe,max_delays_ns,1
 vinca_gpe,period_ns,1.111
-vinca_gpe,power_mw,48.0345
+vinca_gpe,power_mw,64.8204
 vinca_gpe,setup_slack_ns,0.057034
 vinca_gpe,synth_cells,21708
 vinca_gpe,timed_endpoints,34340
