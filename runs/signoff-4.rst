@@ -106,7 +106,24 @@ floorplan and SLVT checks, the trunk report (23 of 23) and flat timing::
     func   FF         314.0        0.0      10.5        0.0        0      175      43  PASS
     shift  FF         642.7        0.0      10.5        0.0        0      175      33  PASS
 
-3 Not checked
+3 Top after the lane's PASS
+===========================
+
+The top was run whole once more on the same clone, after the lane's PASS,
+with ``signoff run signoff/vinca_gpe.toml -j 12`` (38 minutes). Levels
+passed, and with it the top now counts each lane copy with its own run's
+power. Every check passed but record, which failed on that figure alone::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail power_mw: 64.82, recorded as 48.035 (within 0.961)
+
+The recorded 48.035 mW came from a ``--record`` run in which no lane
+verdict was present, so it left out the eight lanes (8 x 2.098 mW, which
+makes the difference exactly). The top's power figure was recorded again
+with ``--record --only power,levels``. The top has therefore passed every
+check, but not all in one run, and is not signed off.
+
+4 Not checked
 =============
 
 The lane's own mutant draw and coverage come from the top's bench, which

@@ -16,19 +16,19 @@ waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 
 The lane (`gpe_lane`) is **signed off**: its whole sign-off run on a clean
 clone of commit 3840a1f ended in SIGNOFF PASS. The top (`vinca_gpe`) is
-**not signed off**. Its whole run on the same clone passed 28 checks and
-failed one, levels, because it was judged while the lane's run was still
-going; a levels check alone after the lane's PASS passed. `make signoff`
-now judges the lane first, and no whole top run after the lane's PASS is
-recorded. Figures come from record signoff-4 (layouts of flow-route-3,
-flow of commit b075887, RTL of commit fbf366a) unless a row names another
-run.
+**not signed off**. Run whole after the lane's PASS, on the same layouts,
+it passed 28 checks and failed record alone: its power figure now counts
+the eight lanes (64.82 mW against the 48.035 mW recorded without them),
+and that figure was recorded again afterwards. Every check of the top has
+therefore passed, but not in one run. Figures come from record signoff-4
+(layouts of flow-route-3, flow of commit b075887, RTL of commit fbf366a)
+unless a row names another run.
 
 | Item | State |
 |---|---|
 | RTL | frozen at commit fbf366a (see below) |
 | Lane: whole sign-off run | SIGNOFF PASS, 26 passed, 8 not applicable (signoff-4) |
-| Top: whole sign-off run | FAIL on levels alone, 28 passed (signoff-4); levels alone passes after the lane's PASS; no later whole run |
+| Top: whole sign-off run | FAIL on record alone (power now counts the lanes), 28 passed, levels included (signoff-4, section 3); power re-recorded, no whole run since |
 | Bench on RTL, 11 runs | pass, 22 of 22 items (signoff-4; CI at commit 9ec8882) |
 | Gate simulation, synthesized and final netlists, four starts | pass, 22 of 22 at each level (signoff-4) |
 | Coverage | pass, lines 97.76%, branches 94.43% (signoff-4) |
@@ -60,7 +60,7 @@ record check compares every later run.
 | Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | flow-route-3 |
 | Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 1.74% | signoff-4 |
 | Static IR drop, lane | 0.5% | 0.16% | signoff-4 |
-| Power, top with lanes at the workload (SRAMs estimated) / one lane | | 48.03 mW / 2.10 mW | signoff-4 |
+| Power at the workload, top with its eight lanes (SRAMs estimated) / one lane | | 64.82 mW / 2.10 mW | signoff-4 |
 | Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | bench run test=workload |
 | Coverage, lines / branches (top bench) | 90% | 97.75% / 94.40% | function-2 |
 | Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | function-2 |
