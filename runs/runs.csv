@@ -30,3 +30,4 @@ signoff-lane-5,gpe_lane,signoff,3840a1f,72.0,0.0,10.5,,0,3287.4,21176,62.9,runs/
 signoff-top-5,vinca_gpe,signoff,3840a1f,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
 flat-timing-3,vinca_gpe,flat,3840a1f,38.1,0.0,10.5,,,,,,runs/signoff-4.rst
 signoff-top-6,vinca_gpe,signoff,3840a1f,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
+signoff-top-7,vinca_gpe,signoff,979836d,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst

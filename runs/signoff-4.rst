@@ -120,8 +120,12 @@ power. Every check passed but record, which failed on that figure alone::
 The recorded 48.035 mW came from a ``--record`` run in which no lane
 verdict was present, so it left out the eight lanes (8 x 2.098 mW, which
 makes the difference exactly). The top's power figure was recorded again
-with ``--record --only power,levels``. The top has therefore passed every
-check, but not all in one run, and is not signed off.
+with ``--record --only power,levels`` (commit cc36399). A last whole run
+of the top on the same clone, pulled to commit 979836d, which changes no
+flow input, ended in SIGNOFF PASS::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vinca_gpe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 4 Not checked
 =============

@@ -14,21 +14,18 @@ waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 
 ## Status
 
-The lane (`gpe_lane`) is **signed off**: its whole sign-off run on a clean
-clone of commit 3840a1f ended in SIGNOFF PASS. The top (`vinca_gpe`) is
-**not signed off**. Run whole after the lane's PASS, on the same layouts,
-it passed 28 checks and failed record alone: its power figure now counts
-the eight lanes (64.82 mW against the 48.035 mW recorded without them),
-and that figure was recorded again afterwards. Every check of the top has
-therefore passed, but not in one run. Figures come from record signoff-4
-(layouts of flow-route-3, flow of commit b075887, RTL of commit fbf366a)
-unless a row names another run.
+Both levels are **signed off**. On a clean clone of commit 3840a1f the
+lane's whole sign-off run ended in SIGNOFF PASS, and the top's whole run on
+the same layouts, after the lane's PASS and with the records of commit
+979836d, ended in SIGNOFF PASS (29 passed). Figures come from record
+signoff-4 (layouts of flow-route-3, flow of commit b075887, RTL of commit
+fbf366a) unless a row names another run.
 
 | Item | State |
 |---|---|
 | RTL | frozen at commit fbf366a (see below) |
 | Lane: whole sign-off run | SIGNOFF PASS, 26 passed, 8 not applicable (signoff-4) |
-| Top: whole sign-off run | FAIL on record alone (power now counts the lanes), 28 passed, levels included (signoff-4, section 3); power re-recorded, no whole run since |
+| Top: whole sign-off run | SIGNOFF PASS, 29 passed, 5 not applicable (signoff-4, section 3) |
 | Bench on RTL, 11 runs | pass, 22 of 22 items (signoff-4; CI at commit 9ec8882) |
 | Gate simulation, synthesized and final netlists, four starts | pass, 22 of 22 at each level (signoff-4) |
 | Coverage | pass, lines 97.76%, branches 94.43% (signoff-4) |
