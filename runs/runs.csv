@@ -31,3 +31,6 @@ signoff-top-5,vinca_gpe,signoff,3840a1f,57.0,0.0,15.1,,0,4910.8,35575,,runs/sign
 flat-timing-3,vinca_gpe,flat,3840a1f,38.1,0.0,10.5,,,,,,runs/signoff-4.rst
 signoff-top-6,vinca_gpe,signoff,3840a1f,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
 signoff-top-7,vinca_gpe,signoff,979836d,57.0,0.0,15.1,,0,4910.8,35575,,runs/signoff-4.rst
+gatesim-1,vinca_gpe,gatesim,fbf366a,,,,,,,,,runs/signoff-4.rst
+record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
+record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
