@@ -142,9 +142,10 @@ def check_utilization(args, layout, start, masters, settings, keepout, findings)
     if starting > target + UTILIZATION_TOLERANCE:
         findings.fail(f"starting utilization {starting:.1f} % is over "
                       f"{target} %")
-    if args.level == "lane" and starting < target - UTILIZATION_TOLERANCE:
+    if starting < target - UTILIZATION_TOLERANCE:
         findings.fail(f"starting utilization {starting:.1f} % is under "
-                      f"{target} %")
+                      f"{target} % less the tolerance of "
+                      f"{UTILIZATION_TOLERANCE} points")
 
 
 # --------------------------------------------------------------------------
