@@ -277,21 +277,38 @@ def check_macros(layout, masters, keepout, settings, findings):
             findings.fail(f"lane {index} is not north of lane {index - 1}")
 
     # Calibration block above the keep-out; frame columns between it and the
-    # lanes, each SRAM level with its lane.
+    # lanes. Each frame SRAM is level with its lane, or, with the frames
+    # above the keep-out, lanes 2k and 2k+1 share level k from the south.
     columns_face(calib, masters, findings, "calibration")
     columns_face(frame, masters, findings, "frame")
     calib_boxes = [component_box(c, masters[c.master]) for c in calib]
     if keepout and min(box[1] for box in calib_boxes) < keepout[3]:
         findings.fail("the calibration block does not stand above the keep-out")
     lane_west = min(box[0] for box in lanes.values())
+    above = settings.get("FRAME_PLACE", "level") == "above"
+    frame_boxes = {}
     for component in frame:
         box = component_box(component, masters[component.master])
-        lane = lanes[index_of(component.name)]
+        index = index_of(component.name)
+        frame_boxes[index] = box
+        lane = lanes[index]
         if box[2] > lane_west or box[0] < max(b[2] for b in calib_boxes):
             findings.fail(f"{component.name} is not between the calibration "
                           f"block and the lanes")
-        if box[3] < lane[1] or box[1] > lane[3]:
+        if above:
+            if keepout and box[1] < keepout[3]:
+                findings.fail(f"{component.name} does not stand above the keep-out")
+        elif box[3] < lane[1] or box[1] > lane[3]:
             findings.fail(f"{component.name} is not level with its lane")
+    if above and sorted(frame_boxes) == list(range(8)):
+        for level in range(4):
+            pair = (frame_boxes[2 * level], frame_boxes[2 * level + 1])
+            if abs(pair[0][1] - pair[1][1]) > 1e-6:
+                findings.fail(f"frame SRAMs {2 * level} and {2 * level + 1} "
+                              f"are not on one level")
+            if level and pair[0][1] <= frame_boxes[2 * level - 2][3]:
+                findings.fail(f"frame level {level} is not north of level "
+                              f"{level - 1}")
     return lanes
 
 

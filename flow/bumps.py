@@ -54,13 +54,18 @@ def main():
 
     # The bumps stand in columns at the pitch, one of them over the frame
     # channel, which carries the SRAM power of the frame columns; the one
-    # west of it then lies over the calibration channel. Along each column
+    # west of it then lies over the calibration channel. With the frames
+    # above the keep-out the two channels are closer than the pitch, and
+    # the column goes over the calibration channel, whose SRAMs draw the
+    # most. Along each column
     # the two rails alternate at half the pitch, so each rail keeps the
     # pitch both ways and every SRAM block has a bump of each rail within
     # about half a pitch. VSS takes the outer rows, which reach the
     # calibration block and the southern frame SRAMs.
     half = args.pitch / 2
     column = geometry["frame_channel"]
+    if geometry.get("frame_place") == "above":
+        column = geometry["calib_channel"]
     while column - args.pitch >= die[0] + args.pad / 2:
         column -= args.pitch
     columns = []

@@ -20,6 +20,8 @@ SITE_WIDTH = 0.054
 LANE_GRID = 0.192
 SRAM_GRID = 0.048
 LANE_GAP  = 0.1
+M5_TRACK  = (0.012, 0.048)
+M7_TRACK  = (0.016, 0.064)
 SCAN_TWINS = [(re.compile(r"^DFFHQNx([123])_(ASAP7_75t_\w+)$"), r"SDFHx\1_\2"),
               (re.compile(r"^DFFLQNx([123])_(ASAP7_75t_\w+)$"), r"SDFLx\1_\2")]
 
@@ -111,6 +113,23 @@ def plan_lane(args, macros):
 # Top
 # --------------------------------------------------------------------------
 
+def track_aligned(start, limit):
+    """West edge of the lanes on the site grid, placed against the vertical
+    tracks as in the routed outline of run flow-route-3: 6 nm past an M5
+    track and 2 nm past an M7 track. At 18 nm past the M5 track the router
+    left shorts and cut spacing errors between the vias of neighbouring
+    lane pins just west of the edge."""
+    for step in range(40, -40, -1):
+        x = round(start + step * SITE_WIDTH, 4)
+        if x > limit:
+            continue
+        m5 = round((x - M5_TRACK[0]) % M5_TRACK[1], 4)
+        m7 = round((x - M7_TRACK[0]) % M7_TRACK[1], 4)
+        if abs(m5 - 0.006) < 1e-4 and abs(m7 - 0.002) < 1e-4:
+            return x
+    sys.exit("floorplan: no lane edge on the track grid near the strip")
+
+
 def instance_index(name):
     numbers = re.findall(r"(\d+)", name)
     if not numbers:
@@ -153,10 +172,17 @@ def plan_top(args, macros):
     height_by_band = (band + strip + lane.width + 2 * margin) / args.aspect
     keepout_width_share, keepout_height_share = args.keepout
     height = max(height_by_lanes, height_by_band)
+    lane_pitch = snap_up(lane.height, LANE_GRID)
+    if lane_pitch - lane.height < LANE_GAP:
+        lane_pitch = round(lane_pitch + LANE_GRID, 4)
+    pitched_stack = 7 * lane_pitch + lane.height
 
-    # The band also holds the top's cells at the starting utilization.
+    # The band also holds the top's cells at the starting utilization. With
+    # the frame SRAMs above the keep-out the band is narrow enough for the
+    # lane stack to set the height, so the outline is the smallest one that
+    # holds the stack on its grid inside one row of margin.
     total = cell_area + scan_area
-    for _ in range(20):
+    for _ in range(0 if args.frame_place == "above" else 20):
         width = args.aspect * height
         keepout = keepout_width_share * width * keepout_height_share * height
         band_width = width - 2 * margin - lane.width - strip
@@ -167,9 +193,18 @@ def plan_top(args, macros):
             break
         height += ROW_HEIGHT
     height = snap_up(height, ROW_HEIGHT)
+    if args.frame_place == "above":
+        height = snap_up(pitched_stack + 2 * ROW_HEIGHT, ROW_HEIGHT)
+        while True:
+            room = height - 2 * ROW_HEIGHT
+            start = snap_up(ROW_HEIGHT + (room - pitched_stack) / 2, LANE_GRID)
+            if start + pitched_stack <= height - ROW_HEIGHT + 1e-6:
+                break
+            height = round(height + ROW_HEIGHT, 4)
+        height = max(height, snap_up(height_by_band, ROW_HEIGHT))
     width = snap_up(args.aspect * height, SITE_WIDTH)
     binding = "lane stack"
-    if height > height_by_lanes + ROW_HEIGHT:
+    if height > height_by_lanes + ROW_HEIGHT and args.frame_place != "above":
         binding = "band width" if height <= height_by_band + ROW_HEIGHT \
             else "top cell area"
 
@@ -178,10 +213,6 @@ def plan_top(args, macros):
     # between two lanes must hold the wide-metal spacing; one more grid step
     # gives 210 nm. Rows are added at the south and north core edges until
     # the stack fits.
-    lane_pitch = snap_up(lane.height, LANE_GRID)
-    if lane_pitch - lane.height < LANE_GAP:
-        lane_pitch = round(lane_pitch + LANE_GRID, 4)
-    pitched_stack = 7 * lane_pitch + lane.height
     margin_y = margin
     while height - 2 * margin_y < pitched_stack:
         margin_y = round(margin_y - ROW_HEIGHT, 4)
@@ -194,6 +225,7 @@ def plan_top(args, macros):
     # centred in height.
     lane_x = round(math.floor((core[2] - strip - lane.width) / SITE_WIDTH)
                    * SITE_WIDTH, 4)
+    lane_x = track_aligned(lane_x, core[2] - lane.width - strip + 0.5)
     lane_y0 = snap_up(core[1] + (core[3] - core[1] - pitched_stack) / 2, LANE_GRID)
     lane_y = {index: round(lane_y0 + index * lane_pitch, 4) for index, _ in lanes}
     lane_centres = []
@@ -205,18 +237,36 @@ def plan_top(args, macros):
     # west one, each SRAM level with its lane, pins facing the channel.
     east_x = snap_up(lane_x - args.lane_channel - frame.width, SITE_WIDTH)
     west_x = snap_up(east_x - args.frame_channel - frame.width, SITE_WIDTH)
+    calib_west = snap_up(core[0] + halo, SITE_WIDTH)
+    calib_east = snap_up(calib_west + calib.width + args.calib_channel,
+                         SITE_WIDTH)
+
+    # Above the keep-out the west frame column stands one halo from the
+    # calibration block, back to back with it, since neither side has pins
+    # there. The lane channel takes the width that this frees.
+    if args.frame_place == "above":
+        west_x = snap_up(calib_east + calib.width + halo, SITE_WIDTH)
+        east_x = snap_up(west_x + frame.width + args.frame_channel, SITE_WIDTH)
+        if lane_x - east_x - frame.width < args.lane_channel:
+            sys.exit("floorplan: the lane channel is narrower than set")
+    frame_y0 = snap_up(keepout_box[3] + halo, SRAM_GRID)
+    frame_pitch = snap_up(frame.height + 2 * halo, SRAM_GRID)
     for index, name in frames:
         x, orient = (east_x, "R0") if index % 2 == 0 else (west_x, "MY")
-        y = lane_centres[index] - frame.height / 2
-        y = min(max(y, core[1] + halo), core[3] - halo - frame.height)
+        if args.frame_place == "above":
+            # Lanes 2k and 2k+1 share level k of the two columns.
+            y = frame_y0 + (index // 2) * frame_pitch
+        else:
+            y = lane_centres[index] - frame.height / 2
+            y = min(max(y, core[1] + halo), core[3] - halo - frame.height)
         places.append((name, x, snap_up(y, SRAM_GRID), orient))
+    frame_top = frame_y0 + 3 * frame_pitch + frame.height + halo
+    if args.frame_place == "above" and frame_top > core[3] + 1e-6:
+        sys.exit("floorplan: the frame columns do not fit above the keep-out")
 
     # Calibration block above the keep-out, west column mirrored so that
     # both columns face the shared channel.
     calib_y = snap_up(keepout_box[3] + halo, ROW_HEIGHT)
-    calib_west = snap_up(core[0] + halo, SITE_WIDTH)
-    calib_east = snap_up(calib_west + calib.width + args.calib_channel,
-                         SITE_WIDTH)
     for index, name in calibs:
         x, orient = (calib_west, "MY") if index % 2 == 0 else (calib_east, "R0")
         y = calib_y + (index // 2) * (calib.height + 2 * halo)
@@ -241,8 +291,26 @@ def plan_top(args, macros):
                        keepout=list(keepout_box), lane_west=lane_x,
                        lane_east=round(lane_x + lane.width, 4),
                        frame_channel=round((west_x + frame.width + east_x) / 2, 3),
+                       calib_channel=round((calib_west + calib.width + calib_east) / 2, 3),
+                       frame_place=args.frame_place,
                        lane_y=lane_y), out, indent=1)
 
+    macro_area = (4 * (calib.width + 2 * halo) * (calib.height + 2 * halo)
+                  + 8 * (frame.width + 2 * halo) * (frame.height + 2 * halo))
+
+    # Starting utilization as the floorplan check measures it: the core
+    # less the lanes, the SRAMs with their halos and the keep-out, with the
+    # tap cells of every row counted.
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    lane_block = (lane.width + 2 * halo) * min(pitched_stack + 2 * halo, core_height)
+    keepout_core = (keepout_box[2] - core[0]) * (keepout_box[3] - core[1])
+    free_core = core_width * core_height - lane_block - macro_area - keepout_core
+    taps = tap_area(round(core_height / ROW_HEIGHT), core_width - lane.width,
+                    args.tap_distance, macros[args.tap_cell])
+    check_utilization = 100 * (total + taps) / free_core
+    if args.frame_place == "above" and abs(check_utilization - 100 * args.utilization) > 2:
+        sys.exit(f"floorplan: starting utilization {check_utilization:.1f} % "
+                 f"is off the target {100 * args.utilization:.0f} %")
     macro_total = 4 * calib.width * calib.height + 8 * frame.width * frame.height
     strip_rows = math.floor(lane.height / ROW_HEIGHT)
     strip_row_width = core[2] - (lane_x + lane.width) - halo
@@ -265,6 +333,9 @@ def plan_top(args, macros):
         f"  strip rows beside each lane     {strip_rows:10d} x {strip_row_width:.3f} um",
         f"  band area less keep-out, SRAMs  {band_area - keepout_box[2] * keepout_box[3] - macro_area:10.1f} um2",
         f"  starting utilization of it      {100 * total / (band_area - keepout_box[2] * keepout_box[3] - macro_area):10.1f} %",
+        f"  frame SRAMs                     {args.frame_place}",
+        f"  free core, as the check counts  {free_core:10.1f} um2",
+        f"  starting utilization there      {check_utilization:10.1f} %",
     ])
 
 
@@ -294,6 +365,7 @@ def main():
     parser.add_argument("--lane-channel", type=float, default=10.0)
     parser.add_argument("--east-strip", type=float, default=0.0)
     parser.add_argument("--order-width", type=float, default=12.0)
+    parser.add_argument("--frame-place", choices=["level", "above"], default="level")
     parser.add_argument("--lane-master", default="gpe_lane")
     parser.add_argument("--calib-master", default="fakeram_256x64")
     parser.add_argument("--frame-master", default="fakeregfile_64x64")

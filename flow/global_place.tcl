@@ -42,8 +42,9 @@ foreach name [array names domain] {
     }
 }
 
+# The branch is the clock gate that drives a flop's clock pin, or free.
 set flops [open $::env(STAGE_OUT).flops.tsv w]
-puts $flops "name\tx\ty\tclock"
+puts $flops "name\tx\ty\tclock\tbranch"
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
@@ -53,7 +54,17 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    puts $flops "$name\t[format %.3f $x]\t[format %.3f $y]\t[join $clocks ,]"
+    set branch free
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]
+                && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set branch [string map {\\ {}} [[$iterm getInst] getName]]
+            }
+        }
+    }
+    puts $flops "$name\t[format %.3f $x]\t[format %.3f $y]\t[join $clocks ,]\t$branch"
 }
 close $flops
 

@@ -25,7 +25,7 @@ CELL_CEILING           = 46000
 
 # A strip of 79 rows; its length follows from the synthesized area.
 export CORE_UTILIZATION = 58
-export CORE_ROWS        = 79
+export CORE_ROWS        = 78
 export CORE_MARGIN_X    = 0.54
 export CORE_MARGIN_Y    = 0.27
 export MACRO_HALO       = 2

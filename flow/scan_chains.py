@@ -68,6 +68,19 @@ def path_order(flops, pin_side):
             + sorted(second_half, key=lambda flop: key(flop, False)))
 
 
+def branch_order(ordered):
+    """Flops grouped by clock branch, the groups in the order of their mean
+    place on the path. A link from one gated branch to another, or to the
+    free tree, spans their difference in clock arrival and needs hold
+    buffers for it, so the chains cross branches only between groups."""
+    ranks = {}
+    for rank, flop in enumerate(ordered):
+        ranks.setdefault(flop.get("branch", "free"), []).append(rank)
+    group_rank = {branch: sum(values) / len(values)
+                  for branch, values in ranks.items()}
+    return sorted(ordered, key=lambda flop: group_rank[flop.get("branch", "free")])
+
+
 def cut(ordered, count):
     chains = []
     start = 0
@@ -146,7 +159,7 @@ def main():
         if not members:
             continue
         side = pins[f"scan_in[{numbers[0]}]"]
-        ordered = path_order(members, dict(x=side[0], y=side[1]))
+        ordered = branch_order(path_order(members, dict(x=side[0], y=side[1])))
         for number, chain in zip(numbers, cut(ordered, len(numbers))):
             if not chain:
                 continue

@@ -42,9 +42,10 @@ export MACRO_HALO      = 2
 # 1.5 um of slack that the old outline left, global routing overflowed
 # there by one track.
 CALIB_CHANNEL          = 12
-ORDER_WIDTH            = 12
-FRAME_CHANNEL          = 15
+ORDER_WIDTH            = 0
+FRAME_CHANNEL          = 12.9
 LANE_CHANNEL           = 11.5
+FRAME_PLACE            = above
 
 # Rows between the lanes and the east edge, behind the lanes' 2 um halo,
 # hold a buffer for each pulse port beside its pin. Each lane faces 114
@@ -120,5 +121,5 @@ export CLOCK_LAYERS        = M4-M7
 # has no pins to reach, so it keeps more still. M3 keeps 0.20, because at
 # 0.25 it overflowed by one track in the halo along the lanes' west edge,
 # where wires jog to the lane pins and no cell needs pin access.
-export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.15
+export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.05 M7 0.10
 ROUTE_THREADS              = 8

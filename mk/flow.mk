@@ -169,7 +169,7 @@ FLOORPLAN_PLAN = \
         --margin $(CORE_MARGIN) --aspect $(ASPECT_RATIO) --keepout $(KEEPOUT_SHARE) \
         --halo $(MACRO_HALO) --calib-channel $(CALIB_CHANNEL) \
         --frame-channel $(FRAME_CHANNEL) --lane-channel $(LANE_CHANNEL) \
-        --order-width $(ORDER_WIDTH) --east-strip $(EAST_STRIP) \
+        --order-width $(ORDER_WIDTH) --east-strip $(EAST_STRIP) --frame-place $(FRAME_PLACE) \
         --plan $(FLOORPLAN_DIR)/outline.tcl --derivation $(FLOORPLAN_DIR)/derivation.txt \
         --geometry $(FLOORPLAN_DIR)/geometry.json --macros $(FLOORPLAN_DIR)/macros.tcl && \
     $(PYTHON) flow/pins.py top --netlist $(OUT)/synth/$(DESIGN).v --top $(DESIGN) \
