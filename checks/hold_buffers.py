@@ -12,10 +12,8 @@ import sys
 from floorplan_check import read_settings, utilization
 from layout_files import read_def, read_lef
 
-# Timing repair names each hold buffer that it inserts hold<N>, and the
-# shared delay step its cells hold_share<N>
+# Timing repair names each hold buffer that it inserts hold<N>
 HOLD_NAME = re.compile(r"hold\d+")
-SHARED_NAME = re.compile(r"hold_share\d+")
 
 # Classes in order of precedence. A buffer whose loads reach several classes
 # is counted in the first of them, the one whose pins need the most hold.
@@ -163,8 +161,7 @@ def endpoint_class(netlist, end):
 # --------------------------------------------------------------------------
 
 def hold_names(layout):
-    return {name for name in layout.components
-            if HOLD_NAME.fullmatch(name) or SHARED_NAME.fullmatch(name)}
+    return {name for name in layout.components if HOLD_NAME.fullmatch(name)}
 
 
 def classify(netlist, names):
@@ -189,8 +186,6 @@ def classify(netlist, names):
 
 
 def stage_of(name, stages):
-    if SHARED_NAME.fullmatch(name):
-        return "shared"
     for stage, names in stages:
         if name in names:
             return stage
@@ -202,7 +197,7 @@ def stage_of(name, stages):
 # --------------------------------------------------------------------------
 
 def report(rows, stage_names, free, placed, out):
-    columns = ["shared"] + stage_names
+    columns = stage_names
     lines = []
     header = (f"{'class':<32}" + "".join(f"{stage:>14}" for stage in columns)
               + f"{'total':>9}{'several':>9}{'area um2':>11}{'util pts':>10}")

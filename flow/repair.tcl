@@ -29,7 +29,6 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-source $::env(FLOW_DIR)/hold_share.tcl
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 

@@ -112,14 +112,6 @@ export ROUTE_SETUP_FLOOR   = -40
 export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
-# Shared hold delay ahead of a fanout, before hold repair, on the paths
-# into the SRAMs and lanes. The cell is the buffer that hold repair
-# chooses most often at this level.
-export HOLD_SHARE_BUFFER   = BUFx2_ASAP7_75t_R
-export HOLD_SHARE_LOADS    = 2
-export HOLD_SHARE_CELLS    = 8
-export HOLD_SHARE_ENDS     = fakeram_256x64 fakeregfile_64x64 gpe_lane
-
 export CLOCK_LAYERS        = M4-M7
 # M4 and M6 carry the channel's long runs into the lanes' west pins, and
 # M5 and M7 the runs along the channel, so these keep more of their tracks
