@@ -34,3 +34,5 @@ signoff-top-7,vinca_gpe,signoff,979836d,57.0,0.0,15.1,,0,4910.8,35575,,runs/sign
 gatesim-1,vinca_gpe,gatesim,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
+hold-top-1,vinca_gpe,final,d083e6b,58.3,0.0,15.3,0,0,4910.8,35575,52.16,runs/hold-buffers-1.rst
+hold-top-2,vinca_gpe,final,3569444,72.2,0.0,15.0,0,0,4909.8,35587,52.15,runs/hold-buffers-1.rst
