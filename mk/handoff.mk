@@ -43,7 +43,9 @@ include mk/flow.mk
 
 LEVEL_DIR       = $(HANDOFF_DIR)/$(DESIGN)
 CORNER_NAMES    = slow typical fast
-corner_libs_of  = $(LIB_FILES_$(shell echo $(1) | tr a-z A-Z))
+LIBS_slow       = $(LIB_FILES_SLOW)
+LIBS_typical    = $(LIB_FILES_TYPICAL)
+LIBS_fast       = $(LIB_FILES_FAST)
 
 # --------------------------------------------------------------------------
 # Views of the routed top
@@ -113,7 +115,7 @@ VIEW_OPTIMISM   = 3
 VIEW_PESSIMISM  = 15
 
 flat_session = PORT_OUT=$(CHECK_DIR)/flat_$(1).tsv PORT_CLOCKS=$(CHECK_DIR)/clocks_$(1).tsv \
-    PORT_LIBS="$(call corner_libs_of,$(1)) $(SRAM_LIBS)" \
+    PORT_LIBS="$(LIBS_$(1)) $(SRAM_LIBS)" \
     PORT_NETLISTS="$(BUILD)/gpe_lane/final/gpe_lane.v $(OUT)/final/$(DESIGN).v" PORT_TOP=$(DESIGN) \
     PORT_TOP_SPEF=$(OUT)/final/$(DESIGN).$(1).spef PORT_LANE=gpe_lane \
     PORT_LANE_SPEF=$(BUILD)/gpe_lane/final/gpe_lane.$(1).spef \
@@ -124,7 +126,7 @@ view_session = $(PYTHON) checks/view_check.py wrapper --netlist $(OUT)/final/$(D
         --top $(DESIGN) --sdc $(SDC_FILE) --clocks $(CHECK_DIR)/clocks_$(1).tsv \
         --out-verilog $(CHECK_DIR)/wrapper.v --out-sdc $(CHECK_DIR)/view_$(1).sdc && \
     PORT_OUT=$(CHECK_DIR)/view_$(1).tsv \
-    PORT_LIBS="$(call corner_libs_of,$(1)) $(TOP_VIEWS)/$(DESIGN)_$(1).lib" \
+    PORT_LIBS="$(LIBS_$(1)) $(TOP_VIEWS)/$(DESIGN)_$(1).lib" \
     PORT_NETLISTS=$(CHECK_DIR)/wrapper.v PORT_TOP=$(DESIGN)_wrapper \
     PORT_SDC=$(CHECK_DIR)/view_$(1).sdc \
     $(PNR) checks/port_slack.tcl > $(CHECK_DIR)/view_$(1).log 2>&1
