@@ -143,9 +143,10 @@ pessimism between the launching register and the reference register
 (7.2 ps on ``gate_ready`` at SS) and the view cannot.
 
 The first wrapper left out the SDC's derates, on the view that the arcs
-held them. Outputs then read up to 22 ps better than flat at SS, with
-setup and hold off in opposite directions: the arcs are written
-underated, so the wrapper keeps the SDC's derates. Only the SRAMs' own
+held them. Outputs then read up to 39 ps better than flat at SS, in
+setup and hold alike. The view's late clock-to-output on ``gate_ready``
+was 586.9 ps where flat timing gave 615.7, the ratio of the late derate.
+The arcs are written underated, so the wrapper keeps the SDC's derates. Only the SRAMs' own
 derate is dropped, since it names cells inside the view.
 
 The groups below are listed by the check and not judged, with their
