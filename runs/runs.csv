@@ -36,3 +36,4 @@ record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
 hold-top-1,vinca_gpe,final,d083e6b,58.3,0.0,15.3,0,0,4910.8,35575,52.16,runs/hold-buffers-1.rst
 hold-top-2,vinca_gpe,final,3569444,72.2,0.0,15.0,0,0,4909.8,35587,52.15,runs/hold-buffers-1.rst
+handoff-1,both,handoff,37ab68d,,,,,,,,,runs/handoff-1.rst
