@@ -1,5 +1,5 @@
 # ==========================================================================
-# clock.mk    Clock tree stages and the trunk report
+# clock.mk    Clock tree stages of both levels
 # ==========================================================================
 
 # The level targets call this file again with LEVEL set, as the flow does,
@@ -14,16 +14,13 @@ ifeq ($(LEVEL),)
 # Level targets
 # --------------------------------------------------------------------------
 
-.PHONY: cts-lane cts-top trunk-report
+.PHONY: cts-lane cts-top
 
 cts-lane:
 	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
 
 cts-top:
 	@$(CLOCK_MAKE) LEVEL=vinca_gpe cts
-
-trunk-report:
-	@$(CLOCK_MAKE) LEVEL=vinca_gpe trunk-report
 
 else
 
@@ -92,7 +89,7 @@ define clock_stage
 	fi
 endef
 
-.PHONY: cts placed lane-clock trunk-report FORCE
+.PHONY: cts placed lane-clock FORCE
 
 cts: $(OUT)/cts/stamp
 
@@ -154,32 +151,6 @@ $(OUT)/cts/stamp: $(OUT)/place/stamp $(LANE_CLOCK_STAMP) FORCE
 	    $(call clock_report,slow,MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib") && \
 	    $(call clock_report,fast,LIB_FILES="$(LIB_FILES_FAST)" \
 	        MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_fast.lib"))
-
-# --------------------------------------------------------------------------
-# Trunk report
-# --------------------------------------------------------------------------
-
-# The report reads the top's clock stage database and the routed lane by
-# default. The routed top is named, for example
-#   make trunk-report TRUNK_TOP_DB=build/vinca_gpe/final/vinca_gpe.odb
-TRUNK_TOP_DB   ?= $(OUT)/cts/$(DESIGN).odb
-TRUNK_LANE_DB  ?= $(LANE_CLOCK)/gpe_lane.odb
-TRUNK_LANE_LIB ?= $(LANE_CLOCK)/gpe_lane_slow.lib
-TRUNK_DIR      ?= $(OUT)/cts/trunk
-TRUNK_RUN      ?=
-LANE_SDC        = constraints/gpe_lane.func.sdc
-
-trunk_sinks = TRUNK_DB=$(1) TRUNK_LIBS="$(2)" TRUNK_SDC=$(3) TRUNK_OUT=$(TRUNK_DIR)/$(4).tsv \
-              RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR) checks/trunk_report.tcl \
-              > $(TRUNK_DIR)/$(4).log 2>&1 || { tail -n 20 $(TRUNK_DIR)/$(4).log; exit 1; }
-
-trunk-report: $(OUT)/cts/stamp
-	@rm -rf $(TRUNK_DIR) && mkdir -p $(TRUNK_DIR)
-	@$(call trunk_sinks,$(TRUNK_LANE_DB),$(LIB_FILES),$(LANE_SDC),lane_sinks)
-	@$(call trunk_sinks,$(TRUNK_TOP_DB),$(LIB_FILES) $(SRAM_LIBS) $(TRUNK_LANE_LIB),$(SDC_FILE),top_sinks)
-	@$(PYTHON) checks/trunk_report.py --top $(TRUNK_DIR)/top_sinks.tsv \
-	    --lane $(TRUNK_DIR)/lane_sinks.tsv --run "$(TRUNK_RUN)" > $(TRUNK_DIR)/trunk_report.txt; \
-	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
 
 endif
 

@@ -1,0 +1,76 @@
+# ==========================================================================
+# trunk.mk    Trunk report of the top at SS and FF
+# ==========================================================================
+
+# The level target calls this file again with LEVEL set, which takes the
+# clock stage's settings and rules. The report is kept out of clock.mk,
+# whose text is an input of the clock stage's stamp.
+
+BUILD      ?= build
+TRUNK_MAKE  = $(MAKE) --no-print-directory -f mk/trunk.mk BUILD=$(BUILD)
+
+ifeq ($(LEVEL),)
+
+.PHONY: trunk-report
+
+trunk-report:
+	@$(TRUNK_MAKE) LEVEL=vinca_gpe $@
+
+else
+
+include mk/clock.mk
+
+.PHONY: trunk-report
+
+# --------------------------------------------------------------------------
+# Trunk report
+# --------------------------------------------------------------------------
+
+# The report reads the top's clock stage database and the routed lane by
+# default. The routed top is named, for example
+#   make trunk-report TRUNK_TOP_DB=build/vinca_gpe/final/vinca_gpe.odb
+# Each database is timed on the flow's SPEF of the corner where one lies
+# beside it (DESIGN.slow.spef, DESIGN.fast.spef), and every level and
+# corner in a session of its own.
+TRUNK_TOP_DB    ?= $(OUT)/cts/$(DESIGN).odb
+TRUNK_LANE_DB   ?= $(LANE_CLOCK)/gpe_lane.odb
+TRUNK_LANE_VIEW ?= $(LANE_CLOCK)/gpe_lane
+TRUNK_LATENCY   ?= $(LANE_CLOCK)/clock_latency.tsv
+TRUNK_DIR       ?= $(OUT)/cts/trunk
+TRUNK_RUN       ?=
+TRUNK_COMMIT    ?= $(shell git describe --always --dirty 2>/dev/null)
+LANE_SDC         = constraints/gpe_lane.func.sdc
+
+trunk_spef = $(wildcard $(basename $(1)).$(2).spef)
+
+# Only the clock stage's own database is rebuilt on demand.
+TRUNK_NEEDS = $(if $(filter $(OUT)/cts/$(DESIGN).odb,$(TRUNK_TOP_DB)),$(OUT)/cts/stamp)
+
+# $(call trunk_session,DB,LIBS,SDC,CORNER,NAME)
+trunk_session = TRUNK_DB=$(1) TRUNK_LIBS="$(2)" TRUNK_SDC=$(3) TRUNK_CORNER=$(4) \
+                TRUNK_SPEF="$(call trunk_spef,$(1),$(4))" TRUNK_OUT=$(TRUNK_DIR)/$(5).tsv \
+                RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR) checks/trunk_report.tcl \
+                > $(TRUNK_DIR)/$(5).log 2>&1 || { tail -n 20 $(TRUNK_DIR)/$(5).log; exit 1; }
+
+TOP_LIBS_SLOW = $(LIB_FILES_SLOW) $(SRAM_LIBS) $(TRUNK_LANE_VIEW)_slow.lib
+TOP_LIBS_FAST = $(LIB_FILES_FAST) $(SRAM_LIBS) $(TRUNK_LANE_VIEW)_fast.lib
+
+# The lane is timed as its routed views and latency table are made, with
+# no port driver, so that its latency counts from the pin the top drives.
+trunk-report: $(TRUNK_NEEDS) $(LANE_CLOCK_STAMP)
+	@mkdir -p $(TRUNK_DIR)
+	@rm -f $(addprefix $(TRUNK_DIR)/,lane_view.sdc trunk_report.txt trunk_report.tsv \
+	    $(foreach corner,slow fast,lane_$(corner).* top_$(corner).*))
+	@grep -v set_driving_cell $(LANE_SDC) > $(TRUNK_DIR)/lane_view.sdc
+	@$(call trunk_session,$(TRUNK_LANE_DB),$(LIB_FILES_SLOW),$(TRUNK_DIR)/lane_view.sdc,slow,lane_slow)
+	@$(call trunk_session,$(TRUNK_LANE_DB),$(LIB_FILES_FAST),$(TRUNK_DIR)/lane_view.sdc,fast,lane_fast)
+	@$(call trunk_session,$(TRUNK_TOP_DB),$(TOP_LIBS_SLOW),$(SDC_FILE),slow,top_slow)
+	@$(call trunk_session,$(TRUNK_TOP_DB),$(TOP_LIBS_FAST),$(SDC_FILE),fast,top_fast)
+	@$(PYTHON) checks/trunk_report.py \
+	    --corner SS $(TRUNK_DIR)/top_slow.tsv $(TRUNK_DIR)/lane_slow.tsv \
+	    --corner FF $(TRUNK_DIR)/top_fast.tsv $(TRUNK_DIR)/lane_fast.tsv \
+	    --latency-table $(TRUNK_LATENCY) --tsv $(TRUNK_DIR)/trunk_report.tsv \
+	    --run "$(TRUNK_RUN)" --commit "$(TRUNK_COMMIT)" > $(TRUNK_DIR)/trunk_report.txt; \
+	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
+
+endif
