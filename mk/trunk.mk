@@ -1,5 +1,5 @@
 # ==========================================================================
-# trunk.mk    Trunk report of the top at SS and FF
+# trunk.mk    Trunk report of the top and its fault check
 # ==========================================================================
 
 # The level target calls this file again with LEVEL set, which takes the
@@ -11,16 +11,16 @@ TRUNK_MAKE  = $(MAKE) --no-print-directory -f mk/trunk.mk BUILD=$(BUILD)
 
 ifeq ($(LEVEL),)
 
-.PHONY: trunk-report
+.PHONY: trunk-report trunk-fault
 
-trunk-report:
+trunk-report trunk-fault:
 	@$(TRUNK_MAKE) LEVEL=vinca_gpe $@
 
 else
 
 include mk/clock.mk
 
-.PHONY: trunk-report
+.PHONY: trunk-report trunk-fault
 
 # --------------------------------------------------------------------------
 # Trunk report
@@ -72,5 +72,36 @@ trunk-report: $(TRUNK_NEEDS) $(LANE_CLOCK_STAMP)
 	    --latency-table $(TRUNK_LATENCY) --tsv $(TRUNK_DIR)/trunk_report.tsv \
 	    --run "$(TRUNK_RUN)" --commit "$(TRUNK_COMMIT)" > $(TRUNK_DIR)/trunk_report.txt; \
 	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
+
+# The report's own check: a copy of the routed top with one clock pad
+# removed ahead of TRUNK_FAULT_PIN must fail it, and a plain copy timed the
+# same way, on extracted wires, must pass.
+TRUNK_FAULT_SOURCE ?= $(OUT)/final/$(DESIGN).odb
+TRUNK_FAULT_PIN    ?= u_lane6/clk_core_free
+TRUNK_FAULT_DIR    ?= $(BUILD)/trunk_fault
+TRUNK_SELF          = $(TRUNK_MAKE) LEVEL=$(LEVEL)
+
+trunk-fault:
+	@mkdir -p $(TRUNK_FAULT_DIR)/control $(TRUNK_FAULT_DIR)/fault
+	@cp $(TRUNK_FAULT_SOURCE) $(TRUNK_FAULT_DIR)/control/$(DESIGN).odb
+	@TRUNK_DB=$(TRUNK_FAULT_SOURCE) FAULT_PIN=$(TRUNK_FAULT_PIN) \
+	    FAULT_DB=$(TRUNK_FAULT_DIR)/fault/$(DESIGN).odb $(PNR) checks/trunk_fault.tcl \
+	    > $(TRUNK_FAULT_DIR)/fault/log.txt 2>&1 || { tail -n 20 $(TRUNK_FAULT_DIR)/fault/log.txt; exit 1; }
+	@grep '^trunk_fault' $(TRUNK_FAULT_DIR)/fault/log.txt
+	@$(TRUNK_SELF) trunk-report TRUNK_TOP_DB=$(TRUNK_FAULT_DIR)/control/$(DESIGN).odb \
+	    TRUNK_DIR=$(TRUNK_FAULT_DIR)/control/report TRUNK_RUN="control copy" \
+	    > $(TRUNK_FAULT_DIR)/control.txt 2>&1 || \
+	    { tail -n 30 $(TRUNK_FAULT_DIR)/control.txt; echo "trunk fault: the plain copy failed"; exit 1; }
+	@grep '^trunk report:' $(TRUNK_FAULT_DIR)/control.txt
+	@if $(TRUNK_SELF) trunk-report TRUNK_TOP_DB=$(TRUNK_FAULT_DIR)/fault/$(DESIGN).odb \
+	        TRUNK_DIR=$(TRUNK_FAULT_DIR)/fault/report TRUNK_RUN="pad removed ahead of $(TRUNK_FAULT_PIN)" \
+	        > $(TRUNK_FAULT_DIR)/fault.txt 2>&1; then \
+	    echo "trunk fault: the report passed a pad removed ahead of $(TRUNK_FAULT_PIN)"; exit 1; \
+	fi
+	@grep -E 'MISSED|^trunk report:' $(TRUNK_FAULT_DIR)/fault.txt
+	@grep -q 'Free minus gated, $(firstword $(subst /, ,$(TRUNK_FAULT_PIN))) .*MISSED' \
+	    $(TRUNK_FAULT_DIR)/fault.txt || \
+	    { echo "trunk fault: the report failed, but not on $(TRUNK_FAULT_PIN)'s lane"; exit 1; }
+	@echo "trunk fault: the report failed on the pad removed ahead of $(TRUNK_FAULT_PIN)"
 
 endif
