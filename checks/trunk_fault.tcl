@@ -42,12 +42,18 @@ if {![llength $pads]} {
 # Removal
 # --------------------------------------------------------------------------
 
-# The pad's loads move to its input net, whose wire does not reach them,
-# so the copy is timed on extracted wires.
+# The trunk is dont_touch, which is lifted for the cells and nets that
+# change. The pad's loads move to its input net, whose wire does not reach
+# them. Extraction refuses such an open net, so the copy is timed on the
+# original SPEF, where the moved load hangs on the net without resistance.
 set pad [lindex $pads 0]
 set input  [[$pad findITerm A] getNet]
 set output [[$pad findITerm Y] getNet]
+foreach object [list $pad $input $output] {
+    $object setDoNotTouch 0
+}
 foreach iterm [$output getITerms] {
+    [$iterm getInst] setDoNotTouch 0
     if {[$iterm getInst] ne $pad} {
         $iterm disconnect
         $iterm connect $input

@@ -97,7 +97,7 @@ def read_sinks(path):
                          "late": late, "early": early, "clock": clock})
     if not rows:
         raise ReportError(f"no clock sinks in {path}")
-    for key in ("corner", "parasitics"):
+    for key in ("corner", "database", "parasitics"):
         if key not in header:
             raise ReportError(f"{path} names no {key}")
     return rows, header
@@ -139,7 +139,8 @@ def spread(values):
 def analyse(corner, top_path, lane_path):
     top, top_header = read_sinks(top_path)
     lane, lane_header = read_sinks(lane_path)
-    result = {"corner": corner, "top_path": top_path, "lane_path": lane_path,
+    result = {"corner": corner, "top_db": top_header["database"],
+              "lane_db": lane_header["database"],
               "top_parasitics": top_header["parasitics"],
               "lane_parasitics": lane_header["parasitics"]}
 
@@ -350,8 +351,8 @@ def report(args):
 
     for corner in CORNERS:
         data = corners[corner]
-        print(f"{corner}: top {data['top_path']} ({data['top_parasitics']}), "
-              f"lane {data['lane_path']} ({data['lane_parasitics']})")
+        print(f"{corner}: top {data['top_db']} on {data['top_parasitics']}")
+        print(f"{corner}: lane {data['lane_db']} on {data['lane_parasitics']}")
     print()
     print("Lane registers come from the routed lane timed as its views and latency")
     print("table are made, on the flow's SPEF of the corner with no port driver, in a")

@@ -67,6 +67,7 @@ foreach clock [all_clocks] {
 
 set out [open $::env(TRUNK_OUT) w]
 puts $out "# corner $::env(TRUNK_CORNER)"
+puts $out "# database $::env(TRUNK_DB)"
 puts $out "# parasitics $parasitics"
 puts $out "# enable rows give setup slack as late_ps and hold slack as early_ps"
 puts $out "origin\tkind\tname\tlate_ps\tearly_ps\tclock"

@@ -74,16 +74,19 @@ trunk-report: $(TRUNK_NEEDS) $(LANE_CLOCK_STAMP)
 	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
 
 # The report's own check: a copy of the routed top with one clock pad
-# removed ahead of TRUNK_FAULT_PIN must fail it, and a plain copy timed the
-# same way, on extracted wires, must pass.
+# removed ahead of TRUNK_FAULT_PIN must fail it, and a plain copy must
+# pass. Both copies are timed on the source's SPEF.
 TRUNK_FAULT_SOURCE ?= $(OUT)/final/$(DESIGN).odb
 TRUNK_FAULT_PIN    ?= u_lane6/clk_core_free
 TRUNK_FAULT_DIR    ?= $(BUILD)/trunk_fault
+TRUNK_FAULT_SPEF    = $(foreach corner,slow fast,$(basename $(TRUNK_FAULT_SOURCE)).$(corner).spef)
 TRUNK_SELF          = $(TRUNK_MAKE) LEVEL=$(LEVEL)
 
 trunk-fault:
+	@rm -rf $(TRUNK_FAULT_DIR)/control $(TRUNK_FAULT_DIR)/fault
 	@mkdir -p $(TRUNK_FAULT_DIR)/control $(TRUNK_FAULT_DIR)/fault
-	@cp $(TRUNK_FAULT_SOURCE) $(TRUNK_FAULT_DIR)/control/$(DESIGN).odb
+	@cp $(TRUNK_FAULT_SOURCE) $(TRUNK_FAULT_SPEF) $(TRUNK_FAULT_DIR)/control
+	@cp $(TRUNK_FAULT_SPEF) $(TRUNK_FAULT_DIR)/fault
 	@TRUNK_DB=$(TRUNK_FAULT_SOURCE) FAULT_PIN=$(TRUNK_FAULT_PIN) \
 	    FAULT_DB=$(TRUNK_FAULT_DIR)/fault/$(DESIGN).odb $(PNR) checks/trunk_fault.tcl \
 	    > $(TRUNK_FAULT_DIR)/fault/log.txt 2>&1 || { tail -n 20 $(TRUNK_FAULT_DIR)/fault/log.txt; exit 1; }
