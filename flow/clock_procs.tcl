@@ -112,6 +112,50 @@ proc pad_clock {head sinks target offset location name {step ""}} {
 }
 
 # --------------------------------------------------------------------------
+# Delay trimming
+# --------------------------------------------------------------------------
+
+# Resizes cells one at a time to bring the value of the command prefix
+# measure nearer zero, until it is within tolerance or no size helps. Each
+# size is tried in place and measured. Returns the swaps kept.
+proc trim_clock {cells masters measure tolerance} {
+    set db    [ord::get_db]
+    set swaps {}
+    set error [{*}$measure]
+    while {abs($error) > $tolerance} {
+        set best {}
+        set best_error $error
+        foreach inst $cells {
+            set own [$inst getMaster]
+            foreach name $masters {
+                set master [$db findMaster $name]
+                if {$master eq "NULL"} {
+                    error "trim_clock: no cell $name"
+                }
+                if {$master eq $own} {
+                    continue
+                }
+                $inst swapMaster $master
+                set trial [{*}$measure]
+                if {abs($trial) < abs($best_error) - 0.1} {
+                    set best [list $inst $master]
+                    set best_error $trial
+                }
+            }
+            $inst swapMaster $own
+        }
+        if {![llength $best]} {
+            break
+        }
+        lassign $best inst master
+        $inst swapMaster $master
+        lappend swaps "[$inst getName] [$master getName]"
+        set error [{*}$measure]
+    }
+    return $swaps
+}
+
+# --------------------------------------------------------------------------
 # Latency table
 # --------------------------------------------------------------------------
 

@@ -542,23 +542,50 @@ foreach pass {1 2} {
 
 # A lane's two pins part at the root, so links between its free and gated
 # registers see their whole difference. The earlier of the two is padded
-# to the later, to half a pad's delay. The free registers are aimed a few
-# ps late, because at FF the gated branch keeps more of its delay.
-foreach lane $lanes {
-    regexp {(\d+)$} [$lane getName] -> number
-    lassign [lsearch -inline -index 0 $groups lane${number}_pin] - pin_head pin_sinks \
-        pin_offset pin_buffer
-    lassign [lsearch -inline -index 0 $groups lane${number}_free] - free_head free_sinks \
-        free_offset free_buffer
-    set pin_now  [expr {[mean_arrival $pin_sinks] + $pin_offset + $::env(CLOCK_FREE_BIAS)}]
-    set free_now [expr {[mean_arrival $free_sinks] + $free_offset}]
-    if {$pin_now > $free_now} {
-        incr pads(lane${number}_free) [pad_clock $free_head $free_sinks $pin_now $free_offset \
-            [center $free_buffer] clk_pad_lane${number}_free $::env(CLOCK_PAIR_STEP)]
-    } else {
-        incr pads(lane${number}_pin) [pad_clock $pin_head $pin_sinks \
-            [expr {$free_now - $::env(CLOCK_FREE_BIAS)}] $pin_offset \
-            [center $pin_buffer] clk_pad_lane${number}_pin $::env(CLOCK_PAIR_STEP)]
+# to the later with whole pads, and the pads and driver of the free pin
+# are then resized to trim what is left. The free registers are aimed a
+# few ps late, because at FF the gated branch keeps more of its delay.
+proc pair_error {pin_sinks pin_offset free_sinks free_offset} {
+    expr {[mean_arrival $free_sinks] + $free_offset - [mean_arrival $pin_sinks] - $pin_offset
+          - $::env(CLOCK_FREE_BIAS)}
+}
+
+# Pads on the free spine change the load of its other taps, so a second
+# pass picks up what the first one moved.
+foreach pass {1 2} {
+    foreach lane $lanes {
+        regexp {(\d+)$} [$lane getName] -> number
+        lassign [lsearch -inline -index 0 $groups lane${number}_pin] - pin_head pin_sinks \
+            pin_offset pin_buffer
+        lassign [lsearch -inline -index 0 $groups lane${number}_free] - free_head free_sinks \
+            free_offset free_buffer
+        set measure [list pair_error $pin_sinks $pin_offset $free_sinks $free_offset]
+
+        set error [{*}$measure]
+        if {$error < 0} {
+            incr pads(lane${number}_free) [pad_clock $free_head $free_sinks \
+                [expr {[mean_arrival $free_sinks] + $free_offset - $error}] $free_offset \
+                [center $free_buffer] \
+                clk_pad_lane${number}_free $::env(CLOCK_PAIR_STEP)]
+        } else {
+            incr pads(lane${number}_pin) [pad_clock $pin_head $pin_sinks \
+                [expr {[mean_arrival $pin_sinks] + $pin_offset + $error}] $pin_offset \
+                [center $pin_buffer] clk_pad_lane${number}_pin $::env(CLOCK_PAIR_STEP)]
+        }
+        estimate_parasitics -placement
+
+        set free_cells [list $free_buffer]
+        foreach inst [$block getInsts] {
+            if {[string match clk_pad_lane${number}_free_* [$inst getName]]} {
+                lappend free_cells $inst
+            }
+        }
+        set coarse [{*}$measure]
+        set swaps [trim_clock $free_cells $::env(CLOCK_TRIM_CELLS) $measure $::env(CLOCK_PAIR_TOLERANCE)]
+        estimate_parasitics -placement
+        set pair_offset(lane$number) [{*}$measure]
+        puts [format "clock_top: pass %d lane %d paired to %+.1f ps after pads, %+.1f ps after %d swaps %s" \
+                  $pass $number $coarse $pair_offset(lane$number) [llength $swaps] [join $swaps ,]]
     }
 }
 

@@ -64,7 +64,16 @@ export CLOCK_SINK_DIAMETER  = 50
 export CLOCK_TRUNK_STEP     = 80
 export CLOCK_PAD_STEP       = 20
 export CLOCK_PAIR_STEP      = 14
-export CLOCK_FREE_BIAS      = 4
+export CLOCK_PAIR_TOLERANCE = 1
+
+# Pairing trims by resizing buffers. The kit's HB delay cells are on the
+# don't-use list, and the trunk's walks pass only buffers and inverters.
+export CLOCK_TRIM_CELLS     = $(call clock_cells,2 3 4 4f 5 6f 8 10 12 12f 16f)
+
+# The routed top reads a lane's free registers about 3 ps earlier against
+# its gated ones than this stage's estimate, and 5 to 7 ps earlier at FF
+# than at SS. Aiming them 6 ps late centres both corners on zero.
+export CLOCK_FREE_BIAS      = 6
 
 # --------------------------------------------------------------------------
 # Stage rule
