@@ -550,9 +550,15 @@ proc pair_error {pin_sinks pin_offset free_sinks free_offset} {
           - $::env(CLOCK_FREE_BIAS)}
 }
 
-# Pads on the free spine change the load of its other taps, so a second
-# pass picks up what the first one moved.
-foreach pass {1 2} {
+# Pads on the free spine change the load of its other taps, and the pads
+# go in stacked on their driver until they are legalized, which moved a
+# pair by up to 2 ps. Later passes start from legal places and pick up
+# what the earlier ones moved.
+foreach pass {1 2 3} {
+    if {$pass > 1} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
     foreach lane $lanes {
         regexp {(\d+)$} [$lane getName] -> number
         lassign [lsearch -inline -index 0 $groups lane${number}_pin] - pin_head pin_sinks \
@@ -560,6 +566,7 @@ foreach pass {1 2} {
         lassign [lsearch -inline -index 0 $groups lane${number}_free] - free_head free_sinks \
             free_offset free_buffer
         set measure [list pair_error $pin_sinks $pin_offset $free_sinks $free_offset]
+        set pair_measure($number) $measure
 
         set error [{*}$measure]
         if {$error < 0} {
@@ -621,6 +628,10 @@ foreach inst $::trunk_cells {
     set_dont_touch [get_cells [$inst getName]]
 }
 estimate_parasitics -placement
+foreach number [lsort [array names pair_measure]] {
+    puts [format "clock_top: lane %d paired to %+.1f ps at legal places" \
+              $number [{*}$pair_measure($number)]]
+}
 
 # --------------------------------------------------------------------------
 # Reports
