@@ -85,13 +85,13 @@ export ECO_SETUP_TARGET    = 0
 export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 
 # The top feeds clk_core_free ahead of clk_core by the free tree's extra
-# latency, and flat timing found lanes' free registers 6 to 19 ps early
-# at FF and up to 2 ps late at SS against the gated ones (run signoff-3).
-# Repair sees the free port that much earlier or later than the measured
-# lead, plus a few ps that flat timing reads worse than the lane alone.
+# latency, and its clock pairing check holds the free registers within
+# 8 ps of the gated ones at SS and FF. Repair sees the free port that much
+# earlier or later than the measured lead, with 2 ps more on the early
+# side, where the pairs fall at FF and hold binds.
 export FREE_TREE_PORT      = clk_core_free
 export GATED_TREE_PORT     = clk_core
-export FREE_TREE_EARLY     = 15
+export FREE_TREE_EARLY     = 10
 export FREE_TREE_LATE      = 8
 
 export PIN_TIMED_INPUTS    = clk_wg:pulse_ready clk_wg:scan_in[9]
