@@ -34,3 +34,9 @@ signoff-top-7,vinca_gpe,signoff,979836d,57.0,0.0,15.1,,0,4910.8,35575,,runs/sign
 gatesim-1,vinca_gpe,gatesim,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
+clock-pairing-1,vinca_gpe,pairing,d083e6b,,,,,,,,,runs/clock-pairing-1.rst
+flow-lane-route-5,gpe_lane,final,71e0101,62.9,0.0,10.8,0,0,3302.0,21176,63,runs/clock-pairing-1.rst
+flow-top-route-5,vinca_gpe,final,71e0101,76.4,0.0,15.3,0,0,,35606,,runs/clock-pairing-1.rst
+clock-pairing-2,vinca_gpe,pairing,71e0101,,,,,,,,,runs/clock-pairing-1.rst
+flat-timing-4,vinca_gpe,flat,869b647,51.8,0.0,10.7,,,,,,runs/clock-pairing-1.rst
+flat-timing-5,vinca_gpe,flat,71e0101,58.9,0.0,10.8,,,,,,runs/clock-pairing-1.rst
