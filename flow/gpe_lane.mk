@@ -37,6 +37,10 @@ PINS_EAST  = pulse_data pulse_valid pulse_ready clk_wg rst_wg_n
 PINS_WEST_LAYERS = M4 M6
 PINS_EAST_LAYERS = M4
 PINS_SPACING     = 1
+# The top's global routing overflowed by a track at the lane gaps, where
+# the pins near one lane's top edge and the next lane's bottom edge share
+# the gcells in front of the stack, so the pins keep 0.6 um from the edges.
+PINS_EDGE_MARGIN = 0.6
 
 # --------------------------------------------------------------------------
 # Power grid

@@ -160,7 +160,8 @@ FLOORPLAN_PLAN = \
         --die $$(sed -n 's/^set die_area *{0 0 \(.*\)}/\1/p' $(FLOORPLAN_DIR)/outline.tcl) \
         --west $(call quote,$(PINS_WEST)) --east $(call quote,$(PINS_EAST)) \
         --west-layers $(PINS_WEST_LAYERS) --east-layers $(PINS_EAST_LAYERS) \
-        --spacing $(PINS_SPACING) --out $(FLOORPLAN_DIR)/pins.tcl
+        --spacing $(PINS_SPACING) --edge-margin $(PINS_EDGE_MARGIN) \
+        --out $(FLOORPLAN_DIR)/pins.tcl
 else
 FLOORPLAN_PLAN = \
     $(PYTHON) flow/floorplan.py top --netlist $(OUT)/synth/$(DESIGN).v \
