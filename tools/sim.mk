@@ -17,11 +17,15 @@ BENCH_FILES  = $(shell python3 -c 'import json; d = json.load(open("design.json"
 # Two-state build, as sign-off runs the bench
 # --------------------------------------------------------------------------
 
+# $(call bench_build,FILES,FOLDER): FOLDER/obj/bench, log in FOLDER/build.log
+bench_build = \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module vinca_gpe_tb -Itb -Mdir $(2)/obj -o bench -j $(THREADS) \
+        $(1) > $(2)/build.log 2>&1
+
 $(BENCH_DIR)/obj/bench: $(BENCH_FILES) $(wildcard tb/*.sv)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module vinca_gpe_tb -Itb -Mdir $(BENCH_DIR)/obj -o bench -j $(THREADS) \
-	    $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	$(call bench_build,$(BENCH_FILES),$(BENCH_DIR))
 
 bench: $(BENCH_DIR)/obj/bench
 	@status=0; for test in $(BENCH_TESTS); do \
@@ -36,6 +40,11 @@ bench: $(BENCH_DIR)/obj/bench
 # --------------------------------------------------------------------------
 # Four-state runs
 # --------------------------------------------------------------------------
+
+# $(call sim_run,FILES,TOP,PLUSARGS,LOG): compile and run in one step
+sim_run = \
+    $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) -Itb $(1) --top $(2) $(3) \
+        +period_ns=1.111 > $(4) 2>&1
 
 bench-fourstate:
 	mkdir -p $(BENCH_DIR)
