@@ -40,11 +40,12 @@ scan-sim-top: place-lane place-top
 # --------------------------------------------------------------------------
 
 XCHECK_DIR    = $(BUILD)/checks/xcheck
+XCHECK_DESIGN = design.json
 XCHECK_MODELS = tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/icg_asap7.v
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(PYTHON) checks/sim_files.py design.json --extra $(XCHECK_MODELS) tb/xcheck_tb.sv \
+	@$(PYTHON) checks/sim_files.py $(XCHECK_DESIGN) --extra $(XCHECK_MODELS) tb/xcheck_tb.sv \
 	    --out $(XCHECK_DIR)/files.f
 	@start=$$(date +%s); \
 	$(call xcheck_run,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/log.txt); status=$$?; \
