@@ -51,7 +51,7 @@ long-tests: $(LONG_DIR)/rtl/obj/bench
 	    log=$(LONG_DIR)/rtl/$$test.log; \
 	    $(call long_run,rtl,$$test,$$log); \
 	    grep -E '^(DROP_COUNT|lane [0-9]|CHECK)' $$log; \
-	    tail -n 1 $$log | grep -qx 'BENCH PASS' || status=1; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
 # Each mutant must fail at least one long run
@@ -62,7 +62,7 @@ long-tests-mutants: $(foreach mutant,$(LONG_MUTANTS),$(LONG_DIR)/$(mutant)/obj/b
 	        log=$(LONG_DIR)/$$mutant/$$test.log; \
 	        $(call long_run,$$mutant,$$test,$$log); \
 	        grep -E '^(DROP_COUNT|lane [0-9]|CHECK)' $$log; \
-	        tail -n 1 $$log | grep -qx 'BENCH PASS' || caught=1; \
+	        [ "$$result" = "BENCH PASS" ] || caught=1; \
 	    done; \
 	    if [ $$caught -eq 1 ]; then echo "mutant $$mutant: caught"; \
 	    else echo "mutant $$mutant: survived"; status=1; fi; \
@@ -89,7 +89,7 @@ long-tests-fourstate:
 	        printf '%-24s %-12s %-40s %5d s\n' $$build $$test "$${result:-no verdict}" \
 	            $$(( $$(date +%s) - start )); \
 	        grep -E '^(DROP_COUNT|lane [0-9]|CHECK)' $$log; \
-	        tail -n 1 $$log | grep -qx 'BENCH PASS' || caught=1; \
+	        [ "$$result" = "BENCH PASS" ] || caught=1; \
 	    done; \
 	    if [ $$build = rtl ]; then [ $$caught -eq 0 ] || status=1; \
 	    elif [ $$caught -eq 1 ]; then echo "mutant $$build: caught"; \
