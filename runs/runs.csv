@@ -35,3 +35,7 @@ gatesim-1,vinca_gpe,gatesim,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
 check-faults-1,both,checks,9bb5b57,,,,,,,,,runs/own-check-faults-1.rst
+long-tests-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+long-tests-mutants-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+long-tests-fourstate-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+reset-window-probe-1,vinca_gpe,bench,9bb5b57,,,,,,,,,runs/mutants-2.rst
