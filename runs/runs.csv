@@ -44,3 +44,8 @@ flow-top-route-5,vinca_gpe,final,71e0101,76.4,0.0,15.3,0,0,,35606,,runs/clock-pa
 clock-pairing-2,vinca_gpe,pairing,71e0101,,,,,,,,,runs/clock-pairing-1.rst
 flat-timing-4,vinca_gpe,flat,869b647,51.8,0.0,10.7,,,,,,runs/clock-pairing-1.rst
 flat-timing-5,vinca_gpe,flat,71e0101,58.9,0.0,10.8,,,,,,runs/clock-pairing-1.rst
+check-faults-1,both,checks,9bb5b57,,,,,,,,,runs/own-check-faults-1.rst
+long-tests-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+long-tests-mutants-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+long-tests-fourstate-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
+reset-window-probe-1,vinca_gpe,bench,9bb5b57,,,,,,,,,runs/mutants-2.rst
