@@ -40,14 +40,16 @@ early: synth-top place-lane
 # The lane is judged first, because the top's levels check reads the lane's
 # verdict on the same GDS and failed when both ran side by side. The
 # project's own checks follow even where a sign-off run fails, and the
-# target fails if any of them did.
-SIGNOFF_LOGS = $(BUILD)/signoff_logs
+# target fails if any of them did. SIGNOFF_FLAGS passes --record or
+# --release to both runs.
+SIGNOFF_LOGS  = $(BUILD)/signoff_logs
+SIGNOFF_FLAGS ?=
 
 signoff: final-lane final-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/gpe_lane.toml -j $(THREADS) > $(SIGNOFF_LOGS)/gpe_lane.log 2>&1 || status=1; \
-	signoff run signoff/vinca_gpe.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vinca_gpe.log 2>&1 || status=1; \
+	signoff run signoff/gpe_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/gpe_lane.log 2>&1 || status=1; \
+	signoff run signoff/vinca_gpe.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vinca_gpe.log 2>&1 || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log $(SIGNOFF_LOGS)/vinca_gpe.log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
