@@ -21,11 +21,12 @@ GATED_SHARE = 0.85
 
 # A lane's free registers against its gated ones. The lane's hold repair
 # holds links between its two trees for this window of the free port
-# (FREE_TREE_EARLY and FREE_TREE_LATE of the lane). It is judged at FF,
+# (FREE_TREE_EARLY and FREE_TREE_LATE of the lane, passed in as
+# --pair-window). It is judged at FF,
 # where hold binds. At SS the links keep hold to spare and flat timing
 # judges them, so the figures there are shown only.
-PAIR_EARLY_PS = -15.0
-PAIR_LATE_PS = 8.0
+PAIR_EARLY_PS = None
+PAIR_LATE_PS = None
 PAIR_CORNERS = ("FF",)
 
 # The lane's own session must give the latency table of the routed lane,
@@ -308,9 +309,14 @@ def main():
     parser.add_argument("--latency-table", required=True,
                         help="routed lane's latency table, compared at SS")
     parser.add_argument("--tsv", required=True, help="figures and verdicts as TSV")
+    parser.add_argument("--pair-window", nargs=2, type=float, required=True,
+                        metavar=("EARLY", "LATE"),
+                        help="the lane's free-port window in ps")
     parser.add_argument("--run", default="", help="run named in the heading")
     parser.add_argument("--commit", default="", help="commit named in the heading")
     args = parser.parse_args()
+    global PAIR_EARLY_PS, PAIR_LATE_PS
+    PAIR_EARLY_PS, PAIR_LATE_PS = -args.pair_window[0], args.pair_window[1]
 
     heading = " ".join(part for part in ("Trunk report", args.run) if part)
     print(heading)

@@ -57,6 +57,9 @@ TOP_LIBS_FAST = $(LIB_FILES_FAST) $(SRAM_LIBS) $(TRUNK_LANE_VIEW)_fast.lib
 
 # The lane is timed as its routed views and latency table are made, with
 # no port driver, so that its latency counts from the pin the top drives.
+# The lane's free-port window, as its repair stage sees it
+FREE_WINDOW = $(shell sed -n 's/^export FREE_TREE_\(EARLY\|LATE\) *= *//p' flow/gpe_lane.mk)
+
 trunk-report: $(TRUNK_NEEDS) $(LANE_CLOCK_STAMP)
 	@mkdir -p $(TRUNK_DIR)
 	@rm -f $(addprefix $(TRUNK_DIR)/,lane_view.sdc trunk_report.txt trunk_report.tsv \
@@ -70,6 +73,7 @@ trunk-report: $(TRUNK_NEEDS) $(LANE_CLOCK_STAMP)
 	    --corner SS $(TRUNK_DIR)/top_slow.tsv $(TRUNK_DIR)/lane_slow.tsv \
 	    --corner FF $(TRUNK_DIR)/top_fast.tsv $(TRUNK_DIR)/lane_fast.tsv \
 	    --latency-table $(TRUNK_LATENCY) --tsv $(TRUNK_DIR)/trunk_report.tsv \
+	    --pair-window $(FREE_WINDOW) \
 	    --run "$(TRUNK_RUN)" --commit "$(TRUNK_COMMIT)" > $(TRUNK_DIR)/trunk_report.txt; \
 	    status=$$?; cat $(TRUNK_DIR)/trunk_report.txt; exit $$status
 
