@@ -142,3 +142,107 @@ Vinca-GPE Design Specification.
      - The first accepted gate after a core reset sets the highest start and
        the release time without a comparison and is no order error.
      - Bench run test=ordering
+
+2. Outline Change
+=================
+
+The top first started at 40.0% against its 53%, so the outline was
+changed after RTL freeze. Each arrangement was reviewed before it was laid
+out, by working its areas, channel tracks, clock trunk, bumps and frame
+loop through concrete cases. Rows A1-1 to A1-6 concern arrangement 1
+(frame SRAMs above the keep-out, 78-row lanes), which was adopted, and
+rows A2-1 to A2-6 arrangement 2 (frame SRAMs level with their lanes, no
+ordering strip), which was laid out to global routing and not kept. Run
+floorplan-1 records both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1-1 Frames fail the level rule
+     - The floorplan check failed frames 0, 1, 2 and 4, which no longer
+       stand level with their lanes (frame 0 at y 46.0 to 74.0, lane 0 at
+       0.4 to 22.0).
+     - Major
+     - The check's rule follows the arrangement: above the keep-out, lanes
+       2k and 2k+1 on level k, levels ordered south to north.
+     - Floorplan check, run own-check-faults-1
+   * - A1-2 Band fuller than its starting figure
+     - Without the port strip the band starts at 58.7%, and the placement
+       east of the calibration block held 3,767 um2 of cells against
+       3,773 um2 of free area there.
+     - Major
+     - Laid out first at placement and global route. Global routing then
+       overflowed by one track on 1 to 5 gcell edges. The west frame column
+       moved back to back with the calibration block, widening the
+       lane-pin channel to 13.67 um, lane pins keep 0.6 um from the lane
+       edges, and scan chains keep to one clock branch (766 to 9 links
+       between branches).
+     - Run flow-route-4, no overflow and no router violation
+   * - A1-3 Outline no longer sized by cell area
+     - The script sized the outline by the lane stack alone and printed a
+       band measure of 56.9% while the check read 53.1%.
+     - Minor
+     - The script computes the check's measure and stops outside 51 to 55%.
+     - Floorplan stage, run flow-route-4
+   * - A1-4 Frame halos overlap
+     - The 32.0 um level pitch is off the 0.048 um grid, so levels 2 and 3
+       stood 3.968 um apart.
+     - Minor
+     - The level pitch is 32.016 um.
+     - Floorplan check
+   * - A1-5 Calibration SRAMs lose their bumps
+     - Bump columns anchored on the frame channel fell over banks 0 and 2,
+       and the nearest VSS bump of banks 1 and 3 moved from 11 to 24 um.
+     - Minor
+     - The column is anchored on the calibration channel.
+     - Sign-off ir check, run signoff-5
+   * - A1-6 Lane slack at 78 rows
+     - The lane's placed clk_core slack fell from +65.7 to +52.9 ps, and
+       its die leaves 16 um2 under its 5,420 um2 goal.
+     - Minor
+     - None needed. The lane is hardened and signed off again.
+     - Lane sign-off, run signoff-5
+   * - A2-1 Level mode misses the outline
+     - The level mode still sized the height by the band's area, which gave
+       352.62 x 176.31 um at 50.7%, under the 51% floor.
+     - Major
+     - In the trial the height came from the lane stack, as arrangement 1.
+     - Run floorplan-1
+   * - A2-2 Lane-pin channel too narrow
+     - Level with their lanes the frames leave an 11.46 um channel, against
+       the 134 to 152 um2 of request and write-back cells per lane that
+       arrangement 1 placed there.
+     - Major
+     - Trial with a 10.7 um frame channel and a 13.7 um lane channel.
+       Global routing still overflowed by one track in front of lane 1.
+     - Run floorplan-1
+   * - A2-3 Bumps follow the frame channel
+     - As A1-5.
+     - Minor
+     - Trial anchored the bumps on the calibration channel.
+     - Run floorplan-1
+   * - A2-4 Placement density misread
+     - The 87% of detailed placement counts the lanes and SRAMs. The band's
+       own fill after repair is 58.7%.
+     - Minor
+     - The records quote the floorplan check's measure.
+     - Run floorplan-1
+   * - A2-5 Frame 7 above the core
+     - The clamp below the core's top edge was undone by the grid snap, so
+       frame 7's halo ended 0.018 um above it.
+     - Minor
+     - None. The arrangement was not kept.
+     - None
+   * - A2-6 Plan out of date
+     - Section 7.1 placed the ordering unit in a strip that no longer
+       exists.
+     - Minor
+     - Section 7 of the Vinca-GPE Design Specification was rewritten for
+       the adopted arrangement.
+     - None

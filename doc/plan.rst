@@ -306,8 +306,8 @@ Ports                            Dir     Budget  Outside the lane
 req_*, release_*, rst_core_n     in      550 ps  Request, release or reset register in the
                                                  band and the channel to the west pins
 frame_rdata                      in      700 ps  Frame SRAM read in cycle 5 (218 ps clock to
-                                                 output, 240 ps derated) and the short route
-                                                 from the SRAM level with the lane
+                                                 output, 240 ps derated) and the route of up
+                                                 to 60 um from the SRAM's level to the lane
 wb_*                             out     500 ps  Route to the write-back register beside the
                                                  frame SRAM, and its setup
 credit_return, pulse_dropped,    out     550 ps  Channel to the dispatch and status registers
@@ -391,66 +391,82 @@ release, clock, core reset and scan pins, and its east edge carries clk_wg,
 rst_wg_n and the pulse ports.
 
 The top band fills the west part of the die. The calibration SRAMs form a
-2 x 2 block above the keep-out, with their pins facing a shared channel
-that holds their read registers. The frame SRAMs form two columns beside
-the lane strips. Each SRAM sits level with its own lane, and its pins face
-the frame channel between the columns. The ordering unit and dispatch lie
-between the calibration block and the frame channel. The ingress lies on
-the west edge above the keep-out, and the configuration logic under the
-north edge. Every macro has a 2 um halo.
+2 x 2 block above the keep-out at the west edge, with their pins facing a
+shared channel that holds their read registers. The frame SRAMs form two
+columns east of it, all eight above the keep-out at four levels, and lanes
+2k and 2k+1 share level k. The even lanes' SRAMs stand in the east column
+and the odd lanes' in the west column, mirrored, so that both face the
+frame channel between the columns. The west column stands back to back
+with the calibration block, one halo away, since neither side has pins
+there. A channel in front of the lane pins separates the east column from
+the lanes. The ordering unit and dispatch have no region of their own and
+are placed in the channels, beside the keep-out and above the calibration
+block. The ingress lies on the west edge above the keep-out, and the
+configuration logic under the north edge. Every macro has a 2 um halo.
 
 7.2 Area derivation
 -------------------
 
 The outline is derived from the synthesized netlists and checked against
-the first placement, both from run flow-place-2 at QUEUE_DEPTH 16. Each
-level's standard-cell area, with the area that the scan swap adds before
+the first placement, both from run flow-route-4. Each level's
+standard-cell area, with the area that the scan swap adds before
 placement, is set against its starting utilization. The figures are listed
 below.
 
 ==============================  =====================  =====================
 Item                            Lane                   Top
 ==============================  =====================  =====================
-Synthesized cells               18,206                 21,921
-Standard-cell area              2,721.5 um2            3,280.6 um2
+Synthesized cells               18,208                 21,776
+Standard-cell area              2,717.9 um2            3,272.4 um2
 Scan swap                       4,236 flops,           6,254 flops,
                                 308.8 um2              455.9 um2
-Tap and end cells               16.1 um2
+Tap and end cells               15.9 um2
 SRAMs                                                  4 x 16.72 x 42.0 um and
                                                        8 x 8.36 x 28.0 um,
                                                        4,681.6 um2
-Free core area                  5,253.5 um2            8,735.3 um2
-Starting utilization            58.0%                  44.2%
-Placed cells                    20,286                 29,243
-Placed cell area                3,181.5 um2            4,129.1 um2
-Placed utilization              60.6%                  47.3%
+Free core area                  5,246.1 um2            7,511.3 um2
+Starting utilization            58.0%                  51.4%
+Placed cells                    20,524                 30,208
+Placed utilization              60.8%                  55.5%
 ==============================  =====================  =====================
 
-The lane strip is 79 rows of 0.27 um (21.33 um) tall. At 58% its cells
-need a core 245.970 um long, and with its margins the strip is
-247.050 x 21.870 um (run flow-route-2).
+The lane strip is 78 rows of 0.27 um (21.06 um) tall. At 58% its cells
+need a core 249.102 um long, and with its margins the strip is
+250.182 x 21.600 um (5,404 um2).
 
-The top's outline is the one fixed at RTL freeze (run flow-route-2). Its
-width is the lane strip, a 6 um strip of rows east of the lanes that holds
-the buffers of the east-edge ports, and the band west of the lanes, which
-the calibration block, the two frame columns, their halos and channels
-need to be 104.66 um wide. The band's contents then need a height of
-179.94 um, more than the 177.12 um of the lane stack, so the 2:1 outline
-is 360.18 x 180.09 um (64,865 um2) with a keep-out of 54.054 x 45.090 um.
-Each lane faces 81 rows of the port strip.
+The top's height is set by the lane stack. The lanes stand on a 0.192 um
+grid, on which their pins meet the top's M4 and M6 tracks, with at least
+0.1 um between them, so the pitch is 21.888 um and the stack 174.816 um.
+With one row of margin at the north and south edges the die is 175.500 um
+tall, and the 2:1 outline is 351.000 x 175.500 um (61,600 um2) with a
+keep-out of 52.650 x 44.010 um. Its width is the lane strip, a 6 um strip
+of rows east of the lanes for the buffers of the east-edge ports, and a
+band of 92.83 um west of the lanes. The band holds the calibration block
+(49.4 um with its channel and halos), the two frame columns round their
+12.9 um channel, and a 13.67 um channel in front of the lane pins. The
+frame columns stand above the keep-out, so that the west column can stand
+back to back with the calibration block over the keep-out's east edge.
+With each frame SRAM level with its lane, frames 0 and 1 stand beside the
+keep-out, the west column must clear it, and the lane-pin channel is
+2.2 um narrower. Global routing then overflowed by a track in front of
+lane 1 (run floorplan-1, arrangement 2). The lanes' west edge lies 6 nm east of
+an M5 track and 2 nm east of an M7 track, where the router reaches every
+lane pin. With the lane stack 79 rows tall, the smallest 2:1 outline
+started at about 45% (run floorplan-1), and with 77 rows at about 70%, so
+78 rows is the only strip height that gives 53% within its tolerance.
 
 Utilization is standard-cell area (taps, tree and repair buffers
 included) over the free core area, which is the core less macros, lane
 partitions, halos and the keep-out. The floorplan check measures it,
-because sign-off counts the bounding box. The top starts at 40.0%, below
-its 53%, because the 2:1 outline and the lane stack fix the band and the
-top's cells need less than the SRAM blocks and channels leave them. The
-spare area lies in the channel to the lane pins, which carries about 3,300
-signals.
+because sign-off counts the bounding box, and holds each level within 2
+points of its starting figure. The top starts at 51.4%, 1.6 points under
+53%, because the back-to-back halos of the calibration block and the west
+frame column overlap. Run floorplan-1 records the arrangements that were
+laid out on the way, and the design review records their findings.
 
 The planning estimate before synthesis was 23,000 cells for the lane and
 16,500 for the top, with a die of about 342 x 171 um. The lane came to 79%
-of its estimate and the top to 133%. The top carries about 6,300
+of its estimate and the top to 132%. The top carries about 6,300
 inverters, because every register keeps its stored polarity and each scan
 flip-flop has only a QN output.
 
@@ -462,25 +478,27 @@ use the horizontal layers M4 (48 nm pitch) and M6 (64 nm), and pins on the
 north and south edges the vertical layers M5 (48 nm) and M7 (64 nm).
 
 =====================  ==============================================  ====  ============
-Edge                   Pins                                            Pins  Edge length
+Edge                   Pins                                            Pins  Span
 =====================  ==============================================  ====  ============
-Top west               gate_valid, gate_data, gate_ready, above the    98    132.8 um
+Top west               gate_valid, gate_data, gate_ready, above the    98    127.9 um
                        keep-out
-Top north              axi_*, clk_cfg_out, over the top band           115   104.7 um
-Top south              clk_core, rst_core_n, rst_cfg_n, scan_en,       196   50.9 um
+Top north              axi_*, clk_cfg_out, over the top band           115   90.8 um
+Top south              clk_core, rst_core_n, rst_cfg_n, scan_en,       196   38.2 um
                        scan_in, scan_out, between the keep-out and
                        the lanes
-Top east               clk_wg<i>, rst_wg<i>_n and pulse<i>_* in lane   928   180.1 um
+Top east               clk_wg<i>, rst_wg<i>_n and pulse<i>_* in lane   928   173.5 um
                        order, each beside its lane
-Lane west              Request, frame word, write-back, release,       422   21.87 um
+Lane west              Request, frame word, write-back, release,       422   20.35 um
                        credits, clocks, core reset, scan
-Lane east              clk_wg, rst_wg_n, pulse_valid, pulse_data,      116   21.87 um
+Lane east              clk_wg, rst_wg_n, pulse_valid, pulse_data,      116   20.26 um
                        pulse_ready
 =====================  ==============================================  ====  ============
 
-The lane's west edge is the densest. Its 21.87 um offer 455 M4 and 341 M6
-tracks, and its 422 pins take 53% of them. The pin script spreads them
-over both layers.
+The lane's west edge is the densest. Its pins keep 0.6 um from the lane's
+top and bottom edges, because the gcells in front of a gap between two
+lanes take the pins of both and overflowed by a track (run floorplan-1).
+The 20.4 um between offer about 425 M4 and 319 M6 tracks, and the 422 pins
+take 57% of them. The pin script spreads them over both layers.
 
 7.4 Routing and power
 ---------------------
@@ -493,8 +511,9 @@ are its supply pins. The top grid has M8 and M9 straps over the whole die,
 stacked down to the lane pins and to M5 and M6 straps in the top band. It
 is fed from a bump array of 50 um pitch for each rail, which gives about
 seven columns by three rows per rail on this die. Each bump is modelled as
-the M9 strap area under a 16 um pad. A bump column lies over the frame SRAM
-columns, which carry 16 mW of SRAM power in a narrow strip.
+the M9 strap area under a 16 um pad. A bump column lies over the
+calibration channel, between the four 3 mW SRAMs, and the next one lies
+over the east frame column.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top takes 2.5% and the lane 0.5%. Each 256x64 SRAM is

@@ -37,10 +37,11 @@ KEEPOUT_SHARE          = 0.15 0.25
 export KEEPOUT_LAYERS  = M1 M2 M3 M4 M5 M6 M7
 export MACRO_HALO      = 2
 
-# Channels of the band, west to east, in um. The channel in front of the
-# lane pins is 11.5 um because at 10 um, once the band no longer had the
-# 1.5 um of slack that the old outline left, global routing overflowed
-# there by one track.
+# Channels of the band, west to east, in um. The frame SRAMs stand above
+# the keep-out, the west column back to back with the calibration block,
+# and the ordering unit has no strip of its own. The lane-pin channel
+# takes the rest of the band (13.67 um) and must keep at least 11.5 um,
+# below which global routing overflowed in front of the lane pins.
 CALIB_CHANNEL          = 12
 ORDER_WIDTH            = 0
 FRAME_CHANNEL          = 12.9
@@ -49,7 +50,7 @@ FRAME_PLACE            = above
 
 # Rows between the lanes and the east edge, behind the lanes' 2 um halo,
 # hold a buffer for each pulse port beside its pin. Each lane faces 114
-# such ports over 81 rows.
+# such ports over 80 rows.
 EAST_STRIP             = 6
 
 PINS_WEST              = gate_*
@@ -116,10 +117,12 @@ export ECO_HOLD_TARGET     = $(HOLD_MARGIN)
 export CLOCK_LAYERS        = M4-M7
 # M4 and M6 carry the channel's long runs into the lanes' west pins, and
 # M5 and M7 the runs along the channel, so these keep more of their tracks
-# than the pin layers M2 and M3. Over the frame SRAM column beside the
-# lanes, whose obstructions reach M4, M6 is the only horizontal layer and
-# has no pins to reach, so it keeps more still. M3 keeps 0.20, because at
-# 0.25 it overflowed by one track in the halo along the lanes' west edge,
-# where wires jog to the lane pins and no cell needs pin access.
+# than the pin layers M2 and M3. With the ordering logic beside the
+# keep-out and above the calibration block, the runs along the lane-pin
+# channel overflowed by one track at 0.15 on M5 and M7. Over the frame
+# SRAMs, whose obstructions reach M4, M6 is the only horizontal layer, and
+# the two columns stand at the same levels, so M6 keeps 0.05. M3 keeps
+# 0.20, because at 0.25 it overflowed by one track in the halo along the
+# lanes' west edge, where wires jog to the lane pins.
 export ROUTE_ADJUSTMENTS   = M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.05 M7 0.10
 ROUTE_THREADS              = 8
