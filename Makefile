@@ -15,22 +15,33 @@ export BUILD THREADS
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: test lock function early signoff own-checks clean
+.PHONY: test lock function early early-lane early-top signoff own-checks clean
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
-test: lock function ci-flow early floorplan-check equiv-lane xcheck scan-sim-lane
+# The items run side by side in the order that mk/ci.mk gives, and every
+# item runs even after another has failed, so that the summary is whole.
+test:
+	@rm -rf $(BUILD)/ci/items
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-items || status=1; \
+	$(MAKE) --no-print-directory ci-summary || status=1; \
+	exit $$status
 
 lock:
 	signoff lock
 
 function:
-	signoff run signoff/vinca_gpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/vinca_gpe.function
+	signoff run signoff/vinca_gpe.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/ci/vinca_gpe.function
 
-early: synth-top place-lane
+early: early-lane early-top
+
+early-lane: place-lane
 	signoff run signoff/gpe_lane.toml --early $(BUILD)/gpe_lane/place/gpe_lane.def -j $(THREADS) --out $(BUILD)/ci/gpe_lane.early
+
+early-top: synth-top
 	signoff run signoff/vinca_gpe.toml --early $(BUILD)/vinca_gpe/synth/vinca_gpe.v -j $(THREADS) --out $(BUILD)/ci/vinca_gpe.early
 
 # --------------------------------------------------------------------------
