@@ -34,3 +34,4 @@ signoff-top-7,vinca_gpe,signoff,979836d,57.0,0.0,15.1,,0,4910.8,35575,,runs/sign
 gatesim-1,vinca_gpe,gatesim,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-1,both,record,fbf366a,,,,,,,,,runs/signoff-4.rst
 record-2,vinca_gpe,record,3840a1f,,,,,,,,,runs/signoff-4.rst
+ci-time-1,both,ci,c5de0e4,,,,,,,,,runs/ci-time-1.rst
