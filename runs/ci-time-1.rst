@@ -131,7 +131,8 @@ and only the lock and that check were run::
     xcheck                  1  fail (exit 2)
     ci: 1 passed, 10 failed
 
-The summary exited 1. An item that was not run counts as failed.
+The summary's make call failed with exit 2. An item that was not run
+counts as failed.
 
 5 Open items
 ============
@@ -146,4 +147,5 @@ The lock check was not applicable in these runs, because no lock folder
 stands beside a clone under the build folder. CI has one.
 
 The serial set was timed once, and all runs were on a busy machine, so
-the times can vary by minutes between runs. The README's CI figure was not changed.
+the times can vary by minutes between runs. The README's CI figure was
+not changed.
