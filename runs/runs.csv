@@ -49,3 +49,4 @@ long-tests-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
 long-tests-mutants-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
 long-tests-fourstate-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
 reset-window-probe-1,vinca_gpe,bench,9bb5b57,,,,,,,,,runs/mutants-2.rst
+ci-time-1,both,ci,c5de0e4,,,,,,,,,runs/ci-time-1.rst
