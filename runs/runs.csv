@@ -50,3 +50,17 @@ long-tests-mutants-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
 long-tests-fourstate-1,vinca_gpe,bench,4f7b015,,,,,,,,,runs/mutants-2.rst
 reset-window-probe-1,vinca_gpe,bench,9bb5b57,,,,,,,,,runs/mutants-2.rst
 ci-time-1,both,ci,c5de0e4,,,,,,,,,runs/ci-time-1.rst
+floorplan-a1-1,vinca_gpe,global_route,before 85ef1e0,35.3,0.0,15.0,3,,,,,runs/floorplan-1.rst
+floorplan-a1-2,vinca_gpe,global_route,before 85ef1e0,,,,1,,,,,runs/floorplan-1.rst
+floorplan-a1-3,vinca_gpe,detail_route,before 85ef1e0,,,,0,18,,,,runs/floorplan-1.rst
+floorplan-a1-4,vinca_gpe,global_route,before 85ef1e0,,,,4,,,,,runs/floorplan-1.rst
+floorplan-a1-5,vinca_gpe,global_route,before 85ef1e0,,,,2,,,,,runs/floorplan-1.rst
+floorplan-a1-6,vinca_gpe,global_route,before 85ef1e0,,,,4,,,,,runs/floorplan-1.rst
+floorplan-a1-7,vinca_gpe,global_route,before 85ef1e0,,,,5,,,,,runs/floorplan-1.rst
+floorplan-a1-8,vinca_gpe,global_route,586638b,,,,3,,,,,runs/floorplan-1.rst
+floorplan-a1-9,vinca_gpe,final,85ef1e0,53.0,0.0,15.2,0,0,,33583,51.4,runs/floorplan-1.rst
+floorplan-a2-1,vinca_gpe,global_route,85ef1e0+diff,72.9,0.0,15.0,1,,,,51.9,runs/floorplan-1.rst
+flow-lane-route-6,gpe_lane,final,ccbe49d,61.5,0.0,10.6,0,0,,21269,58.0,runs/flow-route-4.rst
+flow-top-route-6,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,,33583,51.4,runs/flow-route-4.rst
+hold-top-3,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,606.2,7652,64.85,runs/flow-route-4.rst
+clock-pairing-3,vinca_gpe,pairing,85ef1e0,,,,,,,,,runs/flow-route-4.rst
