@@ -287,10 +287,12 @@ def check_macros(layout, masters, keepout, settings, findings):
     lane_west = min(box[0] for box in lanes.values())
     above = settings.get("FRAME_PLACE", "level") == "above"
     frame_boxes = {}
+    frame_names = {}
     for component in frame:
         box = component_box(component, masters[component.master])
         index = index_of(component.name)
         frame_boxes[index] = box
+        frame_names[index] = component.name
         lane = lanes[index]
         if box[2] > lane_west or box[0] < max(b[2] for b in calib_boxes):
             findings.fail(f"{component.name} is not between the calibration "
@@ -304,11 +306,11 @@ def check_macros(layout, masters, keepout, settings, findings):
         for level in range(4):
             pair = (frame_boxes[2 * level], frame_boxes[2 * level + 1])
             if abs(pair[0][1] - pair[1][1]) > 1e-6:
-                findings.fail(f"frame SRAMs {2 * level} and {2 * level + 1} "
-                              f"are not on one level")
+                findings.fail(f"{frame_names[2 * level + 1]} is not on the level "
+                              f"of {frame_names[2 * level]}")
             if level and pair[0][1] <= frame_boxes[2 * level - 2][3]:
-                findings.fail(f"frame level {level} is not north of level "
-                              f"{level - 1}")
+                findings.fail(f"{frame_names[2 * level]} is not north of "
+                              f"{frame_names[2 * level - 2]}")
     return lanes
 
 

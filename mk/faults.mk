@@ -133,7 +133,7 @@ ifeq ($(FLOORPLAN_KIND),top)
 	@$(PLANT) macro frame --index 3 $(PLANT_LAYOUT) --out $(LEVEL_DIR)/frame_moved.def
 	@$(call expect_fault,$(DESIGN)_frame_level, \
 	    $(call floorplan_check,$(LEVEL_DIR)/frame_moved.def,$(STARTING_DEF)), \
-	    FAIL .*g_lane.3.*not level with its lane)
+	    FAIL .*g_lane.3.*(not level with its lane|not on the level of|not north of))
 endif
 
 endif

@@ -64,3 +64,4 @@ flow-lane-route-6,gpe_lane,final,ccbe49d,61.5,0.0,10.6,0,0,,21269,58.0,runs/flow
 flow-top-route-6,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,,33583,51.4,runs/flow-route-4.rst
 hold-top-3,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,606.2,7652,64.85,runs/flow-route-4.rst
 clock-pairing-3,vinca_gpe,pairing,85ef1e0,,,,,,,,,runs/flow-route-4.rst
+own-check-faults-2,both,checks,4243a50,,,,,,,,,runs/own-check-faults-2.rst
