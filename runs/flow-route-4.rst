@@ -13,6 +13,13 @@ deterministic at this thread count: two builds gave byte-identical DEF and
 GDS files. The rows flow-lane-route-6 and flow-top-route-6 of the run
 table hold its figures.
 
+.. image:: images/vinca_gpe_flow-route-4.png
+
+The pictures of the routed top and lane (``make image-top image-lane``,
+supply mesh left out) are ``images/vinca_gpe_flow-route-4.png`` and
+``images/gpe_lane_flow-route-4.png``, and the placed top is
+``images/vinca_gpe_place_flow-route-4.png``.
+
 1 Flow figures
 ==============
 
