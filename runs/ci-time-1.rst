@@ -143,8 +143,8 @@ that block over smaller tasks that Verilator keeps apart would shorten
 all three builds, but it is a change to the testbench and was not made
 here.
 
-The lock check was not applicable in these runs, because no lock folder
-stands beside a clone under the build folder. CI has one.
+The lock check was not applicable in these runs, because no locked
+limits stand beside a clone under the build folder. CI has them.
 
 The serial set was timed once, and all runs were on a busy machine, so
 the times can vary by minutes between runs. The README's CI figure was

@@ -10,8 +10,8 @@ signoff-4: make signoff on clean clones, b075887, 3840a1f
 both levels from RTL to GDS and views (191 s of stage time, layouts of
 ``flow-route-3``), running the sign-off command on each level and then the
 project's own checks. The second run, at commit 3840a1f, is the one that
-the README cites. Both runs had no ``../shared`` beside the clone, so the
-lock check was not applicable there; ``signoff lock`` in the working
+the README cites. In both clones the lock check was not applicable, because
+no locked limits stood beside them. ``signoff lock`` in the working
 repository compared the limits and passed.
 
 1 First run, commit b075887
