@@ -1,18 +1,18 @@
 name,figure,value
 gpe_lane,bench_gate_rate_mgps,900.1
-gpe_lane,cell_area_um2,3287.41
-gpe_lane,core_area_um2,5246.54
-gpe_lane,die_area_um2,5402.98
+gpe_lane,cell_area_um2,3302.28
+gpe_lane,core_area_um2,5246.09
+gpe_lane,die_area_um2,5403.93
 gpe_lane,excepted_endpoints,504
 gpe_lane,exceptions,14
-gpe_lane,hold_slack_ns,0.01045
+gpe_lane,hold_slack_ns,0.009968
 gpe_lane,max_delays_ns,1
 gpe_lane,period_ns,1.111
-gpe_lane,power_mw,2.09824
-gpe_lane,setup_slack_ns,0.072023
+gpe_lane,power_mw,2.10418
+gpe_lane,setup_slack_ns,0.067594
 gpe_lane,synth_cells,18208
 gpe_lane,timed_endpoints,17354
-gpe_lane,wire_length_um,133710
+gpe_lane,wire_length_um,134721
 vinca_gpe,bench_gate_rate_mgps,900.1
 vinca_gpe,cell_area_um2,4910.76
 vinca_gpe,core_area_um2,63702.5
