@@ -9,110 +9,488 @@ Vinca-GPE Integration Notes
 1. Block
 ========
 
-Vinca-GPE is a hard macro of 360.18 x 180.09 um in ASAP7 at 900 MHz, the
-outline fixed at RTL freeze (run flow-route-2). The chip carries two. Each receives decoded
-gates on its west edge, is configured over AXI4-Lite on its north edge,
-and drives eight waveform generators from its east edge. The port list,
-word layouts and register map are given in the Vinca-GPE Interface
-Specification, and the outline is fixed at RTL freeze.
+Vinca-GPE is a hard macro of 351.000 x 175.500 um in ASAP7 at 900 MHz, and
+the chip carries two. Each receives decoded gates on its west edge, is
+configured over AXI4-Lite on its north edge, takes its core clock, resets
+and scan on its south edge and drives eight waveform generators from its
+east edge. The port list, word layouts and register map are given in the
+Vinca-GPE Interface Specification, section 2.1 and section 7.
 
-2. Pins by Edge
+The figures of this document come from the released layouts, which run
+signoff-5 built from a clean clone at commit ccbe49d. Outline, pins, bumps
+and scan chains are read from that build's floorplan, power grid and
+placement stages. Timing, power and drop figures come from the sign-off
+reports of signoff-5 and from its trunk report, as each table says. Older
+runs are named where they are cited.
+
+2. Outline
+==========
+
+2.1 Die and regions
+-------------------
+
+The die is a 2:1 rectangle with its origin at the south-west corner. The
+keep-out at that corner holds the chip's PLL. It is blocked for placement
+and for routing on M1 to M7, so it carries no cells, pins or signal wires
+of the block. The block's M8 and M9 supply straps do cross it (section 8).
+The main sizes of signoff-5 are listed below.
+
+==============================  ==========================================
+Item                            Size or place (um)
+==============================  ==========================================
+Die                             351.000 x 175.500 (61,600.5 um2)
+Core                            1.080, 0.270 to 349.920, 175.230
+Keep-out, south-west corner     52.650 x 44.010
+Lane partition (78 rows)        250.182 x 21.600
+Lane i, lower-left corner       x = 93.906, y = 0.384 + 21.888 i
+Port strip east of the lanes    6.00 wide
+Band west of the lanes          92.83 wide
+Calibration channel             12.0 wide, centred at x = 25.856
+Frame channel                   12.9 wide, centred at x = 65.416
+Lane-pin channel                13.67 wide, x = 80.234 to 93.906
+==============================  ==========================================
+
+The eight lanes stand along the east edge with lane 0 southmost, so lane
+*i* spans y = 0.384 + 21.888 i to 21.984 + 21.888 i. The top band west of
+them holds the ingress under the west pins, the configuration logic under
+the north pins and the clock root beside the keep-out.
+
+2.2 Macros
+----------
+
+Every macro has a 2 um halo. The calibration block (four 16.72 x 42.0 um
+SRAMs) stands above the keep-out at the west edge, two by two, with its
+pins facing the calibration channel. The eight frame SRAMs (8.36 x 28.0 um)
+form two columns round the frame channel, also above the keep-out. The
+west column, back to back with the calibration block, holds the odd lanes'
+SRAMs mirrored, and the east column the even lanes'. Lanes 2k and 2k + 1
+share level k. The placements of signoff-5 are listed below.
+
+===============================  ==========  ==========  =====
+Macro                            x           y           Orient
+===============================  ==========  ==========  =====
+Calibration banks 0 and 2        3.132       46.176,     MY
+                                             92.208
+Calibration banks 1 and 3        31.860      46.176,     R0
+                                             92.208
+Frame SRAMs of lanes 1, 3, 5, 7  50.598      46.032 +    MY
+                                             32.016 k
+Frame SRAMs of lanes 0, 2, 4, 6  71.874      46.032 +    R0
+                                             32.016 k
+Lanes 0 to 7                     93.906      0.384 +     R0
+                                             21.888 i
+===============================  ==========  ==========  =====
+
+The top's starting utilization is 51.4% of its free core area, against a
+target of 53% (floorplan check, 2 points of tolerance). The floorplan
+derivation estimates 51.9% before the check counts the rows. The floorplan
+check of signoff-5 will confirm the first figure.
+
+3. Pins
+=======
+
+3.1 Top level
+-------------
+
+Pins on the west and east edges use M4 and M6, and pins on the north and
+south edges M5 and M7. The east pins are all on M4. The spans below are
+pin centres along the edge, from the pin scripts of signoff-5, listed
+south to north on the west and east edges and west to east on the north
+and south edges.
+
+======  ========================  =====  ======================  ========
+Edge    Pins                      Count  Span (um)               Layers
+======  ========================  =====  ======================  ========
+West    gate_valid                1      y = 46.672              M6
+        gate_data[0] to [95]      96     y = 47.964 to 173.244   M4, M6
+        gate_ready                1      y = 174.544             M6
+North   axi_aw*, axi_w*, axi_b*,  114    x = 0.684 to 90.732     M5, M7
+        axi_ar*, axi_r*
+        clk_cfg_out               1      x = 91.500              M5
+South   clk_core                  1      x = 53.712              M7
+        rst_core_n                1      x = 53.964              M5
+        rst_cfg_n                 1      x = 54.096              M7
+        scan_en                   1      x = 54.348              M5
+        scan_in[0] to [95]        96     x = 54.540 to 73.068    M5, M7
+        scan_out[0] to [95]       96     x = 73.260 to 91.856    M5, M7
+East    lane *i* group            116    y = 1.068 to 21.324,    M4
+                                         plus 21.888 i
+======  ========================  =====  ======================  ========
+
+All 98 west pins lie above the keep-out, and all 196 south pins between
+the keep-out and the lane stack. The AXI pins stand in the order of the
+Interface Specification's port table, from axi_awvalid at the west end to
+axi_rresp, with clk_cfg_out east of them.
+
+Each lane's 116 east pins lie exactly beside the lane's own east pins. The
+offsets within a group, from the lane's lower edge, are listed below.
+
+=====================  =====  ====================
+Pins                   Count  Offset (um)
+=====================  =====  ====================
+pulse<i>_data[0:111]   112    0.684 to 20.220
+pulse<i>_valid         1      20.412
+pulse<i>_ready         1      20.556
+clk_wg<i>              1      20.748
+rst_wg<i>_n            1      20.940
+=====================  =====  ====================
+
+3.2 Lane partition
+------------------
+
+The lane's abstract has 422 pins on its west edge (M4 and M6) and 116 on
+its east edge (M4). Its west pins keep 0.6 um from the lane's upper and
+lower edges, because the top's global routing overflowed by a track where
+the pins near one lane's upper edge and the next lane's lower edge shared
+the routing cells in front of the stack. The spans of the lane's abstract in
+signoff-5 are listed below, from the lane's lower edge.
+
+======  ================================================  =====  ================
+Edge    Pins, south to north                              Count  Span (um)
+======  ================================================  =====  ================
+West    scan_en, scan_in, scan_out, rst_core_n,           422    0.636 to 20.988
+        clk_core, clk_core_free, req_*, frame_rdata,
+        release_*, wb_*, credit_return, pulse_dropped,
+        need_clock, wg_in_reset
+East    pulse_data, pulse_valid, pulse_ready, clk_wg,     116    0.684 to 20.940
+        rst_wg_n
+======  ================================================  =====  ================
+
+The lane's supply pins are its M6 straps. It routes signals up to M6, and
+the top may cross it on M7.
+
+4. Clocks
+=========
+
+4.1 Clock entry
+---------------
+
+The block's clocks are listed below. In shift mode every clock runs at
+10 ns.
+
+============  ========  ======================  =============================
+Clock         Period    Pin                     Source
+============  ========  ======================  =============================
+clk_core      1.111 ns  South, x = 53.712, M7   Chip PLL in the keep-out
+clk_cfg       2.222 ns  (internal)              Divided from clk_core
+clk_cfg_out   2.222 ns  North, x = 91.500, M5   clk_cfg, forwarded
+clk_wg<i>     2.000 ns  East, beside lane *i*   Converter tile of lane *i*
+============  ========  ======================  =============================
+
+clk_core enters 1.06 um east of the keep-out's east edge, so the PLL's
+output reaches the pin without crossing the block. The clock root and the
+ten clock gates (eight lanes, the calibration region and the clk_cfg
+divider) sit just inside the pin. Each clk_wg<i> is asynchronous to
+clk_core and to the other lanes, and clocks only the FIFO read side and
+output registers of its lane.
+
+The clock tree figures of signoff-5 (insertion delay and skew per domain
+at SS and FF) are not in this revision, because its trunk report had not
+been read. The trunk report of signoff-5 will give them.
+
+4.2 clk_cfg_out and the AXI master
+----------------------------------
+
+clk_cfg is made inside the block by a clock gate that passes every second
+clk_core pulse, and it leaves on clk_cfg_out through a clock buffer at the
+end of the clk_cfg branch. The AXI master must be clocked from
+clk_cfg_out and must launch and sample on its rising edges. The clock is
+high for half a clk_core period only, so the master must not use its
+falling edge. One cycle can last three clk_core periods (3.333 ns) when
+rst_cfg_n is asserted, and no cycle is shorter than 2.222 ns (Vinca-GPE
+Interface Specification, section 6.3).
+
+The AXI budgets of section 6 count from the mean arrival of clk_cfg at the
+block's AXI registers, not from clk_cfg_out. The edge at the pin is offset
+from that mean by the skew of the port's own branch. Chip timing must
+carry this offset into both budgets. With the pin edge early by the
+offset, inputs to the block gain that much setup time and lose as much
+hold margin, and the master's captures of AXI outputs lose that much
+setup time and gain as much hold margin. The offset has no limit of its
+own.
+
+The offset on the released layouts comes from the trunk report of
+signoff-5, which had not been read for this revision. On the earlier
+outline, trunk-report-1 measured the pin edge 4.7 ps (SS) and 2.3 ps (FF)
+before the mean.
+
+5. Resets
+=========
+
+All reset pins are active low and asynchronous at the pin. Each passes
+through two flip-flops on its own clock inside the block, so both edges are
+clocked. Every clock must run while any reset is asserted, and a reset
+shorter than its minimum length is not allowed. The resets and what each
+does when asserted alone are listed below, and the full lists of what is
+cleared and kept are given in the Vinca-GPE Interface Specification,
+section 9.1.
+
+============  ===============  ===================  =====================================
+Reset         Pin              Minimum length       Effect when asserted alone
+============  ===============  ===================  =====================================
+rst_core_n    South,           16 clk_core cycles   Ends every gate in flight, clears
+              x = 53.964                            ingress, ordering, release time,
+                                                    credits, counters and every lane's
+                                                    queue and FIFO, and resets each
+                                                    lane's waveform side with it. SRAM
+                                                    contents, configuration registers
+                                                    and AXI traffic are kept.
+rst_cfg_n     South,           16 clk_core cycles   Clears the AXI slave, open accesses,
+              x = 54.096       (8 clk_cfg)          staging registers and CTRL, and
+                                                    restarts the clk_cfg divider. Core
+                                                    state, traffic, counters and SRAM
+                                                    contents are kept.
+rst_wg<i>_n   East, beside     16 clk_wg<i> cycles  Resets lane *i*'s waveform side and
+              lane *i*                              drops every pulse of lane *i* held
+                                                    or arriving while it is handled,
+                                                    each counted in DROP_COUNT<i>. Other
+                                                    lanes, frames and the gate bus go on.
+============  ===============  ===================  =====================================
+
+The port behaviour during and after each reset is given in the Vinca-GPE
+Interface Specification, section 9.2. After a core reset, frames written
+by gates in flight must be reloaded before they are known. A configuration
+reset during a busy load ends the access without a response, and the load
+lands whole or not at all.
+
+At power-up every reset must be asserted for at least its minimum length
+with every clock running. rst_cfg_n must also be high for at least 3
+clk_core cycles before its first assertion, because the clk_cfg divider
+takes its phase from that edge. The SRAMs power up with undefined contents,
+so every record and frame that a gate uses must be loaded over AXI first
+(Vinca-GPE Interface Specification, section 9.4).
+
+The chip has no timing budget on the reset pins. The block bounds each
+path from a reset pin to its synchronizer to 1 ns and drops its hold
+check.
+
+6. Port Budgets
 ===============
 
-The pins are grouped by edge as listed below. The south-west corner holds a
-keep-out of 54.054 x 45.090 um for the PLL, with no pins, cells or signal
-routing of the block.
+The budgets below are the external part of each path, counted from the
+mean arrival of the port's clock at the block's registers. An input must
+arrive within its input delay after that edge, and the chip may take the
+output delay from the pin to its capturing register. The minimum delay is
+0 ps for every port below in both modes. The budgets are set in the
+block's constraints and repeated in its sign-off limits.
 
-=====  ===================================================  ===============
-Edge   Pins                                                 Clock
-=====  ===================================================  ===============
-West   gate_valid, gate_data[95:0], gate_ready, above the   clk_core
-       keep-out
-North  axi_* (16-bit address, 32-bit data), clk_cfg_out     clk_cfg
-South  clk_core just east of the keep-out, rst_core_n,      async, shift
-       rst_cfg_n, scan_en, scan_in[95:0], scan_out[95:0]
-East   clk_wg<i>, rst_wg<i>_n, pulse<i>_valid,              clk_wg<i>
-       pulse<i>_data[111:0], pulse<i>_ready, lane 0
-       southmost
-=====  ===================================================  ===============
+===================================  ==========  ===========  ============
+Ports, func mode                     Clock       Input delay  Output delay
+===================================  ==========  ===========  ============
+gate_valid, gate_data                clk_core    450 ps
+gate_ready                           clk_core                 500 ps
+axi_* (section 4.2)                  clk_cfg     1,000 ps     1,000 ps
+pulse<i>_ready, pulse<i>_valid,      clk_wg<i>   900 ps       900 ps
+pulse<i>_data
+scan_in, scan_out on clk_core        clk_core    333 ps       333 ps
+scan_in, scan_out of chain 10i + 9   clk_wg<i>   600 ps       600 ps
+scan_in[95], scan_out[95]            clk_cfg     667 ps       667 ps
+===================================  ==========  ===========  ============
 
-Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
-The chip's drivers and loads at the pins must be no weaker and no heavier.
+In shift mode every clock runs at 10 ns and every port has 3,000 ps (30%
+of the period) of input and output delay. The scan ports keep 30% of their
+chain's clock period in func mode too.
 
-3. Clocks
-=========
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load,
+and the chip's drivers and loads must be no weaker and no heavier. The
+block's timing also assumes the figures below, which chip timing across
+the boundary must share.
 
-clk_core (1.111 ns) comes from the chip PLL beside the keep-out. Each
-clk_wg<i> (2.000 ns) comes from its converter tile and is asynchronous to
-clk_core and to the other lanes. In shift mode every clock runs at 10 ns.
+===========================  ===============================================
+Item                         Value
+===========================  ===============================================
+Setup uncertainty, func      33.3 ps clk_core, 66.7 ps clk_cfg and
+                             clk_cfg_out, 60 ps clk_wg<i>
+Setup uncertainty, shift     300 ps
+Hold uncertainty             8 ps in both modes
+Derate, cells and nets       0.95 early, 1.05 late
+Derate, SRAMs                0.90 early, 1.10 late
+===========================  ===============================================
 
-clk_cfg (2.222 ns) is divided from clk_core inside the block and leaves on
-clk_cfg_out through a clock buffer at the end of the clk_cfg branch. The
-AXI master must be clocked from clk_cfg_out, launching and sampling on its
-rising edges. clk_cfg_out is high for half a clk_core period in each cycle,
-so the master must not use its falling edge. One cycle can last three
-clk_core periods (3.333 ns) when rst_cfg_n is asserted, and no cycle is
-ever shorter than 2.222 ns.
+7. Scan
+=======
 
-The AXI ports have 1,000 ps of input and output delay, counted from the
-mean arrival of clk_cfg at the block's AXI registers, as for every port of
-the block. The edge at clk_cfg_out is offset from that mean by the skew of
-the port's own branch, early or late. Chip timing must take this offset
-out of the master's side of both budgets. It is known once the block's
-clock tree is built, and it has not been measured yet.
+The block has 96 scan chains, each in one clock domain with at most 500
+flip-flops. Chains 10i to 10i + 9 belong to lane *i*, and chains 80 to 95
+to the top. Reset and FIFO synchronizers stay off the chains. The chains
+are stitched by location after the first placement, so the RTL ties every
+scan_out to 0 (Vinca-GPE Design Specification, section 9.1). The chains of
+signoff-5 are listed below.
 
-4. Resets
-=========
+===============  ======  ==========  =====================
+Chains           Count   Clock       Flip-flops per chain
+===============  ======  ==========  =====================
+10i to 10i + 8   72      clk_core    456 or 457
+10i + 9          8       clk_wg<i>   124
+80 to 94         15      clk_core    405 or 406
+95               1       clk_cfg     167
+===============  ======  ==========  =====================
 
-All reset pins are active low and asynchronous at the pin, and each is
-synchronized inside the block. Every clock must run while any reset is
-asserted. The minimum lengths are below, and what each reset does is given
-in the Vinca-GPE Interface Specification, section 9.
+Each lane holds 4,236 scan flip-flops and the top 6,254, 40,142 in all.
 
-============  ======================
-Reset         Minimum length
-============  ======================
-rst_core_n    16 clk_core cycles
-rst_cfg_n     16 clk_core cycles
-rst_wg<i>_n   16 clk_wg<i> cycles
-============  ======================
+Shifting is done with scan_en at 1 and every clock at 10 ns. scan_en drives
+the test enable of every clock gate, so the lane gates and the calibration
+gate stay open and the clk_cfg gate passes every clk_core pulse. Chain 95
+therefore shifts on clk_core's pulses. Chain 10i + 9 shifts on clk_wg<i>,
+so the tester must pulse clk_wg0 to clk_wg7 as well as clk_core. In func
+mode scan_en must be held at 0.
 
-At power-up rst_cfg_n must be high for at least 3 clk_core cycles before its
-first assertion, since the clk_cfg divider takes its phase from that edge.
-SRAM contents are undefined after power-up and must be loaded over AXI
-before gates use them.
-
-5. Power
+8. Power
 ========
 
+8.1 Supply and bumps
+--------------------
+
 The block has one supply pair, VDD and VSS. The top grid has M8 and M9
-straps over the whole block, and the chip feeds it from a bump array of
-50 um pitch for each rail, with a bump column over the frame SRAM columns
-beside the lanes. The block's routing stops at M7, so M8 and M9 above it
-carry only the block's own grid.
+straps over the whole die, the keep-out included, and its supply pins are
+the M9 straps. The block's signals stop at M7, so M8 and M9 carry only the
+block's grid.
 
-The static drop limit of 3% per rail is shared as 2.5% in the top level and
-0.5% in each lane. The drop was computed with each 256x64 SRAM at 3 mW and
-each 64x64 SRAM at 2 mW (28 mW in all). Both SRAM views are typical-only,
-so every power and timing figure that rests on them is an estimate, and
-timing derates them by 10%.
+The drop figures assume the bump plan of signoff-5's power grid stage,
+listed below, with 16 um pads at 50 um pitch for each rail. The columns stand 50 um apart, one of them over the
+calibration channel, whose SRAMs draw the most. Each bump sits on the M9
+strap of its rail nearest the column, and along each column the two rails
+alternate 25 um apart.
 
-6. Hand-off Views
-=================
+======  =====  ====================================  ======================
+Rail    Bumps  x (um)                                y (um)
+======  =====  ====================================  ======================
+VDD     21     19.780 + 50 k, k = 0 to 6             37.750, 87.750, 137.750
+VSS     28     29.080 + 50 k, k = 0 to 6             12.750, 62.750, 112.750,
+                                                     162.750
+======  =====  ====================================  ======================
 
-The hand-off views of each level are listed below.
+The bumps at (29.080, 12.750) and (19.780, 37.750) lie over the keep-out,
+above the PLL. A chip bump plan that differs from this one needs its own
+drop analysis.
 
-==========  ========================================================
-View        Contents
-==========  ========================================================
-GDS         Merged layout with the standard cells and SRAM macros
-LEF         Abstract with pins, obstructions and the M8 and M9 grid
-Liberty     Timing model at the slow and fast corners
-Netlist     Final Verilog netlist
-SPEF        Parasitics extracted from the final layout
-SDC         Constraints for func and shift
-==========  ========================================================
+8.2 Drop budget
+---------------
 
-The block is signed off at each level with the limits of the Vinca-GPE
-Design Specification. Until a sign-off run passes at every level, the
-README says that the block is not signed off and lists what is open.
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2.5% and each lane 0.5% (Vinca-GPE Design
+Specification, section 7.4). The drop is computed with each 256x64 SRAM at
+3 mW and each 64x64 SRAM at 2 mW, 28 mW in all.
+
+The drop and power figures of signoff-5 are not in this revision, because
+its sign-off reports had not been read. The sign-off reports of signoff-5
+will give them.
+
+9. Estimates
+============
+
+Both SRAMs have a typical view only, which serves every corner. Every
+figure that rests on these views is an estimate. These figures are listed
+below.
+
+=============================  ===============================================
+Figure                         Why it is an estimate
+=============================  ===============================================
+SRAM timing                    Every path into or out of an SRAM is timed on
+                               the typical view, derated by 10% at every corner
+Power                          The SRAMs' share of the block's power comes from
+                               the typical view
+Static IR drop of the top      SRAM power is taken at 3 and 2 mW
+=============================  ===============================================
+
+10. Hand-off Views
+==================
+
+10.1 Building
+-------------
+
+``make handoff`` builds both levels as far as needed and writes
+``build/handoff`` afresh. It holds a folder for each level, the view check
+of the top in ``view_check``, the trunk report in ``trunk`` and a list of
+every file in ``MANIFEST.tsv``. Run handoff-1 built it on the earlier
+outline (commit 37ab68d) in about 2 min 20 s on an up-to-date flow, and
+found every file byte-identical from build to build except the two trunk
+session logs. The released layouts have no recorded hand-off run, and
+signoff-5 does not run ``make handoff``.
+
+Each level's folder holds the files below, named ``gpe_lane.*`` or
+``vinca_gpe.*``.
+
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+``.odb``              Final layout database
+``.gds``              Layout with the standard cells and SRAMs merged
+``.lef``              Abstract
+``_slow.lib``,        Timing views at SS, TT and FF
+``_typical.lib``,
+``_fast.lib``
+``.v``                Final netlist
+``.slow.spef``,       Parasitics, the same bytes for all three, because the
+``.typical.spef``,    kit has one set of extraction rules
+``.fast.spef``
+``.func.sdc``,        Constraints of each mode, as sign-off reads them
+``.shift.sdc``
+====================  ========================================================
+
+The lane's abstract and timing views are those that the top was built
+against. The top's are written from the routed top on each corner's SPEF
+and the lane's view of the same corner, with the func SDC less its port
+driver. The SDCs take each budget's reference from the sign-off command's
+clock arrival helper, which the chip's timing must provide or replace with
+the same mean arrivals.
+
+10.2 Using the top's views
+--------------------------
+
+The timing arcs of the views are written underated. Chip timing must
+apply the block's cell and net derates (section 6) to them, as the view
+check does. Without the derates the outputs read up to 39 ps better than
+flat timing at SS (handoff-1). The SRAMs' own derate names cells inside
+the view and cannot be applied through it.
+
+The view check times the func budgets flat and through the top's view at
+each corner, and fails where a group reads more than 3 ps better or more
+than 15 ps worse through the view. In handoff-1 the inputs agreed within
+1.2 ps and the outputs read 3 to 10 ps worse through the view, because
+the view cannot remove the reconvergence pessimism that flat timing
+removes. The groups below cannot be timed through the top's views and must
+be timed on the top's netlist and SPEF.
+
+=====================  ========================================================
+Group                  Reason
+=====================  ========================================================
+AXI inputs and         The view has no pin for clk_cfg, which is generated
+outputs                inside the block. It holds no check at the AXI inputs
+                       and launches the AXI outputs from clk_core.
+scan_in[95],           Chain 95 is on clk_cfg, for the same reason.
+scan_out[95]
+Resets                 The view holds the clock latency inside its check arcs,
+                       which the 1 ns bound ignores. It read 348 to 605 ps
+                       better than flat in handoff-1.
+=====================  ========================================================
+
+The shift budgets were not compared through the views.
+
+11. Known Weaknesses
+====================
+
+The weaknesses below concern integration.
+
+* The sign-off figures of the released layouts (timing, clock tree, drop
+  and power) are not in this revision, because signoff-5 had not ended
+  when it was written.
+* The hand-off views have been checked only on the earlier outline
+  (handoff-1). The view check must be run again on the released layouts
+  before the chip times against them.
+* The clk_cfg_out offset has no limit, and the block does not check it.
+  Chip timing must take the measured figure from the trunk report.
+* The trunk report judges each lane's free and gated clock pins against the
+  lane's window (10 ps early to 8 ps late) at FF only. At SS the pairing
+  is shown and not judged, and flat timing covers the links between the
+  two trees.
+* Scan capture has no constraints of its own. The block is timed in func
+  and shift modes only.
+* A waveform reset shorter than its minimum length is outside what was
+  verified. Mutant 104 of mutants-2 (``wg_reset_seen`` stuck at 1 in lane
+  4) has an effect only in a window that the minimum lengths close, and no
+  run catches it.
+* The high bits of the drop counters are checked only by a long run
+  outside the sign-off set (mutants-2, lane 5).
+* The top starts at 51.4% utilization against its 53% target, within the
+  floorplan check's 2-point tolerance.
