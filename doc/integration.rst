@@ -14,7 +14,7 @@ the chip carries two. Each receives decoded gates on its west edge, is
 configured over AXI4-Lite on its north edge, takes its core clock, resets
 and scan on its south edge and drives eight waveform generators from its
 east edge. The port list, word layouts and register map are given in the
-Vinca-GPE Interface Specification, section 2.1 and section 7.
+Vinca-GPE Interface Specification, sections 2.1 and 7.
 
 The figures of this document come from the released layouts, which run
 signoff-5 built from a clean clone at commit ccbe49d. Outline, pins, bumps
@@ -66,25 +66,19 @@ west column, back to back with the calibration block, holds the odd lanes'
 SRAMs mirrored, and the east column the even lanes'. Lanes 2k and 2k + 1
 share level k. The placements of signoff-5 are listed below.
 
-===============================  ==========  ==========  =====
-Macro                            x           y           Orient
-===============================  ==========  ==========  =====
-Calibration banks 0 and 2        3.132       46.176,     MY
-                                             92.208
-Calibration banks 1 and 3        31.860      46.176,     R0
-                                             92.208
-Frame SRAMs of lanes 1, 3, 5, 7  50.598      46.032 +    MY
-                                             32.016 k
-Frame SRAMs of lanes 0, 2, 4, 6  71.874      46.032 +    R0
-                                             32.016 k
-Lanes 0 to 7                     93.906      0.384 +     R0
-                                             21.888 i
-===============================  ==========  ==========  =====
+===============================  =========  ===================  ===========
+Macro                            x (um)     y (um)               Orientation
+===============================  =========  ===================  ===========
+Calibration banks 0 and 2        3.132      46.176, 92.208       MY
+Calibration banks 1 and 3        31.860     46.176, 92.208       R0
+Frame SRAMs of lanes 1, 3, 5, 7  50.598     46.032 + 32.016 k    MY
+Frame SRAMs of lanes 0, 2, 4, 6  71.874     46.032 + 32.016 k    R0
+Lanes 0 to 7                     93.906     0.384 + 21.888 i     R0
+===============================  =========  ===================  ===========
 
 The top's starting utilization is 51.4% of its free core area, against a
 target of 53% (floorplan check, 2 points of tolerance). The floorplan
-derivation estimates 51.9% before the check counts the rows. The floorplan
-check of signoff-5 will confirm the first figure.
+check of signoff-5 will confirm this figure.
 
 3. Pins
 =======
@@ -125,15 +119,15 @@ axi_rresp, with clk_cfg_out east of them.
 Each lane's 116 east pins lie exactly beside the lane's own east pins. The
 offsets within a group, from the lane's lower edge, are listed below.
 
-=====================  =====  ====================
-Pins                   Count  Offset (um)
-=====================  =====  ====================
-pulse<i>_data[0:111]   112    0.684 to 20.220
-pulse<i>_valid         1      20.412
-pulse<i>_ready         1      20.556
-clk_wg<i>              1      20.748
-rst_wg<i>_n            1      20.940
-=====================  =====  ====================
+===========================  =====  ===============
+Pins                         Count  Offset (um)
+===========================  =====  ===============
+pulse<i>_data[0] to [111]    112    0.684 to 20.220
+pulse<i>_valid               1      20.412
+pulse<i>_ready               1      20.556
+clk_wg<i>                    1      20.748
+rst_wg<i>_n                  1      20.940
+===========================  =====  ===============
 
 3.2 Lane partition
 ------------------
@@ -200,7 +194,7 @@ falling edge. One cycle can last three clk_core periods (3.333 ns) when
 rst_cfg_n is asserted, and no cycle is shorter than 2.222 ns (Vinca-GPE
 Interface Specification, section 6.3).
 
-The AXI budgets of section 6 count from the mean arrival of clk_cfg at the
+The AXI budgets of section 6.1 count from the mean arrival of clk_cfg at the
 block's AXI registers, not from clk_cfg_out. The edge at the pin is offset
 from that mean by the skew of the port's own branch. Chip timing must
 carry this offset into both budgets. With the pin edge early by the
@@ -264,8 +258,11 @@ The chip has no timing budget on the reset pins. The block bounds each
 path from a reset pin to its synchronizer to 1 ns and drops its hold
 check.
 
-6. Port Budgets
-===============
+6. Port Budgets and Timing
+==========================
+
+6.1 Budgets
+-----------
 
 The budgets below are the external part of each path, counted from the
 mean arrival of the port's clock at the block's registers. An input must
@@ -291,6 +288,9 @@ In shift mode every clock runs at 10 ns and every port has 3,000 ps (30%
 of the period) of input and output delay. The scan ports keep 30% of their
 chain's clock period in func mode too.
 
+6.2 Timing assumptions
+----------------------
+
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load,
 and the chip's drivers and loads must be no weaker and no heavier. The
 block's timing also assumes the figures below, which chip timing across
@@ -306,6 +306,22 @@ Hold uncertainty             8 ps in both modes
 Derate, cells and nets       0.95 early, 1.05 late
 Derate, SRAMs                0.90 early, 1.10 late
 ===========================  ===============================================
+
+6.3 Slack at sign-off
+---------------------
+
+The worst slack of each level in signoff-5 is listed below, setup at SS
+and hold at FF. The top is timed with the routed lane's views.
+
+=====================  ============  ============  ============  ============
+Level                  Setup, func   Hold, func    Setup, shift  Hold, shift
+=====================  ============  ============  ============  ============
+gpe_lane               +67.6 ps      +10.0 ps      +722.7 ps     +10.0 ps
+=====================  ============  ============  ============  ============
+
+The top's slack and the flat timing of the top with its eight routed lanes
+are not in this revision, because the top's run of signoff-5 had not ended.
+Its report and the project's own checks of signoff-5 will give them.
 
 7. Scan
 =======
@@ -372,9 +388,11 @@ their drops add. The top takes 2.5% and each lane 0.5% (Vinca-GPE Design
 Specification, section 7.4). The drop is computed with each 256x64 SRAM at
 3 mW and each 64x64 SRAM at 2 mW, 28 mW in all.
 
-The drop and power figures of signoff-5 are not in this revision, because
-its sign-off reports had not been read. The sign-off reports of signoff-5
-will give them.
+The lane's static drop in signoff-5 is 0.15% (0.91 mV) on its worst rail,
+counted from its M6 supply pins, against its 0.5%. Its power at the
+workload is 2.10 mW. The top's drop and power are not in this revision,
+because the top's run of signoff-5 had not ended. Its report will give
+them.
 
 9. Estimates
 ============
@@ -439,7 +457,7 @@ the same mean arrivals.
 --------------------------
 
 The timing arcs of the views are written underated. Chip timing must
-apply the block's cell and net derates (section 6) to them, as the view
+apply the block's cell and net derates (section 6.2) to them, as the view
 check does. Without the derates the outputs read up to 39 ps better than
 flat timing at SS (handoff-1). The SRAMs' own derate names cells inside
 the view and cannot be applied through it.
