@@ -76,9 +76,10 @@ Frame SRAMs of lanes 0, 2, 4, 6  71.874     46.032 + 32.016 k    R0
 Lanes 0 to 7                     93.906     0.384 + 21.888 i     R0
 ===============================  =========  ===================  ===========
 
-The top's starting utilization is 51.4% of its free core area, against a
-target of 53% (floorplan check, 2 points of tolerance). The floorplan
-check of signoff-5 will confirm this figure.
+The top starts at 51.4% of its free core area, against a target of 53%
+with 2 points of tolerance. This is the floorplan check's figure on the
+same layouts at commit c7e659c. The floorplan check among the own checks
+of signoff-5 will give the figure of the released run.
 
 3. Pins
 =======
@@ -363,10 +364,10 @@ the M9 straps. The block's signals stop at M7, so M8 and M9 carry only the
 block's grid.
 
 The drop figures assume the bump plan of signoff-5's power grid stage,
-listed below, with 16 um pads at 50 um pitch for each rail. The columns stand 50 um apart, one of them over the
-calibration channel, whose SRAMs draw the most. Each bump sits on the M9
-strap of its rail nearest the column, and along each column the two rails
-alternate 25 um apart.
+listed below, with 16 um pads at 50 um pitch for each rail. The columns
+stand 50 um apart, one of them over the calibration channel, whose SRAMs
+draw the most. Each bump sits on the M9 strap of its rail nearest the
+column, and along each column the two rails alternate 25 um apart.
 
 ======  =====  ====================================  ======================
 Rail    Bumps  x (um)                                y (um)
@@ -490,9 +491,10 @@ The shift budgets were not compared through the views.
 
 The weaknesses below concern integration.
 
-* The sign-off figures of the released layouts (timing, clock tree, drop
-  and power) are not in this revision, because signoff-5 had not ended
-  when it was written.
+* The top's sign-off figures on the released layouts (slack, flat timing,
+  clock tree, clk_cfg_out offset, drop and power) are not in this
+  revision, because the top's run of signoff-5 had not ended when it was
+  written. That run will give them.
 * The hand-off views have been checked only on the earlier outline
   (handoff-1). The view check must be run again on the released layouts
   before the chip times against them.
