@@ -23,7 +23,8 @@ CELL_CEILING           = 46000
 # Floorplan
 # --------------------------------------------------------------------------
 
-# A strip of 79 rows; its length follows from the synthesized area.
+# A strip of 78 rows, the one height at which the top's 2:1 outline starts
+# near 53%; its length follows from the synthesized area.
 export CORE_UTILIZATION = 58
 export CORE_ROWS        = 78
 export CORE_MARGIN_X    = 0.54
