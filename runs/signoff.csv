@@ -14,16 +14,16 @@ gpe_lane,synth_cells,18208
 gpe_lane,timed_endpoints,17354
 gpe_lane,wire_length_um,134721
 vinca_gpe,bench_gate_rate_mgps,900.1
-vinca_gpe,cell_area_um2,4910.76
-vinca_gpe,core_area_um2,63702.5
-vinca_gpe,die_area_um2,64864.8
+vinca_gpe,cell_area_um2,4735.44
+vinca_gpe,core_area_um2,61033
+vinca_gpe,die_area_um2,61600.5
 vinca_gpe,excepted_endpoints,44
 vinca_gpe,exceptions,6
-vinca_gpe,hold_slack_ns,0.015086
+vinca_gpe,hold_slack_ns,0.014972
 vinca_gpe,max_delays_ns,1
 vinca_gpe,period_ns,1.111
-vinca_gpe,power_mw,64.8204
-vinca_gpe,setup_slack_ns,0.057034
-vinca_gpe,synth_cells,21708
+vinca_gpe,power_mw,64.8462
+vinca_gpe,setup_slack_ns,0.054264
+vinca_gpe,synth_cells,21756
 vinca_gpe,timed_endpoints,34340
-vinca_gpe,wire_length_um,298841
+vinca_gpe,wire_length_um,325661
