@@ -65,3 +65,7 @@ flow-top-route-6,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,,33583,51.4,runs/flow
 hold-top-3,vinca_gpe,final,ccbe49d,53.0,0.0,15.2,0,0,606.2,7652,64.85,runs/flow-route-4.rst
 clock-pairing-3,vinca_gpe,pairing,85ef1e0,,,,,,,,,runs/flow-route-4.rst
 own-check-faults-2,both,checks,4243a50,,,,,,,,,runs/own-check-faults-2.rst
+signoff-lane-6,gpe_lane,signoff,ccbe49d,67.6,0.0,10.0,,0,3302.3,21269,63.2,runs/signoff-5.rst
+signoff-top-8,vinca_gpe,signoff,ccbe49d,54.3,0.0,15.0,,0,4735.4,33583,,runs/signoff-5.rst
+flat-timing-6,vinca_gpe,flat,ccbe49d,37.3,0.0,10.0,,,,,,runs/signoff-5.rst
+trunk-report-2,vinca_gpe,checks,ccbe49d,,,,,,,,,runs/signoff-5.rst
