@@ -7,113 +7,117 @@ each gate's calibration record from four 256x64 SRAMs, tracks the phase of
 512 frames in eight 64x64 frame stores, orders gates against frame writes in
 flight, and sends 112-bit pulse commands in start-time order to eight
 waveform generators through asynchronous FIFOs. It is built in ASAP7 at
-900 MHz as a top level (`vinca_gpe`) with eight hardened lane partitions
-(`gpe_lane`, `u_lane0` to `u_lane7`).
+900 MHz as a top level (`vinca_gpe`, 351.0 x 175.5 um) with eight hardened
+lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 250.182 x 21.6 um).
 
-![Routed top level](runs/images/vinca_gpe_route.png)
+![Routed top level](runs/images/vinca_gpe_flow-route-4.png)
 
 ## Status
 
-Both levels are **signed off**. On a clean clone of commit 3840a1f the
-lane's whole sign-off run ended in SIGNOFF PASS, and the top's whole run on
-the same layouts, after the lane's PASS and with the records of commit
-979836d, ended in SIGNOFF PASS (29 passed). Figures come from record
-signoff-4 (layouts of flow-route-3, flow of commit b075887, RTL of commit
-fbf366a) unless a row names another run.
+Both levels are **signed off**. One `make signoff` run on a clean clone of
+commit ccbe49d, beside the locked limits so that the lock check was
+judged, built both levels from RTL to GDS and ended in SIGNOFF PASS for the
+lane (27 passed) and for the top (29 passed, levels and goals included),
+with every one of the project's own checks passing (record signoff-5).
+Figures come from signoff-5 unless a row names another run. RELEASE
 
 | Item | State |
 |---|---|
-| RTL | frozen at commit fbf366a (see below) |
-| Lane: whole sign-off run | SIGNOFF PASS, 26 passed, 8 not applicable (signoff-4) |
-| Top: whole sign-off run | SIGNOFF PASS, 29 passed, 5 not applicable (signoff-4, section 3) |
-| Bench on RTL, 11 runs | pass, 22 of 22 items (signoff-4; CI at commit 9ec8882) |
-| Gate simulation, synthesized and final netlists, four starts | pass, 22 of 22 at each level (signoff-4) |
-| Coverage | pass, lines 97.76%, branches 94.43% (signoff-4) |
-| Mutants | pass, 30 of 30 over all modules, 18 of 20 in control logic (signoff-4) |
-| Flat timing across the levels (own check) | pass, worst setup +38.1 ps, hold +10.5 ps (signoff-4) |
-| Trunk report (own check) | pass, 23 of 23 targets (signoff-4) |
-| Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass (signoff-4) |
-| CI (`.ci/run` on a clean clone, empty HOME) | pass in 45 minutes at commit 9ec8882 |
+| RTL | frozen at commit fbf366a |
+| Lane: whole sign-off run | SIGNOFF PASS, 27 passed, lock judged (signoff-5) |
+| Top: whole sign-off run | SIGNOFF PASS, 29 passed, lock judged (signoff-5) |
+| Bench on RTL, gate simulation on synthesized and final netlists | pass at both levels (signoff-5) |
+| Coverage, top bench | lines 97.76%, branches 94.43% (signoff-5) |
+| Mutants, top bench | 30 of 30 over all modules, 18 of 20 in control logic (signoff-5) |
+| Flat timing across the levels (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
+| Trunk report (own check) | pass, 57 of 57 |
+| Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass |
+| Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
+| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,428 s at commit 15d02c7 on a busy machine (1,042 s in ci-time-1) |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
-each with its figure and cause, stand in `signoff/pending`, which is empty
-at commit 8e893d9. `runs/signoff.csv` holds the main figures of each
-level, written by the sign-off command's `--record` runs, against which its
-record check compares every later run.
+each with its figure and cause, stand in `signoff/pending`, which is empty.
+`runs/signoff.csv` holds the main figures of each level, written by the
+`--record` run of signoff-5, against which the record check compares every
+later run.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every mode and corner, top with lane views | >= 0 | +57.0 ps worst | signoff-4 |
-| Hold at every mode and corner, top with lane views | >= 0 | +15.1 ps worst | signoff-4 |
-| Setup / hold, lane alone | >= 0 | +72.0 ps at SS / +10.5 ps at FF | signoff-4 |
-| Flat timing, top with eight routed lanes | >= 0 | setup +38.1 ps at SS, hold +10.5 ps at FF | signoff-4 |
-| Insertion delay, clk_core | 595 ps | 492.8 ps | flow-route-3 |
-| Insertion delay, clk_cfg | 714 ps | 435.3 ps | flow-route-3 |
-| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 118.6 ps | flow-route-3 |
-| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 71.2 / 2.9 / 5.8 ps | flow-route-3 |
-| Regional gate outputs matched | 30 ps | 3.0 ps | flow-route-3 |
-| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | flow-route-3 |
-| Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 1.74% | signoff-4 |
-| Static IR drop, lane | 0.5% | 0.16% | signoff-4 |
-| Power at the workload, top with its eight lanes (SRAMs estimated) / one lane | | 64.82 mW / 2.10 mW | signoff-4 |
-| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | bench run test=workload |
-| Coverage, lines / branches (top bench) | 90% | 97.75% / 94.40% | function-2 |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | function-2 |
-| SLVT share, lane / top | 28% | 3.9% / 1.0% | signoff-4 (placed) |
-| Starting utilization, lane / top | 58% / 53% | 58.0% / 40.0% | signoff-4 |
-| Lane cells at first synthesis | 23,000 estimate | 18,208 (QUEUE_DEPTH 16) | signoff-4 |
-| Top cells at first synthesis | 16,500 estimate | 21,708 | signoff-4 |
-| DRC and LVS, top and lane | clean | pass | signoff-4 |
+| Setup at every mode and corner, top with lane views | >= 0 | +54.3 ps worst (SS) | signoff-5 |
+| Hold at every mode and corner, top with lane views | >= 0 | +15.0 ps worst (FF) | signoff-5 |
+| Setup / hold, lane alone | >= 0 | +67.6 ps at SS / +10.0 ps at FF | signoff-5 |
+| Flat timing, top with eight routed lanes | >= 0 | setup +37.3 ps at SS, hold +10.0 ps at FF | signoff-5 |
+| Insertion delay, clk_core | 595 ps | 447.5 ps | signoff-5, trunk report |
+| Insertion delay, clk_cfg | 714 ps | 395.5 ps | signoff-5, trunk report |
+| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 95.6 ps | signoff-5, trunk report |
+| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 53.6 / 2.1 / 4.8 ps | signoff-5, trunk report |
+| Regional gate outputs matched | 30 ps | 3.6 ps | signoff-5, trunk report |
+| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | signoff-5, trunk report |
+| Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 2.31% | signoff-5 |
+| Static IR drop, lane | 0.5% | 0.15% | signoff-5 |
+| Power at the workload, top with its eight lanes (SRAMs estimated) / one lane | | 64.85 mW / 2.10 mW | signoff-5 |
+| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | signoff-5 |
+| SLVT share, lane / top | 28% | 3.9% / 2.4% (placed) | signoff-5 |
+| Starting utilization, lane / top | 58% / 53% (2 points either way) | 58.0% / 51.4% | signoff-5 |
+| Die area, lane / top | 5,420 / 64,900 um2 | 5,403.9 / 61,600.5 um2 | signoff-5 |
+| DRC and LVS, top and lane | clean | pass | signoff-5 |
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power,
-SRAM timing) are estimates. The SDC sets no limit on clock slew, so the
-project has no clock-pin slew check of its own; the sign-off command's
-worst clock slew at a register is 27.3 ps in the lane and 27.0 ps at the
-top (signoff-4).
+SRAM timing) are estimates. The SDC sets no limit on clock slew; the
+sign-off command's worst clock slew at a register is 26.9 ps in the lane
+and 27.6 ps at the top (signoff-5).
 
-The lane comes to 79% of its cell estimate at the largest accepted
-QUEUE_DEPTH, because the estimate allowed for more logic per queue entry
-than the design needs. Nothing was added to reach it. The top is 32% over
-its estimate, mostly inverters: every register keeps its stored polarity
-and each ASAP7 scan flop has only QN. The top starts at 40.0% rather than
-53% because the SRAM blocks, their channels and the keep-out set the band's
-width, and the 2:1 outline and the lane stack fix the rest.
+## Outline
 
-## Known weaknesses
-
-- The trunk pairs each lane's free and gated clock pins only to a pad's
-  delay (15 to 20 ps). On the signed-off layout lane 2's free registers
-  are 14.9 ps late at SS and lane 6's 13.6 ps early at FF; the lane's
-  repair window (15 ps early, 8 ps late) and flat timing cover them
-  (flow-route-3).
-- Two control-logic mutants survive the bench: a high bit of a lane's
-  drop counter (2^22 drops, about 4.7 ms of simulated time, too long for
-  a run) and `wg_reset_seen` stuck at 1 in lane 4, whose only effect lies
-  in a window that the specified minimum reset lengths close before a
-  gate can reach the queue. No port-level test was found for the second.
-- Coverage reports `lane_ctrl`'s restart state and one branch after it
-  as never reached, for the same reason.
-
-## RTL freeze and outline
-
-The RTL is frozen at commit fbf366a. Its only change after b3fc773 holds
-the lane queue's assertions until a first reset, which the gate simulation
-from random starts called for; synthesis gives byte-identical netlists of
-both levels. The outline that follows from the
-measured areas (derived in `flow/floorplan.py`, recorded in
-`runs/flow-place-2.rst` and `runs/flow-route-2.rst`) is:
+The outline changed after RTL freeze, because the first one (360.18 x
+180.09 um) started the top at 40.0% against 53%. At 2:1 the utilization
+follows the die's height, which cannot fall below the lane stack, and a
+stack of 78-row lanes is the only one that starts near 53% (run
+floorplan-1). The frame SRAMs then stand above the keep-out in two facing
+columns, back to back with the calibration block, leaving a 13.67 um
+channel in front of the lane pins. Two arrangements were reviewed before
+layout (design review, section 2) and laid out: the adopted one routed
+clean after nine runs, and the other, with the frame SRAMs level with
+their lanes, still overflowed by one track at global routing. The
+derivation is in section 7 of the design specification (`doc/plan.rst`).
 
 | Level | Width | Height | die_area_um2 |
 |---|---|---|---|
-| vinca_gpe | 360.180 um | 180.090 um | 64,865 |
-| gpe_lane | 247.050 um | 21.870 um | 5,403 |
+| vinca_gpe | 351.000 um | 175.500 um | 61,600.5 |
+| gpe_lane | 250.182 um | 21.600 um | 5,403.9 |
 
-The top's width is the lane strip, a 6 um port strip east of the lanes and
-the band that the SRAMs need (104.66 um). Its height is set by that band
-at the 2:1 ratio. The keep-out is 54.054 x 45.090 um at the south-west
-corner.
+The keep-out is 52.65 x 44.01 um at the south-west corner.
+
+## Known weaknesses
+
+- The top's global routing has little margin: on the way to the adopted
+  layout most changes left one track of overflow on one to five gcell
+  edges (floorplan-1). The build is deterministic, but a change to the top
+  or to the lane's timing views may need another round.
+- The top's IR drop is 2.31% of its 2.5% share (1.74% on the old outline),
+  led by the calibration SRAMs, whose power is an estimate.
+- The clock pairing pass aims on the placement estimate at SS, and the
+  routed free spines of lanes 6 and 7 arrive 10.2 and 9.7 ps late at SS,
+  over the 8 ps of `make clock-pairing` and the lane's 8 ps late window.
+  At FF, where hold binds, every lane is within -5.6 to -0.1 ps. Flat
+  timing, which times the real arrivals, passes.
+- Mutant 103, a high bit of lane 5's drop counter, needs 2^22 drops
+  (4.7 ms of simulated time). Only the long run `test=drop_count` catches
+  it, outside the sign-off set (`make long-tests-mutants`, mutants-2), so
+  the sign-off command still counts it as a survivor.
+- Mutant 104, `wg_reset_seen` stuck at 1 in lane 4, changes the RTL only
+  when a core reset ends before the lane's FIFO reset handshake reaches
+  HOLD. Under the specified minimum reset lengths the handshake is always
+  there first, so no port-level behaviour can show it (mutants-2). The
+  coverage holes in `lane_ctrl`'s restart state follow from it.
+- The gated share is a static count of the registers behind the gates
+  that the RTL closes. The bench checks that gates open again, not that
+  they close.
+- The top's views cannot time the AXI ports, the last scan chain or the
+  reset bound (handoff-1); those must be timed on the netlist and SPEF.
 
 ## Building and testing
 
@@ -123,9 +127,13 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
-| `make final-lane views-lane final-top` | both levels from RTL to GDS and hand-off views (about 4 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks (about three hours with `THREADS=4`: the lane's run took 77 minutes and the top's 96 in signoff-4) |
+| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
+| `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks (6,806 s at `THREADS=10` in signoff-5); `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make handoff` | the hand-off views of both levels and the trunk report in `build/handoff`, with a manifest of sizes and SHA-256 |
+| `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
+| `make check-faults` | plants a bad input for each own check and expects it to fail |
+| `make long-tests`, `make long-tests-mutants` | the long drop-counter run, on the RTL and on mutant 103 (outside CI) |
 | `make model` | the protocol models (outside CI) |
 | `make cases` | regenerates the test vectors from the reference model |
 
@@ -136,7 +144,7 @@ build/ is a scratch folder and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbench, SRAM and clock gate models, test vectors |
+| `tb/`, `tests/` | testbench, SRAM and clock gate models, test vectors, mutant patches, fault plants |
 | `model/` | reference model, vector generator, protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `mk/` | layout stages and their make rules |
