@@ -19,7 +19,7 @@ commit ccbe49d, beside the locked limits so that the lock check was
 judged, built both levels from RTL to GDS and ended in SIGNOFF PASS for the
 lane (27 passed) and for the top (29 passed, levels and goals included),
 with every one of the project's own checks passing (record signoff-5).
-Figures come from signoff-5 unless a row names another run. RELEASE
+Figures come from signoff-5 unless a row names another run.
 
 | Item | State |
 |---|---|
