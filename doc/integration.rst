@@ -76,10 +76,9 @@ Frame SRAMs of lanes 0, 2, 4, 6  71.874     46.032 + 32.016 k    R0
 Lanes 0 to 7                     93.906     0.384 + 21.888 i     R0
 ===============================  =========  ===================  ===========
 
-The top starts at 51.4% of its free core area, against a target of 53%
-with 2 points of tolerance. This is the floorplan check's figure on the
-same layouts at commit c7e659c. The floorplan check among the own checks
-of signoff-5 will give the figure of the released run.
+The top starts at 51.4% of its free core area and reaches 55.5% after
+placement, against a target of 53% with 2 points of tolerance (floorplan
+check of signoff-5).
 
 3. Pins
 =======
@@ -179,9 +178,20 @@ divider) sit just inside the pin. Each clk_wg<i> is asynchronous to
 clk_core and to the other lanes, and clocks only the FIFO read side and
 output registers of its lane.
 
-The clock tree figures of signoff-5 (insertion delay and skew per domain
-at SS and FF) are not in this revision, because its trunk report had not
-been read. The trunk report of signoff-5 will give them.
+The clock tree figures of the trunk report of signoff-5 are listed below,
+with lane registers included for clk_core.
+
+=====================================  ======  ========  ========
+Figure                                 Limit   SS        FF
+=====================================  ======  ========  ========
+Insertion delay, clk_core              595 ps  447.5 ps  264.6 ps
+Skew, clk_core                         100 ps  53.6 ps   27.3 ps
+Insertion delay, clk_cfg               714 ps  395.5 ps  241.5 ps
+Skew, clk_cfg                          100 ps  2.1 ps    2.1 ps
+Insertion delay, clk_wg<i>, worst      595 ps  95.6 ps   59.3 ps
+Skew, clk_wg<i>, worst                 100 ps  4.8 ps    3.7 ps
+Regional gate outputs matched          30 ps   3.6 ps    3.8 ps
+=====================================  ======  ========  ========
 
 4.2 clk_cfg_out and the AXI master
 ----------------------------------
@@ -204,10 +214,8 @@ hold margin, and the master's captures of AXI outputs lose that much
 setup time and gain as much hold margin. The offset has no limit of its
 own.
 
-The offset on the released layouts comes from the trunk report of
-signoff-5, which had not been read for this revision. On the earlier
-outline, trunk-report-1 measured the pin edge 4.7 ps (SS) and 2.3 ps (FF)
-before the mean.
+On the released layouts the pin edge leaves 9.1 ps (SS) and 6.1 ps (FF)
+before the mean of 167 AXI registers (trunk report of signoff-5).
 
 5. Resets
 =========
@@ -318,11 +326,12 @@ and hold at FF. The top is timed with the routed lane's views.
 Level                  Setup, func   Hold, func    Setup, shift  Hold, shift
 =====================  ============  ============  ============  ============
 gpe_lane               +67.6 ps      +10.0 ps      +722.7 ps     +10.0 ps
+vinca_gpe              +54.3 ps      +15.0 ps      +394.8 ps     +15.0 ps
 =====================  ============  ============  ============  ============
 
-The top's slack and the flat timing of the top with its eight routed lanes
-are not in this revision, because the top's run of signoff-5 had not ended.
-Its report and the project's own checks of signoff-5 will give them.
+Flat timing of the top with its eight routed lanes, on each lane's own
+SPEF, passes in every mode and corner, with setup +37.3 ps (func, SS) and
+hold +10.0 ps (FF) at worst (signoff-5).
 
 7. Scan
 =======
@@ -391,9 +400,9 @@ Specification, section 7.4). The drop is computed with each 256x64 SRAM at
 
 The lane's static drop in signoff-5 is 0.15% (0.91 mV) on its worst rail,
 counted from its M6 supply pins, against its 0.5%. Its power at the
-workload is 2.10 mW. The top's drop and power are not in this revision,
-because the top's run of signoff-5 had not ended. Its report will give
-them.
+workload is 2.10 mW. The top's drop is 2.31% (14.6 mV) against its
+2.5%, so the two levels add to 2.46% of the 3% target. The top's power at
+the workload, with its eight lanes counted, is 64.85 mW (signoff-5).
 
 9. Estimates
 ============
@@ -491,10 +500,8 @@ The shift budgets were not compared through the views.
 
 The weaknesses below concern integration.
 
-* The top's sign-off figures on the released layouts (slack, flat timing,
-  clock tree, clk_cfg_out offset, drop and power) are not in this
-  revision, because the top's run of signoff-5 had not ended when it was
-  written. That run will give them.
+* The top's static drop is 2.31% of its 2.5% share, led by the
+  calibration SRAMs, whose power is an estimate.
 * The hand-off views have been checked only on the earlier outline
   (handoff-1). The view check must be run again on the released layouts
   before the chip times against them.

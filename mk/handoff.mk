@@ -19,15 +19,19 @@ ifeq ($(LEVEL),)
 .PHONY: handoff handoff-views view-check
 
 # The folder is written afresh, so that it holds nothing from an earlier
-# run, and the manifest is written last.
+# run, and the manifest is written last. The view check and the trunk
+# report run even where the other fails, so that the folder is whole, and
+# the target fails if either did.
 handoff: final-lane final-top
 	rm -rf $(HANDOFF_DIR)
 	@$(HANDOFF_MAKE) LEVEL=gpe_lane collect
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe collect
-	@$(HANDOFF_MAKE) LEVEL=vinca_gpe view-check
+	@status=0; \
+	$(HANDOFF_MAKE) LEVEL=vinca_gpe view-check || status=1; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb \
-	    TRUNK_DIR=$(HANDOFF_DIR)/trunk TRUNK_RUN=handoff
-	python3 flow/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv
+	    TRUNK_DIR=$(HANDOFF_DIR)/trunk TRUNK_RUN=handoff || status=1; \
+	python3 flow/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
+	exit $$status
 
 handoff-views:
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe views-top
