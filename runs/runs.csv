@@ -69,3 +69,4 @@ signoff-lane-6,gpe_lane,signoff,ccbe49d,67.6,0.0,10.0,,0,3302.3,21269,63.2,runs/
 signoff-top-8,vinca_gpe,signoff,ccbe49d,54.3,0.0,15.0,,0,4735.4,33583,,runs/signoff-5.rst
 flat-timing-6,vinca_gpe,flat,ccbe49d,37.3,0.0,10.0,,,,,,runs/signoff-5.rst
 trunk-report-2,vinca_gpe,checks,ccbe49d,,,,,,,,,runs/signoff-5.rst
+handoff-2,both,handoff,12fc816,,,,,,,,,runs/handoff-2.rst
