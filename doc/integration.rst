@@ -431,10 +431,12 @@ Static IR drop of the top      SRAM power is taken at 3 and 2 mW
 ``build/handoff`` afresh. It holds a folder for each level, the view check
 of the top in ``view_check``, the trunk report in ``trunk`` and a list of
 every file in ``MANIFEST.tsv``. Run handoff-1 built it on the earlier
-outline (commit 37ab68d) in about 2 min 20 s on an up-to-date flow, and
-found every file byte-identical from build to build except the two trunk
-session logs. The released layouts have no recorded hand-off run, and
-signoff-5 does not run ``make handoff``.
+outline (commit 37ab68d) and found every file byte-identical from build
+to build except the two trunk session logs. Run handoff-2 built it on the
+released layouts in 140 s (55 files, 534 MB), and its manifest is kept as
+``runs/handoff-2-manifest.tsv``. Its view check failed on one group: at SS
+the top's view reads the pulse outputs' setup 17.0 ps worse than flat
+timing, 2.0 ps over the check's bound, so the view is pessimistic there.
 
 Each level's folder holds the files below, named ``gpe_lane.*`` or
 ``vinca_gpe.*``.
@@ -502,9 +504,9 @@ The weaknesses below concern integration.
 
 * The top's static drop is 2.31% of its 2.5% share, led by the
   calibration SRAMs, whose power is an estimate.
-* The hand-off views have been checked only on the earlier outline
-  (handoff-1). The view check must be run again on the released layouts
-  before the chip times against them.
+* On the released layouts the view check misses its bound once: the top's
+  SS view reads the pulse outputs' setup 17.0 ps worse than flat timing
+  (handoff-2). Timing with the view is pessimistic there, not optimistic.
 * The clk_cfg_out offset has no limit, and the block does not check it.
   Chip timing must take the measured figure from the trunk report.
 * The trunk report judges each lane's free and gated clock pins against the

@@ -32,12 +32,14 @@ Figures come from signoff-5 unless a row names another run.
 | Flat timing across the levels (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
 | Trunk report (own check) | pass, 57 of 57 |
 | Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass |
+| Hand-off views (`make handoff`) | built, manifest in `runs/handoff-2-manifest.tsv`; open: the view check reads the top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1) |
 | CI (`.ci/run`, clean clone, empty HOME) | pass in 1,428 s at commit 15d02c7 on a busy machine (1,042 s in ci-time-1) |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
-each with its figure and cause, stand in `signoff/pending`, which is empty.
+each with its figure and cause, stand in `signoff/pending`, which holds only the view check's miss, under a key of
+the project's own that the sign-off command does not judge.
 `runs/signoff.csv` holds the main figures of each level, written by the
 `--record` run of signoff-5, against which the record check compares every
 later run.
@@ -118,6 +120,8 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   they close.
 - The top's views cannot time the AXI ports, the last scan chain or the
   reset bound (handoff-1); those must be timed on the netlist and SPEF.
+  Where they can, the SS view reads the pulse outputs 17.0 ps pessimistic,
+  over the view check's 15 ps (handoff-2).
 
 ## Building and testing
 
