@@ -21,11 +21,22 @@ lane (27 passed) and for the top (29 passed, levels and goals included),
 with every one of the project's own checks passing (record signoff-5).
 Figures come from signoff-5 unless a row names another run.
 
+**Release 1.0** is cut on these layouts. On a second clean clone beside
+the locked limits, which rebuilt byte-identical GDS and DEF files, the
+sign-off command's `--release` runs ended in SIGNOFF PASS for the lane
+(28 passed, commit 15d02c7) and for the top (30 passed, commit 51193c4),
+with the record check comparing every main figure with `runs/signoff.csv`
+(record release-1.0). The release commit is the one that adds that
+record; later commits change only records and documents. The hand-off
+views of the release build are listed with their sizes and SHA-256 in
+`runs/handoff-2-manifest.tsv`.
+
 | Item | State |
 |---|---|
 | RTL | frozen at commit fbf366a |
 | Lane: whole sign-off run | SIGNOFF PASS, 27 passed, lock judged (signoff-5) |
 | Top: whole sign-off run | SIGNOFF PASS, 29 passed, lock judged (signoff-5) |
+| Release runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
 | Bench on RTL, gate simulation on synthesized and final netlists | pass at both levels (signoff-5) |
 | Coverage, top bench | lines 97.76%, branches 94.43% (signoff-5) |
 | Mutants, top bench | 30 of 30 over all modules, 18 of 20 in control logic (signoff-5) |
@@ -35,7 +46,7 @@ Figures come from signoff-5 unless a row names another run.
 | Hand-off views (`make handoff`) | built, manifest in `runs/handoff-2-manifest.tsv`; open: the view check reads the top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,428 s at commit 15d02c7 on a busy machine (1,042 s in ci-time-1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1) |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds only the view check's miss, under a key of
