@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import os
 import shlex
 import subprocess
 import sys
@@ -13,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from flat_timing import CheckError, corner_libraries, read_netlist  # noqa: E402
+from flat_timing import CheckError, corner_libraries, flat_environment, read_netlist  # noqa: E402
 
 SCRIPT = Path(__file__).with_name("clock_pairing.tcl")
 
@@ -69,18 +68,8 @@ def run_corner(args, corner, inputs):
     table = args.out / f"{corner}.tsv"
     log = args.out / f"{corner}.log"
     table.unlink(missing_ok=True)
-    env = dict(os.environ)
-    env.update({
-        "PAIR_OUT": str(table),
-        "PAIR_LIBS": " ".join(str(lib) for lib in inputs["libraries"][corner]),
-        "PAIR_LANE_NETLIST": str(inputs["lane_netlist"]),
-        "PAIR_TOP_NETLIST": str(inputs["top_netlist"]),
-        "PAIR_TOP": inputs["top"],
-        "PAIR_TOP_SPEF": str(inputs["top_spef"][corner]),
-        "PAIR_LANE_SPEF": str(inputs["lane_spef"][corner]),
-        "PAIR_INSTANCES": " ".join(inputs["instances"]),
-        "PAIR_SDC": " ".join(str(sdc) for sdc in inputs["sdc"]),
-    })
+    env = flat_environment(inputs, corner, inputs["sdc"])
+    env["PAIR_OUT"] = str(table)
     with open(log, "w") as output:
         try:
             status = subprocess.run(shlex.split(args.run) + [str(SCRIPT)], env=env, stdout=output,

@@ -2,23 +2,7 @@
 # clock_pairing.tcl    Free and gated clock arrivals in each lane
 # ==========================================================================
 
-foreach lib $::env(PAIR_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(PAIR_LANE_NETLIST)
-read_verilog $::env(PAIR_TOP_NETLIST)
-link_design $::env(PAIR_TOP)
-
-read_spef $::env(PAIR_TOP_SPEF)
-foreach instance $::env(PAIR_INSTANCES) {
-    read_spef -path $instance $::env(PAIR_LANE_SPEF)
-}
-
-set ::clock_tree_built 1
-foreach sdc $::env(PAIR_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # --------------------------------------------------------------------------
 # Tree walk inside a lane
@@ -89,7 +73,7 @@ proc mean_late {pins} {
 
 set out [open $::env(PAIR_OUT) w]
 puts $out "lane\tgated_registers\tfree_registers\tother_sinks\tgated_pin_ps\tfree_pin_ps\tgated_mean_ps\tfree_mean_ps"
-foreach instance $::env(PAIR_INSTANCES) {
+foreach instance $::env(FLAT_INSTANCES) {
     lassign [tree_sinks $instance clk_core] gated gated_others
     lassign [tree_sinks $instance clk_core_free] free free_others
     if {![llength $gated] || ![llength $free]} {

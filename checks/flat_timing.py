@@ -151,15 +151,10 @@ def read_paths(path):
 # One mode and corner
 # --------------------------------------------------------------------------
 
-def run_one(args, mode, corner, inputs):
-    folder = args.out / f"{mode}_{corner}"
-    folder.mkdir(parents=True, exist_ok=True)
-    for stale in ("summary.tsv", "setup.rpt", "hold.rpt", "annotation.rpt"):
-        (folder / stale).unlink(missing_ok=True)
-
+def flat_environment(inputs, corner, sdc):
+    """Environment of a timer session that sources flat_load.tcl."""
     env = dict(os.environ)
     env.update({
-        "FLAT_OUT": str(folder),
         "FLAT_LIBS": " ".join(str(lib) for lib in inputs["libraries"][corner]),
         "FLAT_LANE_NETLIST": str(inputs["lane_netlist"]),
         "FLAT_TOP_NETLIST": str(inputs["top_netlist"]),
@@ -167,8 +162,19 @@ def run_one(args, mode, corner, inputs):
         "FLAT_TOP_SPEF": str(inputs["top_spef"][corner]),
         "FLAT_LANE_SPEF": str(inputs["lane_spef"][corner]),
         "FLAT_INSTANCES": " ".join(inputs["instances"]),
-        "FLAT_SDC": " ".join(str(sdc) for sdc in inputs["sdc"][mode]),
+        "FLAT_SDC": " ".join(str(path) for path in sdc),
     })
+    return env
+
+
+def run_one(args, mode, corner, inputs):
+    folder = args.out / f"{mode}_{corner}"
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in ("summary.tsv", "setup.rpt", "hold.rpt", "annotation.rpt"):
+        (folder / stale).unlink(missing_ok=True)
+
+    env = flat_environment(inputs, corner, inputs["sdc"][mode])
+    env["FLAT_OUT"] = str(folder)
     command = shlex.split(args.run) + [str(SCRIPT)]
     start = time.time()
     with open(folder / "log.txt", "w") as log:
