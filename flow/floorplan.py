@@ -182,17 +182,8 @@ def plan_top(args, macros):
     # lane stack to set the height, so the outline is the smallest one that
     # holds the stack on its grid inside one row of margin.
     total = cell_area + scan_area
-    for _ in range(0 if args.frame_place == "above" else 20):
-        width = args.aspect * height
-        keepout = keepout_width_share * width * keepout_height_share * height
-        band_width = width - 2 * margin - lane.width - strip
-        macro_area = (4 * (calib.width + 2 * halo) * (calib.height + 2 * halo)
-                      + 8 * (frame.width + 2 * halo) * (frame.height + 2 * halo))
-        free = band_width * (height - 2 * margin) - keepout - macro_area
-        if total / free <= args.utilization:
-            break
-        height += ROW_HEIGHT
-    height = snap_up(height, ROW_HEIGHT)
+    macro_area = (4 * (calib.width + 2 * halo) * (calib.height + 2 * halo)
+                  + 8 * (frame.width + 2 * halo) * (frame.height + 2 * halo))
     if args.frame_place == "above":
         height = snap_up(pitched_stack + 2 * ROW_HEIGHT, ROW_HEIGHT)
         while True:
@@ -202,6 +193,16 @@ def plan_top(args, macros):
                 break
             height = round(height + ROW_HEIGHT, 4)
         height = max(height, snap_up(height_by_band, ROW_HEIGHT))
+    else:
+        for _ in range(20):
+            width = args.aspect * height
+            keepout = keepout_width_share * width * keepout_height_share * height
+            band_width = width - 2 * margin - lane.width - strip
+            free = band_width * (height - 2 * margin) - keepout - macro_area
+            if total / free <= args.utilization:
+                break
+            height += ROW_HEIGHT
+        height = snap_up(height, ROW_HEIGHT)
     width = snap_up(args.aspect * height, SITE_WIDTH)
     binding = "lane stack"
     if height > height_by_lanes + ROW_HEIGHT and args.frame_place != "above":
@@ -294,9 +295,6 @@ def plan_top(args, macros):
                        calib_channel=round((calib_west + calib.width + calib_east) / 2, 3),
                        frame_place=args.frame_place,
                        lane_y=lane_y), out, indent=1)
-
-    macro_area = (4 * (calib.width + 2 * halo) * (calib.height + 2 * halo)
-                  + 8 * (frame.width + 2 * halo) * (frame.height + 2 * halo))
 
     # Starting utilization as the floorplan check measures it: the core
     # less the lanes, the SRAMs with their halos and the keep-out, with the
