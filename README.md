@@ -26,8 +26,12 @@ the locked limits, which rebuilt byte-identical GDS and DEF files, the
 sign-off command's `--release` runs ended in SIGNOFF PASS for the lane
 (28 passed, commit 15d02c7) and for the top (30 passed, commit 51193c4),
 with the record check comparing every main figure with `runs/signoff.csv`
-(record release-1.0). The release commit is the one that adds that
-record; later commits change only records and documents. The hand-off
+(record release-1.0). The release commit is 9ec33b3, which adds that
+record. Two later commits restructure code with unchanged results: flat
+timing and the clock pairing check share one loader of the flat top
+(91d6932; same figures on the release layouts), and the floorplan script
+sizes the outline in one branch per frame placement (4f1891e; a rebuild
+gives the same final DEF and GDS files). The hand-off
 views of the release build are listed with their sizes and SHA-256 in
 `runs/handoff-2-manifest.tsv`.
 
@@ -46,7 +50,7 @@ views of the release build are listed with their sizes and SHA-256 in
 | Hand-off views (`make handoff`) | built, manifest in `runs/handoff-2-manifest.tsv`; open: the view check reads the top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1); not repeated after the two restructuring commits |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds only the view check's miss, under a key of
