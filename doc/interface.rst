@@ -56,14 +56,14 @@ axi_wdata                in     32     clk_cfg       North  Write data
 axi_wstrb                in     4      clk_cfg       North  Write byte enables
 axi_bvalid               out    1      clk_cfg       North  Write response valid
 axi_bready               in     1      clk_cfg       North  Write response ready
-axi_bresp                out    2      clk_cfg       North  Always OKAY (0)
+axi_bresp                out    2      clk_cfg       North  OKAY (0), SLVERR (2) unmapped
 axi_arvalid              in     1      clk_cfg       North  Read address valid
 axi_arready              out    1      clk_cfg       North  Read address ready
 axi_araddr               in     16     clk_cfg       North  Read byte address
 axi_rvalid               out    1      clk_cfg       North  Read data valid
 axi_rready               in     1      clk_cfg       North  Read data ready
 axi_rdata                out    32     clk_cfg       North  Read data
-axi_rresp                out    2      clk_cfg       North  Always OKAY (0)
+axi_rresp                out    2      clk_cfg       North  OKAY (0), SLVERR (2) unmapped
 pulse<i>_valid           out    1      clk_wg<i>     East   Pulse command valid, lane *i*
 pulse<i>_data            out    112    clk_wg<i>     East   Pulse command (section 3.4)
 pulse<i>_ready           in     1      clk_wg<i>     East   Waveform generator takes the command
@@ -475,8 +475,9 @@ clear only on a core reset.
   read data waits to be taken. axi_awready and axi_wready are 1 until their
   own handshake and again within 2 clk_cfg cycles after the B response is
   taken, and both are 0 while a load is busy.
-* Every response is OKAY. A read of an unmapped address returns 0, and a
-  write to it or to a read-only register is ignored.
+* An access to a mapped offset answers OKAY. This includes a read of a
+  write-only register and a write to a read-only register, which is
+  ignored. An access to an unmapped offset answers SLVERR (section 7.4).
 * axi_wstrb is honoured on LOAD_DATA_LO, LOAD_DATA_HI and LOAD_ADDR. A
   write to CTRL or LOAD_CMD takes effect only when axi_wstrb[0] is 1.
 * A LOAD_CMD write commits a load only when its value, with the bytes whose
@@ -525,6 +526,35 @@ core out of reset.
 Without backpressure, a calibration load landed 5 clk_core cycles and a
 frame load 13 cycles after reaching the core side in a smoke simulation of
 the RTL. These are not sign-off figures.
+
+7.4 Responses
+-------------
+
+Address bits [15:2] of axi_awaddr and axi_araddr are decoded, and bits
+[1:0] are ignored. The mapped offsets are those of the register map, as
+listed below. Every other offset is unmapped.
+
+=================  ===============================================
+Offsets            Registers
+=================  ===============================================
+0x0000 to 0x0008   ID, STATUS, CTRL
+0x0010 to 0x001C   ERR_FIELD, ERR_SAME_FRAME, ERR_ORDER, GATE_COUNT
+0x0020 to 0x003C   DROP_COUNT0 to DROP_COUNT7, both ends included
+0x0100 to 0x010C   LOAD_DATA_LO, LOAD_DATA_HI, LOAD_ADDR, LOAD_CMD
+=================  ===============================================
+
+Offset 0x000C, offsets 0x0040 to 0x00FC and offsets from 0x0110 up are
+unmapped. An access to one of them answers SLVERR (2) on axi_bresp or
+axi_rresp. Its read data is 0, its write changes nothing, and its handshake
+timing is that of a mapped access. The response of a read follows its own
+address, so an unmapped read followed at once by a mapped one answers
+SLVERR and then OKAY. The response of a write follows the address of that
+write, whichever of its two handshakes came first. Every write is held
+during a load (section 7.3), an unmapped one too, and answers once the load
+has landed. axi_bresp and axi_rresp are 0 after a configuration reset.
+
+Release 1.0 of the engine answers OKAY to every access, unmapped offsets
+included. SLVERR is given from release 1.1 on.
 
 8. Requests on One Resource
 ===========================
