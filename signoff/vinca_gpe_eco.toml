@@ -91,3 +91,42 @@ reason = "asynchronous reset pins, each released through a two-flop synchronizer
 scheme = "other"
 from   = ["rst_wg*_n"]
 reason = "asynchronous waveform reset pins, passed straight to their lanes, whose own sign-off checks the synchronizers on clk_wg and clk_core_free"
+
+# --------------------------------------------------------------------------
+# Frozen layout
+# --------------------------------------------------------------------------
+
+[frozen]
+start  = "build/vinca_gpe/final/vinca_gpe.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_38584_", "_38586_", "u_cfg.write_error$_DFFE_PP_", "u_cfg.read_error$_DFFE_PP_"]
+reason = "release 1.1 changes two AXI response bits by an ECO on the released top, whose ports, pins, cell places and clock tree stay as released. The change removes the tie cells _38584_ and _38586_, which held axi_bresp[1] and axi_rresp[1] at 0, and adds the response flags write_error and read_error, two clk_cfg registers that join the tree's leaf of the other configuration registers"
+
+# --------------------------------------------------------------------------
+# ECO targets
+# --------------------------------------------------------------------------
+
+# From the patched netlist's cones: 71 cells (two registers and 69 gates)
+# on 71 new nets, joined to 53 released nets and the two response ports,
+# with the two tie cells removed. Hold repair may add 20% of the cone
+# (15 buffers, each splitting one net), and the router may rip up one
+# neighbour for each net that it routes again.
+[[goal]]
+figure = "cells_added"
+max    = 86
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 314
