@@ -7,6 +7,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 
 PAD_POINT_STEP = 2.0
 
@@ -33,6 +34,54 @@ def m9_straps(def_path):
             if match and net in straps and match.group(3) in ("*", match.group(1)):
                 straps[net].add(int(match.group(1)) / 1000.0)
     return {net: sorted(xs) for net, xs in straps.items()}
+
+
+def design_name(def_path):
+    with open(def_path) as source:
+        for line in source:
+            match = re.match(r"DESIGN (\S+) ;", line)
+            if match:
+                return match.group(1)
+    sys.exit(f"bumps: no DESIGN line in {def_path}")
+
+
+def supply_points(x, y, pad):
+    """M9 points of one bump, along its strap under the pad."""
+    steps = int(pad / PAD_POINT_STEP)
+    return [("M9", x, round(y - pad / 2 + step * PAD_POINT_STEP, 3))
+            for step in range(steps + 1)]
+
+
+def power_file(design, rows, pad, pitch, channel):
+    """Text of the sign-off include that holds the supply points."""
+    name = f"{design}.power.toml"
+    points = len(supply_points(0.0, 0.0, pad))
+    rule = "# " + "=" * 74
+    origin = ("Written by flow/bumps.py from the bump plan of the top's power grid stage, "
+              "as power_sources.toml in the stage's folder. Refresh this copy with "
+              "make power-sources rather than by hand, because make power-sources-check "
+              "fails while the two differ.")
+    plan = (f"{pad:g} um bumps at {pitch:g} um for each rail, in columns {pitch:g} um apart "
+            f"with one over the {channel} channel, VDD and VSS alternating {pitch / 2:g} um "
+            f"apart along each column. Each bump feeds its M9 strap at {points} points "
+            f"under the pad, {PAD_POINT_STEP:g} um apart.")
+    lines = [rule, f"# {name:<24}Supply points of the top's bump plan", rule, ""]
+    lines += textwrap.wrap(origin, 74, initial_indent="# ", subsequent_indent="# ",
+                           break_on_hyphens=False)
+    lines += [""]
+    lines += textwrap.wrap(plan, 74, initial_indent="# ", subsequent_indent="# ",
+                           break_on_hyphens=False)
+    lines += ["[power]"]
+
+    # One bump a line
+    for net in ("VDD", "VSS"):
+        bumps = []
+        for bump_net, x, y in rows:
+            if bump_net == net:
+                bumps.append(", ".join(f'["{layer}", {px:7.3f}, {py:7.3f}]'
+                                       for layer, px, py in supply_points(x, y, pad)))
+        lines.append(f"sources.{net} = [\n    " + ",\n    ".join(bumps) + ",\n]")
+    return "\n".join(lines) + "\n"
 
 
 def main():
@@ -87,21 +136,10 @@ def main():
         for net, x, y in rows:
             out.write(f"{net}\t{x:.3f}\t{y:.3f}\t{args.pad}\n")
 
-    # Each bump feeds its strap at points along the length under its pad,
-    # one bump a line.
-    lines = []
-    for net in ("VDD", "VSS"):
-        bumps = []
-        for bump_net, x, y in rows:
-            if bump_net != net:
-                continue
-            steps = int(args.pad / PAD_POINT_STEP)
-            points = [f'["M9", {x:7.3f}, {y - args.pad / 2 + step * PAD_POINT_STEP:7.3f}]'
-                      for step in range(steps + 1)]
-            bumps.append(", ".join(points))
-        lines.append(f"sources.{net} = [\n    " + ",\n    ".join(bumps) + ",\n]")
+    channel = "calibration" if geometry.get("frame_place") == "above" else "frame"
     with open(args.sources, "w") as out:
-        out.write("\n".join(lines) + "\n")
+        out.write(power_file(design_name(args.layout), rows, args.pad, args.pitch, channel))
+
     counts = {net: sum(1 for row in rows if row[0] == net) for net in ("VDD", "VSS")}
     print(f"bumps: {counts['VDD']} VDD and {counts['VSS']} VSS bumps at "
           f"{args.pitch:.0f} um")

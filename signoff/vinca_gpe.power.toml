@@ -2,10 +2,15 @@
 # vinca_gpe.power.toml    Supply points of the top's bump plan
 # ==========================================================================
 
-# The bump plan of the power grid stage for the current outline: 16 um
-# bumps at 50 um for each rail, in columns 50 um apart with one over the
-# calibration channel, VDD and VSS alternating 25 um apart along each
-# column. Each bump feeds its M9 strap at nine points under the pad.
+# Written by flow/bumps.py from the bump plan of the top's power grid
+# stage, as power_sources.toml in the stage's folder. Refresh this copy
+# with make power-sources rather than by hand, because make
+# power-sources-check fails while the two differ.
+
+# 16 um bumps at 50 um for each rail, in columns 50 um apart with one over
+# the calibration channel, VDD and VSS alternating 25 um apart along each
+# column. Each bump feeds its M9 strap at 9 points under the pad, 2 um
+# apart.
 [power]
 sources.VDD = [
     ["M9",  19.780,  29.750], ["M9",  19.780,  31.750], ["M9",  19.780,  33.750], ["M9",  19.780,  35.750], ["M9",  19.780,  37.750], ["M9",  19.780,  39.750], ["M9",  19.780,  41.750], ["M9",  19.780,  43.750], ["M9",  19.780,  45.750],
