@@ -68,7 +68,7 @@ signoff: final-lane final-top
 # The project's own checks of what the sign-off command does not measure,
 # on the routed layouts
 own-checks: equiv-lane equiv-top xcheck scan-sim-lane scan-sim-top floorplan-check \
-            floorplan-check-top flat-timing
+            floorplan-check-top flat-timing power-sources-check
 	$(MAKE) trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb TRUNK_RUN=signoff
 
 clean:

@@ -18,7 +18,7 @@ FUNCTION_JOBS ?= 12
 
 CI_DIR   = $(BUILD)/ci/items
 CI_ITEMS = lock function place-lane ci-flow early-lane synth-top early-top \
-           floorplan-check equiv-lane xcheck scan-sim-lane
+           floorplan-check equiv-lane xcheck scan-sim-lane power-sources-check
 
 .PHONY: ci-items ci-summary
 
@@ -29,7 +29,7 @@ ci-items: $(addprefix ci-item-,$(CI_ITEMS))
 # by side would write the same folder.
 $(addprefix ci-item-,ci-flow early-lane synth-top floorplan-check equiv-lane \
     scan-sim-lane): ci-item-place-lane
-ci-item-early-top: ci-item-synth-top
+ci-item-early-top ci-item-power-sources-check: ci-item-synth-top
 
 ci-item-%:
 	@mkdir -p $(CI_DIR)

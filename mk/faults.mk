@@ -30,10 +30,10 @@ ifeq ($(LEVEL),)
 # --------------------------------------------------------------------------
 
 .PHONY: check-faults faults-scan-lane faults-scan-top faults-xcheck faults-floorplan-lane \
-        faults-floorplan-top
+        faults-floorplan-top faults-power-sources
 
 check-faults: faults-scan-lane faults-scan-top faults-xcheck faults-floorplan-lane \
-              faults-floorplan-top
+              faults-floorplan-top faults-power-sources
 
 faults-scan-lane: place-lane
 	@$(FAULTS_MAKE) LEVEL=gpe_lane scan
@@ -60,6 +60,29 @@ faults-xcheck:
 	    $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(FAULTS_DIR)/xcheck \
 	        XCHECK_DESIGN=$(FAULTS_DIR)/xcheck/design.json, \
 	    gate_ready is x)
+
+# --------------------------------------------------------------------------
+# Supply points
+# --------------------------------------------------------------------------
+
+# The first VDD point of a copy of the committed supply points moves 2 um
+# east, off its strap, and then the check reads a pdn folder that does not
+# exist. This plant is written here rather than in plant.py, because tests/
+# keeps its released content.
+POWER_FAULTS = $(FAULTS_DIR)/power_sources
+
+faults-power-sources: pdn-top
+	@mkdir -p $(POWER_FAULTS)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    open(sys.argv[2], "w").write(re.sub(r"(\[\"M9\", +)([0-9.]+)", \
+	        lambda point: f"{point[1]}{float(point[2]) + 2:.3f}", text, count=1))' \
+	    $(POWER_SOURCES) $(POWER_FAULTS)/point_moved.toml
+	@$(call expect_fault,power_sources_point_moved, \
+	    $(call power_sources_check,$(POWER_FAULTS)/point_moved.toml,$(POWER_SOURCES_PLAN)), \
+	    FAIL .*point_moved.toml: VDD point .* is not in the plan)
+	@$(call expect_fault,power_sources_no_plan, \
+	    $(call power_sources_check,$(POWER_SOURCES),$(POWER_FAULTS)/no_pdn_stage), \
+	    FAIL .*power_sources.toml is missing)
 
 else
 
