@@ -49,8 +49,8 @@ views of the release build are listed with their sizes and SHA-256 in
 | Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass |
 | Hand-off views (`make handoff`) | built, manifest in `runs/handoff-2-manifest.tsv`; open: the view check reads the top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
-| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1); not repeated after the two restructuring commits |
+| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1); not repeated after the two restructuring commits or since the supply points check joined the set |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds only the view check's miss, under a key of
@@ -146,11 +146,12 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check and the lane's scan shift check |
+| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks (6,806 s at `THREADS=10` in signoff-5); `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
 | `make handoff` | the hand-off views of both levels and the trunk report in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
+| `make power-sources`, `make power-sources-check` | copies the supply points that the top's pdn stage writes to `signoff/vinca_gpe.power.toml`, and fails while the two differ or either differs from the stage's bump plan |
 | `make check-faults` | plants a bad input for each own check and expects it to fail |
 | `make long-tests`, `make long-tests-mutants` | the long drop-counter run, on the RTL and on mutant 103 (outside CI) |
 | `make model` | the protocol models (outside CI) |
