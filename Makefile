@@ -48,21 +48,25 @@ early-top: synth-top
 # Sign-off of every level
 # --------------------------------------------------------------------------
 
-# The lane is judged first, because the top's levels check reads the lane's
-# verdict on the same GDS and failed when both ran side by side. The
-# project's own checks follow even where a sign-off run fails, and the
+# The lane is judged first, because each top's levels check reads the
+# lane's verdict on the same GDS and failed when both ran side by side. The
+# released top follows, then the release 1.1 ECO top. The project's own
+# checks follow on both tops even where a sign-off run fails, and the
 # target fails if any of them did. SIGNOFF_FLAGS passes --record or
-# --release to both runs.
+# --release to every run.
 SIGNOFF_LOGS  = $(BUILD)/signoff_logs
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS  = gpe_lane vinca_gpe vinca_gpe_eco
 
-signoff: final-lane final-top
+signoff: final-lane final-top eco-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/gpe_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/gpe_lane.log 2>&1 || status=1; \
-	signoff run signoff/vinca_gpe.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vinca_gpe.log 2>&1 || status=1; \
-	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log $(SIGNOFF_LOGS)/vinca_gpe.log; \
-	$(MAKE) -k own-checks || status=1; \
+	for config in $(SIGNOFF_RUNS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	        > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
+	    tail -n 30 $(SIGNOFF_LOGS)/$$config.log; \
+	done; \
+	$(MAKE) -k own-checks own-checks-eco || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure,

@@ -19,13 +19,15 @@ ifeq ($(LEVEL),)
 .PHONY: handoff handoff-views view-check
 
 # The folder is written afresh, so that it holds nothing from an earlier
-# run, and the manifest is written last. The view check and the trunk
-# report run even where the other fails, so that the folder is whole, and
-# the target fails if either did.
-handoff: final-lane final-top
+# run, and the manifest is written last. It holds the lane, the released
+# top and the release 1.1 ECO top. The view check, of the released top
+# only, and the trunk report run even where the other fails, so that the
+# folder is whole, and the target fails if either did.
+handoff: final-lane final-top eco-final
 	rm -rf $(HANDOFF_DIR)
 	@$(HANDOFF_MAKE) LEVEL=gpe_lane collect
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe collect
+	@$(ECO_MAKE) collect HANDOFF_DIR=$(HANDOFF_DIR)
 	@status=0; \
 	$(HANDOFF_MAKE) LEVEL=vinca_gpe view-check || status=1; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb \
