@@ -17,7 +17,7 @@ FUNCTION_JOBS ?= 12
 # --------------------------------------------------------------------------
 
 CI_DIR   = $(BUILD)/ci/items
-CI_ITEMS = lock function place-lane ci-flow early-lane synth-top early-top \
+CI_ITEMS = lock function eco-function place-lane ci-flow early-lane synth-top early-top \
            floorplan-check equiv-lane xcheck scan-sim-lane power-sources-check
 
 .PHONY: ci-items ci-summary

@@ -20,11 +20,19 @@ ifeq ($(ECO_LEVEL),)
 
 ECO_STAGES = synth cone patch repair fill final
 
-.PHONY: eco-src eco-image $(addprefix eco-,$(ECO_STAGES))
+.PHONY: eco-src eco-function eco-image $(addprefix eco-,$(ECO_STAGES))
 
 eco-src:
 	@python3 eco/apply.py --out $(ECO_SRC) --patches $(ECO_PATCHES) \
 	    --designs design.json=$(ECO_DIR)/design.json designs/gpe_lane.json=$(ECO_DIR)/gpe_lane.json
+
+# CI runs the ECO configuration's lock, design and bench checks on the
+# patched copy, which fails where a patch does not apply.
+ECO_BENCH_JOBS ?= 4
+
+eco-function: eco-src
+	signoff run signoff/vinca_gpe_eco.toml --only lock,design,bench -j $(ECO_BENCH_JOBS) \
+	    --out $(BUILD)/ci/vinca_gpe_eco.function
 
 # The ECO starts from the released top's final database as make rebuilds
 # it, and times and streams with the released lane.
