@@ -246,3 +246,178 @@ floorplan-1 records both.
      - Section 7 of the Vinca-GPE Design Specification was rewritten for
        the adopted arrangement.
      - None
+
+3. Release 1.1 Review
+=====================
+
+Release 1.1 answers SLVERR to an AXI access at an unmapped offset
+(Vinca-GPE Interface Specification, sections 7.2 and 7.4). The RTL patch of
+the ECO adds an offset decode to gpe_cfg and two clk_cfg flip-flops,
+write_error and read_error. write_error is loaded when a write executes and
+read_error when a read address is taken, and they drive bit 1 of axi_bresp
+and axi_rresp. The patch was reviewed before layout against sections 2.1
+and 7.1 to 7.4 of that specification, by working the cases below through
+the patched RTL cycle by cycle.
+
+Every case was simulated at the top level (vinca_gpe with the bench's SRAM
+and clock gate models, driven on clk_cfg_out) with a scratch testbench that
+is not kept in the repository. Its 250 checks passed, and a monitor found
+no response that changed while its valid waited. The decode, the write_fire
+condition and the scan cases were also read in the RTL. The released
+bench's test=errors run was repeated on the patched sources. No case showed
+a wrong response, a lost write or a changed handshake. The findings concern
+the bench, scan and one reset rule of the specification, and each names
+the bench case that should cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RB1 Released bench rejects SLVERR
+     - test=errors writes and reads seven unmapped offsets (0x000C, 0x0040,
+       0x00FC, 0x0110, 0x0200, 0x8000 and 0xFFFC), and the bench's AXI
+       master fails every response other than OKAY. On the patched sources
+       the run ends with "BENCH FAIL test=errors: 14 failures", all of them
+       axi_response.
+     - Major
+     - A bench patch in the ECO expects SLVERR and read data 0 at these
+       offsets and OKAY at every mapped one, and keeps the check that the
+       unmapped writes change nothing.
+     - Bench run test=errors, cases slverr_decode_edges and
+       slverr_decode_low_bits
+   * - RB2 ECO flip-flops off the scan chains
+     - write_error and read_error are added to the routed top as plain
+       flip-flops. The offset decode in front of them cannot be tested by
+       scan, and axi_bresp[1] and axi_rresp[1] keep what shift left in
+       them. The floorplan check compares only scan flip-flops with the
+       chains, so it will not report the two, although section 9.1 of the
+       Vinca-GPE Design Specification puts every flip-flop other than a
+       synchronizer on a chain.
+     - Minor
+     - Place both as scan flip-flops and stitch them into chain 95
+       (clk_cfg, 167 of 500 flip-flops in run flow-place-2) beside the
+       gpe_cfg flip-flops, then repeat the chain trace and the scan shift
+       simulation of the top. If the ECO cannot take the two links, section 9.1 states the
+       exception and the test program masks axi_bresp[1] and axi_rresp[1].
+     - Floorplan check chains and scan shift simulation of the top, on
+       the ECO layout
+   * - RB3 Half-done write kept across a configuration reset
+     - The address of a write to 0x0044 is taken, rst_cfg_n is pulsed with
+       the core running, and the master, which was not reset, then sends
+       the data alone (0xCAFE0003). The slave takes and holds it, gives no
+       response, and pairs it with the next address (0x0104), so the data
+       of a write begun at an unmapped offset is written to LOAD_DATA_HI
+       with OKAY. This is the released behaviour, and the response follows
+       the address that the slave holds.
+     - Minor
+     - No RTL change. Section 9.3 of the Vinca-GPE Interface Specification
+       should state that a configuration reset drops every open access, so
+       the master must be reset with rst_cfg_n or restart the write with
+       both handshakes.
+     - Case slverr_cfg_reset_half_write
+   * - RB4 Response bits hold between responses
+     - After the response of an unmapped write is taken, axi_bresp stays 2
+       with axi_bvalid 0 until the next write executes, and axi_rresp
+       likewise until the next read address is taken.
+     - Minor
+     - None needed. A response is defined only with its valid, and the
+       reset value required by section 7.4 holds. Bench checks must sample
+       the response at its handshake.
+     - Cases slverr_write_held, slverr_read_held and
+       slverr_cfg_reset_pending_b
+
+The cases below were worked without a finding. Offsets are byte
+addresses, and a B or R latency of one cycle means the response came in
+the clk_cfg cycle after the later handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14
+
+   * - Case
+     - Outcome
+     - How worked
+   * - Write order, address first
+     - Data 2 and 7 cycles after the address. 0x0100 answered OKAY and was
+       written, 0x0040 and 0x00FC answered SLVERR and wrote nothing. B one
+       cycle after the data handshake.
+     - Simulated
+   * - Write order, data first
+     - Address 2 and 7 cycles after the data. 0x0104 and 0x0100 OKAY,
+       0x000C SLVERR, each following its own address. B one cycle after the
+       address handshake.
+     - Simulated
+   * - Write order, together
+     - 0x0108 OKAY, 0x0110 SLVERR, B in the next cycle. Writes to 0x0040,
+       0x0100 and 0x0044 back to back gave SLVERR, OKAY and SLVERR.
+     - Simulated
+   * - Unmapped write during a load
+     - A write to 0x0040 offered during a calibration load, held busy by
+       rst_core_n, saw axi_awready and axi_wready at 0 until the load
+       landed. The LOAD_CMD write answered OKAY, then the held write
+       SLVERR.
+     - Simulated
+   * - Unmapped write around a load's response
+     - The data of a write to 0x0110 was taken while axi_awready was still
+       0 after the LOAD_CMD response (load_done high), its address one
+       cycle later, and it answered SLVERR. An address to 0x0048 offered
+       between the LOAD_CMD address and data waited through a frame load
+       and answered SLVERR. No other write's data can be taken before a
+       LOAD_CMD write executes, because one write is open at a time.
+     - Simulated and read
+   * - First access after each reset
+     - After rst_cfg_n, axi_bresp and axi_rresp read 0, and a read of
+       0x000C then a write of 0x0100 answered SLVERR and OKAY. After
+       rst_core_n alone, 0x0040 and 0x0110 answered SLVERR and STATUS
+       OKAY.
+     - Simulated
+   * - Configuration reset alone, core running
+     - A waiting SLVERR write or read response was cleared, with its resp
+       at 0, by the third clk_cfg edge after the pin fell. A write with only
+       its address or only its data taken was dropped, and the whole write
+       restarted after the reset answered for its own address. A busy load
+       cut by the reset gave no response. A write completed before the
+       synchronized reset asserted kept its SLVERR.
+     - Simulated
+   * - DROP_COUNT range edges
+     - 0x001C, 0x0020 and 0x003C OKAY, 0x0040 SLVERR with read data 0. The
+       decode compares byte address bits [15:5] with 1 for the range.
+     - Simulated and read
+   * - Other offsets
+     - 0x000C, 0x0110, 0x00FC, 0xFFFC, 0x8020 and 0x0120 SLVERR with read
+       data 0, 0x010C OKAY, for reads and writes.
+     - Simulated
+   * - Address bits [1:0] nonzero
+     - 0x0003, 0x003F, 0x0101 and 0x0102 OKAY (0x0102 wrote LOAD_DATA_LO),
+       0x0041, 0x000E, 0x000D and 0x0112 SLVERR.
+     - Simulated
+   * - Writes that take no effect
+     - CTRL 1 with axi_wstrb 1110, LOAD_CMD 3, LOAD_CMD 0, LOAD_CMD 1 with
+       axi_wstrb 1110 and LOAD_CMD 0x101 with axi_wstrb 0010 answered OKAY
+       in the next cycle, with no clear and no load.
+     - Simulated
+   * - Mapped read-only and write-only registers
+     - Writes to ID, STATUS, GATE_COUNT and DROP_COUNT0 and DROP_COUNT7,
+       and reads of CTRL and LOAD_CMD, answered OKAY.
+     - Simulated
+   * - Reads back to back
+     - With axi_rready held 1 and axi_arvalid held, 0x0040, 0x0000 and
+       0x000C answered SLVERR with data 0, OKAY with 0x56475031, and
+       SLVERR.
+     - Simulated
+   * - Responses held by the master
+     - A read of 0x000C held 9 cycles by axi_rready 0 while axi_araddr
+       moved kept SLVERR and data 0. A write response of 0x00FC held 6
+       cycles by axi_bready 0, with a new address and data waiting, kept
+       SLVERR, and no handshake was taken until it was accepted.
+     - Simulated
+   * - write_fire and load_done
+     - write_error changes only when a write executes. No write executes
+       while a response waits or load_done is high, and the LOAD_CMD write
+       that starts a load clears the flag, so its delayed response is OKAY.
+     - Read and simulated
