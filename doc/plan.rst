@@ -599,6 +599,13 @@ each and the clk_wg chain 124, and the top's chains hold 405 or 406
 (clk_core) and 167 (clk_cfg), in run flow-place-2. The lane declares its
 own scan ports in its RTL.
 
+Release 1.1 adds two registers to the top's configuration unit by an ECO
+on the routed top: the response flags write_error and read_error. They are
+plain flip-flops and stand on no chain, so that the released chains,
+their stitch record and the scan shift check stay as released. Scan
+therefore does not test the offset decode ahead of them, and a tester must
+mask axi_bresp[1] and axi_rresp[1] after shift.
+
 9.2 Verification
 ----------------
 
