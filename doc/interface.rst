@@ -667,6 +667,13 @@ response.
 A configuration reset during a busy load ends the access without a
 response. The load lands whole or not at all. The core side goes on.
 
+A configuration reset drops a write of which only one handshake was taken,
+and every response that waits. A master that still offers the other
+handshake of the dropped write after the reset starts a new write with it,
+which then pairs with a handshake of the next write. The master must
+therefore be reset with rst_cfg_n, or offer both handshakes of a write
+again after the reset ends.
+
 A waveform reset of lane *i* drops pulses of that lane only. Which of the
 pulses accepted before the pin rose are delivered and which are dropped is
 free, but each is one or the other, and the drops are counted.
