@@ -49,23 +49,29 @@ early-top: synth-top
 # --------------------------------------------------------------------------
 
 # The lane is judged first, because each top's levels check reads the
-# lane's verdict on the same GDS and failed when both ran side by side. The
-# released top follows, then the release 1.1 ECO top. The project's own
-# checks follow on both tops even where a sign-off run fails, and the
-# target fails if any of them did. SIGNOFF_FLAGS passes --record or
-# --release to every run.
+# lane's verdict on the same GDS and failed when the lane and the top ran
+# side by side. The released top and the release 1.1 ECO top then run side
+# by side, each on half the cores, since neither reads the other. The
+# project's own checks follow on both tops even where a sign-off run
+# fails, and the target fails if any of them did. SIGNOFF_FLAGS passes
+# --record or --release to every run.
 SIGNOFF_LOGS  = $(BUILD)/signoff_logs
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS  = gpe_lane vinca_gpe vinca_gpe_eco
+TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+signoff_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 signoff: final-lane final-top eco-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	for config in $(SIGNOFF_RUNS); do \
-	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
-	        > $(SIGNOFF_LOGS)/$$config.log 2>&1 || status=1; \
-	    tail -n 30 $(SIGNOFF_LOGS)/$$config.log; \
-	done; \
+	$(call signoff_run,gpe_lane,$(THREADS)) || status=1; \
+	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log; \
+	{ $(call signoff_run,vinca_gpe,$(TOP_THREADS)); echo $$? > $(SIGNOFF_LOGS)/vinca_gpe.status; } & \
+	sleep 60; \
+	$(call signoff_run,vinca_gpe_eco,$(TOP_THREADS)) || status=1; \
+	wait; \
+	test "$$(cat $(SIGNOFF_LOGS)/vinca_gpe.status)" = 0 || status=1; \
+	tail -n 30 $(SIGNOFF_LOGS)/vinca_gpe.log $(SIGNOFF_LOGS)/vinca_gpe_eco.log; \
 	$(MAKE) -k own-checks own-checks-eco || status=1; \
 	exit $$status
 
