@@ -126,6 +126,12 @@ patch is applied before this one. On the four-state simulator the same
 copy passed ten runs with no mutant and failed ``test=errors`` with the
 same 14 ``axi_response`` failures. No top draw was run on the released RTL
 with the lane bench patch, so the top's coverage and mutant figures with
-this patch are not known. The patch was not tried on top of the response
-patch, which was not on main when this record was written. The arguments
-of the survivor document are not formal proofs.
+this patch are not known. The arguments of the survivor document are not
+formal proofs.
+
+The response patch reached main (d192565) after these runs. The three
+patches (RTL, responses, lane bench) apply in name order with
+``eco/apply.py``, and on the four-state simulator, with the mutated lane
+of ``lane_mutants_0``, the eleven runs and ``test=responses`` passed with
+no mutant, mutant 15 failed ``test=backpressure`` and mutant 92 failed
+``test=reset_wg``. The sign-off command's draws were not run on that copy.
