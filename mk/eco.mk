@@ -20,7 +20,7 @@ ifeq ($(ECO_LEVEL),)
 
 ECO_STAGES = synth cone patch repair fill final
 
-.PHONY: eco-src eco-function eco-image $(addprefix eco-,$(ECO_STAGES))
+.PHONY: eco-src eco-function lane-draw-eco eco-image $(addprefix eco-,$(ECO_STAGES))
 
 eco-src:
 	@python3 eco/apply.py --out $(ECO_SRC) --patches $(ECO_PATCHES) \
@@ -33,6 +33,15 @@ ECO_BENCH_JOBS ?= 4
 eco-function: eco-src
 	signoff run signoff/vinca_gpe_eco.toml --only lock,design,bench -j $(ECO_BENCH_JOBS) \
 	    --out $(BUILD)/ci/vinca_gpe_eco.function
+
+# The lane's own mutant draw on the release 1.1 bench: the lane's
+# configuration with the patched copy's lane description, written to the
+# build folder. The lane's sign-off keeps the released bench.
+lane-draw-eco: eco-src
+	sed 's#^design *= .*#design  = "$(ECO_DIR)/gpe_lane.json"#' signoff/gpe_lane.toml \
+	    > $(ECO_DIR)/gpe_lane_eco.toml
+	signoff run $(ECO_DIR)/gpe_lane_eco.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(BUILD)/checks/lane_draw_eco
 
 # The ECO starts from the released top's final database as make rebuilds
 # it, and times and streams with the released lane.
