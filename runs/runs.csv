@@ -71,3 +71,4 @@ flat-timing-6,vinca_gpe,flat,ccbe49d,37.3,0.0,10.0,,,,,,runs/signoff-5.rst
 trunk-report-2,vinca_gpe,checks,ccbe49d,,,,,,,,,runs/signoff-5.rst
 handoff-2,both,handoff,12fc816,,,,,,,,,runs/handoff-2.rst
 release-1.0,both,release,51193c4,54.3,0.0,15.0,,0,,,,runs/release-1.0.rst
+eco-bench-1,vinca_gpe,bench,d192565,,,,,,,,,runs/eco-bench-1.rst
