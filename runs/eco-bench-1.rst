@@ -145,8 +145,7 @@ and were not run through the sign-off command.
 
 No disagreement between the RTL patch and sections 7.2 and 7.4 was seen.
 The RTL patch was read only after the tests were written, when a
-two-state run failed, to
-place that failure in the bench.
+two-state run failed, to place that failure in the bench.
 
 5 Not checked
 =============
