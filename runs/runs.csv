@@ -75,3 +75,4 @@ power-sources-1,vinca_gpe,checks,6ce6a27,,,,,,,,,runs/power-sources-1.rst
 lane-mutants-0,gpe_lane,mutants,5b2245d,,,,,,,,,runs/lane-mutants-1.rst
 lane-mutants-1,gpe_lane,mutants,14bc384,,,,,,,,,runs/lane-mutants-1.rst
 top-eco-mutants-1,vinca_gpe,function,14bc384,,,,,,,,,runs/lane-mutants-1.rst
+eco-bench-1,vinca_gpe,bench,d192565,,,,,,,,,runs/eco-bench-1.rst
