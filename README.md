@@ -130,6 +130,22 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   HOLD. Under the specified minimum reset lengths the handshake is always
   there first, so no port-level behaviour can show it (mutants-2). The
   coverage holes in `lane_ctrl`'s restart state follow from it.
+- The lane's own mutant draw (the top bench with the mutants in
+  `gpe_lane`) leaves seven survivors on the released bench, 28 of 30 over
+  all modules and 15 of 20 in control logic. The release 1.1 bench
+  (`eco/40-bench-lane.patch`) catches two of them, a start-time bit 46 in a
+  deep queue entry and a waveform reset handshake that resumes too early,
+  which gives 29 of 30 and 16 of 20 (lane-mutants-1, `make lane-draw-eco`).
+  Five survive with a written argument each in
+  `tests/mutants/lane_survivors.rst`: an empty queue entry's body bit 51,
+  the HALT match in `lane_ctrl`, the `seen` flag under a reset shorter than
+  the minimum, the reset of `carry_duration` and the HOLD term of
+  `write_clear`. The arguments are readings of the RTL backed by
+  simulation, not proofs. The lane's sign-off keeps the released bench.
+- The release 1.1 response flags `write_error` and `read_error` were added
+  by ECO as plain flip-flops on no scan chain, so scan does not test the
+  offset decode ahead of them and a tester must mask `axi_bresp[1]` and
+  `axi_rresp[1]` after shift (design specification, section 9.1).
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
@@ -146,10 +162,12 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
+| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, lock, design and bench of the release 1.1 ECO top on the patched copy (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks (6,806 s at `THREADS=10` in signoff-5); `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
-| `make handoff` | the hand-off views of both levels and the trunk report in `build/handoff`, with a manifest of sizes and SHA-256 |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO included, the sign-off command on the lane and then on the released top and the ECO top side by side, then the project's own checks on both tops; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
+| `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
+| `make handoff` | the hand-off files and views of the lane, the released top and the ECO top, and the trunk report, in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
 | `make power-sources`, `make power-sources-check` | copies the supply points that the top's pdn stage writes to `signoff/vinca_gpe.power.toml`, and fails while the two differ or either differs from the stage's bump plan |
 | `make check-faults` | plants a bad input for each own check and expects it to fail |
@@ -163,7 +181,8 @@ build/ is a scratch folder and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
+| `eco/` | the release 1.1 change as patches to the released RTL, testbench and design description, and the script that applies them to a copy |
 | `tb/`, `tests/` | testbench, SRAM and clock gate models, test vectors, mutant patches, fault plants |
 | `model/` | reference model, vector generator, protocol models |
 | `constraints/` | SDC by level and mode |
