@@ -116,12 +116,34 @@ counted as cells by the check.
 The table below sets the released top's worst slack (release-1.0) against
 the ECO top's, per mode and corner, in ps.
 
-TIMING_TABLE
+=====  ======  ======  ==============  =============
+Mode   Corner  Check   Release 1.0     ECO top
+=====  ======  ======  ==============  =============
+func   SS      setup   +54.3           +54.1
+func   SS      hold    +40.3           +40.3
+func   TT      setup   +232.0          +231.9
+func   TT      hold    +23.3           +23.3
+func   FF      setup   +327.3          +327.8
+func   FF      hold    +15.0           +15.0
+shift  SS      setup   +394.8          +394.7
+shift  SS      hold    +40.3           +40.3
+shift  TT      setup   +565.9          +565.9
+shift  TT      hold    +23.3           +23.3
+shift  FF      setup   +659.3          +659.8
+shift  FF      hold    +15.0           +15.0
+=====  ======  ======  ==============  =============
+
+The worst setup path at SS is still the one from ``gate_valid`` into the
+ingress skid buffer's tail entry (+54.1 ps). The 0.2 ps between the two
+runs were not traced. The new paths kept 590 ps of setup in the layout
+session.
 
 5 Runs
 ======
 
-eco-signoff-1 is a whole sign-off run of the ECO configuration at commit
+Both runs below ran in the working build, beside the locked limits, with
+the released lane's verdict of release-1.0 (byte-identical lane GDS) for
+the levels check. eco-signoff-1 is a whole sign-off run of the ECO configuration at commit
 e62ab50, with the released bench on the patched RTL (the bench patch had
 not landed). It passed 26 checks, frozen, structure, equivalence, rtl,
 slack, drc, lvs, power, ir, levels and goals among them. The bench failed
@@ -135,7 +157,28 @@ the ECO top yet. Its figures::
     setup_slack_ns=0.054143 hold_slack_ns=0.014972 timed_endpoints=34348 exceptions=6
     excepted_endpoints=44 max_delays_ns=1
 
-RECORD_RUN
+eco-signoff-2 is a whole sign-off run with ``--record`` at commit 0ffdec5,
+with the response bench patch (``eco/20-bench-responses.patch``) on the
+patched RTL. It passed 29 checks, bench (23 of 23 items), coverage and
+mutants among them, and wrote the ECO top's 14 main figures to
+``runs/signoff.csv``, which the later runs compare with. It failed gatesim
+in one run::
+
+    fail synth/test=responses: fails from seed1, seed2, seed3, ones: BENCH FAIL
+      test=responses: 13 failures, after: CHECK axi_one_read failed at 3983000 ps:
+      read of 0x0000 taken while another is open
+
+On the synthesized netlist, whose clk_cfg registers hang directly on the
+clock gate's output, the two-state simulator let the slave see rready fall
+at the very edge that took the read data, so that the slave kept the data
+while the bench had counted it taken. The final netlist, with its clock
+tree, and the RTL passed. The bench now moves bready and rready 50 ps
+after the edge, as it already did for addresses and data (commit 7a984d7).
+
+A function run of the three patches at 93b5e5d (lock, design, bench,
+coverage and mutants, before that bench fix) passed: lines 97.78%,
+branches 95.39%, mutants 30 of 30 over all modules and 18 of 20 in control
+logic, with the two survivors of release 1.0 (103 and 104).
 
 6 Own checks
 ============

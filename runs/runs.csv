@@ -76,3 +76,6 @@ lane-mutants-0,gpe_lane,mutants,5b2245d,,,,,,,,,runs/lane-mutants-1.rst
 lane-mutants-1,gpe_lane,mutants,14bc384,,,,,,,,,runs/lane-mutants-1.rst
 top-eco-mutants-1,vinca_gpe,function,14bc384,,,,,,,,,runs/lane-mutants-1.rst
 eco-bench-1,vinca_gpe,bench,d192565,,,,,,,,,runs/eco-bench-1.rst
+eco-1,vinca_gpe_eco,final,8238ba3,53.0,0.0,15.2,,0,,,,runs/eco-1.rst
+eco-signoff-1,vinca_gpe_eco,signoff,e62ab50,54.1,0.0,15.0,,0,,,,runs/eco-1.rst
+eco-signoff-2,vinca_gpe_eco,signoff,0ffdec5,54.1,0.0,15.0,,0,,,,runs/eco-1.rst

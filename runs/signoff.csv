@@ -27,3 +27,17 @@ vinca_gpe,setup_slack_ns,0.054264
 vinca_gpe,synth_cells,21756
 vinca_gpe,timed_endpoints,34340
 vinca_gpe,wire_length_um,325661
+vinca_gpe_eco,bench_gate_rate_mgps,900.1
+vinca_gpe_eco,cell_area_um2,4741.71
+vinca_gpe_eco,core_area_um2,61033
+vinca_gpe_eco,die_area_um2,61600.5
+vinca_gpe_eco,excepted_endpoints,44
+vinca_gpe_eco,exceptions,6
+vinca_gpe_eco,hold_slack_ns,0.014972
+vinca_gpe_eco,max_delays_ns,1
+vinca_gpe_eco,period_ns,1.111
+vinca_gpe_eco,power_mw,64.8512
+vinca_gpe_eco,setup_slack_ns,0.054143
+vinca_gpe_eco,synth_cells,21842
+vinca_gpe_eco,timed_endpoints,34348
+vinca_gpe_eco,wire_length_um,326422
