@@ -174,6 +174,10 @@ at the very edge that took the read data, so that the slave kept the data
 while the bench had counted it taken. The final netlist, with its clock
 tree, and the RTL passed. The bench now moves bready and rready 50 ps
 after the edge, as it already did for addresses and data (commit 7a984d7).
+A bench and gatesim run of the ECO configuration with that fix
+(eco-fixcheck, in a second working tree at 7a984d7's patches) passed the
+bench (23 of 23 items) and gatesim (24 of 24 items, both netlists, every
+run from three random starts and from all ones).
 
 A function run of the three patches at 93b5e5d (lock, design, bench,
 coverage and mutants, before that bench fix) passed: lines 97.78%,
@@ -190,6 +194,11 @@ scan shift through all 96 chains of the final netlist (pass, 40,142
 cells), equivalence of the ECO's synthesized and final netlists with the
 patched RTL (both equivalent) and the trunk report (57 met). Flat timing
 needs a sign-off run's extracted netlist and ran in the release run.
+
+The final layout is pictured in ``runs/images/vinca_gpe_eco-1.png``
+(``make eco-image``). At this scale it cannot be told from the released
+top, since the cone's 71 cells lie among the configuration logic at the
+north edge (x 7 to 79 um, y 158 to 175 um).
 
 7 Not done
 ==========

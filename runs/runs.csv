@@ -79,3 +79,4 @@ eco-bench-1,vinca_gpe,bench,d192565,,,,,,,,,runs/eco-bench-1.rst
 eco-1,vinca_gpe_eco,final,8238ba3,53.0,0.0,15.2,,0,,,,runs/eco-1.rst
 eco-signoff-1,vinca_gpe_eco,signoff,e62ab50,54.1,0.0,15.0,,0,,,,runs/eco-1.rst
 eco-signoff-2,vinca_gpe_eco,signoff,0ffdec5,54.1,0.0,15.0,,0,,,,runs/eco-1.rst
+eco-fixcheck,vinca_gpe_eco,function,7a984d7,,,,,,,,,runs/eco-1.rst
