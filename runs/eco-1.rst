@@ -200,6 +200,17 @@ The final layout is pictured in ``runs/images/vinca_gpe_eco-1.png``
 top, since the cone's 71 cells lie among the configuration logic at the
 north edge (x 7 to 79 um, y 158 to 175 um).
 
+``make eco-src`` was seen to fail on a planted copy of the RTL patch whose
+first hunk's context no longer matched the released file (``Hunk #1
+FAILED at 68``, exit 1), so that a patch that does not apply stops CI.
+
+CI (``.ci/run`` on a clean clone of 93a71d5 with an empty HOME, run
+ci-1.1) passed all 13 items in 1,524 s, among them the new item
+``eco-function`` (1,521 s), while two sign-off runs shared the machine.
+``make handoff`` in a second working tree at 7a51b3e (run
+handoff-3) collected 67 files for the lane, the released top and the ECO
+top, and failed only on the released top's known view check miss.
+
 7 Not done
 ==========
 

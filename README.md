@@ -12,52 +12,81 @@ lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 250.182 x 21.6 um).
 
 ![Routed top level](runs/images/vinca_gpe_flow-route-4.png)
 
+The release 1.1 ECO top is pictured in `runs/images/vinca_gpe_eco-1.png`.
+
 ## Status
 
-Both levels are **signed off**. One `make signoff` run on a clean clone of
-commit ccbe49d, beside the locked limits so that the lock check was
-judged, built both levels from RTL to GDS and ended in SIGNOFF PASS for the
-lane (27 passed) and for the top (29 passed, levels and goals included),
-with every one of the project's own checks passing (record signoff-5).
-Figures come from signoff-5 unless a row names another run.
+**Release 1.0** is signed off: both levels reached SIGNOFF PASS in one
+`make signoff` on a clean clone of ccbe49d (signoff-5) and in the
+`--release` runs (lane 28 passed at 15d02c7, top 30 passed at 51193c4,
+record release-1.0, tag v1.0 on 9ec33b3). Its layouts are rebuilt
+byte-identical by make at every later commit, the latest check at ca1b7bc.
 
-**Release 1.0** is cut on these layouts. On a second clean clone beside
-the locked limits, which rebuilt byte-identical GDS and DEF files, the
-sign-off command's `--release` runs ended in SIGNOFF PASS for the lane
-(28 passed, commit 15d02c7) and for the top (30 passed, commit 51193c4),
-with the record check comparing every main figure with `runs/signoff.csv`
-(record release-1.0). The release commit is 9ec33b3, which adds that
-record. Two later commits restructure code with unchanged results: flat
-timing and the clock pairing check share one loader of the flat top
-(91d6932; same figures on the release layouts), and the floorplan script
-sizes the outline in one branch per frame placement (4f1891e; a rebuild
-gives the same final DEF and GDS files). The hand-off
-views of the release build are listed with their sizes and SHA-256 in
-`runs/handoff-2-manifest.tsv`.
+**Release 1.1** (below) is not signed off yet. The ECO top has passed every
+sign-off check in working runs except one gate simulation run, whose bench
+race was then mended and passed alone (eco-1). The release run, one
+`make signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of
+ca1b7bc beside the locked limits, is in progress, and its verdicts will be
+recorded in runs/release-1.1.rst.
 
 | Item | State |
 |---|---|
-| RTL | frozen at commit fbf366a |
-| Lane: whole sign-off run | SIGNOFF PASS, 27 passed, lock judged (signoff-5) |
-| Top: whole sign-off run | SIGNOFF PASS, 29 passed, lock judged (signoff-5) |
-| Release runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
-| Bench on RTL, gate simulation on synthesized and final netlists | pass at both levels (signoff-5) |
-| Coverage, top bench | lines 97.76%, branches 94.43% (signoff-5) |
-| Mutants, top bench | 30 of 30 over all modules, 18 of 20 in control logic (signoff-5) |
-| Flat timing across the levels (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
-| Trunk report (own check) | pass, 57 of 57 |
-| Equivalence, scan shift, floorplan, SLVT, four-state reset (own checks) | pass |
-| Hand-off views (`make handoff`) | built, manifest in `runs/handoff-2-manifest.tsv`; open: the view check reads the top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
+| RTL | release 1.0 frozen at commit fbf366a; release 1.1 is the patch `eco/10-rtl-slverr.patch` |
+| Lane / top, whole sign-off run | SIGNOFF PASS, 27 / 29 passed, lock judged (signoff-5) |
+| Release 1.0 runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
+| ECO top, whole sign-off run | 29 passed, gatesim failed in `test=responses` on the synthesized netlist only (eco-signoff-2, with `--record`) |
+| ECO top, bench and gatesim with the mended bench | pass, 23 and 24 items (eco-fixcheck) |
+| ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314) (eco-signoff-1) |
+| ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, as released within 0.2 ps (eco-signoff-2) |
+| Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic (eco-1) |
+| Own checks on the ECO top | floorplan, SLVT, four-state reset, scan shift, equivalence and trunk report pass in the working build (eco-1); flat timing runs in the release run |
+| Bench on RTL, gate simulation, release 1.0 | pass at both levels (signoff-5) |
+| Flat timing across the levels, release 1.0 (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
+| Trunk report (own check) | pass, 57 of 57, released and ECO top |
+| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (67 files in a working build); open: the view check reads the released top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
-| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass in 1,352 s at commit 3615a1d beside a sign-off run (1,042 s in ci-time-1); not repeated after the two restructuring commits or since the supply points check joined the set |
+| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,524 s at commit 93a71d5, beside two sign-off runs (ci-1.1) |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
-each with its figure and cause, stand in `signoff/pending`, which holds only the view check's miss, under a key of
-the project's own that the sign-off command does not judge.
-`runs/signoff.csv` holds the main figures of each level, written by the
-`--record` run of signoff-5, against which the record check compares every
-later run.
+each with its figure and cause, stand in `signoff/pending`, which holds
+only the view check's miss, under a key of the project's own that the
+sign-off command does not judge. `runs/signoff.csv` holds the main figures
+of each level, written by the `--record` runs of signoff-5 and
+eco-signoff-2, against which the record check compares every later run.
+
+## Release 1.1
+
+Release 1.1 changes one behaviour of release 1.0: an AXI access to an
+unmapped offset answers SLVERR (2) on `axi_bresp` or `axi_rresp`, with read
+data 0, no write effect and the handshake timing of a mapped access
+(interface specification, section 7.4). Release 1.0 answers OKAY to every
+access. The lane, the ports and every other behaviour are those of release
+1.0.
+
+The change is made as an ECO on the released top. `rtl/`, `tb/`, `model/`
+and `tests/` stay as released, so `make final-top` still rebuilds the
+release 1.0 database, and the change stands as patches in `eco/` that
+`make eco-src` applies in name order to a copy in `build/eco/src`:
+
+| Patch | Change |
+|---|---|
+| `eco/10-rtl-slverr.patch` | the configuration unit's two response flags and the offset decode |
+| `eco/20-bench-responses.patch` | a response check on every access and the new run `test=responses`, which fails on the released RTL (351 failures, eco-bench-1) |
+| `eco/40-bench-lane.patch` | stronger stimulus in `test=backpressure` and `test=reset_wg`, which catches two lane mutants |
+
+`make eco-final` resynthesizes the patched copy, copies the fan-in cones of
+the two new registers (71 cells) into the released top's final database,
+removes the two tie cells that held the response bits, places only the new
+cells with every released cell locked, routes the touched nets, repairs
+hold on the new nets alone, and fills and extracts (eco-1).
+`signoff/vinca_gpe_eco.toml` judges the result with the top's limits, a
+frozen table that keeps ports, pins, pin order, outline, placement and
+clock tree of the release 1.0 final layout, and the ECO's own targets.
+
+ECO figures against its own targets are in the status table (eco-1). The
+ECO top's hand-off files and views are collected by `make handoff` into
+`build/handoff/vinca_gpe_eco`.
 
 ## Targets against measured results
 
