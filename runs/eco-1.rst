@@ -207,6 +207,8 @@ FAILED at 68``, exit 1), so that a patch that does not apply stops CI.
 CI (``.ci/run`` on a clean clone of 93a71d5 with an empty HOME, run
 ci-1.1) passed all 13 items in 1,524 s, among them the new item
 ``eco-function`` (1,521 s), while two sign-off runs shared the machine.
+A second CI run on a clean clone of b18cde7 (ci-1.1-2), with the mended
+bench, passed all 13 items in 1,476 s beside the release run.
 ``make handoff`` in a second working tree at 7a51b3e (run
 handoff-3) collected 67 files for the lane, the released top and the ECO
 top, and failed only on the released top's known view check miss.

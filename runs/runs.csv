@@ -82,3 +82,4 @@ eco-signoff-2,vinca_gpe_eco,signoff,0ffdec5,54.1,0.0,15.0,,0,,,,runs/eco-1.rst
 eco-fixcheck,vinca_gpe_eco,function,7a984d7,,,,,,,,,runs/eco-1.rst
 ci-1.1,both,ci,93a71d5,,,,,,,,,runs/eco-1.rst
 handoff-3,both,handoff,7a51b3e,,,,,,,,,runs/eco-1.rst
+ci-1.1-2,both,ci,b18cde7,,,,,,,,,runs/eco-1.rst

@@ -46,7 +46,7 @@ recorded in runs/release-1.1.rst.
 | Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (67 files in a working build); open: the view check reads the released top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,524 s at commit 93a71d5, beside two sign-off runs (ci-1.1) |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); the ECO item takes as long as the top's function item, side by side with it |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds
