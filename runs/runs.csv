@@ -83,3 +83,5 @@ eco-fixcheck,vinca_gpe_eco,function,7a984d7,,,,,,,,,runs/eco-1.rst
 ci-1.1,both,ci,93a71d5,,,,,,,,,runs/eco-1.rst
 handoff-3,both,handoff,7a51b3e,,,,,,,,,runs/eco-1.rst
 ci-1.1-2,both,ci,b18cde7,,,,,,,,,runs/eco-1.rst
+release-1.1,all,release,ca1b7bc,54.1,0.0,15.0,,0,,,,runs/release-1.1.rst
+handoff-4,all,handoff,ca1b7bc,,,,,,,,,runs/release-1.1.rst

@@ -22,28 +22,33 @@ The release 1.1 ECO top is pictured in `runs/images/vinca_gpe_eco-1.png`.
 record release-1.0, tag v1.0 on 9ec33b3). Its layouts are rebuilt
 byte-identical by make at every later commit, the latest check at ca1b7bc.
 
-**Release 1.1** (below) is not signed off yet. The ECO top has passed every
-sign-off check in working runs except one gate simulation run, whose bench
-race was then mended and passed alone (eco-1). The release run, one
-`make signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of
-ca1b7bc beside the locked limits, is in progress, and its verdicts will be
-recorded in runs/release-1.1.rst.
+**Release 1.1** (below) is **signed off**. One `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` on a clean clone of commit ca1b7bc beside the
+locked limits, with an empty HOME, rebuilt the lane, the released top and
+the ECO top (byte-identical to the working build, and for the lane and
+the released top to release 1.0), and ended with exit 0 in 8,192 s: SIGNOFF
+PASS for the lane (28 passed), the released top (30 passed) and the ECO
+top (31 passed, frozen layout and its own targets included), all with the
+release bars and the record compared, and every own check passing on both
+tops (record release-1.1). The release commit is the one that adds that
+record, tagged v1.1. Figures in the table come from release-1.1 unless a
+row names another run.
 
 | Item | State |
 |---|---|
 | RTL | release 1.0 frozen at commit fbf366a; release 1.1 is the patch `eco/10-rtl-slverr.patch` |
 | Lane / top, whole sign-off run | SIGNOFF PASS, 27 / 29 passed, lock judged (signoff-5) |
 | Release 1.0 runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
-| ECO top, whole sign-off run | 29 passed, gatesim failed in `test=responses` on the synthesized netlist only (eco-signoff-2, with `--record`) |
-| ECO top, bench and gatesim with the mended bench | pass, 23 and 24 items (eco-fixcheck) |
-| ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314) (eco-signoff-1) |
-| ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, as released within 0.2 ps (eco-signoff-2) |
-| Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic (eco-1) |
-| Own checks on the ECO top | floorplan, SLVT, four-state reset, scan shift, equivalence and trunk report pass in the working build (eco-1); flat timing runs in the release run |
+| Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
+| ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
+| ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, within 0.2 ps of release 1.0 |
+| Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic |
+| Own checks on the ECO top | flat timing (+37.2 / +10.0 ps), trunk report (57 met), scan shift, four-state reset, floorplan, SLVT and equivalence pass |
+| ECO hand-off | 67 files of the lane, the released top and the ECO top, manifest in `runs/handoff-4-manifest.tsv` |
 | Bench on RTL, gate simulation, release 1.0 | pass at both levels (signoff-5) |
 | Flat timing across the levels, release 1.0 (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
 | Trunk report (own check) | pass, 57 of 57, released and ECO top |
-| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (67 files in a working build); open: the view check reads the released top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2, listed in `signoff/pending`) |
+| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (handoff-4); open: the view check reads the released top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2 and handoff-4, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
 | CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); the ECO item takes as long as the top's function item, side by side with it |
@@ -84,7 +89,9 @@ hold on the new nets alone, and fills and extracts (eco-1).
 frozen table that keeps ports, pins, pin order, outline, placement and
 clock tree of the release 1.0 final layout, and the ECO's own targets.
 
-ECO figures against its own targets are in the status table (eco-1). The
+Between ca1b7bc, where the release run was made, and the release commit
+only records, documents and the README changed. ECO figures against its
+own targets are in the status table (release-1.1, eco-1). The
 ECO top's hand-off files and views are collected by `make handoff` into
 `build/handoff/vinca_gpe_eco`.
 
@@ -175,6 +182,11 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   by ECO as plain flip-flops on no scan chain, so scan does not test the
   offset decode ahead of them and a tester must mask `axi_bresp[1]` and
   `axi_rresp[1]` after shift (design specification, section 9.1).
+- CI takes about 25 minutes (1,476 s in ci-1.1-2, beside the release
+  run), over its 20-minute aim, because the ECO's bench item builds the
+  testbench again beside the top's function item. `make signoff` runs the
+  two top sign-off runs side by side after the lane, to fit the release
+  run into 8,192 s.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
