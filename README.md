@@ -30,7 +30,7 @@ the released top to release 1.0), and ended with exit 0 in 8,192 s: SIGNOFF
 PASS for the lane (28 passed), the released top (30 passed) and the ECO
 top (31 passed, frozen layout and its own targets included), all with the
 release bars and the record compared, and every own check passing on both
-tops (record release-1.1). The release commit is the one that adds that
+tops (record release-1.1). The release commit is 5cd1a1c, which adds that
 record, tagged v1.1. Figures in the table come from release-1.1 unless a
 row names another run.
 
