@@ -455,8 +455,10 @@ estimate_parasitics -placement
 
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # root net of its gate's register tree, and is padded to the registers'
-# latency with the rest. Hung on a leaf net, a frame SRAM's two 25 fF clock
-# pins made it 25 to 50 ps late and slowed that leaf's registers.
+# latency with the rest, less CLOCK_SRAM_LEAD if set. Hung on a leaf net, a
+# frame SRAM's two 25 fF clock pins made it 25 to 50 ps late and slowed
+# that leaf's registers.
+set sram_lead [expr {[info exists ::env(CLOCK_SRAM_LEAD)] ? $::env(CLOCK_SRAM_LEAD) : 0.0}]
 set sram_groups {}
 foreach gate [array names sram_group] {
     set gate_inst [$block findInst $gate]
@@ -483,7 +485,8 @@ foreach gate [array names sram_group] {
         foreach iterm $sram_pins($sram) {
             $iterm connect [[$buffer findITerm Y] getNet]
         }
-        lappend sram_groups [list sram_$label [$buffer findITerm A] $sram_pins($sram) 0.0 $buffer]
+        lappend sram_groups [list sram_$label [$buffer findITerm A] $sram_pins($sram) \
+                                 $sram_lead $buffer]
     }
 }
 detailed_placement
@@ -540,14 +543,52 @@ foreach pass {1 2} {
     }
 }
 
+# Whole pads leave a group up to half a pad off the target. Where
+# CLOCK_BALANCE_TOLERANCE is set, each group's pads and driver are then
+# resized until its mean is within it, lane pins first, because their
+# pads also delay the lane branch's top registers.
+set ::balance_drivers {}
+if {[info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
+    proc balance_error {sinks offset target} {
+        expr {[mean_arrival $sinks] + $offset - $target}
+    }
+    set ordered_groups [concat [lsearch -all -inline -regexp -index 0 $groups {_pin$}] \
+                            [lsearch -all -inline -not -regexp -index 0 $groups {_(pin|free)$}]]
+    foreach group $ordered_groups {
+        lassign $group name head sinks offset driver
+        # A firm driver that grows would overlap its neighbours, so it is
+        # legalized with the pads and made firm again at the end.
+        $driver setPlacementStatus PLACED
+        lappend ::balance_drivers $driver
+        set cells [list $driver]
+        foreach inst [$block getInsts] {
+            if {[string match clk_pad_${name}_* [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+        set before [balance_error $sinks $offset $target]
+        set swaps [trim_clock $cells $::env(CLOCK_TRIM_CELLS) \
+                       [list balance_error $sinks $offset $target] \
+                       $::env(CLOCK_BALANCE_TOLERANCE)]
+        puts [format "clock_top: %s trimmed from %+.1f to %+.1f ps by %d swaps" $name \
+                  $before [balance_error $sinks $offset $target] [llength $swaps]]
+    }
+}
+
 # A lane's two pins part at the root, so links between its free and gated
 # registers see their whole difference. The earlier of the two is padded
 # to the later with whole pads, and the pads and driver of the free pin
 # are then resized to trim what is left. The free registers are aimed a
 # few ps late, because at FF the gated branch keeps more of its delay.
-proc pair_error {pin_sinks pin_offset free_sinks free_offset} {
+proc pair_error {pin_sinks pin_offset free_sinks free_offset bias} {
     expr {[mean_arrival $free_sinks] + $free_offset - [mean_arrival $pin_sinks] - $pin_offset
-          - $::env(CLOCK_FREE_BIAS)}
+          - $bias}
+}
+
+# CLOCK_FREE_BIAS holds one aim for all lanes, or one for each lane in order.
+proc free_bias {number} {
+    set biases $::env(CLOCK_FREE_BIAS)
+    expr {[llength $biases] > 1 ? [lindex $biases $number] : $biases}
 }
 
 # Pads on the free spine change the load of its other taps, and the pads
@@ -565,7 +606,8 @@ foreach pass {1 2 3} {
             pin_offset pin_buffer
         lassign [lsearch -inline -index 0 $groups lane${number}_free] - free_head free_sinks \
             free_offset free_buffer
-        set measure [list pair_error $pin_sinks $pin_offset $free_sinks $free_offset]
+        set measure [list pair_error $pin_sinks $pin_offset $free_sinks $free_offset \
+                         [free_bias $number]]
         set pair_measure($number) $measure
 
         set error [{*}$measure]
@@ -623,6 +665,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+foreach inst $::balance_drivers {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 foreach inst $::trunk_cells {
     set_dont_touch [get_cells [$inst getName]]

@@ -13,6 +13,7 @@ lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 # Extracted timing
 # --------------------------------------------------------------------------
 
+set_via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 set setup_before [sta::worst_slack -max]
@@ -47,7 +48,7 @@ if {$setup_before < $::env(ECO_SETUP_TARGET) || $hold_before < $::env(ECO_HOLD_T
     global_route -start_incremental
     repair_limits
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
 
     # The router keeps every wire whose pins stayed where they were, so the

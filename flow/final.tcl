@@ -26,6 +26,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # ASAP7 has one set of extraction rules, so every corner's file holds the
 # same parasitics. Each corner reads its own, as sign-off does.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(CORNERS) {

@@ -86,6 +86,57 @@ proc repair_limits {} {
     set_case_analysis 0 $scan_enable
 }
 
+# The technology LEF gives the cut layers no resistance, so extraction
+# leaves vias out, while sign-off extracts with the platform's via values
+# and read short hold links up to 8 ps worse. Where EXTRACT_VIA_RESISTANCE
+# is set, the cut layers take the values of the platform's RC script.
+proc set_via_resistance {} {
+    if {![info exists ::env(EXTRACT_VIA_RESISTANCE)]} {
+        return
+    }
+    set tech [ord::get_db_tech]
+    set script [open $::env(RC_TCL)]
+    set count 0
+    while {[gets $script line] >= 0} {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+            [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+            incr count
+        }
+    }
+    close $script
+    if {$count == 0} {
+        error "set_via_resistance: no via resistance in $::env(RC_TCL)"
+    }
+}
+
+# Hold repair, with every cell that it inserts listed in the stage's
+# hold_cells file, whatever its name or master. HOLD_CELLS, if set, names
+# delay cells that only hold repair may take.
+if {[info exists ::env(STAGE_OUT)]} {
+    file delete $::env(STAGE_OUT).hold_cells
+}
+proc repair_hold {args} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    if {[info exists ::env(HOLD_CELLS)]} {
+        unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    }
+    repair_timing -hold {*}$args
+    if {[info exists ::env(HOLD_CELLS)]} {
+        set_dont_use $::env(PNR_DONT_USE)
+    }
+    set record [open $::env(STAGE_OUT).hold_cells a]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $record "[$inst getName]\t[[$inst getMaster] getName]"
+        }
+    }
+    close $record
+}
+
 # Blocks the rows between the easternmost block and the core's east edge,
 # if there are any, and returns the blockage or NULL.
 proc block_port_strip {} {

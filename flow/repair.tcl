@@ -29,7 +29,7 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+repair_hold -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement

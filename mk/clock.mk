@@ -14,13 +14,16 @@ ifeq ($(LEVEL),)
 # Level targets
 # --------------------------------------------------------------------------
 
-.PHONY: cts-lane cts-top
+.PHONY: cts-lane cts-top cts-rev2
 
 cts-lane:
 	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
 
 cts-top:
 	@$(CLOCK_MAKE) LEVEL=vinca_gpe cts
+
+cts-rev2: eco-src
+	@$(CLOCK_MAKE) LEVEL=vinca_gpe_rev2 cts
 
 else
 
@@ -34,13 +37,14 @@ endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
 
-OUT                 = $(BUILD)/$(DESIGN)
+OUT                 = $(BUILD)/$(LEVEL)
 export FLOW_DIR     = flow
 export PNR_HOOK_DIR = tools/hooks
 PNR                 = $(PNR_RUN) -threads $(PNR_THREADS)
 PYTHON              = python3
 STAMP               = $(PYTHON) flow/stamp.py
-SETTINGS            = mk/clock.mk flow/platform.mk flow/$(LEVEL).mk tools/tools.mk
+LEVEL_FILES         = $(filter-out flow/platform.mk,$(filter flow/%.mk,$(MAKEFILE_LIST)))
+SETTINGS            = mk/clock.mk flow/platform.mk $(LEVEL_FILES) tools/tools.mk
 LOAD_TCL            = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
 FLOW_MAKE           = $(MAKE) --no-print-directory -f mk/flow.mk BUILD=$(BUILD) LEVEL=$(LEVEL)
 
@@ -70,7 +74,7 @@ export CLOCK_TRIM_CELLS     = $(call clock_cells,2 3 4 4f 5 6f 8 10 12 12f 16f)
 # The routed top reads a lane's free registers about 3 ps earlier against
 # its gated ones than this stage's estimate, and 5 to 7 ps earlier at FF
 # than at SS. Aiming them 6 ps late centres both corners on zero.
-export CLOCK_FREE_BIAS      = 6
+export CLOCK_FREE_BIAS     ?= 6
 
 # --------------------------------------------------------------------------
 # Stage rule
@@ -153,10 +157,19 @@ $(LANE_CLOCK_STAMP): lane-clock
 TOP_CLOCK = MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib" \
             LANE_LATENCY=$(LANE_CLOCK)/clock_latency.tsv
 
+# Where SCAN_ORDER_STEP is set, the chains are then ordered again by the
+# tree's clock arrivals.
+ifneq ($(SCAN_ORDER_STEP),)
+SCAN_ORDER = STAGE_IN=$(OUT)/cts/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
+             CLOCK_TREE_BUILT=1 $(TOP_CLOCK) $(PNR) flow/scan_order.tcl &&
+SCAN_ORDER_INPUTS = flow/scan_order.tcl
+endif
+
 $(OUT)/cts/stamp: $(OUT)/place/stamp $(LANE_CLOCK_STAMP) FORCE
-	$(call clock_stage,$(CLOCK_INPUTS) flow/clock_top.tcl $(LANE_CLOCK_STAMP), \
+	$(call clock_stage,$(CLOCK_INPUTS) flow/clock_top.tcl $(SCAN_ORDER_INPUTS) $(LANE_CLOCK_STAMP), \
 	    STAGE_IN=$(OUT)/place/$(DESIGN).odb STAGE_OUT=$(OUT)/cts/$(DESIGN) \
 	    $(TOP_CLOCK) $(PNR) flow/clock_top.tcl && \
+	    $(SCAN_ORDER) \
 	    $(call clock_report,slow,MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib") && \
 	    $(call clock_report,fast,LIB_FILES="$(LIB_FILES_FAST)" \
 	        MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_fast.lib"))

@@ -20,13 +20,19 @@ TOP_STAGES  = synth floorplan pdn scan global-place place repair global-route \
               route eco fill final image
 
 .PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) \
-        ci-flow floorplan-check floorplan-check-top
+        $(addsuffix -rev2,$(TOP_STAGES)) ci-flow floorplan-check floorplan-check-top \
+        floorplan-check-rev2
 
 $(addsuffix -lane,$(LANE_STAGES)):
 	@$(FLOW_MAKE) LEVEL=gpe_lane $(@:-lane=)
 
 $(addsuffix -top,$(TOP_STAGES)):
 	@$(FLOW_MAKE) LEVEL=vinca_gpe $(@:-top=)
+
+# The release 1.2 top is laid out again from the release 1.1 sources, which
+# the ECO's patches write.
+$(addsuffix -rev2,$(TOP_STAGES)): eco-src
+	@$(FLOW_MAKE) LEVEL=vinca_gpe_rev2 $(@:-rev2=)
 
 ci-flow:
 	@$(FLOW_MAKE) LEVEL=gpe_lane ci
@@ -36,6 +42,9 @@ floorplan-check:
 
 floorplan-check-top:
 	@$(FLOW_MAKE) LEVEL=vinca_gpe check
+
+floorplan-check-rev2: place-rev2
+	@$(FLOW_MAKE) LEVEL=vinca_gpe_rev2 check
 
 else
 
@@ -49,7 +58,7 @@ endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
 
-OUT                  = $(BUILD)/$(DESIGN)
+OUT                  = $(BUILD)/$(LEVEL)
 export FLOW_DIR      = flow
 export PNR_HOOK_DIR  = tools/hooks
 STAMP                = python3 flow/stamp.py
@@ -57,7 +66,9 @@ PYTHON               = python3
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-SETTINGS    = mk/flow.mk flow/platform.mk flow/$(LEVEL).mk tools/tools.mk
+# A level's settings may include another level's.
+LEVEL_FILES = $(filter-out flow/platform.mk,$(filter flow/%.mk,$(MAKEFILE_LIST)))
+SETTINGS    = mk/flow.mk flow/platform.mk $(LEVEL_FILES) tools/tools.mk
 STAMP_TEXT  = "$(VT_LIST) | $(SDC_FILE) | $(PLATFORM_DIR) | $(LEVEL)"
 LOAD_TCL    = flow/load.tcl flow/save.tcl $(wildcard tools/hooks/*.tcl)
 PNR         = $(PNR_RUN) -threads $(PNR_THREADS)
@@ -250,11 +261,9 @@ $(OUT)/views/stamp: $(OUT)/place/stamp FORCE
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The clock tree stages have their own make include and targets.
-LEVEL_TARGET = $(if $(filter lane,$(FLOORPLAN_KIND)),lane,top)
-
+# The clock tree stages have their own make include.
 $(OUT)/cts/stamp: FORCE
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) LEVEL= cts-$(LEVEL_TARGET)
+	@$(MAKE) --no-print-directory -f mk/clock.mk BUILD=$(BUILD) LEVEL=$(LEVEL) cts
 
 # --------------------------------------------------------------------------
 # Repair, routing and ECO
