@@ -44,11 +44,10 @@ set tie_pin    [lindex $::env(TIE_LOW) 1]
 regexp {_(ASAP7_\w+)$} $tie_master -> primary
 set logic ASAP7_75t_R
 set group_rows [list \
-    [list flop SDFHx1_$primary flop SDFHx1_$primary tie $tie_master \
-          inv INVx1_$logic inv INVx1_$logic] \
+    [list flop SDFHx1_$primary flop SDFHx1_$primary tie $tie_master] \
     [list oa OA22x2_$logic ao AO22x1_$logic nand NAND2x1_$logic nand NAND2x1_$logic \
-          nand NAND2x1_$logic nor NOR2x1_$logic nor NOR2x1_$logic \
-          inv INVx1_$logic inv INVx1_$logic buf BUFx2_$logic]]
+          nor NOR2x1_$logic nor NOR2x1_$logic inv INVx1_$logic inv INVx1_$logic \
+          buf BUFx2_$logic]]
 
 set group_width 0
 foreach cells $group_rows {
