@@ -10,14 +10,15 @@ import sys
 
 from layout_files import Component, component_box, read_lef
 
-# Cells of every group, by master, with the least count of each kind
+# Cells of every group by master, as flow/spares.tcl places them
 KINDS = [
-    ("flop", ["SDFH*"], 1),
+    ("flop", ["SDFH*"], 2),
     ("nand2", ["NAND2x*"], 2),
     ("nor2", ["NOR2x*"], 2),
     ("inv", ["INVx*"], 2),
     ("buf", ["BUFx*"], 1),
-    ("ao22/oa22", ["AO22x*", "OA22x*"], 1),
+    ("ao22", ["AO22x*"], 1),
+    ("oa22", ["OA22x*"], 1),
     ("tielo", ["TIELO*"], 1),
 ]
 SPARE_NAME = re.compile(r"spare_([A-Za-z0-9]+)_([a-z]+)(\d+)")
