@@ -497,7 +497,90 @@ Resets                 The view holds the clock latency inside its check arcs,
 
 The shift budgets were not compared through the views.
 
-11. Known Weaknesses
+11. Spare Cells
+===============
+
+11.1 Groups
+-----------
+
+The release 1.2 top carries spare cells for changes made in metal alone.
+They stand in groups that the layout flow places after the scan swap,
+before any other cell is placed, and every point of the top's standard
+cell rows (the rows less the macros with their 2 um halos and the
+keep-out) lies within 30 um of a group's centre. The distance is
+Manhattan, the length a wire needs on layers of alternate direction. Such
+a wire can cross the SRAMs on M5 to M7 and the lanes on M7, and the
+keep-out never stands across a shortest path. No group stands in the
+keep-out, in a halo or in the lane-pin channel, whose cells are reached
+from the frame channel. The groups of run spares-1 are listed below by
+region.
+
+==================================  ======  ===============================
+Region                              Groups  Spacing (um)
+==================================  ======  ===============================
+Port strip east of the lanes        4       46.4 to 54.5 along the strip
+Frame channel                       12      1.6 to 13.0, at its east side
+South of the frame SRAMs            4       beside the keep-out
+Calibration channel                 3       about 33 to 50
+Above the calibration block         3       scattered
+Top rows, west of the lanes         1       at x = 90.3
+==================================  ======  ===============================
+
+The frame channel holds most groups because it alone reaches the
+lane-pin channel within 30 um. The layout flow writes each group's name,
+centre and cells to a table beside the scan stage's database.
+
+11.2 Contents
+-------------
+
+Every group takes two abutting rows, about 2.9 x 0.54 um, and holds the
+cells below, each named ``spare_<group>_<kind><n>`` (``spare_g07_nand2``,
+for one). The flops are the top's scan flop of the LVT flavour, and the
+gates are RVT for their leakage.
+
+======  ======================  =====  ===================================
+Kind    Cell                    Count  Pins
+======  ======================  =====  ===================================
+flop    SDFHx1_ASAP7_75t_L      2      D, SE, SI, CLK in, QN out
+nand    NAND2x1_ASAP7_75t_R     2      A, B in, Y out
+nor     NOR2x1_ASAP7_75t_R      2      A, B in, Y out
+inv     INVx1_ASAP7_75t_R       2      A in, Y out
+buf     BUFx2_ASAP7_75t_R       1      A in, Y out
+ao      AO22x1_ASAP7_75t_R      1      A1, A2, B1, B2 in, Y out
+oa      OA22x2_ASAP7_75t_R      1      A1, A2, B1, B2 in, Y out
+tie     TIELOx1_ASAP7_75t_L     1      L out, the group's tie net
+======  ======================  =====  ===================================
+
+Run spares-1 placed 27 groups, 324 cells of 42.1 um2, which is 0.96% of
+the top's 33,876 final cells without fill and taps.
+
+11.3 Connecting a spare cell
+----------------------------
+
+Every input of a group, the flops' CLK, SE and SI included, is held low
+by the group's own TIELO on the net ``spare_<group>_tie``, and every
+output is open. The cells are fixed and marked dont_touch, so repair,
+resizing and legalization leave them where the flow put them. A spare
+cell is put to use as follows.
+
+* Each input that the change needs is taken off the tie net at its pin
+  and joined to its new net. Inputs that the change does not need stay
+  tied.
+* The output is joined to the net that it drives. A cell whose output
+  stays open keeps all its inputs tied.
+* A spare flop's CLK is taken off the tie net and joined to the nearest
+  leaf net of the clock branch that the new register belongs to, behind
+  the same clock gate as the registers it exchanges data with. The leaf
+  gains one load, so the clock tree's arrivals and the hold of the
+  flop's paths must be timed again on the changed layout. SE and SI stay
+  tied, so the flop stays off the scan chains.
+
+The change may use V1 and M2 to M7 with their vias. Layers below V1 and
+the cells' own M1 are not changed, and M8 and M9 carry only the supply
+grid. A clock connection keeps to M4 to M7, as the block's clock nets
+do.
+
+12. Known Weaknesses
 ====================
 
 The weaknesses below concern integration.
