@@ -512,23 +512,23 @@ Manhattan, the length a wire needs on layers of alternate direction. Such
 a wire can cross the SRAMs on M5 to M7 and the lanes on M7, and the
 keep-out never stands across a shortest path. No group stands in the
 keep-out, in a halo or in the lane-pin channel, whose cells are reached
-from the frame channel. The groups of run spares-1 are listed below by
-region.
+from the frame channel. The group centres of run spares-1 are listed
+below by region.
 
-==================================  ======  ===============================
-Region                              Groups  Spacing (um)
-==================================  ======  ===============================
-Port strip east of the lanes        4       46.4 to 54.5 along the strip
-Frame channel                       12      1.6 to 13.0, at its east side
-South of the frame SRAMs            4       beside the keep-out
-Calibration channel                 3       about 33 to 50
-Above the calibration block         3       scattered
-Top rows, west of the lanes         1       at x = 90.3
-==================================  ======  ===============================
+=============================  ======  ===============  ===============
+Region                         Groups  x (um)           y (um)
+=============================  ======  ===============  ===============
+Port strip east of the lanes   4       347.7            0.5 to 148.0
+Frame channel, east side       12      67.9 to 68.3     66.4 to 166.3
+South of the frame SRAMs       4       54.5 to 80.5     5.4 to 43.7
+Calibration channel            3       23.4 to 27.8     44.8 to 128.0
+Above the calibration block    3       2.6 to 47.0      136.6 to 168.5
+Top rows, west of the lanes    1       90.3             172.8
+=============================  ======  ===============  ===============
 
 The frame channel holds most groups because it alone reaches the
-lane-pin channel within 30 um. The layout flow writes each group's name,
-centre and cells to a table beside the scan stage's database.
+lane-pin channel within 30 um. The layout flow lists each group's name,
+centre and cells in a table.
 
 11.2 Contents
 -------------

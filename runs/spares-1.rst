@@ -18,7 +18,7 @@ flow's own, from commit 7bd197a, and no sign-off run was made.
 ========
 
 The script found the lane-pin channel at x = 80.234 to 93.906 um, y =
-44.032 to 172.080 um, chose 27 groups from 4,532 candidate places in 3 s,
+44.032 to 172.080 um, chose 27 groups from 9,067 candidate places in 3 s,
 and read the farthest point of the rows as 29.48 um from a group's
 centre (Manhattan). Each group holds 2 SDFHx1 (LVT), 2 NAND2x1, 2 NOR2x1,
 2 INVx1, a BUFx2, an AO22x1, an OA22x2 (all RVT) and a TIELO.
