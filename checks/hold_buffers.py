@@ -164,12 +164,25 @@ def hold_names(layout):
     return {name for name in layout.components if HOLD_NAME.fullmatch(name)}
 
 
-def classify(netlist, names):
+def recorded_names(path):
+    """Cells listed in a stage's hold repair record, one 'NAME<tab>MASTER' a line."""
+    names = set()
+    with open(path) as record:
+        for number, line in enumerate(record, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[0] or not fields[1]:
+                raise Unclassified(f"{path}:{number}: not NAME<tab>MASTER")
+            names.add(fields[0])
+    return names
+
+
+def classify(netlist, names, any_master=False):
     cache = {}
     rows = {}
     for name in sorted(names):
         master_name = netlist.layout.components[name].master
-        if not any(fnmatch.fnmatchcase(master_name, pattern) for pattern in BUFFER_MASTERS):
+        if not any_master and not any(fnmatch.fnmatchcase(master_name, pattern)
+                                      for pattern in BUFFER_MASTERS):
             raise Unclassified(f"{name} is a {master_name}, not a buffer")
         master = netlist.masters[master_name]
         outputs = [pin for pin, direction in master.directions.items() if direction == "OUTPUT"]
@@ -236,8 +249,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True,
                         help="layout whose hold buffers are counted")
-    parser.add_argument("--stage", nargs="+", required=True, metavar="NAME=DEF",
+    parser.add_argument("--stage", nargs="+", metavar="NAME=DEF",
                         help="stage layouts in flow order; a buffer counts in the first that holds it")
+    parser.add_argument("--records", nargs="+", metavar="NAME=FILE",
+                        help="hold repair records in flow order, in place of --stage: every "
+                             "cell that a record lists counts, whatever its name or master")
+    parser.add_argument("--max", type=int, help="fail above this many hold cells")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out")
@@ -248,19 +265,28 @@ def main():
         layout = read_def(args.layout)
         if not layout.components or not layout.nets or not layout.rows:
             raise Unclassified(f"{args.layout} has no components, nets or rows")
+        if bool(args.stage) == bool(args.records):
+            raise Unclassified("give either --stage or --records")
         stages = []
-        for item in args.stage:
+        for item in args.stage or args.records:
             stage, _, path = item.partition("=")
             if not path:
-                raise Unclassified(f"stage {item} is not NAME=DEF")
+                raise Unclassified(f"stage {item} is not NAME=PATH")
+            if args.records:
+                stages.append((stage, recorded_names(path)))
+                continue
             stage_layout = read_def(path)
             if not stage_layout.components:
                 raise Unclassified(f"{path} has no components")
             stages.append((stage, hold_names(stage_layout)))
 
         netlist = connect(layout, masters)
-        names = hold_names(layout)
-        classes = classify(netlist, names)
+        if args.records:
+            listed = set().union(*(names for _, names in stages))
+            names = {name for name in listed if name in layout.components}
+        else:
+            names = hold_names(layout)
+        classes = classify(netlist, names, any_master=bool(args.records))
         rows = {name: (*classes[name], stage_of(name, stages)) for name in names}
 
         # Fill is left out, so the figure is the placed utilization
@@ -274,7 +300,11 @@ def main():
         return 1
 
     report(rows, [stage for stage, _ in stages], free, placed, args.out)
-    print(f"hold buffers: PASS, {len(rows)} classified")
+    if args.max is not None and len(rows) > args.max:
+        print(f"hold buffers: FAIL {len(rows)} hold cells, over {args.max}")
+        return 1
+    bound = f" of at most {args.max}" if args.max is not None else ""
+    print(f"hold buffers: PASS, {len(rows)} classified{bound}")
     return 0
 
 

@@ -12,7 +12,7 @@ from layout_files import Component, component_box, read_lef
 
 # Cells of every group by master, as flow/spares.tcl places them
 KINDS = [
-    ("flop", ["SDFH*"], 2),
+    ("flop", ["DFFHQN*"], 2),
     ("nand2", ["NAND2x*"], 2),
     ("nor2", ["NOR2x*"], 2),
     ("inv", ["INVx*"], 2),

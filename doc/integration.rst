@@ -535,13 +535,13 @@ centre and cells in a table.
 
 Every group takes two abutting rows, about 2.9 x 0.54 um, and holds the
 cells below, each named ``spare_<group>_<kind><n>`` (``spare_g07_nand2``,
-for one). The flops are the top's scan flop of the LVT flavour, and the
-gates are RVT for their leakage.
+for one). The flops are plain flops of the LVT flavour, off the scan
+chains, and the gates are RVT for their leakage.
 
 ======  ======================  =====  ===================================
 Kind    Cell                    Count  Pins
 ======  ======================  =====  ===================================
-flop    SDFHx1_ASAP7_75t_L      2      D, SE, SI, CLK in, QN out
+flop    DFFHQNx1_ASAP7_75t_L    2      D, CLK in, QN out
 nand    NAND2x1_ASAP7_75t_R     2      A, B in, Y out
 nor     NOR2x1_ASAP7_75t_R      2      A, B in, Y out
 inv     INVx1_ASAP7_75t_R       2      A in, Y out
@@ -557,7 +557,7 @@ the top's 33,876 final cells without fill and taps.
 11.3 Connecting a spare cell
 ----------------------------
 
-Every input of a group, the flops' CLK, SE and SI included, is held low
+Every input of a group, the flops' CLK included, is held low
 by the group's own TIELO on the net ``spare_<group>_tie``, and every
 output is open. The cells are fixed and marked dont_touch, so repair,
 resizing and legalization leave them where the flow put them. A spare
@@ -572,8 +572,8 @@ cell is put to use as follows.
   leaf net of the clock branch that the new register belongs to, behind
   the same clock gate as the registers it exchanges data with. The leaf
   gains one load, so the clock tree's arrivals and the hold of the
-  flop's paths must be timed again on the changed layout. SE and SI stay
-  tied, so the flop stays off the scan chains.
+  flop's paths must be timed again on the changed layout. The flop has
+  no scan pins, so a register made from it stays off the scan chains.
 
 The change may use V1 and M2 to M7 with their vias. Layers below V1 and
 the cells' own M1 are not changed, and M8 and M9 carry only the supply

@@ -46,5 +46,10 @@ global_connect
 
 puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept"
 
+# Spare cells are placed and fixed here, before the first placement.
+if {[info exists ::env(SPARE_TABLE)]} {
+    source $::env(FLOW_DIR)/spares.tcl
+}
+
 stage_hook scan
 source $::env(FLOW_DIR)/save.tcl

@@ -36,15 +36,16 @@ proc box_of {object} {
 # Group contents
 # --------------------------------------------------------------------------
 
-# The flop is the scan flop that the scan swap makes, and the tie cell the
-# flow's own. The gates are RVT, for leakage. Each list is one row of the
-# group, lower row first.
+# The flop is a plain flop of the flow's flavour, so that the scan planner
+# and the chain checks, which take every scan flop, leave it alone. The tie
+# cell is the flow's own, and the gates are RVT, for leakage. Each list is
+# one row of the group, lower row first.
 set tie_master [lindex $::env(TIE_LOW) 0]
 set tie_pin    [lindex $::env(TIE_LOW) 1]
 regexp {_(ASAP7_\w+)$} $tie_master -> primary
 set logic ASAP7_75t_R
 set group_rows [list \
-    [list flop SDFHx1_$primary flop SDFHx1_$primary tie $tie_master] \
+    [list flop DFFHQNx1_$primary flop DFFHQNx1_$primary tie $tie_master] \
     [list oa OA22x2_$logic ao AO22x1_$logic nand NAND2x1_$logic nand NAND2x1_$logic \
           nor NOR2x1_$logic nor NOR2x1_$logic inv INVx1_$logic inv INVx1_$logic \
           buf BUFx2_$logic]]

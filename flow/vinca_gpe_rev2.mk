@@ -52,3 +52,11 @@ export EXTRACT_VIA_RESISTANCE = 1
 # Margin in ps, from the measured difference between the flow's hold
 # figures and sign-off's (see the design specification's hold section).
 export HOLD_MARGIN      = 8
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Spare groups are placed and fixed in the scan stage, before the first
+# placement, and listed in this table.
+export SPARE_TABLE      = $(BUILD)/$(LEVEL)/scan/spares.tsv

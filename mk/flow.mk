@@ -215,7 +215,7 @@ $(OUT)/pdn/stamp: $(OUT)/floorplan/stamp FORCE
 	    $(PNR) flow/pdn.tcl $(BUMP_PLAN))
 
 $(OUT)/scan/stamp: $(OUT)/pdn/stamp FORCE
-	$(call stage,scan,$< flow/scan_swap.tcl $(LOAD_TCL), \
+	$(call stage,scan,$< flow/scan_swap.tcl $(if $(SPARE_TABLE),flow/spares.tcl) $(LOAD_TCL), \
 	    STAGE_IN=$(OUT)/pdn/$(DESIGN).odb STAGE_OUT=$(OUT)/scan/$(DESIGN) \
 	    $(PNR) flow/scan_swap.tcl)
 

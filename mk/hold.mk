@@ -7,20 +7,25 @@ HOLD_MAKE   = $(MAKE) --no-print-directory -f mk/hold.mk BUILD=$(BUILD)
 
 ifeq ($(LEVEL),)
 
-.PHONY: hold-report
+.PHONY: hold-report hold-report-rev2
 
 hold-report: final-top
 	@$(HOLD_MAKE) LEVEL=vinca_gpe report
+
+# The release 1.2 top counts every cell in its hold repair records, and
+# fails above the release's limit.
+hold-report-rev2: final-rev2
+	@$(HOLD_MAKE) LEVEL=vinca_gpe_rev2 records
 
 else
 
 include flow/platform.mk
 include flow/$(LEVEL).mk
 
-OUT        = $(BUILD)/$(DESIGN)
+OUT        = $(BUILD)/$(LEVEL)
 HOLD_OUT   = $(BUILD)/checks/hold_buffers
 
-.PHONY: report
+.PHONY: report records
 
 # A buffer counts in the first stage whose layout holds it
 report:
@@ -30,5 +35,15 @@ report:
 	        global_route=$(OUT)/global_route/$(DESIGN).def eco=$(OUT)/eco/$(DESIGN).def \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
 	    --out $(HOLD_OUT)/$(DESIGN).tsv
+
+HOLD_CELL_LIMIT ?= 3800
+
+records:
+	@mkdir -p $(HOLD_OUT)
+	python3 checks/hold_buffers.py --def $(OUT)/final/$(DESIGN).def \
+	    --records $(foreach stage,repair global_route eco,$(stage)=$(OUT)/$(stage)/$(DESIGN).hold_cells) \
+	    --max $(HOLD_CELL_LIMIT) \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
+	    --out $(HOLD_OUT)/$(LEVEL).tsv
 
 endif
