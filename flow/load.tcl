@@ -110,10 +110,11 @@ proc set_via_resistance {} {
 }
 
 # Hold repair, with every cell that it inserts listed in the stage's
-# hold_cells file, whatever its name or master. HOLD_CELLS, if set, names
-# delay cells that only hold repair may take.
+# hold_cells file, whatever its name or master. A stage without hold
+# repair leaves the file empty. HOLD_CELLS, if set, names delay cells that
+# only hold repair may take.
 if {[info exists ::env(STAGE_OUT)]} {
-    file delete $::env(STAGE_OUT).hold_cells
+    close [open $::env(STAGE_OUT).hold_cells w]
 }
 proc repair_hold {args} {
     set block [ord::get_db_block]
