@@ -180,6 +180,9 @@ proc missing {object} {
 }
 
 proc ps {seconds} {
+    if {$seconds eq "NaN"} {
+        return nan
+    }
     format %.3f [expr {$seconds * 1e12}]
 }
 
@@ -197,6 +200,7 @@ puts $out [join {endpoint end_master role capture_clock capture_branch capture_p
                  startpoint start_master launch_clock launch_branch launch_ps
                  clock_to_output_ps data_ps hold_time_ps uncertainty_ps crpr_ps slack_ps} \t]
 
+set rows {}
 set ends [find_timing_paths -path_delay min -group_path_count 100000000 \
               -endpoint_path_count 1 {*}$scope]
 foreach end $ends {
@@ -230,21 +234,47 @@ foreach end $ends {
         set start_master [master_of $start_inst]
         set clock_pin [launch_clock_pin $start_inst $launch_clock]
         set launch_branch [expr {$clock_pin eq "" ? "none" : [branch_of $start_inst $clock_pin]}]
-        set launch [launch_arrival $start_inst $clock_pin]
-        set clock_to_output [expr {[[lindex $points 0] arrival] - $launch}]
+        set launch [list $start_inst $clock_pin]
+        set clock_to_output [[lindex $points 0] arrival]
     }
     set arrival  [$end data_arrival_time]
-    set capture  [$end target_clk_arrival]
+    set capture  [$end target_clk_delay]
     set hold     [$end margin]
-    set crpr     [$end check_crpr]
     set required [$end data_required_time]
-    set uncertainty [expr {$required - $capture - $hold - $crpr}]
 
-    puts $out [join [list [get_full_name $end_pin] $end_master [$end check_role] \
-                         $capture_clock $capture_branch [ps $capture] \
-                         [get_full_name $start_pin] $start_master $launch_clock $launch_branch \
-                         [ps $launch] [ps $clock_to_output] [ps [expr {$arrival - $launch}]] \
-                         [ps $hold] [ps $uncertainty] [ps $crpr] [ps [$end slack]]] \t]
+    # The sign-off's timer gives no pessimism credit of a path end, so its
+    # share and the uncertainty's are left unsplit there.
+    if {[catch {$end check_crpr} crpr]} {
+        set crpr NaN
+        set uncertainty NaN
+    } else {
+        set uncertainty [expr {$required - $capture - $hold - $crpr}]
+    }
+
+    lappend rows [list [get_full_name $end_pin] $end_master [$end check_role] \
+                      $capture_clock $capture_branch $capture \
+                      [get_full_name $start_pin] $start_master $launch_clock $launch_branch \
+                      $launch $clock_to_output $arrival $hold $uncertainty $crpr [$end slack]]
+}
+
+# A pin's arrival is asked only once every path has been read, because a
+# query of the timer can free the paths that it found.
+foreach row $rows {
+    lassign $row end_pin end_master role capture_clock capture_branch capture \
+        start_pin start_master launch_clock launch_branch launch clock_to_output \
+        arrival hold uncertainty crpr slack
+    if {[llength $launch] == 2} {
+        set key [join $launch /]
+        if {![info exists launch_cache($key)]} {
+            set launch_cache($key) [launch_arrival {*}$launch]
+        }
+        set launch $launch_cache($key)
+        set clock_to_output [expr {$clock_to_output - $launch}]
+    }
+    puts $out [join [list $end_pin $end_master $role $capture_clock $capture_branch [ps $capture] \
+                         $start_pin $start_master $launch_clock $launch_branch [ps $launch] \
+                         [ps $clock_to_output] [ps [expr {$arrival - $launch}]] [ps $hold] \
+                         [ps $uncertainty] [ps $crpr] [ps $slack]] \t]
 }
 close $out
 puts "hold causes: [llength $ends] endpoints written to $::env(HOLD_OUT)"

@@ -14,11 +14,9 @@ hold-causes hold-correlation power-groups:
 
 else
 
-ifndef PNR_TOOL
-include tools/tools.mk
-endif
-include flow/platform.mk
-include flow/vinca_gpe.mk
+# The clock stage's settings give the tree's wire layer, as for the trunk
+# report.
+include mk/clock.mk
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -38,10 +36,6 @@ HOLD_SCRIPT    ?= checks/hold_causes.tcl
 SRAM_LIBS      = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 LEFS           = $(TECH_LEF) $(SC_LEFS) $(LANE_VIEW).lef $(KIT_LEF_DIR)/fakeram_256x64.lef \
                  $(KIT_LEF_DIR)/fakeregfile_64x64.lef
-PNR            = $(PNR_RUN) -threads $(PNR_THREADS)
-PYTHON         = python3
-export FLOW_DIR     = flow
-export PNR_HOOK_DIR = tools/hooks
 
 # The sign-off's own liberty copies and SPEF, as its run left them
 SIGNOFF_LIBS   = $(foreach lib,$(LIB_FILES_FAST),$(if $(findstring _SEQ_,$(lib)),$(SIGNOFF_RUN)/liberty$(lib),$(lib)))
