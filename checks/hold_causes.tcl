@@ -180,9 +180,6 @@ proc missing {object} {
 }
 
 proc ps {seconds} {
-    if {$seconds eq "NaN"} {
-        return nan
-    }
     format %.3f [expr {$seconds * 1e12}]
 }
 
@@ -204,7 +201,10 @@ set rows {}
 set ends [find_timing_paths -path_delay min -group_path_count 100000000 \
               -endpoint_path_count 1 {*}$scope]
 foreach end $ends {
-    set points [get_property $end points]
+    # Only the first point is kept, read before any other query of the path
+    set first [lindex [get_property $end points] 0]
+    set start_pin [$first pin]
+    set first_arrival [$first arrival]
     set end_pin [get_property $end endpoint]
     lassign [split_pin $end_pin] end_inst end_port
     set end_master [expr {$end_port eq "" ? "port" : [master_of $end_inst]}]
@@ -220,7 +220,6 @@ foreach end $ends {
 
     set launch_clock [get_property $end startpoint_clock]
     set launch_clock [expr {[missing $launch_clock] ? "-" : [get_name $launch_clock]}]
-    set start_pin [[lindex $points 0] pin]
     lassign [split_pin $start_pin] start_inst start_port
 
     # A port's first point lies at its reference arrival plus the input
@@ -228,28 +227,22 @@ foreach end $ends {
     if {$start_port eq ""} {
         set start_master port
         set launch_branch [get_full_name $start_pin]
-        set launch [[lindex $points 0] arrival]
+        set launch $first_arrival
         set clock_to_output 0.0
     } else {
         set start_master [master_of $start_inst]
         set clock_pin [launch_clock_pin $start_inst $launch_clock]
         set launch_branch [expr {$clock_pin eq "" ? "none" : [branch_of $start_inst $clock_pin]}]
         set launch [list $start_inst $clock_pin]
-        set clock_to_output [[lindex $points 0] arrival]
+        set clock_to_output $first_arrival
     }
     set arrival  [$end data_arrival_time]
     set capture  [$end target_clk_delay]
     set hold     [$end margin]
     set required [$end data_required_time]
 
-    # The sign-off's timer gives no pessimism credit of a path end, so its
-    # share and the uncertainty's are left unsplit there.
-    if {[catch {$end check_crpr} crpr]} {
-        set crpr NaN
-        set uncertainty NaN
-    } else {
-        set uncertainty [expr {$required - $capture - $hold - $crpr}]
-    }
+    set crpr     [$end check_crpr]
+    set uncertainty [expr {$required - $capture - $hold - $crpr}]
 
     lappend rows [list [get_full_name $end_pin] $end_master [$end check_role] \
                       $capture_clock $capture_branch $capture \

@@ -30,8 +30,6 @@ FINAL_OUT      ?= $(BUILD)/vinca_gpe_eco/final
 SIGNOFF_RUN    ?= $(BUILD)/signoff/vinca_gpe_eco
 LANE_VIEW      ?= $(BUILD)/gpe_lane/final/gpe_lane
 CAUSES_DIR     ?= $(BUILD)/checks/hold_causes
-HOLD_RUN       ?=
-HOLD_SCRIPT    ?= checks/hold_causes.tcl
 
 SRAM_LIBS      = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 LEFS           = $(TECH_LEF) $(SC_LEFS) $(LANE_VIEW).lef $(KIT_LEF_DIR)/fakeram_256x64.lef \
@@ -40,10 +38,9 @@ LEFS           = $(TECH_LEF) $(SC_LEFS) $(LANE_VIEW).lef $(KIT_LEF_DIR)/fakeram_
 # The sign-off's own liberty copies and SPEF, as its run left them
 SIGNOFF_LIBS   = $(foreach lib,$(LIB_FILES_FAST),$(if $(findstring _SEQ_,$(lib)),$(SIGNOFF_RUN)/liberty$(lib),$(lib)))
 SIGNOFF_SPEF   = $(SIGNOFF_RUN)/parasitics/FF.spef
-SIGNOFF_DB     = $(SIGNOFF_RUN)/layout/final.odb
 
-# $(call session,NAME,SETTINGS,TOOL): one timing session into CAUSES_DIR
-session = $(2) HOLD_OUT=$(CAUSES_DIR)/$(1).tsv $(if $(3),$(3),$(PNR)) $(HOLD_SCRIPT) \
+# $(call session,NAME,SETTINGS): one timing session into CAUSES_DIR
+session = $(2) HOLD_OUT=$(CAUSES_DIR)/$(1).tsv $(PNR) checks/hold_causes.tcl \
           > $(CAUSES_DIR)/$(1).log 2>&1 || { tail -n 20 $(CAUSES_DIR)/$(1).log; exit 1; }
 
 # --------------------------------------------------------------------------
@@ -76,7 +73,7 @@ hold-causes:
 #   rechosen  the SDC read again behind the SPEF, as the sign-off does
 #   extracted the sign-off's own SPEF
 #   checks    the sign-off's liberty copies and added checks
-#   signoff   the sign-off's timer and database
+# The last is compared with the sign-off run's own figures.
 FINAL_SPEF   = $(foreach corner,slow typical fast,$(FINAL_OUT)/$(DESIGN).$(corner).spef)
 FINAL_BASE   = STAGE_IN=$(FINAL_OUT)/$(DESIGN).odb CLOCK_TREE_BUILT=1
 FLOW_STEP    = $(FINAL_BASE) CORNERS="slow typical fast" HOLD_CORNER=fast \
@@ -88,14 +85,12 @@ EXTRACT_STEP = $(FINAL_BASE) LIB_FILES="$(LIB_FILES_FAST)" MACRO_LIBS="$(MACRO_L
                HOLD_PARASITICS=$(SIGNOFF_SPEF) HOLD_SDC_AGAIN=1
 CHECKS_STEP  = $(FINAL_BASE) LIB_FILES="$(SIGNOFF_LIBS)" MACRO_LIBS="$(MACRO_LIBS_FAST)" \
                HOLD_PARASITICS=$(SIGNOFF_SPEF) HOLD_SDC_AGAIN=1 HOLD_SIGNOFF_CHECKS=1
-SIGNOFF_STEP = $(subst $(FINAL_OUT)/$(DESIGN).odb,$(SIGNOFF_DB),$(CHECKS_STEP))
-STEPS        = flow corner rechosen extracted checks signoff
+STEPS        = flow corner rechosen extracted checks
 MODES        = func shift
 
 step_settings = $(if $(filter flow,$(1)),$(FLOW_STEP),$(if $(filter corner,$(1)),$(CORNER_STEP),\
                 $(if $(filter rechosen,$(1)),$(CHOSEN_STEP),$(if $(filter extracted,$(1)),$(EXTRACT_STEP),\
-                $(if $(filter checks,$(1)),$(CHECKS_STEP),$(SIGNOFF_STEP))))))
-step_tool     = $(if $(filter signoff,$(1)),openroad -exit -no_init -no_splash -threads $(PNR_THREADS))
+                $(CHECKS_STEP)))))
 
 STEP_TABLES  = $(foreach mode,$(MODES),$(foreach step,$(STEPS),$(CAUSES_DIR)/$(step)_$(mode).tsv))
 
@@ -103,13 +98,13 @@ $(CAUSES_DIR)/%.tsv: FORCE
 	@mkdir -p $(CAUSES_DIR)
 	$(eval step := $(firstword $(subst _, ,$*)))
 	$(eval mode := $(lastword $(subst _, ,$*)))
-	@$(call session,$*,$(call step_settings,$(step)) SDC_FILE=constraints/$(DESIGN).$(mode).sdc,$(call step_tool,$(step)))
+	@$(call session,$*,$(call step_settings,$(step)) SDC_FILE=constraints/$(DESIGN).$(mode).sdc)
 
 hold-correlation: $(STEP_TABLES)
 	@$(PYTHON) checks/hold_correlation.py --steps $(STEPS) --modes $(MODES) --dir $(CAUSES_DIR) \
 	    --signoff $(SIGNOFF_RUN)/timing --def $(FINAL_OUT)/$(DESIGN).def --lef $(LEFS) \
-	    --out $(CAUSES_DIR)/correlation.tsv | tee $(CAUSES_DIR)/correlation.txt; \
-	    exit $${PIPESTATUS[0]}
+	    --out $(CAUSES_DIR)/correlation.tsv > $(CAUSES_DIR)/correlation.txt; \
+	    status=$$?; cat $(CAUSES_DIR)/correlation.txt; exit $$status
 
 # --------------------------------------------------------------------------
 # Power by group at the workload

@@ -162,9 +162,13 @@ rechosen    the SDC read again behind the SPEF, and the SPEF again, as the
 extracted   the sign-off's own SPEF (via resistance set on every cut
             layer) instead of the flow's
 checks      the sign-off's liberty copies, on-chip variation and its added
-            checks
-signoff     the sign-off's timer and database
+            checks, compared with the sign-off run's own ``sta.tsv``
 ==========  ===============================================================
+
+A last step in the sign-off's own timer (openroad) on its database was
+tried and crashed (segmentation fault in ``Path::pin``, while the path
+points were read), so the flow's tool with the sign-off's settings stands
+in for it.
 
 Hold repair reached 6,338 endpoints. The table gives, for each class,
 the sign-off's slack less the flow's (ps, FF, func), as median, 5th
