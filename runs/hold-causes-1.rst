@@ -135,7 +135,7 @@ tree stage, 218.3 ps at FF). The ingress registers sit on the free tree
 at 257 to 259 ps (late), about 29 ps after the mean on the tree and 12 ps
 more through the late derate, and the port path has no common clock path
 to earn a credit. ``u_ingress.tail_entry[52]/D`` from ``gate_data[52]``
-reads 221.0 ps of reference, 30.2 ps of data, 256.9 ps of capture, 6.0 ps
+reads 221.0 ps at the port (the reference and the port's driver), 30.2 ps of data, 256.9 ps of capture, 6.0 ps
 of hold and 8 ps of uncertainty, so -19.6 ps of slack and 34.6 ps of need
 with the margin. Repair put four buffers (``hold5679`` to ``hold5681`` and
 ``hold9130``) behind the AO32 cell where ``gate_valid``'s path joins that
