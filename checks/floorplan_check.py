@@ -48,9 +48,15 @@ class Findings:
 
 
 def read_settings(path):
+    """Assignments of a level's make settings, after those of the files that
+    it includes, which it may override."""
     settings = {}
     with open(path) as source:
         for line in source:
+            included = re.match(r"^include\s+(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(included.group(1)))
+                continue
             match = re.match(r"^(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -15,6 +15,7 @@ lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 
 set_via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+constraints_after_parasitics
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]

@@ -35,6 +35,7 @@ foreach corner $::env(CORNERS) {
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(STAGE_OUT).$corner.spef
 }
+constraints_after_parasitics
 
 # --------------------------------------------------------------------------
 # Reports

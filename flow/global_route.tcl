@@ -22,6 +22,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+constraints_after_parasitics
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -55,22 +55,36 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 
 # The views are timed without the SDC's port driver, which would count
 # into every arc.
-if {[info exists ::env(STAGE_SDC)]} {
-    read_sdc $::env(STAGE_SDC)
-} else {
-    read_sdc $::env(SDC_FILE)
-}
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-    set_propagated_clock [all_clocks]
-}
+proc read_constraints {} {
+    if {[info exists ::env(STAGE_SDC)]} {
+        read_sdc $::env(STAGE_SDC)
+    } else {
+        read_sdc $::env(SDC_FILE)
+    }
+    if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+        set_propagated_clock [all_clocks]
+    }
 
-# The top drives a lane's waveform inputs straight from its ports, with no
-# tree of that clock in between, so the layout holds them against the
-# clock at the lane's pin rather than at its registers' mean arrival.
-if {[info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(PIN_TIMED_INPUTS)]} {
-    foreach pair $::env(PIN_TIMED_INPUTS) {
-        lassign [split $pair :] clock port
-        set_input_delay -min 0 -clock $clock [get_ports $port]
+    # The top drives a lane's waveform inputs straight from its ports, with
+    # no tree of that clock in between, so the layout holds them against
+    # the clock at the lane's pin rather than at its registers' mean arrival.
+    if {[info exists ::env(CLOCK_TREE_BUILT)] && [info exists ::env(PIN_TIMED_INPUTS)]} {
+        foreach pair $::env(PIN_TIMED_INPUTS) {
+            lassign [split $pair :] clock port
+            set_input_delay -min 0 -clock $clock [get_ports $port]
+        }
+    }
+}
+read_constraints
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. Read before the parasitics, it picked
+# another register than sign-off does, and port paths read -7 to +19 ps
+# off. Where CONSTRAINTS_AFTER_PARASITICS is set, a stage reads the SDC
+# again once its parasitics are in.
+proc constraints_after_parasitics {} {
+    if {[info exists ::env(CONSTRAINTS_AFTER_PARASITICS)]} {
+        read_constraints
     }
 }
 source $::env(RC_TCL)

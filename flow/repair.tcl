@@ -26,6 +26,7 @@ foreach net [$block getNets] {
 
 stage_hook repair
 estimate_parasitics -placement
+constraints_after_parasitics
 source $::env(FLOW_DIR)/free_tree_hold.tcl
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -7,6 +7,11 @@
 # release 1.1 sources. Only the settings below differ.
 include flow/vinca_gpe.mk
 
+# The settings below that the lane's own settings do not name are kept
+# out of the lane's make, which this level may call.
+LEVEL_ONLY = CLOCK_BALANCE_TOLERANCE CLOCK_FREE_BIAS CLOCK_SRAM_LEAD SCAN_ORDER_STEP \
+             HOLD_CELLS EXTRACT_VIA_RESISTANCE CONSTRAINTS_AFTER_PARASITICS SPARE_TABLE
+
 export DESIGN_JSON      = build/eco/design.json
 
 # --------------------------------------------------------------------------
@@ -46,12 +51,25 @@ export CLOCK_SRAM_LEAD  = 50
 export HOLD_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
                           HB4xp67_ASAP7_75t_R
 
-# Extraction takes the platform's via resistance, as sign-off does.
-export EXTRACT_VIA_RESISTANCE = 1
+# Extraction takes the platform's via resistance, and each stage reads the
+# SDC again once its parasitics are in, as sign-off does.
+export EXTRACT_VIA_RESISTANCE       = 1
+export CONSTRAINTS_AFTER_PARASITICS = 1
 
-# Margin in ps, from the measured difference between the flow's hold
-# figures and sign-off's (see the design specification's hold section).
+# Margin in ps: the 5 ps that the release's goal keeps at sign-off, and
+# 3 ps for what sign-off reads below the flow once extraction and port
+# references match (hold-causes-1 measured up to 5.9 ps before).
 export HOLD_MARGIN      = 8
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Global routing left one track over on a few gcells of the lanes' west
+# halo: vertically where the channel's runs pass the pins (M3, M5, M7) and
+# on M6 where wires turn into the lane pins at the joins between lanes. M3
+# and M6 give up less of their tracks here than in the released top.
+export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.0 M7 0.10
 
 # --------------------------------------------------------------------------
 # Spare cells

@@ -151,7 +151,7 @@ LANE_CLOCK_STAMP = $(BUILD)/gpe_lane/routed_views/stamp
 SRAM_LIBS        = $(filter-out $(LANE_LIB),$(MACRO_LIBS))
 
 lane-clock:
-	@$(FLOW_MAKE) LEVEL=gpe_lane views
+	@$(if $(LEVEL_ONLY),env $(addprefix -u ,$(LEVEL_ONLY))) $(FLOW_MAKE) LEVEL=gpe_lane views
 $(LANE_CLOCK_STAMP): lane-clock
 
 TOP_CLOCK = MACRO_LIBS="$(SRAM_LIBS) $(LANE_CLOCK)/gpe_lane_slow.lib" \

@@ -123,14 +123,18 @@ views:        $(OUT)/routed_views/stamp
 
 ifneq ($(LANE_VIEWS),)
 LANE_VIEW_STAMP = $(BUILD)/gpe_lane/views/stamp
+# A top's exported settings reach the lane's make through the environment,
+# so the settings that only one top level has are taken out of it.
+LANE_ENV = $(if $(LEVEL_ONLY),env $(addprefix -u ,$(LEVEL_ONLY)))
+
 lane-views:
-	@$(FLOW_MAKE) LEVEL=gpe_lane place-views
+	@$(LANE_ENV) $(FLOW_MAKE) LEVEL=gpe_lane place-views
 $(LANE_VIEW_STAMP): lane-views
 
 # From the tree on, the top is timed and streamed with the routed lane.
 LANE_FINAL_STAMP = $(BUILD)/gpe_lane/routed_views/stamp
 lane-final:
-	@$(FLOW_MAKE) LEVEL=gpe_lane views
+	@$(LANE_ENV) $(FLOW_MAKE) LEVEL=gpe_lane views
 $(LANE_FINAL_STAMP): lane-final
 endif
 

@@ -4,7 +4,7 @@
 
 BUILD       ?= build
 SPARE_MAKE   = $(MAKE) --no-print-directory -f mk/spares.mk BUILD=$(BUILD)
-SPARE_LEVEL ?= vinca_gpe
+SPARE_LEVEL ?= vinca_gpe_rev2
 
 ifeq ($(LEVEL),)
 
@@ -18,7 +18,7 @@ else
 include flow/platform.mk
 include flow/$(LEVEL).mk
 
-OUT              = $(BUILD)/$(DESIGN)
+OUT              = $(BUILD)/$(LEVEL)
 SPARE_DEF       ?= $(OUT)/final/$(DESIGN).def
 SPARE_REFERENCE ?=
 
