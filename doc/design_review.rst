@@ -421,3 +421,192 @@ the clk_cfg cycle after the later handshake.
        while a response waits or load_done is high, and the LOAD_CMD write
        that starts a load clears the flag, so its delayed response is OKAY.
      - Read and simulated
+
+4. Release 1.2 Review
+=====================
+
+Release 1.2 lays the top out again from placement, with the release 1.1
+function, outline, pins, macro places, power grid and bumps, to cut its
+hold buffers and to add spare cells. The layout plan of the Vinca-GPE
+Design Specification, section 10, its settings (``vinca_gpe_rev2``) and
+the flow scripts that they drive were reviewed against sections 6, 8 and
+9 of that specification, the Vinca-GPE Interface Specification and the
+causes of run hold-causes-1, by working the cases below through a routed
+layout made with these settings.
+
+The layout is the experiment build's ``vinca_gpe_rev2`` top, a complete
+set of stages from the floorplan to the final one, each built from the one
+before it (final stamp ``fcb1938f``), copied before use. It carries 2,149
+hold cells, all of them HB1 to HB4 (888 from repair, 1,261 from global
+route, none from the ECO stage). Each case was timed in the flow's own
+tool, one corner and one mode a session, on the final stage's SPEF of
+that corner, with the SDC read again behind the SPEF as the sign-off
+reads it. The scan links are those
+of the tree stage's stitch record (6,256 links, of which 6,231 stay within
+a branch, 9 follow a branch change and 16 leave a scan_in port). The clock
+pairing check was run on this layout. The scratch scripts that took the
+figures are not kept in the repository. No sign-off run was made of the
+release 1.2 top, so no figure here is the sign-off's, and the IR drop, the
+trunk report and the spare cell check were not run.
+
+The cases below showed no fault.
+
+* Scan links within a branch, shift mode. At FF the least hold is 8.42 ps
+  (``u_order.new_request[89]`` from ``u_order.slot_request[741]``), none
+  is under 8 ps and 432 are under 13 ps. At SS the least hold is
+  28.11 ps. Setup in shift is over 9,350 ps at both corners.
+* The nine links after a branch change (one each in chains 80, 81 and
+  94, two each in chains 91, 92 and 93) keep 35.0 to 68.5 ps of
+  hold at FF and 82.6 to 139.5 ps at SS, and over 9,380 ps of setup.
+* Port references. The two corners that the flow's stages time together
+  pick ``u_order.slot_request[44]`` for clk_core, while a session of FF
+  alone picks ``u_ingress.tail_entry[76]`` and one of SS alone
+  ``u_frame.g_lane[7].write_data[28]``. On this tree the flow's pick
+  differs from the single corner's by 0.18 ps in early arrival at FF and
+  0.45 ps in late arrival at SS, so the choice moves port paths by under
+  1 ps. The gate bus keeps at least 40.1 ps
+  of hold at FF and 73.1 ps of setup at SS (``gate_valid`` into
+  ``u_ingress.tail_entry[39]``), and the AXI inputs 12.6 ps of hold at FF
+  (``axi_arvalid`` into ``u_cfg.axi_rvalid``) and 320.9 ps of setup at SS.
+* SRAM paths. At FF the least hold into a frame SRAM is 21.4 ps
+  (``wdata_in[56]`` of lane 7) and into a calibration SRAM 26.7 ps
+  (``wd_in[41]`` of bank 3). At SS the least setup into an SRAM is
+  609.0 ps. The read paths keep at least 170.2 ps of hold at FF and
+  595.2 ps of setup at SS. ``wmask_in`` is tied high and is not timed.
+* Skew with the SRAM clock pins counted. At SS the late arrivals of
+  clk_core run from 356.7 ps (earliest SRAM clock pin) to 432.3 ps (lane
+  6 pin at 229.9 ps plus the lane's 202.4 ps latest register), a spread of
+  75.6 ps against the specification's 100 ps.
+* Spare flops. Each flop's CLK and D are on its group's tie net
+  (``spare_g00_tie`` holds both flops' CLK and D), so the trunk report's
+  walk from the clock ports never reaches them and they do not enter the
+  gated share. Moved in a session from its tie to the leaf net of the
+  nearest register (``clknet_leaf_116_clk_core_leaf``, BUFx8, 25 sinks),
+  ``spare_g07_flop1`` delayed that leaf's registers by 0.35 to 0.42 ps at
+  SS and 0.19 to 0.27 ps at FF on placement estimates, and arrived 0.3 ps
+  after their mean.
+* Spare cells and IR drop. The 324 spare cells leak 1.44 uW at SS and
+  never switch, 0.002% of the top's 68.3 mW in the flow's own power
+  report, so they cannot move the static drop measurably. The release 1.1
+  top read 2.31% against the specification's 2.5%. The release 1.2 top's
+  drop was not measured.
+
+The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RC1 Lane clock pairs miss the bound
+     - The clock pairing check fails the layout, with lane 2 at -8.1 ps at
+       FF against the 8 ps bound and lane 4 at -7.7 ps. The ECO stage's
+       trim read every lane but lane 7 within 0.4 ps of the 2.3 ps aim at
+       SS (lane 2 at +0.2 ps off it), but it measures before the stage's
+       repair, legalization and reroute, and the final layout reads the
+       free pins -2.4 to +2.0 ps after the gated ones at SS (lane 2
+       -0.5 ps). Lane 7 is left off its aim at the tree stage (-6.2 ps at
+       legal places) and is not trimmed at the ECO stage (0 swaps, 3.8 ps
+       off its aim). Its free pin sets the balance target, so neither of its
+       pins carries a pad, and no size of its one driver improves the
+       error. The register offsets come out at -5.2 to +3.7 ps at SS and
+       -8.1 to -4.2 ps at FF, not the 5 ps late and 5 ps early of section
+       10.1. An earlier run of this configuration passed with lane 3 at
+       -7.4 ps at FF, so the result moves by about 3 ps from run to run.
+     - Major
+     - In ``flow/eco.tcl``, measure the pairs again after the last
+       extraction and, while any pin is outside PAIR_PIN_TOLERANCE,
+       trim it, legalize the trimmed cells and route their nets again, at
+       most twice, then fail the stage if a pair stays outside. Give lane
+       7's free pin one pad at the tree stage (raise the target by one
+       pad, about 17 ps at SS, or trim the lane 7 pin driver instead), so
+       that its pair can be trimmed. Correct the offsets quoted in section
+       10.1 from the check.
+     - make clock-pairing-rev2, and the ECO stage failing on a pair left
+       outside its tolerance
+   * - RC2 Hold cells on the gate bus setup paths
+     - All 97 worst setup paths from the gate bus ports at SS carry hold
+       cells, 330 of the top's 2,149. The top's worst setup path
+       (``gate_valid`` into ``u_ingress.tail_entry[39]``, 73.1 ps) passes
+       hold5138 behind the input buffer and hold4889 and hold5141 behind
+       the AO32 where gate_valid joins, 117.3 ps of HB1 at SS. At FF the
+       least hold through hold5138 is 52.4 ps (its own delay 17.1 ps) and
+       through hold4889 and hold5141 65.2 ps (24.7 ps together), so by
+       their own delays all three could go and leave at least 23 ps on
+       every path through them. Run hold-causes-1 found the same cells
+       after the join in release 1.1, and section 10 does not take up its
+       remedy.
+     - Minor
+     - After the ECO stage's repair, remove a hold cell (remove_buffers
+       on that instance) where the least hold at FF through it, less its
+       own delay, stays at or above HOLD_MARGIN, the cells on the paths
+       with least setup slack first, timing again after each, and route
+       the touched nets.
+     - Worst setup path at SS and hold at FF of the gate bus ports, in
+       the ECO stage's report
+   * - RC3 Scan order bound holds only on the estimate
+     - Section 10.2 says a link never captures later than it launches by
+       more than a step (4 ps). On the routed layout 7 links within a
+       branch capture more than 4 ps later at SS, up to 6.44 ps
+       (``u_dispatch.drop_count[152]`` from ``u_dispatch.drop_count[183]``,
+       hold 10.3 ps at FF), and 3 at FF, up to 4.47 ps. Hold holds (8.42 ps
+       least at FF). The tree stage reads 21,013 um of chain wire, not
+       21,061 um.
+     - Minor
+     - None in the flow, because the 8 ps margin covers the routed
+       difference. Section 10.2 states the bound on the tree stage's
+       estimate and gives the routed 6.4 ps (SS) and 4.5 ps (FF), with the
+       stage's own wire figure.
+     - Shift mode hold at FF of the scan links
+   * - RC4 SRAM lead larger than aimed
+     - Section 10.1 aims the SRAM clock pins 50 ps ahead of the registers
+       at SS, about 28 ps at FF, within 2 ps. On the routed layout they
+       lead the clk_core register mean by 50.0 to 62.7 ps at SS and 33.4
+       to 44.3 ps at FF. The SRAM paths keep their margins (21.4 ps hold at
+       FF, 609.0 ps setup at SS, see above).
+     - Minor
+     - None in the flow. Section 10.1 gives the routed spread of the lead
+       at both corners, and the skew of 75.6 ps with the SRAM pins
+       counted.
+     - Trunk report, SRAM pins against their domain's mean
+   * - RC5 Lane-pin channel cut short
+     - ``flow/spares.tcl`` takes the channel's height from the frame SRAM
+       column, 44.03 to 172.08 um, while the lanes' west pins run from
+       1.0 to 174.6 um. Group g26 (centre 90.29, 172.80 um, cells from x
+       88.83 um) reaches lane 7's halo in front of its pins wb_data[24] to
+       wb_data[35], and g04 (80.51, 43.74 um) lies in the channel's x span
+       at the join of lanes 1 and 2. The Vinca-GPE Integration Notes,
+       section 11.1, say no group stands in the channel. Lanes 0 and 1 have
+       no channel at all. This layout's global route left one edge over
+       after its incremental route and cleared it only by routing every net
+       again. An earlier run of this configuration, from before the stage
+       routed every net again, stopped on one edge at 93.48 to 94.05,
+       30.21 to 30.78 um, on lane 1's west edge.
+     - Minor
+     - Take the channel's y span from the lane stack (lowest lane's yMin
+       less the halo to highest lane's yMax plus the halo), place the
+       groups again and repeat the spare cell check's reach. The groups
+       do not cause that overflow, which lies over 20 um from the nearest
+       group, but the channel is meant to keep such edges free.
+     - Spare cell check with the channel taken from the lanes, and a
+       planted group in front of lane 0
+   * - RC6 Margin comment understates the measured gap
+     - The settings say hold-causes-1 measured up to 5.9 ps between flow
+       and sign-off. That is the least of the frame access class. The run
+       gives -7.55 ps least (other ends, through the port steps) and up to
+       -7.95 ps at single endpoints from extraction, as section 10.3
+       quotes. The 3 ps allowance then rests on the run's finding that,
+       with the sign-off's extraction and port reference, register
+       endpoints agree within 0.2 ps, which was measured on the release
+       1.1 top with the sign-off's settings in the flow's tool and not on
+       a flow run of the new settings.
+     - Minor
+     - Correct the comment to the run's figures. Keep the 8 ps margin
+       until the release 1.2 top's sign-off run and a hold correlation
+       on it show the flow within 3 ps of the sign-off at every repaired
+       endpoint.
+     - Hold correlation on the release 1.2 top's sign-off run
