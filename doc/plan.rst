@@ -600,11 +600,14 @@ each and the clk_wg chain 124, and the top's chains hold 405 or 406
 own scan ports in its RTL.
 
 Release 1.1 adds two registers to the top's configuration unit by an ECO
-on the routed top: the response flags write_error and read_error. They are
-plain flip-flops and stand on no chain, so that the released chains,
-their stitch record and the scan shift check stay as released. Scan
-therefore does not test the offset decode ahead of them, and a tester must
-mask axi_bresp[1] and axi_rresp[1] after shift.
+on the routed top: the response flags write_error and read_error. In the
+ECO top they are plain flip-flops and stand on no chain, so that the
+released chains, their stitch record and the scan shift check stay as
+released, and a tester must mask axi_bresp[1] and axi_rresp[1] after
+shift. The release 1.2 top, laid out again, swaps them like every other
+register and puts them on chain 95 (section 10.2), which then holds 169
+flip-flops. Every flip-flop of that top but the synchronizers and the
+spare cells (section 10.4) stands on a chain.
 
 9.2 Verification
 ----------------
@@ -652,3 +655,131 @@ the scan shift simulation through every chain, a four-state reset
 simulation in which no control output is unknown after reset, and the
 floorplan check of utilization, keep-out, pin sides, macro orientation,
 chains and routing layers.
+
+10. Release 1.2 Layout
+======================
+
+Release 1.2 lays the top out again from placement, with the release 1.1
+function, outline, pins, macro places, power grid and bumps. The lane
+stays as released. The release 1.1 top carried 7,652 hold buffers (606.2
+um2, 12.8% of its cell area), and run hold-causes-1 traced them to the
+SRAMs' 50 ps hold time, to the flow's 15 ps hold margin and to input ports
+timed against the mean clock arrival. This section gives the clock tree,
+scan order, hold margin and spare cells of the new top. Its configuration
+is ``vinca_gpe_rev2``.
+
+10.1 Clock tree
+---------------
+
+The trunk is that of section 6: a BUFx16f root buffer at the clk_core pin,
+the ten gates beside it, a BUFx12 trunk to each region, and a tree below
+each region's leaf buffer. The branches and leaves are listed below with
+their sinks and mean arrival at SS on the tree stage's estimate.
+
+===================  ========================================  =====  ==========
+Branch               Leaf nets and sinks                       Sinks  Aim at SS
+===================  ========================================  =====  ==========
+Ungated              clk_core_leaf: top registers on the free  3,973  target
+                     tree, enable registers
+Lane i (8)           clk_lane<i>_leaf: the lane's request and  217    target
+                     write-back registers at the top
+Lane i pin (8)       the lane's clk_core pin                   1      target
+Lane i free (8)      the lane's clk_core_free pin, off the     1      target + aim
+                     free spine
+Calibration          clk_calib_leaf: calibration registers     382    target
+clk_cfg              clk_cfg_leaf: every clk_cfg register      171    target
+Frame SRAM (8)       clk_sram_<lane>, one BUFx16f for both     2      target - 50 ps
+                     clock pins, hung on the lane branch end
+Calibration SRAM     clk_sram_<bank>, one BUFx16f, hung on     1      target - 50 ps
+(4)                  clk_calib_leaf
+===================  ========================================  =====  ==========
+
+Every group is brought to one target, the latest natural mean (the far
+lanes' free pins, about 424 ps at SS). The delay pads are BUFx2 cells
+ahead of each group's own driver, so each branch carries its own and none
+stands at the root, where a pad would delay every branch alike and raise
+the target by as much. Whole pads leave a group up to half a pad (about
+10 ps) off the target, and in release 1.1 the groups' means lay between
+415 and 451 ps. The new top then resizes each group's pads and driver
+among eleven buffer sizes until its mean is within 2 ps of its aim, lane
+pins first, since their pads also delay the lane's top registers.
+
+The SRAM clock pins are aimed 50 ps ahead of the registers at SS. On the
+routed layout they led the registers' mean by 50.0 to 62.7 ps at SS and
+33.4 to 44.3 ps at FF, and skew at SS with them counted was 75.6 ps of the
+100 ps limit (design review, section 4). Each SRAM input needs the SRAM's 50 ps hold time against 32 to
+35 ps of clock-to-output from its launching register, while sign-off reads
+at least 376 ps of setup slack into any SRAM input and the read paths out
+of the frame SRAMs keep over 200 ps of hold at FF (hold-causes-1). A frame
+SRAM hung on its lane's top leaf net could come no earlier than the top
+registers' pads and leaf buffer allowed, so its buffer hangs on the lane
+branch's end.
+
+The pairs of free and gated lane clock pins are set in two steps. The tree
+stage pads and resizes the free side to a per-lane aim on estimated wires,
+and the ECO stage resizes the free pins' pads and driver again on
+extracted wires, until the free pin arrives 2.3 ps after the gated one at
+SS. Over the lane's own latencies this puts the lane's free registers
+about 5 ps late at SS and 5 ps early at FF, inside the 8 ps of the
+clock pairing check at both corners. In release 1.1 lanes 6 and 7 missed
+at SS (+10.2 and +9.7 ps), because the tree stage's estimate does not see
+2 to 4 ps of the far lanes' routed free spines.
+
+10.2 Scan order
+---------------
+
+The chains are stitched by place after the first placement as in section
+9.1, and the tree stage orders them again once the tree is built. Each
+chain keeps its flops and its runs of one clock branch, and within a run
+the flops go latest clock first, in steps of 4 ps of SS arrival, in their
+placed order inside a step. On the tree stage's estimate a link then
+never captures later than it launches by more than a step. On the routed
+layout 7 links within a branch captured more than 4 ps after launch at SS,
+up to 6.4 ps (4.5 ps at FF), and every link within a branch kept at least
+8.4 ps of hold at FF in shift, while the nine first links after a branch
+change kept 35.0 to 68.5 ps (design review, section 4). The order costs
+chain wire: the tree stage reads about 21,000 um of links against 18,532
+um by place. The release 1.1 response flags are scan
+flops on chain 95 in this top. The scan shift check reads the tree stage's
+stitch record.
+
+10.3 Hold margin
+----------------
+
+The margin is what the layout aims at beyond the SDC's hold checks. Run
+hold-causes-1 compared the flow's hold slack at FF with sign-off's at every
+endpoint that hold repair reached, class by class, on the release 1.1 ECO
+top. The flow read between 0.25 ps (median, other ends) and 7.55 ps (least,
+other ends) more than sign-off. Nearly all of it came from extraction, since
+sign-off gives the cut layers the platform's via resistance and the flow
+gave them none, and the rest from the port budgets' reference register,
+which the flow chose before its parasitics were in. The new top's stages
+extract with the same via resistance and read the SDC again once their
+parasitics are in. The margin is then the release's goal of 5 ps hold
+slack at sign-off plus 3 ps for what stays between the flow and sign-off
+once both are mended, 8 ps for every class. Before the fixes the least
+differences were -4.2 to -5.9 ps at the SRAMs, -4.5 ps on scan links and
+-7.55 ps at other ends (-7.95 ps at single endpoints), almost all of it
+from the vias, whose median share matched the whole median difference in
+every class. The 3 ps allowance rests on that finding, not on a
+comparison on the new top, and the release 1.2 sign-off run's hold
+figures are compared with the flow's in its run record. Hold repair
+may take the kit's delay cells HB1 to HB4 (RVT), which give 35 to 42 ps at
+FF against 17 ps for BUFx2. The other repairs keep to buffers and
+inverters.
+
+10.4 Spare cells
+----------------
+
+Spare cell groups are placed and fixed in the scan stage, before the first
+placement, and marked dont_touch, so that placement, repair, resizing and
+the hold count leave them alone. Each group holds two flops (DFFHQNx1,
+LVT, off the scan chains), two NAND2, two NOR2, two inverters, a buffer,
+an AO22 and an OA22 (RVT), and a TIELO of its own that holds every input,
+the flops' CLK included. Outputs are open. The groups are spread so that
+every point of the standard-cell area lies within 30 um of a group's
+centre (Manhattan), clear of the keep-out, the SRAM halos and the lane-pin
+channel. The integration notes give their places and how a metal-only
+change connects one. The project's spare cell check holds each group to
+its content, its ties and its open outputs, and every point of the rows to
+the 30 um reach.
