@@ -45,10 +45,21 @@ check_placement -verbose
 
 # The router accepts a little overflow. Every gcell edge that it still
 # marks stops the stage.
-set overflow 0
-set category [$block findMarkerCategory "Global route"]
-if {$category ne "NULL"} {
-    set overflow [$category getMarkerCount]
+proc overflow_count {block} {
+    set category [$block findMarkerCategory "Global route"]
+    expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}
+}
+set overflow [overflow_count $block]
+
+# The incremental route keeps every unchanged net where it was, and left
+# single tracks over at the lanes' west halo. All nets are then routed
+# again once, with the router's congestion passes.
+if {$overflow > 0} {
+    puts "overflow: $overflow gcell edges after the incremental route, all nets routed again"
+    odb::dbMarkerCategory_destroy [$block findMarkerCategory "Global route"]
+    file delete $report_dir/congestion.rpt
+    global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+    set overflow [overflow_count $block]
 }
 puts "overflow: $overflow gcell edges"
 if {$overflow > 0} {
