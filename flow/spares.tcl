@@ -95,7 +95,8 @@ foreach obstruction [$block getObstructions] {
 }
 
 # The lane-pin channel runs between the lane stack (the macros furthest
-# east) and the macro column just west of it, over that column's height.
+# east) and the macro column just west of it, over the whole stack's
+# height, since the lane pins run from its foot to its head.
 set lane_west [tcl::mathfunc::max {*}[lmap inst $macros {lindex [box_of $inst] 0}]]
 set column_east 0
 foreach inst $macros {
@@ -104,15 +105,15 @@ foreach inst $macros {
         set column_east [expr {max($column_east, $x1)}]
     }
 }
-set column_y {}
+set stack_y {}
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    if {$x1 == $column_east} {
-        lappend column_y $y0 $y1
+    if {$x0 == $lane_west} {
+        lappend stack_y $y0 $y1
     }
 }
-set channel [list $column_east [expr {[tcl::mathfunc::min {*}$column_y] - $halo}] \
-                 $lane_west [expr {[tcl::mathfunc::max {*}$column_y] + $halo}]]
+set channel [list $column_east [expr {[tcl::mathfunc::min {*}$stack_y] - $halo}] \
+                 $lane_west [expr {[tcl::mathfunc::max {*}$stack_y] + $halo}]]
 lappend forbidden $channel
 puts [format "spares: lane-pin channel %.3f %.3f %.3f %.3f um" \
           {*}[lmap value $channel {expr {$value / double($dbu)}}]]
