@@ -465,9 +465,14 @@ foreach gate [array names sram_group] {
     if {$gate_inst eq $calib_gate} {
         set tree $calib_leaf
     } else {
+        # Aimed ahead of the registers, a frame SRAM hangs on the lane
+        # branch's end, ahead of the top registers' pads and leaf buffer.
         foreach lane $lanes {
             if {$lane_gate([$lane getName]) eq $gate_inst} {
                 set tree $leaf_net([$lane getName])
+                if {$sram_lead > 0} {
+                    set tree [[$pin_driver([$lane getName]) findITerm Y] getNet]
+                }
             }
         }
     }
@@ -543,6 +548,12 @@ foreach pass {1 2} {
     }
 }
 
+# CLOCK_FREE_BIAS holds one aim for all lanes, or one for each lane in order.
+proc free_bias {number} {
+    set biases $::env(CLOCK_FREE_BIAS)
+    expr {[llength $biases] > 1 ? [lindex $biases $number] : $biases}
+}
+
 # Whole pads leave a group up to half a pad off the target. Where
 # CLOCK_BALANCE_TOLERANCE is set, each group's pads and driver are then
 # resized until its mean is within it, lane pins first, because their
@@ -553,18 +564,30 @@ if {[info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
         expr {[mean_arrival $sinks] + $offset - $target}
     }
     set ordered_groups [concat [lsearch -all -inline -regexp -index 0 $groups {_pin$}] \
-                            [lsearch -all -inline -not -regexp -index 0 $groups {_(pin|free)$}]]
+                            [lsearch -all -inline -not -regexp -index 0 $groups {_pin$}]]
     foreach group $ordered_groups {
         lassign $group name head sinks offset driver
-        # A firm driver that grows would overlap its neighbours, so it is
-        # legalized with the pads and made firm again at the end.
-        $driver setPlacementStatus PLACED
-        lappend ::balance_drivers $driver
-        set cells [list $driver]
+        # A free pin goes to its pair's aim, so that pairing below needs no
+        # whole pad on the gated side, which would also delay the lane's
+        # top registers.
+        if {[regexp {^lane(\d+)_free$} $name -> number]} {
+            set offset [expr {$offset - [free_bias $number]}]
+        }
+        # A lane pin's driver keeps its size where the pin has pads, so
+        # that the slew at the pin, which sets the lane's own latency behind
+        # it, stays as built. A firm driver that grows would overlap its
+        # neighbours, so it is legalized with the pads and made firm again
+        # at the end.
+        set cells {}
         foreach inst [$block getInsts] {
             if {[string match clk_pad_${name}_* [$inst getName]]} {
                 lappend cells $inst
             }
+        }
+        if {![regexp {_(pin|free)$} $name] || ![llength $cells]} {
+            $driver setPlacementStatus PLACED
+            lappend ::balance_drivers $driver
+            lappend cells $driver
         }
         set before [balance_error $sinks $offset $target]
         set swaps [trim_clock $cells $::env(CLOCK_TRIM_CELLS) \
@@ -585,11 +608,6 @@ proc pair_error {pin_sinks pin_offset free_sinks free_offset bias} {
           - $bias}
 }
 
-# CLOCK_FREE_BIAS holds one aim for all lanes, or one for each lane in order.
-proc free_bias {number} {
-    set biases $::env(CLOCK_FREE_BIAS)
-    expr {[llength $biases] > 1 ? [lindex $biases $number] : $biases}
-}
 
 # Pads on the free spine change the load of its other taps, and the pads
 # go in stacked on their driver until they are legalized, which moved a
@@ -623,11 +641,19 @@ foreach pass {1 2 3} {
         }
         estimate_parasitics -placement
 
-        set free_cells [list $free_buffer]
+        # With the balance trim on, the free pin's driver keeps its size
+        # where the pin has pads, as the gated pin's does.
+        set free_cells {}
+        if {![info exists ::env(CLOCK_BALANCE_TOLERANCE)]} {
+            lappend free_cells $free_buffer
+        }
         foreach inst [$block getInsts] {
             if {[string match clk_pad_lane${number}_free_* [$inst getName]]} {
                 lappend free_cells $inst
             }
+        }
+        if {![llength $free_cells]} {
+            lappend free_cells $free_buffer
         }
         set coarse [{*}$measure]
         set swaps [trim_clock $free_cells $::env(CLOCK_TRIM_CELLS) $measure $::env(CLOCK_PAIR_TOLERANCE)]

@@ -17,15 +17,6 @@ set_via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 constraints_after_parasitics
 source $::env(FLOW_DIR)/free_tree_hold.tcl
-set setup_before [sta::worst_slack -max]
-set hold_before  [sta::worst_slack -min]
-
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
-unset_case_analysis $scan_enable
-set slew_before [sta::max_slew_violation_count]
-set_case_analysis 0 $scan_enable
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" \
-          $setup_before $hold_before $slew_before]
 
 # Each cell by name with its master and place, to find what the repair
 # added, resized or moved.
@@ -37,20 +28,63 @@ proc cell_places {block} {
     return $places
 }
 
+# Where PAIR_PIN_AIM is set, the lanes' clock pairs are trimmed first, and
+# the repair below then legalizes and routes the cells that changed.
+set ::pair_cells {}
+if {[info exists ::env(PAIR_PIN_AIM)]} {
+    set before [cell_places $block]
+    source $::env(FLOW_DIR)/clock_pair_routed.tcl
+    foreach inst $::pair_cells {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 $scan_enable
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" \
+          $setup_before $hold_before $slew_before]
+
 # --------------------------------------------------------------------------
 # Repair and reroute
 # --------------------------------------------------------------------------
 
 stage_hook eco
-if {$setup_before < $::env(ECO_SETUP_TARGET) || $hold_before < $::env(ECO_HOLD_TARGET)
-    || $slew_before > 0} {
-    set before [cell_places $block]
+set needs_repair [expr {$setup_before < $::env(ECO_SETUP_TARGET)
+                        || $hold_before < $::env(ECO_HOLD_TARGET) || $slew_before > 0}]
+if {$needs_repair || [llength $::pair_cells]} {
+    if {![info exists before]} {
+        set before [cell_places $block]
+    }
+    set locked {}
 
     global_route -start_incremental
-    repair_limits
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_hold -hold_margin $::env(HOLD_MARGIN)
-    detailed_placement
+    if {$needs_repair} {
+        repair_limits
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_hold -hold_margin $::env(HOLD_MARGIN)
+        detailed_placement
+    } else {
+        # Only the trimmed pads may move, so that every other wire stays.
+        dict for {name place} $before {
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::pair_cells $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $::pair_cells {
+        $inst setPlacementStatus FIRM
+    }
 
     # The router keeps every wire whose pins stayed where they were, so the
     # wires of nets on changed cells are taken out and routed anew.
@@ -91,6 +125,9 @@ if {$setup_before < $::env(ECO_SETUP_TARGET) || $hold_before < $::env(ECO_HOLD_T
 
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
+if {[llength $::pair_cells]} {
+    write_pair_measure $report_dir/pair
+}
 source $::env(FLOW_DIR)/timing_report.tcl
 
 detailed_route -check_only -output_drc $report_dir/drc_check.rpt

@@ -10,7 +10,8 @@ include flow/vinca_gpe.mk
 # The settings below that the lane's own settings do not name are kept
 # out of the lane's make, which this level may call.
 LEVEL_ONLY = CLOCK_BALANCE_TOLERANCE CLOCK_FREE_BIAS CLOCK_SRAM_LEAD SCAN_ORDER_STEP \
-             HOLD_CELLS EXTRACT_VIA_RESISTANCE CONSTRAINTS_AFTER_PARASITICS SPARE_TABLE
+             PAIR_PIN_AIM PAIR_PIN_TOLERANCE PAIR_PAD_DELAY PAIR_TRIM_CELLS HOLD_CELLS EXTRACT_VIA_RESISTANCE \
+             CONSTRAINTS_AFTER_PARASITICS SPARE_TABLE
 
 export DESIGN_JSON      = build/eco/design.json
 
@@ -27,6 +28,18 @@ export CLOCK_BALANCE_TOLERANCE = 2
 # -2.4 and -0.6 ps at FF (flow-route-4). Their aim sits 4 ps lower, at the
 # middle of the two corners.
 export CLOCK_FREE_BIAS  = 6 6 6 6 6 6 2 2
+
+# The pairs are trimmed again on the routed layout's extracted wires, by
+# the free pin's pads alone, to an aim on the average of the two pins'
+# SS and FF arrivals. At an aim of 1.75 ps the lanes' free registers came
+# out 2.6 ps early on the middle of the two corners (clock pairing of
+# run rev2-layout-1), so the aim sits that much later. A pad is taken out
+# or put in where the trim cannot reach within half a pad (BUFx2, about
+# 10 ps on the average of SS and FF).
+export PAIR_PIN_AIM       = 4.35
+export PAIR_PIN_TOLERANCE = 0.5
+export PAIR_PAD_DELAY     = 10
+export PAIR_TRIM_CELLS    = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(PRIMARY_TAG))
 
 # --------------------------------------------------------------------------
 # Scan
@@ -57,8 +70,9 @@ export EXTRACT_VIA_RESISTANCE       = 1
 export CONSTRAINTS_AFTER_PARASITICS = 1
 
 # Margin in ps: the 5 ps that the release's goal keeps at sign-off, and
-# 3 ps for what sign-off reads below the flow once extraction and port
-# references match (hold-causes-1 measured up to 5.9 ps before).
+# 3 ps for what sign-off may read below the flow once extraction and port
+# references match. Before they did, hold-causes-1 measured up to 7.55 ps
+# (7.95 ps at single endpoints), nearly all of it from the vias.
 export HOLD_MARGIN      = 8
 
 # --------------------------------------------------------------------------
@@ -67,9 +81,9 @@ export HOLD_MARGIN      = 8
 
 # Global routing left one track over on a few gcells of the lanes' west
 # halo: vertically where the channel's runs pass the pins (M3, M5, M7) and
-# on M6 where wires turn into the lane pins at the joins between lanes. M3
-# and M6 give up less of their tracks here than in the released top.
-export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.0 M7 0.10
+# on M6 where wires turn into the lane pins at the joins between lanes. M3,
+# M5 and M6 give up less of their tracks here than in the released top.
+export ROUTE_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.15 M5 0.05 M6 0.0 M7 0.10
 
 # --------------------------------------------------------------------------
 # Spare cells

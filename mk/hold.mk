@@ -41,7 +41,7 @@ HOLD_CELL_LIMIT ?= 3800
 records:
 	@mkdir -p $(HOLD_OUT)
 	python3 checks/hold_buffers.py --def $(OUT)/final/$(DESIGN).def \
-	    --records $(foreach stage,repair global_route eco,$(stage)=$(OUT)/$(stage)/$(DESIGN).hold_cells) \
+	    --records $(foreach stage,repair global_route eco/first eco,$(subst /,_,$(stage))=$(OUT)/$(stage)/$(DESIGN).hold_cells) \
 	    --max $(HOLD_CELL_LIMIT) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
 	    --out $(HOLD_OUT)/$(LEVEL).tsv
