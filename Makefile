@@ -50,29 +50,33 @@ early-top: synth-top
 
 # The lane is judged first, because each top's levels check reads the
 # lane's verdict on the same GDS and failed when the lane and the top ran
-# side by side. The released top and the release 1.1 ECO top then run side
-# by side, each on half the cores, since neither reads the other. The
-# project's own checks follow on both tops even where a sign-off run
-# fails, and the target fails if any of them did. SIGNOFF_FLAGS passes
-# --record or --release to every run.
+# side by side. The released top, the release 1.1 ECO top and the release
+# 1.2 top then run side by side, each on a third of the cores, since none
+# reads another. The project's own checks follow on every top even where
+# a sign-off run fails, and the target fails if any of them did.
+# SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_LOGS  = $(BUILD)/signoff_logs
 SIGNOFF_FLAGS ?=
-TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+TOP_LEVELS    = vinca_gpe vinca_gpe_eco vinca_gpe_rev2
+TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 signoff_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
-signoff: final-lane final-top eco-final
+signoff: final-lane final-top eco-final final-rev2
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call signoff_run,gpe_lane,$(THREADS)) || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log; \
-	{ $(call signoff_run,vinca_gpe,$(TOP_THREADS)); echo $$? > $(SIGNOFF_LOGS)/vinca_gpe.status; } & \
-	sleep 60; \
-	$(call signoff_run,vinca_gpe_eco,$(TOP_THREADS)) || status=1; \
+	for level in $(TOP_LEVELS); do \
+	    { $(call signoff_run,$$level,$(TOP_THREADS)); echo $$? > $(SIGNOFF_LOGS)/$$level.status; } & \
+	    sleep 60; \
+	done; \
 	wait; \
-	test "$$(cat $(SIGNOFF_LOGS)/vinca_gpe.status)" = 0 || status=1; \
-	tail -n 30 $(SIGNOFF_LOGS)/vinca_gpe.log $(SIGNOFF_LOGS)/vinca_gpe_eco.log; \
-	$(MAKE) -k own-checks own-checks-eco || status=1; \
+	for level in $(TOP_LEVELS); do \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || status=1; \
+	    tail -n 30 $(SIGNOFF_LOGS)/$$level.log; \
+	done; \
+	$(MAKE) -k own-checks own-checks-eco own-checks-rev2 || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure,

@@ -62,7 +62,7 @@ else
 include flow/platform.mk
 include flow/$(LEVEL).mk
 
-OUT        = $(BUILD)/$(DESIGN)
+OUT        = $(BUILD)/$(LEVEL)
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 SCAN_ENABLE  = scan_en
