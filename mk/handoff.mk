@@ -93,14 +93,14 @@ VIEW_SOURCE = $(TOP_VIEWS)
 VIEW_STAMP  = $(TOP_VIEWS)/stamp
 endif
 
-LEVEL_FILES = $(addprefix $(OUT)/final/$(DESIGN).,odb gds v slow.spef typical.spef fast.spef) \
-              $(VIEW_SOURCE)/$(DESIGN).lef \
-              $(foreach corner,$(CORNER_NAMES),$(VIEW_SOURCE)/$(DESIGN)_$(corner).lib) \
-              constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+HANDOFF_FILES = $(addprefix $(OUT)/final/$(DESIGN).,odb gds v slow.spef typical.spef fast.spef) \
+                $(VIEW_SOURCE)/$(DESIGN).lef \
+                $(foreach corner,$(CORNER_NAMES),$(VIEW_SOURCE)/$(DESIGN)_$(corner).lib) \
+                constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
 collect: $(VIEW_STAMP)
 	@mkdir -p $(LEVEL_DIR)
-	cp $(LEVEL_FILES) $(LEVEL_DIR)/
+	cp $(HANDOFF_FILES) $(LEVEL_DIR)/
 
 # --------------------------------------------------------------------------
 # View check
