@@ -204,19 +204,79 @@ def compare(args):
                     failures.append(f"{corner} {group} {check}")
                 rows.append((corner, group, check, reference, modelled, difference, verdict))
 
-    def number(value):
-        return "-" if value is None else f"{value:.1f}"
+    if args.table:
+        lines = ["corner\tgroup\tcheck\tflat_ps\tview_ps\tdiff_ps\tverdict"]
+        lines += ["\t".join(number(value) if index in (3, 4, 5) else value
+                            for index, value in enumerate(row)) for row in rows]
+        Path(args.table).write_text("\n".join(lines) + "\n")
 
-    print(f"view check: port slack of the top's views against flat timing, "
+    name = f"view check {args.top}" if args.top else "view check"
+    print(f"{name}: port slack of the top's views against flat timing, "
           f"view within {args.optimism:g} ps over and {args.pessimism:g} ps under")
     print(f"{'corner':<8} {'group':<16} {'check':<6} {'flat':>8} {'view':>8} {'diff':>7}  verdict")
     for corner, group, check, reference, modelled, difference, verdict in rows:
         print(f"{corner:<8} {group:<16} {check:<6} {number(reference):>8} {number(modelled):>8} "
               f"{number(difference):>7}  {verdict}")
     if failures:
-        print(f"view check: FAIL, {len(failures)} over the bound or missing: {', '.join(failures)}")
+        print(f"{name}: FAIL, {len(failures)} over the bound or missing: {', '.join(failures)}")
         return 1
-    print("view check: PASS")
+    print(f"{name}: PASS")
+    return 0
+
+
+def number(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+# --------------------------------------------------------------------------
+# Summary over the tops
+# --------------------------------------------------------------------------
+
+# A top passes only where its report ends in PASS and its table agrees.
+# A top without a report or table was not checked to the end and fails.
+def summary(args):
+    print("view check summary: worst difference of view minus flat timing among the judged "
+          "groups, in ps, of each top")
+    print(f"{'top':<16} {'verdict':<8} {'judged':>6} {'failed':>6}  {'worst under':<34} worst over")
+    failed = []
+    for top in args.tops:
+        folder = Path(args.dir) / top
+        report = folder / "report.txt"
+        lines = report.read_text().splitlines() if report.is_file() else []
+        verdict = lines[-1] if lines else f"missing input: {report}"
+        rows = []
+        if lines:
+            try:
+                rows = read_table(folder / "groups.tsv")
+            except CheckError as error:
+                if verdict.endswith(": PASS"):
+                    verdict = str(error)
+        judged = [row for row in rows if row["verdict"] in ("ok", "FAIL", "MISSING")]
+        misses = [row for row in judged if row["verdict"] != "ok"]
+        timed = [row for row in judged if row["diff_ps"] != "-"]
+
+        def place(row):
+            return f"{float(row['diff_ps']):+.1f} {row['corner']} {row['group']} {row['check']}"
+
+        if timed:
+            under = place(min(timed, key=lambda row: float(row["diff_ps"])))
+            over = place(max(timed, key=lambda row: float(row["diff_ps"])))
+        else:
+            under = over = "-"
+        passed = bool(judged) and not misses and verdict.endswith(": PASS")
+        if not passed:
+            failed.append(top)
+        print(f"{top:<16} {'PASS' if passed else 'FAIL':<8} {len(judged):>6} {len(misses):>6}  "
+              f"{under:<34} {over}")
+        for row in misses:
+            where = place(row) if row["diff_ps"] != "-" else f"{row['corner']} {row['group']} {row['check']}"
+            print(f"    {row['verdict']}: {where}")
+        if not rows:
+            print(f"    {verdict}")
+    if failed:
+        print(f"view check summary: FAIL, {len(failed)} of {len(args.tops)} tops: {', '.join(failed)}")
+        return 1
+    print(f"view check summary: PASS, {len(args.tops)} tops")
     return 0
 
 
@@ -241,6 +301,12 @@ def main():
     check.add_argument("--corners", nargs="+", required=True)
     check.add_argument("--optimism", type=float, required=True, help="ps the view may read better")
     check.add_argument("--pessimism", type=float, required=True, help="ps the view may read worse")
+    check.add_argument("--top", help="name of the top in the report")
+    check.add_argument("--table", help="the groups' figures as a table")
+
+    overview = actions.add_parser("summary")
+    overview.add_argument("--dir", required=True, help="folder with one folder a top")
+    overview.add_argument("--tops", nargs="+", required=True)
 
     args = parser.parse_args()
     try:
@@ -248,6 +314,8 @@ def main():
             write_wrapper(args.netlist, args.top, args.out_verilog)
             write_view_sdc(args.sdc, read_clocks(args.clocks), args.out_sdc)
             return 0
+        if args.action == "summary":
+            return summary(args)
         return compare(args)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"view check: FAIL, {error}")

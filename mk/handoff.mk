@@ -16,20 +16,27 @@ ifeq ($(LEVEL),)
 # Hand-off folder
 # --------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views view-check
+.PHONY: handoff handoff-views view-check view-check-summary
+
+# Tops whose views are checked against flat timing, one line a top. Each
+# is a level of the flow, built in $(BUILD)/LEVEL, or the ECO top.
+VIEW_CHECK_TOPS  = vinca_gpe
+VIEW_CHECK_TOPS += vinca_gpe_eco
+
+VIEW_CHECK_ROOT  = $(HANDOFF_DIR)/view_check
 
 # The folder is written afresh, so that it holds nothing from an earlier
 # run, and the manifest is written last. It holds the lane, the released
-# top and the release 1.1 ECO top. The view check, of the released top
-# only, and the trunk report run even where the other fails, so that the
-# folder is whole, and the target fails if either did.
+# top and the release 1.1 ECO top. Every top's view check runs even where
+# another's fails, and so does the trunk report, so that the folder and
+# the summary are whole. The target fails if any of them did.
 handoff: final-lane final-top eco-final
 	rm -rf $(HANDOFF_DIR)
 	@$(HANDOFF_MAKE) LEVEL=gpe_lane collect
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe collect
 	@$(ECO_MAKE) collect HANDOFF_DIR=$(HANDOFF_DIR)
 	@status=0; \
-	$(HANDOFF_MAKE) LEVEL=vinca_gpe view-check || status=1; \
+	$(MAKE) --no-print-directory -k view-check || status=1; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb \
 	    TRUNK_DIR=$(HANDOFF_DIR)/trunk TRUNK_RUN=handoff || status=1; \
 	python3 flow/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
@@ -38,8 +45,28 @@ handoff: final-lane final-top eco-final
 handoff-views:
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe views-top
 
+# The summary is written even where a top's check failed, and fails where
+# a top left no report.
 view-check:
-	@$(HANDOFF_MAKE) LEVEL=vinca_gpe view-check
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(addprefix view-check-,$(VIEW_CHECK_TOPS)) || status=1; \
+	$(MAKE) --no-print-directory view-check-summary || status=1; \
+	exit $$status
+
+view-check-%:
+	@$(HANDOFF_MAKE) LEVEL=$* view-check
+
+# The ECO top is no level of the flow. Its views are those of mk/eco.mk,
+# and the released top's settings serve, as module and ports are the same.
+view-check-vinca_gpe_eco: eco-final
+	@$(ECO_MAKE) views
+	@$(HANDOFF_MAKE) LEVEL=vinca_gpe VIEW_TOP=vinca_gpe_eco view-check
+
+view-check-summary:
+	@mkdir -p $(VIEW_CHECK_ROOT)
+	@python3 checks/view_check.py summary --dir $(VIEW_CHECK_ROOT) --tops $(VIEW_CHECK_TOPS) \
+	    > $(VIEW_CHECK_ROOT)/summary.txt; \
+	    status=$$?; cat $(VIEW_CHECK_ROOT)/summary.txt; exit $$status
 
 else
 
@@ -109,8 +136,13 @@ collect: $(VIEW_STAMP)
 # Each corner is timed twice with the func budgets: flat, on the routed
 # top and lanes with their SPEF, and as a wrapper around the top's view.
 # The flat session also lists each clock's reference register, whose
-# arrival the wrapper's budgets take.
-CHECK_DIR       = $(HANDOFF_DIR)/view_check
+# arrival the wrapper's budgets take. VIEW_TOP names the top's folder
+# where that is not the level's own, and its views are then read as they
+# stand. A level's own views are brought up to date first.
+VIEW_TOP        = $(LEVEL)
+VIEW_TOP_DIR    = $(BUILD)/$(VIEW_TOP)
+VIEW_TOP_VIEWS  = $(VIEW_TOP_DIR)/handoff_views
+CHECK_DIR       = $(HANDOFF_DIR)/view_check/$(VIEW_TOP)
 
 # Slack through the view may read at most 3 ps better than flat timing in
 # any port group, since optimism would hide a miss at the chip. It may
@@ -122,28 +154,37 @@ VIEW_PESSIMISM  = 15
 
 flat_session = PORT_OUT=$(CHECK_DIR)/flat_$(1).tsv PORT_CLOCKS=$(CHECK_DIR)/clocks_$(1).tsv \
     PORT_LIBS="$(LIBS_$(1)) $(SRAM_LIBS)" \
-    PORT_NETLISTS="$(BUILD)/gpe_lane/final/gpe_lane.v $(OUT)/final/$(DESIGN).v" PORT_TOP=$(DESIGN) \
-    PORT_TOP_SPEF=$(OUT)/final/$(DESIGN).$(1).spef PORT_LANE=gpe_lane \
+    PORT_NETLISTS="$(BUILD)/gpe_lane/final/gpe_lane.v $(VIEW_TOP_DIR)/final/$(DESIGN).v" PORT_TOP=$(DESIGN) \
+    PORT_TOP_SPEF=$(VIEW_TOP_DIR)/final/$(DESIGN).$(1).spef PORT_LANE=gpe_lane \
     PORT_LANE_SPEF=$(BUILD)/gpe_lane/final/gpe_lane.$(1).spef \
     PORT_SDC="$(SDC_FILE) constraints/$(DESIGN).flat.sdc" \
     $(PNR) checks/port_slack.tcl > $(CHECK_DIR)/flat_$(1).log 2>&1
 
-view_session = $(PYTHON) checks/view_check.py wrapper --netlist $(OUT)/final/$(DESIGN).v \
+view_session = $(PYTHON) checks/view_check.py wrapper --netlist $(VIEW_TOP_DIR)/final/$(DESIGN).v \
         --top $(DESIGN) --sdc $(SDC_FILE) --clocks $(CHECK_DIR)/clocks_$(1).tsv \
         --out-verilog $(CHECK_DIR)/wrapper.v --out-sdc $(CHECK_DIR)/view_$(1).sdc && \
     PORT_OUT=$(CHECK_DIR)/view_$(1).tsv \
-    PORT_LIBS="$(LIBS_$(1)) $(TOP_VIEWS)/$(DESIGN)_$(1).lib" \
+    PORT_LIBS="$(LIBS_$(1)) $(VIEW_TOP_VIEWS)/$(DESIGN)_$(1).lib" \
     PORT_NETLISTS=$(CHECK_DIR)/wrapper.v PORT_TOP=$(DESIGN)_wrapper \
     PORT_SDC=$(CHECK_DIR)/view_$(1).sdc \
     $(PNR) checks/port_slack.tcl > $(CHECK_DIR)/view_$(1).log 2>&1
 
+ifeq ($(VIEW_TOP),$(LEVEL))
 view-check: $(TOP_VIEWS)/stamp
+endif
+
+view-check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	@for file in $(VIEW_TOP_DIR)/final/$(DESIGN).v $(VIEW_TOP_VIEWS)/stamp; do \
+	    test -f $$file || { echo "view check $(VIEW_TOP): FAIL, missing input: $$file" \
+	        | tee $(CHECK_DIR)/report.txt; exit 1; }; \
+	done
 	@$(foreach corner,$(CORNER_NAMES), \
 	    $(call flat_session,$(corner)) || { tail -n 20 $(CHECK_DIR)/flat_$(corner).log; exit 1; }; \
 	    $(call view_session,$(corner)) || { tail -n 20 $(CHECK_DIR)/view_$(corner).log; exit 1; };)
 	@$(PYTHON) checks/view_check.py compare --dir $(CHECK_DIR) --corners $(CORNER_NAMES) \
-	    --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) > $(CHECK_DIR)/report.txt; \
+	    --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --top $(VIEW_TOP) \
+	    --table $(CHECK_DIR)/groups.tsv > $(CHECK_DIR)/report.txt; \
 	    status=$$?; cat $(CHECK_DIR)/report.txt; exit $$status
 
 endif
