@@ -3,21 +3,33 @@
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# Job counts
+# Job counts and priority
 # --------------------------------------------------------------------------
 
-# Bench, coverage and mutants each build the testbench, and one C++ file of
-# it takes about 13 minutes on one core. With 12 cores the sign-off command
-# builds all three at once instead of one after another.
+# Each testbench build holds one C++ file, the bench's main initial block,
+# that compiles on one core alone and sets the time of its item: about
+# 1,000 s for the released bench and 1,450 s for the release 1.1 bench,
+# whose two bench patches make that file a sixth larger. The ECO bench
+# item is therefore the longest, and no job count shortens it.
+# FUNCTION_JOBS lets the sign-off command build the released bench,
+# coverage and mutant benches at once and then run the mutants on 12
+# cores, while the ECO build keeps a 13th.
 CI_JOBS       ?= 6
 FUNCTION_JOBS ?= 12
+
+# The two bench items start first and keep the normal priority. The other
+# items run at a lower one, because in the first three minutes the lane
+# flow, the early checks and equivalence ask for more cores than the
+# machine has, and they have over 15 minutes in hand beside the benches.
+CI_BENCHES = eco-function function
+CI_NICE    = 10
 
 # --------------------------------------------------------------------------
 # Items
 # --------------------------------------------------------------------------
 
 CI_DIR   = $(BUILD)/ci/items
-CI_ITEMS = lock function eco-function place-lane ci-flow early-lane synth-top early-top \
+CI_ITEMS = $(CI_BENCHES) lock place-lane ci-flow early-lane synth-top early-top \
            floorplan-check equiv-lane xcheck scan-sim-lane power-sources-check
 
 .PHONY: ci-items ci-summary
@@ -35,7 +47,7 @@ ci-item-%:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/$*.time
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory $* || status=$$?; \
+	$(if $(filter $*,$(CI_BENCHES)),,nice -n $(CI_NICE)) $(MAKE) --no-print-directory $* || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$$status $$seconds" > $(CI_DIR)/$*.time; \
 	echo "ci $*: exit $$status in $$seconds s"; \
