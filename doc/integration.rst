@@ -429,7 +429,8 @@ Static IR drop of the top      SRAM power is taken at 3 and 2 mW
 
 ``make handoff`` builds both levels as far as needed and writes
 ``build/handoff`` afresh. It holds a folder for each level, the view check
-of the top in ``view_check``, the trunk report in ``trunk`` and a list of
+of each top in ``view_check/TOP`` with a summary of all tops in
+``view_check/summary.txt``, the trunk report in ``trunk`` and a list of
 every file in ``MANIFEST.tsv``. Run handoff-1 built it on the earlier
 outline (commit 37ab68d) and found every file byte-identical from build
 to build except the two trunk session logs. Run handoff-2 built it on the
@@ -474,8 +475,10 @@ check does. Without the derates the outputs read up to 39 ps better than
 flat timing at SS (handoff-1). The SRAMs' own derate names cells inside
 the view and cannot be applied through it.
 
-The view check times the func budgets flat and through the top's view at
-each corner, and fails where a group reads more than 3 ps better or more
+The view check runs on every top listed in ``VIEW_CHECK_TOPS`` in
+``mk/handoff.mk``, the released top and the release 1.1 ECO top, and a
+miss at one top does not keep the others from running. It times the func
+budgets flat and through the top's view at each corner, and fails where a group reads more than 3 ps better or more
 than 15 ps worse through the view. In handoff-1 the inputs agreed within
 1.2 ps and the outputs read 3 to 10 ps worse through the view, because
 the view cannot remove the reconvergence pessimism that flat timing
@@ -589,7 +592,8 @@ The weaknesses below concern integration.
   calibration SRAMs, whose power is an estimate.
 * On the released layouts the view check misses its bound once: the top's
   SS view reads the pulse outputs' setup 17.0 ps worse than flat timing
-  (handoff-2). Timing with the view is pessimistic there, not optimistic.
+  (handoff-2). The ECO top misses by the same 17.0 ps (handoff-5). Timing
+  with the view is pessimistic there, not optimistic.
 * The clk_cfg_out offset has no limit, and the block does not check it.
   Chip timing must take the measured figure from the trunk report.
 * The trunk report judges each lane's free and gated clock pins against the

@@ -86,3 +86,4 @@ ci-1.1-2,both,ci,b18cde7,,,,,,,,,runs/eco-1.rst
 release-1.1,all,release,ca1b7bc,54.1,0.0,15.0,,0,,,,runs/release-1.1.rst
 handoff-4,all,handoff,ca1b7bc,,,,,,,,,runs/release-1.1.rst
 hold-causes-1,vinca_gpe,analysis,a73c066,,,,,,,,,runs/hold-causes-1.rst
+handoff-5,all,handoff,24c9e50,,,,,,,,,runs/handoff-5.rst

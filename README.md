@@ -49,7 +49,7 @@ row names another run.
 | Bench on RTL, gate simulation, release 1.0 | pass at both levels (signoff-5) |
 | Flat timing across the levels, release 1.0 (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
 | Trunk report (own check) | pass, 57 of 57, released and ECO top |
-| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (handoff-4); open: the view check reads the released top's SS pulse outputs 17.0 ps worse than flat timing, 2.0 ps over its bound (handoff-2 and handoff-4, listed in `signoff/pending`) |
+| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (handoff-4), and checked against flat timing on both tops (handoff-5); open: the view check reads the SS pulse outputs 17.0 ps worse than flat timing on both tops, 2.0 ps over its bound (handoff-2, handoff-4 and handoff-5, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
 | CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); the ECO item takes as long as the top's function item, side by side with it |
@@ -194,7 +194,8 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
 - The top's views cannot time the AXI ports, the last scan chain or the
   reset bound (handoff-1); those must be timed on the netlist and SPEF.
   Where they can, the SS view reads the pulse outputs 17.0 ps pessimistic,
-  over the view check's 15 ps (handoff-2).
+  over the view check's 15 ps, on the released top (handoff-2) and on the
+  ECO top (handoff-5).
 
 ## Building and testing
 
@@ -209,7 +210,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 | `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO included, the sign-off command on the lane and then on the released top and the ECO top side by side, then the project's own checks on both tops; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
 | `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
 | `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
-| `make handoff` | the hand-off files and views of the lane, the released top and the ECO top, and the trunk report, in `build/handoff`, with a manifest of sizes and SHA-256 |
+| `make handoff` | the hand-off files and views of the lane, the released top and the ECO top, the view check of both tops' views against flat timing with a summary, and the trunk report, in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
 | `make power-sources`, `make power-sources-check` | copies the supply points that the top's pdn stage writes to `signoff/vinca_gpe.power.toml`, and fails while the two differ or either differs from the stage's bump plan |
 | `make check-faults` | plants a bad input for each own check and expects it to fail |
