@@ -87,3 +87,5 @@ release-1.1,all,release,ca1b7bc,54.1,0.0,15.0,,0,,,,runs/release-1.1.rst
 handoff-4,all,handoff,ca1b7bc,,,,,,,,,runs/release-1.1.rst
 hold-causes-1,vinca_gpe,analysis,a73c066,,,,,,,,,runs/hold-causes-1.rst
 handoff-5,all,handoff,24c9e50,,,,,,,,,runs/handoff-5.rst
+ci-2-before,both,ci,3ec4149,,,,,,,,,runs/ci-time-2.rst
+ci-2-after,both,ci,46ca62e,,,,,,,,,runs/ci-time-2.rst

@@ -52,7 +52,7 @@ row names another run.
 | Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (handoff-4), and checked against flat timing on both tops (handoff-5); open: the view check reads the SS pulse outputs 17.0 ps worse than flat timing on both tops, 2.0 ps over its bound (handoff-2, handoff-4 and handoff-5, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); the ECO item takes as long as the top's function item, side by side with it |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds
@@ -183,9 +183,10 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   by ECO as plain flip-flops on no scan chain, so scan does not test the
   offset decode ahead of them and a tester must mask `axi_bresp[1]` and
   `axi_rresp[1]` after shift (design specification, section 9.1).
-- CI takes about 25 minutes (1,476 s in ci-1.1-2, beside the release
-  run), over its 20-minute aim, because the ECO's bench item builds the
-  testbench again beside the top's function item. `make signoff` runs the
+- CI takes about 22 minutes (1,342 s in ci-2-after), over its 20-minute
+  aim, because one C++ file of the release 1.1 testbench, its main
+  initial block, compiles for about 1,300 s on one core in the ECO's bench
+  item (ci-time-2). `make signoff` runs the
   two top sign-off runs side by side after the lane, to fit the release
   run into 8,192 s.
 - The gated share is a static count of the registers behind the gates
