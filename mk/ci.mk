@@ -8,9 +8,9 @@
 
 # Each testbench build holds one C++ file, the bench's main initial block,
 # that compiles on one core alone and sets the time of its item: about
-# 1,000 s for the released bench and 1,450 s for the release 1.1 bench,
-# whose two bench patches make that file a sixth larger. The ECO bench
-# item is therefore the longest, and no job count shortens it.
+# 1,000 s for the released bench and 1,300 to 1,500 s for the release
+# 1.1 bench, whose two bench patches make that file a sixth larger. The
+# ECO bench item is therefore the longest, and no job count shortens it.
 # FUNCTION_JOBS lets the sign-off command build the released bench,
 # coverage and mutant benches at once and then run the mutants on 12
 # cores, while the ECO build keeps a 13th.
