@@ -106,21 +106,27 @@ copy whose ``groups.tsv`` lost a column in one row failed with
 4 The release 1.2 top
 =====================
 
-In the same run, the release 1.2 top (``vinca_gpe_rev2``) failed before
-its check. Bringing its final stage up to date runs the lane's stages from
-the rev2 level, and ``SPARE_TABLE``, which ``flow/vinca_gpe_rev2.mk``
-exports, reaches the lane's scan stage. That stage then counts
-``flow/spares.tcl`` among its inputs, runs again and stops::
+In the run of section 3, the release 1.2 top (``vinca_gpe_rev2``) failed
+before its check. Bringing its final stage up to date ran the lane's
+stages from the rev2 level, and ``SPARE_TABLE``, which
+``flow/vinca_gpe_rev2.mk`` exported, reached the lane's scan stage, which
+then stopped::
 
     The error arose in flow/spares.tcl, line 99.
     Error: scan_swap.tcl, 52 not enough arguments to math function "max"
 
-This lies in the flow's rev2 settings, which were not changed here. With
-make's ``-o build/vinca_gpe_rev2/final/stamp``, so that the copy of the
-main build's rev2 layout stood as it was, the check ran on that layout's
-views and failed at SS on the pulse outputs' setup (-17.0 ps) and on
-scan_out hold (-20.8 ps). Those figures are of a copied layout whose
-commit was not traced.
+Commit 124a5b4 on main keeps the rev2 level's own settings out of the
+lane's make. With main merged (commit 15d1aef), ``make view-check
+VIEW_CHECK_TOPS=vinca_gpe_rev2`` rebuilt the lane and the rev2 top, whose
+final DEF, netlist and SPEF were byte-identical to the main build's, wrote
+its views and ran its check in 299 s. It fails as the other two tops do::
+
+    vinca_gpe_rev2   FAIL         36      1  -17.0 slow pulse outputs setup     +1.1 slow pulse_ready setup
+
+Its other judged groups at SS lie between -8.5 ps (scan_out setup) and
++1.1 ps. An earlier try, with make's ``-o`` on a copy of an older rev2
+layout, read scan_out hold at -20.8 ps; that layout has since been
+replaced and the figure no longer stands.
 
 5 Not checked
 =============
