@@ -98,15 +98,24 @@ foreach lane $lanes {
     set swaps [trim_clock $cells $::env(PAIR_TRIM_CELLS) [list pin_offset $free $gated] \
                    $::env(PAIR_PIN_TOLERANCE)]
 
-    # A free pin still late beyond the trim's reach by more than half a pad
-    # loses a pad, and one as early gains one, and the pads are then
-    # trimmed again.
+    # A free pin beyond the pads' reach has its driver resized too, which
+    # moves the pin's slew and so needs the flat timing that follows. One
+    # still late by more than half a pad loses a pad, one as early gains
+    # one, and the pads are then trimmed again.
+    set driver_name clk_free_lane${number}_buf
+    set driver [$block findInst $driver_name]
+    unset_dont_touch [get_cells $driver_name]
+    if {abs([pin_offset $free $gated]) > $::env(PAIR_PIN_TOLERANCE) && [lsearch -exact $cells $driver] < 0} {
+        $driver setPlacementStatus PLACED
+        lappend swaps {*}[trim_clock [concat $cells [list $driver]] $::env(PAIR_TRIM_CELLS) \
+                              [list pin_offset $free $gated] $::env(PAIR_PIN_TOLERANCE)]
+        lappend cells $driver
+    }
     set offset [pin_offset $free $gated]
     set change ""
-    set driver_name clk_free_lane${number}_buf
-    unset_dont_touch [get_cells $driver_name]
-    set pad [lindex $cells end]
-    if {[string match clk_pad_* [$pad getName]] && $offset > [cell_delay $pad] / 2.0} {
+    set pads [lsearch -all -inline -glob [lmap inst $cells {$inst getName}] clk_pad_*]
+    set pad [expr {[llength $pads] ? [$block findInst [lindex $pads end]] : "NULL"}]
+    if {$pad ne "NULL" && $offset > [cell_delay $pad] / 2.0} {
         set input  [[$pad findITerm A] getNet]
         set output [[$pad findITerm Y] getNet]
         foreach iterm [$output getITerms] {
@@ -116,7 +125,7 @@ foreach lane $lanes {
             }
         }
         set change "removed [$pad getName]"
-        set cells [lrange $cells 0 end-1]
+        set cells [lsearch -all -inline -not -exact $cells $pad]
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $output
     } elseif {$offset < -$::env(PAIR_PAD_DELAY) / 2.0} {

@@ -295,22 +295,25 @@ $(OUT)/detail_route/stamp: $(OUT)/global_route/stamp FORCE
 	    $(POST_CTS) $(PNR_RUN) -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
 # Where PAIR_PIN_AIM is set, the first pass trims the lane clock pairs on
-# its own aim, the pairing script times the result flat with the lanes,
-# and a second pass trims each pair again to the aim that centres its
-# registers' offsets.
+# its own aim. The pairing script then times the result flat with the
+# lanes, and a further pass trims each pair to the aim that centres its
+# registers' offsets at SS and FF, twice, since a resized driver moves the
+# slew at its pin.
 ifneq ($(PAIR_PIN_AIM),)
 ECO_FIRST    = $(OUT)/eco/first/$(DESIGN)
 PAIR_INPUTS  = flow/clock_pair_routed.tcl flow/clock_procs.tcl flow/pair_aims.py \
                checks/clock_pairing.py checks/clock_pairing.tcl checks/flat_load.tcl
-PAIR_MEASURE = $(OUT)/eco/first/pair
-ECO_PAIR     = && rm -rf $(PAIR_MEASURE)/flat && \
-    { $(PYTHON) checks/clock_pairing.py --top $(PAIR_MEASURE) --lane $(BUILD)/gpe_lane/final \
-          --lib-dir $(KIT_LIB_DIR) --run "$(PNR_RUN) -threads 1" --out $(PAIR_MEASURE)/flat \
-          > $(PAIR_MEASURE)/flat.log 2>&1; test -s $(PAIR_MEASURE)/flat/offsets.tsv; } && \
-    aims=$$($(PYTHON) flow/pair_aims.py --pins $(PAIR_MEASURE)/pins.tsv \
-                --offsets $(PAIR_MEASURE)/flat/offsets.tsv) && \
-    STAGE_IN=$(ECO_FIRST).odb STAGE_OUT=$(OUT)/eco/$(DESIGN) PAIR_PIN_AIM="$$aims" \
-    $(POST_CTS) $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco.tcl
+ECO_PAIR     = && for source in $(OUT)/eco/first $(OUT)/eco; do \
+    rm -rf $$source/pair/flat; \
+    $(PYTHON) checks/clock_pairing.py --top $$source/pair --lane $(BUILD)/gpe_lane/final \
+        --lib-dir $(KIT_LIB_DIR) --run "$(PNR_RUN) -threads 1" --out $$source/pair/flat \
+        > $$source/pair/flat.log 2>&1; \
+    test -s $$source/pair/flat/offsets.tsv || exit 1; \
+    aims=$$($(PYTHON) flow/pair_aims.py --pins $$source/pair/pins.tsv \
+                --offsets $$source/pair/flat/offsets.tsv) || exit 1; \
+    STAGE_IN=$$source/$(DESIGN).odb STAGE_OUT=$(OUT)/eco/$(DESIGN) PAIR_PIN_AIM="$$aims" \
+        $(POST_CTS) $(PNR_RUN) -threads $(ROUTE_THREADS) flow/eco.tcl || exit 1; \
+    done
 else
 ECO_FIRST    = $(OUT)/eco/$(DESIGN)
 endif
