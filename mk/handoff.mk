@@ -22,23 +22,29 @@ ifeq ($(LEVEL),)
 # is a level of the flow, built in $(BUILD)/LEVEL, or the ECO top.
 VIEW_CHECK_TOPS  = vinca_gpe
 VIEW_CHECK_TOPS += vinca_gpe_eco
+VIEW_CHECK_TOPS += vinca_gpe_rev2
 
 VIEW_CHECK_ROOT  = $(HANDOFF_DIR)/view_check
 
 # The folder is written afresh, so that it holds nothing from an earlier
 # run, and the manifest is written last. It holds the lane, the released
-# top and the release 1.1 ECO top. Every top's view check runs even where
-# another's fails, and so does the trunk report, so that the folder and
-# the summary are whole. The target fails if any of them did.
-handoff: final-lane final-top eco-final
+# top, the release 1.1 ECO top and the release 1.2 top. Every top's view
+# check runs even where another's fails, and so do the trunk reports, so
+# that the folder and the summary are whole. The target fails if any of
+# them did.
+handoff: final-lane final-top eco-final final-rev2
 	rm -rf $(HANDOFF_DIR)
 	@$(HANDOFF_MAKE) LEVEL=gpe_lane collect
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe collect
 	@$(ECO_MAKE) collect HANDOFF_DIR=$(HANDOFF_DIR)
+	@$(HANDOFF_MAKE) LEVEL=vinca_gpe_rev2 collect
 	@status=0; \
 	$(MAKE) --no-print-directory -k view-check || status=1; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb \
 	    TRUNK_DIR=$(HANDOFF_DIR)/trunk TRUNK_RUN=handoff || status=1; \
+	$(MAKE) --no-print-directory -f mk/trunk.mk BUILD=$(BUILD) LEVEL=vinca_gpe_rev2 trunk-report \
+	    TRUNK_TOP_DB=$(BUILD)/vinca_gpe_rev2/final/vinca_gpe.odb \
+	    TRUNK_DIR=$(HANDOFF_DIR)/trunk_rev2 TRUNK_RUN=handoff || status=1; \
 	python3 flow/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
 	exit $$status
 
@@ -74,7 +80,7 @@ include mk/flow.mk
 
 .PHONY: views-top collect view-check
 
-LEVEL_DIR       = $(HANDOFF_DIR)/$(DESIGN)
+LEVEL_DIR       = $(HANDOFF_DIR)/$(LEVEL)
 CORNER_NAMES    = slow typical fast
 LIBS_slow       = $(LIB_FILES_SLOW)
 LIBS_typical    = $(LIB_FILES_TYPICAL)
