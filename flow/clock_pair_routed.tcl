@@ -140,11 +140,11 @@ foreach lane $lanes {
             }
         }
     }
-    set_dont_touch [get_cells $driver_name]
     if {$change ne ""} {
         lappend swaps {*}[trim_clock $cells $::env(PAIR_TRIM_CELLS) [list pin_offset $free $gated] \
                               $::env(PAIR_PIN_TOLERANCE)]
     }
+    set_dont_touch [get_cells $driver_name]
     puts [format "clock_pair_routed: %s free pin from %+.1f to %+.1f ps off its aim, %s%d swaps %s" \
               $name $offset_before [pin_offset $free $gated] \
               [expr {$change ne "" ? "$change, " : ""}] [llength $swaps] [join $swaps ,]]

@@ -446,9 +446,15 @@ set leaf_nets [concat [list $ungated_leaf $calib_leaf $cfg_leaf] \
                    [lmap lane $lanes {set leaf_net([$lane getName])}]]
 
 stage_hook clock_top
+# CLOCK_LEAF_BUFFER, where set, names the cell that drives each cluster of
+# registers.
+set leaf_options {}
+if {[info exists ::env(CLOCK_LEAF_BUFFER)]} {
+    set leaf_options [list -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER)]
+}
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
     -sink_clustering_size $::env(CLOCK_SINK_CLUSTER) \
-    -sink_clustering_max_diameter $::env(CLOCK_SINK_DIAMETER)
+    -sink_clustering_max_diameter $::env(CLOCK_SINK_DIAMETER) {*}$leaf_options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

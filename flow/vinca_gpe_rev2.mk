@@ -9,7 +9,7 @@ include flow/vinca_gpe.mk
 
 # The settings below that the lane's own settings do not name are kept
 # out of the lane's make, which this level may call.
-LEVEL_ONLY = CLOCK_BALANCE_TOLERANCE CLOCK_FREE_BIAS CLOCK_SRAM_LEAD SCAN_ORDER_STEP \
+LEVEL_ONLY = CLOCK_TREE_BUFFERS CLOCK_LEAF_BUFFER CLOCK_MACRO_BUFFER CLOCK_BALANCE_TOLERANCE CLOCK_FREE_BIAS CLOCK_SRAM_LEAD SCAN_ORDER_STEP \
              PAIR_PIN_AIM PAIR_PIN_TOLERANCE PAIR_PAD_DELAY PAIR_TRIM_CELLS HOLD_CELLS EXTRACT_VIA_RESISTANCE \
              CONSTRAINTS_AFTER_PARASITICS SPARE_TABLE
 
@@ -40,6 +40,18 @@ export PAIR_PIN_AIM       = 4.35
 export PAIR_PIN_TOLERANCE = 0.5
 export PAIR_PAD_DELAY     = 10
 export PAIR_TRIM_CELLS    = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(PRIMARY_TAG))
+
+# Power. Sign-off read 64.56 mW at the workload on the first routed layout
+# (rev2-signoff-1), 7.3 mW of it in the top's own cells and 1.3 mW in the
+# leaf buffers of the register trees. Clusters driven by BUFx5, rather
+# than the BUFx8 that the tree builder picks, took about 0.23 mW off the
+# leaf buffers and put 0.08 mW onto the registers' clock pins, whose
+# internal power rises with slew; smaller clusters or BUFx4 gave less
+# (rev2-layout-1). The levels above the leaves keep to BUFx12 and below,
+# and a BUFx8 drives each SRAM's one or two clock pins.
+export CLOCK_LEAF_BUFFER  = BUFx5_ASAP7_75t_L
+export CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 
 # --------------------------------------------------------------------------
 # Scan

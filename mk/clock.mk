@@ -56,9 +56,9 @@ clock_cells                 = $(foreach size,$(1),BUFx$(size)_ASAP7_75t_$(PRIMAR
 
 export CLOCK_LAYER          = M5
 export CLOCK_ROOT_BUFFER    = $(call clock_cells,16f)
-export CLOCK_TREE_BUFFERS   = $(call clock_cells,16f 12 8 4)
+export CLOCK_TREE_BUFFERS  ?= $(call clock_cells,16f 12 8 4)
 export CLOCK_TRUNK_BUFFER   = $(call clock_cells,12)
-export CLOCK_MACRO_BUFFER   = $(call clock_cells,16f)
+export CLOCK_MACRO_BUFFER  ?= $(call clock_cells,16f)
 export CLOCK_PAD_BUFFER     = $(call clock_cells,2)
 export CLOCK_SINK_CLUSTER   = 30
 export CLOCK_SINK_DIAMETER  = 50
