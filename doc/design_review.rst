@@ -610,3 +610,24 @@ The findings follow.
        on it show the flow within 3 ps of the sign-off at every repaired
        endpoint.
      - Hold correlation on the release 1.2 top's sign-off run
+
+The findings were taken up as follows before the release 1.2 layout of
+commit 3a79e19 (run rev2-layout-1).
+
+* RC1: the ECO stage now times the trimmed layout flat with the lanes,
+  with the clock pairing script, and trims each pair twice more to the aim
+  that centres its registers' offsets, resizing the free pin's driver
+  where its pads cannot reach. The clock pairing check then read +0.3 to
+  +4.4 ps at SS and -1.3 to -4.7 ps at FF on all eight lanes. The stage
+  does not fail on a pair left outside its tolerance; the check, which
+  make signoff runs, does.
+* RC2: not taken up. The release 1.2 top meets its setup goal with these
+  cells in place, and removing them needs a repair step of its own. It
+  stays a known weakness.
+* RC3 and RC4: section 10 gives the routed figures.
+* RC5: the spare groups now keep out of the channel over the whole lane
+  stack's height (30 groups, 360 cells), and the spare cell check passes
+  on that layout. No planted group in front of lane 0 was tried.
+* RC6: the comment gives the run's figures, and the margin stays 8 ps.
+  The release 1.2 sign-off run's hold figures are set against the flow's
+  in its run record.
