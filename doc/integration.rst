@@ -515,18 +515,19 @@ Manhattan, the length a wire needs on layers of alternate direction. Such
 a wire can cross the SRAMs on M5 to M7 and the lanes on M7, and the
 keep-out never stands across a shortest path. No group stands in the
 keep-out, in a halo or in the lane-pin channel, whose cells are reached
-from the frame channel. The group centres of run spares-1 are listed
-below by region.
+from the frame channel. The lane-pin channel is taken over the whole
+lane stack's height. The group centres of the release 1.2 layout (run
+rev2-layout-1, commit e6ded25) are listed below by region.
 
 =============================  ======  ===============  ===============
 Region                         Groups  x (um)           y (um)
 =============================  ======  ===============  ===============
 Port strip east of the lanes   4       347.7            0.5 to 148.0
-Frame channel, east side       12      67.9 to 68.3     66.4 to 166.3
-South of the frame SRAMs       4       54.5 to 80.5     5.4 to 43.7
+Frame channel, east side       15      67.9 to 68.3     54.5 to 166.3
+South of the frame SRAMs       4       54.5 to 76.4     5.4 to 43.7
 Calibration channel            3       23.4 to 27.8     44.8 to 128.0
 Above the calibration block    3       2.6 to 47.0      136.6 to 168.5
-Top rows, west of the lanes    1       90.3             172.8
+Top rows, west of the channel  1       78.6             172.8
 =============================  ======  ===============  ===============
 
 The frame channel holds most groups because it alone reaches the
@@ -554,8 +555,9 @@ oa      OA22x2_ASAP7_75t_R      1      A1, A2, B1, B2 in, Y out
 tie     TIELOx1_ASAP7_75t_L     1      L out, the group's tie net
 ======  ======================  =====  ===================================
 
-Run spares-1 placed 27 groups, 324 cells of 42.1 um2, which is 0.96% of
-the top's 33,876 final cells without fill and taps.
+The release 1.2 layout holds 30 groups, 360 cells of 42.4 um2 (run
+rev2-layout-1). Run spares-1 placed 27 groups (324 cells) on an earlier
+form of the channel.
 
 11.3 Connecting a spare cell
 ----------------------------
