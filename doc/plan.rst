@@ -688,9 +688,9 @@ Lane i free (8)      the lane's clk_core_free pin, off the     1      target + a
                      free spine
 Calibration          clk_calib_leaf: calibration registers     382    target
 clk_cfg              clk_cfg_leaf: every clk_cfg register      171    target
-Frame SRAM (8)       clk_sram_<lane>, one BUFx16f for both     2      target - 50 ps
+Frame SRAM (8)       clk_sram_<lane>, one BUFx8 for both       2      target - 50 ps
                      clock pins, hung on the lane branch end
-Calibration SRAM     clk_sram_<bank>, one BUFx16f, hung on     1      target - 50 ps
+Calibration SRAM     clk_sram_<bank>, one BUFx8, hung on       1      target - 50 ps
 (4)                  clk_calib_leaf
 ===================  ========================================  =====  ==========
 
@@ -705,9 +705,16 @@ among eleven buffer sizes until its mean is within 2 ps of its aim, lane
 pins first, since their pads also delay the lane's top registers.
 
 The SRAM clock pins are aimed 50 ps ahead of the registers at SS. On the
-routed layout they led the registers' mean by 50.0 to 62.7 ps at SS and
-33.4 to 44.3 ps at FF, and skew at SS with them counted was 75.6 ps of the
-100 ps limit (design review, section 4). Each SRAM input needs the SRAM's 50 ps hold time against 32 to
+release 1.2 layout they lead the clk_core registers' mean by 53.9 to 65.2
+ps at SS and 40.8 to 50.4 ps at FF, and clk_core spans 78.0 ps at SS from
+the earliest SRAM clock pin to the latest register, inside the 100 ps
+skew limit (trunk report of rev2-layout-1; the design review, section 4,
+read 50.0 to 62.7 ps and 75.6 ps on an earlier layout).
+
+Each cluster of registers is driven by a BUFx5, the levels above it by
+BUFx12 and smaller, and each SRAM by a BUFx8. The tree builder's own
+choice, BUFx8 at the clusters and BUFx16f above, drew about 0.13 mW
+more at the workload (rev2-layout-1, section 2). Each SRAM input needs the SRAM's 50 ps hold time against 32 to
 35 ps of clock-to-output from its launching register, while sign-off reads
 at least 376 ps of setup slack into any SRAM input and the read paths out
 of the frame SRAMs keep over 200 ps of hold at FF (hold-causes-1). A frame
