@@ -170,6 +170,11 @@ report (57 met), supply points, spare cells (30 groups, farthest point
 29.48 um), hold cells (1,911 of at most 3,800) and clock pairing (+2.0 to
 +4.8 ps at SS, -2.9 to -5.1 ps at FF).
 
+The view check of the hand-off views (``make view-check-vinca_gpe_rev2``)
+read this layout's SS view of the pulse outputs' setup 16.9 ps worse than
+flat timing (626.1 against 609.2 ps), over its 15 ps bound, as on the
+released and ECO tops; every other group was within its bounds.
+
 The hold report's record mode was seen to fail on a limit below the
 count (1,911 over 1,000), on a missing record (the first ECO pass's) and
 on a record line that is not NAME and MASTER. ``flow/pair_aims.py``
