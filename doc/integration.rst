@@ -23,6 +23,15 @@ placement stages. Timing, power and drop figures come from the sign-off
 reports of signoff-5 and from its trunk report, as each table says. Older
 runs are named where they are cited.
 
+Release 1.2 is the same block laid out again from placement with the
+release 1.1 function. Its outline, ports, pin shapes and pin order are
+those of the released top, which its sign-off holds by a frozen check, so
+its LEF, pin map and bump plan serve unchanged. What differs for
+integration is the order of the top's scan chains and the place of chain
+95's flip-flops (section 7), the spare cells (section 11), and its own
+timing views and layout, which ``make handoff`` writes to
+``build/handoff/vinca_gpe_rev2``.
+
 2. Outline
 ==========
 
@@ -353,6 +362,13 @@ Chains           Count   Clock       Flip-flops per chain
 ===============  ======  ==========  =====================
 
 Each lane holds 4,236 scan flip-flops and the top 6,254, 40,142 in all.
+
+In the release 1.2 top the chains keep these flip-flops and lengths, but
+each top chain is ordered again by clock arrival behind the tree, so the
+order within chains 80 to 95 differs from the released top's, and chain
+95 also holds the two release 1.1 response flags, 169 flip-flops in all
+(40,144). The stitch record of that order is the tree stage's
+``scan_edits.tsv``, and test patterns must be made from it.
 
 Shifting is done with scan_en at 1 and every clock at 10 ns. scan_en drives
 the test enable of every clock gate, so the lane gates and the calibration
