@@ -41,3 +41,17 @@ vinca_gpe_eco,setup_slack_ns,0.054143
 vinca_gpe_eco,synth_cells,21842
 vinca_gpe_eco,timed_endpoints,34348
 vinca_gpe_eco,wire_length_um,326422
+vinca_gpe_rev2,bench_gate_rate_mgps,900.1
+vinca_gpe_rev2,cell_area_um2,4292.02
+vinca_gpe_rev2,core_area_um2,61033
+vinca_gpe_rev2,die_area_um2,61600.5
+vinca_gpe_rev2,excepted_endpoints,44
+vinca_gpe_rev2,exceptions,6
+vinca_gpe_rev2,hold_slack_ns,0.012005
+vinca_gpe_rev2,max_delays_ns,1
+vinca_gpe_rev2,period_ns,1.111
+vinca_gpe_rev2,power_mw,64.4346
+vinca_gpe_rev2,setup_slack_ns,0.11831
+vinca_gpe_rev2,synth_cells,21842
+vinca_gpe_rev2,timed_endpoints,34352
+vinca_gpe_rev2,wire_length_um,295504
