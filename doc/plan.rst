@@ -768,9 +768,13 @@ once both are mended, 8 ps for every class. Before the fixes the least
 differences were -4.2 to -5.9 ps at the SRAMs, -4.5 ps on scan links and
 -7.55 ps at other ends (-7.95 ps at single endpoints), almost all of it
 from the vias, whose median share matched the whole median difference in
-every class. The 3 ps allowance rests on that finding, not on a
-comparison on the new top, and the release 1.2 sign-off run's hold
-figures are compared with the flow's in its run record. Hold repair
+every class. The 3 ps allowance rested on that finding. On the release
+1.2 top itself (rev2-signoff-3) the port references agreed, but sign-off
+still read hold up to 6.5 ps below the flow at the calibration SRAM pins
+(4.0 ps on the median), from its own extraction, whose cause was not
+found. Sign-off read 12.0 ps of hold there, so the goal holds, but the
+allowance is not borne out, and a margin derived from that run would be
+5 + 6.5 = 11.5 ps. Hold repair
 may take the kit's delay cells HB1 to HB4 (RVT), which give 35 to 42 ps at
 FF against 17 ps for BUFx2. The other repairs keep to buffers and
 inverters.
