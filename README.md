@@ -10,11 +10,23 @@ waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 900 MHz as a top level (`vinca_gpe`, 351.0 x 175.5 um) with eight hardened
 lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 250.182 x 21.6 um).
 
-![Routed top level](runs/images/vinca_gpe_flow-route-4.png)
+![Routed release 1.2 top level](runs/images/vinca_gpe_rev2-1.png)
 
-The release 1.1 ECO top is pictured in `runs/images/vinca_gpe_eco-1.png`.
+The release 1.2 top is pictured above (rev2-layout-1). The release 1.0
+top and the release 1.1 ECO top are pictured in
+`runs/images/vinca_gpe_flow-route-4.png` and `runs/images/vinca_gpe_eco-1.png`.
 
 ## Status
+
+**Release 1.2** (below) lays the top out again from placement with the
+release 1.1 function, to cut its hold buffers and to add spare cells.
+It reached SIGNOFF PASS with its goals in the `--record` run
+rev2-signoff-3 (30 passed, commit b19b828), and every own check passed on
+that layout. The release run, one `make signoff THREADS=15
+SIGNOFF_FLAGS=--release` on a clean clone of commit 9b2ce34 beside the
+locked limits, with an empty HOME, is in progress; until it ends, release
+1.2 is not released.
+
 
 **Release 1.0** is signed off: both levels reached SIGNOFF PASS in one
 `make signoff` on a clean clone of ccbe49d (signoff-5) and in the
@@ -49,9 +61,9 @@ row names another run.
 | Bench on RTL, gate simulation, release 1.0 | pass at both levels (signoff-5) |
 | Flat timing across the levels, release 1.0 (own check) | pass in every mode and corner, setup +37.3 ps, hold +10.0 ps |
 | Trunk report (own check) | pass, 57 of 57, released and ECO top |
-| Hand-off views (`make handoff`) | built for the lane, the released top and the ECO top (handoff-4), and checked against flat timing on both tops (handoff-5); open: the view check reads the SS pulse outputs 17.0 ps worse than flat timing on both tops, 2.0 ps over its bound (handoff-2, handoff-4 and handoff-5, listed in `signoff/pending`) |
-| Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | open: lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
-| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1); the patch application failed on a planted patch (eco-1) |
+| Hand-off views (`make handoff`) | built for the lane and the three tops (handoff-6, 134 files, 1,228 MB, manifest `runs/handoff-6-manifest.tsv`); the lane's, the released top's and the ECO top's files are byte-identical to handoff-4, and the release 1.2 top's LEF to the released top's; open: the view check reads the SS pulse outputs 17.0 ps (16.9 ps on the release 1.2 top) worse than flat timing on every top, about 2 ps over its bound (handoff-2, handoff-4, handoff-5, handoff-6, listed in `signoff/pending`) |
+| Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | pass on the release 1.2 top, +2.0 to +4.8 ps at SS and -2.9 to -5.1 ps at FF (rev2-layout-1); open on the released and ECO tops, where lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
+| Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1, spares-1, handoff-5, rev2-layout-1); the patch application failed on a planted patch (eco-1) |
 | CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
@@ -60,6 +72,64 @@ only the view check's miss, under a key of the project's own that the
 sign-off command does not judge. `runs/signoff.csv` holds the main figures
 of each level, written by the `--record` runs of signoff-5 and
 eco-signoff-2, against which the record check compares every later run.
+
+## Release 1.2
+
+Release 1.2 is the release 1.1 function, outline, pins, macro places,
+power grid and bumps, laid out again from placement as the level
+`vinca_gpe_rev2` (`flow/vinca_gpe_rev2.mk`, `build/vinca_gpe_rev2`). The
+lane stays as released. Chip integration keeps the released abstract: the
+sign-off configuration `signoff/vinca_gpe_rev2.toml` holds ports, pins,
+pin order and outline to the release 1.0 final DEF. What changed, with
+its reasons, is in section 10 of the design specification:
+
+- The clock groups are trimmed to within 2 ps of one target, the SRAM
+  clock pins lead the registers by about 50 ps at SS, and the register
+  clusters are driven by BUFx5.
+- The lane clock pairs are trimmed again on the routed layout, against
+  their offsets timed flat with the lanes.
+- The scan chains are ordered again behind the tree by clock arrival
+  within each branch, and the two release 1.1 response flags stand on
+  chain 95.
+- Extraction takes the platform's via resistance and the stages read the
+  SDC again after their parasitics, as sign-off does, and the hold margin
+  falls from 15 to 8 ps on that basis (hold-causes-1); hold repair may use
+  the kit's delay cells.
+- 30 spare cell groups (360 cells) stand within 30 um of every point of
+  the standard-cell area (integration notes, section 11).
+
+The causes of the release 1.1 top's hold buffers, the correlation of the
+flow's hold with sign-off's and the top's power by group are in
+hold-causes-1, the layout runs in rev2-layout-1, and the review of the
+plan in the design review, section 4.
+
+The goals stand in the configuration as set before the first layout, and
+the own targets in `make own-checks-rev2`. The figures below are those of
+rev2-signoff-3, rev2-layout-1 and the trunk report of that layout.
+
+| Target | Limit | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Cell area, spare cells in (goal) | 4,550 um2 | 4,741.7 um2 | 4,292.0 um2 |
+| Power at the workload (goal) | 64.5 mW | 64.85 mW | 64.435 mW |
+| Setup, worst, SS (goal) | +40 ps | +54.1 ps | +118.3 ps |
+| Hold, worst, FF (goal) | +5 ps | +15.0 ps | +12.0 ps |
+| Hold cells (`make hold-report-rev2`) | 3,800 | 7,652 | 1,911 (119.9 um2) |
+| Clock pairing, all lanes, SS / FF (`make clock-pairing-rev2`) | 8 ps | +10.2 / -5.6 ps, lanes 6 and 7 miss | +4.8 / -5.1 ps |
+| Spare cells within 30 um of every point (`make spare-check-rev2`) | groups of 12 cells | none | 30 groups, 360 cells, farthest 29.48 um |
+| Static IR drop | 2.5% | 2.31% | 2.24% |
+| Frozen ports, pins, pin order, outline | unchanged | - | pass |
+
+Recovery against release 1.1: 5,741 fewer hold cells (486 um2), 450 um2
+less cell area, 0.42 mW less power (0.29 mW in the clock network, 0.21 mW
+in combinational cells, 0.07 mW more at the registers' clock pins), and
+64 ps more setup slack. Hold at sign-off fell from 15.0 to 12.0 ps with
+the margin cut from 15 to 8 ps.
+
+`rtl/`, `tb/` and the release 1.1 patches stay as they were, so `make`
+still rebuilds the release 1.0 top (`make final-top`) and the release 1.1
+ECO top (`make eco-final`), byte-identical to the hand-off of release 1.1
+(`runs/handoff-4-manifest.tsv`). The release 1.2 top is `make final-rev2`.
+
 
 ## Release 1.1
 
@@ -98,31 +168,36 @@ ECO top's hand-off files and views are collected by `make handoff` into
 
 ## Targets against measured results
 
+The top's figures are those of the release 1.2 top (rev2-signoff-3, its
+flat timing, and the trunk report of rev2-layout-1); the lane's and the
+release 1.0 top's are those of signoff-5.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at every mode and corner, top with lane views | >= 0 | +54.3 ps worst (SS) | signoff-5 |
-| Hold at every mode and corner, top with lane views | >= 0 | +15.0 ps worst (FF) | signoff-5 |
+| Setup at every mode and corner, top with lane views | >= 0 | +118.3 ps worst (SS); release 1.0 +54.3 ps | rev2-signoff-3; signoff-5 |
+| Hold at every mode and corner, top with lane views | >= 0 | +12.0 ps worst (FF); release 1.0 +15.0 ps | rev2-signoff-3; signoff-5 |
 | Setup / hold, lane alone | >= 0 | +67.6 ps at SS / +10.0 ps at FF | signoff-5 |
-| Flat timing, top with eight routed lanes | >= 0 | setup +37.3 ps at SS, hold +10.0 ps at FF | signoff-5 |
-| Insertion delay, clk_core | 595 ps | 447.5 ps | signoff-5, trunk report |
-| Insertion delay, clk_cfg | 714 ps | 395.5 ps | signoff-5, trunk report |
-| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 95.6 ps | signoff-5, trunk report |
-| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 53.6 / 2.1 / 4.8 ps | signoff-5, trunk report |
-| Regional gate outputs matched | 30 ps | 3.6 ps | signoff-5, trunk report |
-| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | signoff-5, trunk report |
-| Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 2.31% | signoff-5 |
+| Flat timing, top with eight routed lanes | >= 0 | setup +67.2 ps at SS, hold +10.0 ps at FF | rev2-signoff-3 |
+| Insertion delay, clk_core | 595 ps | 438.5 ps | rev2-layout-1, trunk report |
+| Insertion delay, clk_cfg | 714 ps | 405.9 ps | rev2-layout-1, trunk report |
+| Insertion delay, clk_wg0 to clk_wg7 | 595 ps | 95.6 ps | rev2-layout-1, trunk report |
+| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 33.0 / 2.0 / 4.8 ps at the registers; 78.0 ps for clk_core with the SRAM clock pins, which lead by design | rev2-layout-1, trunk report |
+| Regional gate outputs matched | 30 ps | 3.5 ps | rev2-layout-1, trunk report |
+| Idle gated clk_core flops, drained / holding pulses | 85% | 88.04% / 88.04% | rev2-layout-1, trunk report |
+| Static IR drop, top (SRAMs at 3 and 2 mW, estimate) | 2.5% | 2.24% | rev2-signoff-3 |
 | Static IR drop, lane | 0.5% | 0.15% | signoff-5 |
-| Power at the workload, top with its eight lanes (SRAMs estimated) / one lane | | 64.85 mW / 2.10 mW | signoff-5 |
-| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | signoff-5 |
-| SLVT share, lane / top | 28% | 3.9% / 2.4% (placed) | signoff-5 |
+| Power at the workload, top with its eight lanes (SRAMs estimated) / one lane | | 64.435 mW / 2.10 mW | rev2-signoff-3; signoff-5 |
+| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | rev2-signoff-3 |
+| SLVT share, lane / top | 28% | 3.9% / 1.6% (placed) | signoff-5; rev2-layout-1 |
 | Starting utilization, lane / top | 58% / 53% (2 points either way) | 58.0% / 51.4% | signoff-5 |
 | Die area, lane / top | 5,420 / 64,900 um2 | 5,403.9 / 61,600.5 um2 | signoff-5 |
-| DRC and LVS, top and lane | clean | pass | signoff-5 |
+| DRC and LVS, top and lane | clean | pass | rev2-signoff-3; signoff-5 |
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power,
 SRAM timing) are estimates. The SDC sets no limit on clock slew; the
 sign-off command's worst clock slew at a register is 26.9 ps in the lane
-and 27.6 ps at the top (signoff-5).
+(signoff-5) and 39.3 ps at the release 1.2 top, whose register clusters
+are driven by BUFx5 (rev2-signoff-3; 27.6 ps at the release 1.0 top).
 
 ## Outline
 
@@ -150,14 +225,27 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
 - The top's global routing has little margin: on the way to the adopted
   layout most changes left one track of overflow on one to five gcell
   edges (floorplan-1). The build is deterministic, but a change to the top
-  or to the lane's timing views may need another round.
+  or to the lane's timing views may need another round. The release 1.2
+  top keeps fewer tracks back on M3, M5 and M6, and its global route stage
+  routes every net again where the incremental route after repair left a
+  track over in the lanes' west halo (rev2-layout-1).
 - The top's IR drop is 2.31% of its 2.5% share (1.74% on the old outline),
   led by the calibration SRAMs, whose power is an estimate.
-- The clock pairing pass aims on the placement estimate at SS, and the
-  routed free spines of lanes 6 and 7 arrive 10.2 and 9.7 ps late at SS,
-  over the 8 ps of `make clock-pairing` and the lane's 8 ps late window.
-  At FF, where hold binds, every lane is within -5.6 to -0.1 ps. Flat
-  timing, which times the real arrivals, passes.
+- On the released and ECO tops the clock pairing pass aims on the
+  placement estimate at SS, and the routed free spines of lanes 6 and 7
+  arrive 10.2 and 9.7 ps late at SS, over the 8 ps of `make
+  clock-pairing`. The release 1.2 top trims the pairs on the routed
+  layout against flat timing and passes (+2.0 to +4.8 ps at SS, -2.9 to
+  -5.1 ps at FF, rev2-layout-1). It does so with the project's own pairing
+  script inside its ECO stage, so the stage and the check share their
+  measurement.
+- On the release 1.2 top, hold cells stand on the gate bus's worst setup
+  paths (three HB1 cells, 117 ps at SS, on the worst), where by their own
+  delays they could go (design review, finding RC2). The setup goal is met
+  with them in place, and they were not removed.
+- The release 1.2 top's power goal rests on a small margin: the first
+  layout read 64.56 mW against 64.5 mW, and the register clusters' drivers
+  were cut to reach it (rev2-layout-1, section 2).
 - Mutant 103, a high bit of lane 5's drop counter, needs 2^22 drops
   (4.7 ms of simulated time). Only the long run `test=drop_count` catches
   it, outside the sign-off set (`make long-tests-mutants`, mutants-2), so
@@ -180,23 +268,24 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   `write_clear`. The arguments are readings of the RTL backed by
   simulation, not proofs. The lane's sign-off keeps the released bench.
 - The release 1.1 response flags `write_error` and `read_error` were added
-  by ECO as plain flip-flops on no scan chain, so scan does not test the
-  offset decode ahead of them and a tester must mask `axi_bresp[1]` and
-  `axi_rresp[1]` after shift (design specification, section 9.1).
+  by ECO as plain flip-flops on no scan chain, so on the ECO top scan does
+  not test the offset decode ahead of them and a tester must mask
+  `axi_bresp[1]` and `axi_rresp[1]` after shift (design specification,
+  section 9.1). The release 1.2 top puts them on chain 95. Its spare flops
+  stand on no chain until a change puts them to use.
 - CI takes about 22 minutes (1,342 s in ci-2-after), over its 20-minute
   aim, because one C++ file of the release 1.1 testbench, its main
   initial block, compiles for about 1,300 s on one core in the ECO's bench
-  item (ci-time-2). `make signoff` runs the
-  two top sign-off runs side by side after the lane, to fit the release
-  run into 8,192 s.
+  item (ci-time-2). `make signoff` runs the three top sign-off runs side
+  by side after the lane, to fit the release run into the session.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
 - The top's views cannot time the AXI ports, the last scan chain or the
   reset bound (handoff-1); those must be timed on the netlist and SPEF.
   Where they can, the SS view reads the pulse outputs 17.0 ps pessimistic,
-  over the view check's 15 ps, on the released top (handoff-2) and on the
-  ECO top (handoff-5).
+  over the view check's 15 ps, on the released top (handoff-2), the ECO
+  top and the release 1.2 top (handoff-5).
 
 ## Building and testing
 
@@ -208,10 +297,13 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 |---|---|
 | `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, lock, design and bench of the release 1.1 ECO top on the patched copy (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO included, the sign-off command on the lane and then on the released top and the ECO top side by side, then the project's own checks on both tops; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make final-rev2` | the release 1.2 top from the release 1.1 sources to GDS in `build/vinca_gpe_rev2` (about 4 minutes once the lane is built) |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO and the release 1.2 top included, the sign-off command on the lane and then on the released top, the ECO top and the release 1.2 top side by side, then the project's own checks on every top; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
 | `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
 | `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
-| `make handoff` | the hand-off files and views of the lane, the released top and the ECO top, the view check of both tops' views against flat timing with a summary, and the trunk report, in `build/handoff`, with a manifest of sizes and SHA-256 |
+| `make own-checks-rev2` | the project's own checks on the release 1.2 top: equivalence, four-state reset, scan shift, floorplan and SLVT, flat timing, trunk report, supply points, spare cells (`make spare-check-rev2`), hold cells at most 3,800 (`make hold-report-rev2`) and clock pairing within 8 ps (`make clock-pairing-rev2`) |
+| `make hold-causes`, `make hold-correlation`, `make power-groups` | the hold needs of a tree stage by class and cause, the flow's hold against a sign-off run's, and the top's power at a sign-off run's workload by group (hold-causes-1) |
+| `make handoff` | the hand-off files and views of the lane and the three tops, the view check of every top's views against flat timing with a summary, and the trunk reports of the released and the release 1.2 top, in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
 | `make power-sources`, `make power-sources-check` | copies the supply points that the top's pdn stage writes to `signoff/vinca_gpe.power.toml`, and fails while the two differ or either differs from the stage's bump plan |
 | `make check-faults` | plants a bad input for each own check and expects it to fail |
