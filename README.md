@@ -27,13 +27,13 @@ SIGNOFF_FLAGS=--release` on a clean clone of commit 9b2ce34 beside the
 locked limits, with an empty HOME, is in progress; until it ends, release
 1.2 is not released.
 
-
 **Release 1.0** is signed off: both levels reached SIGNOFF PASS in one
 `make signoff` on a clean clone of ccbe49d (signoff-5) and in the
 `--release` runs (lane 28 passed at 15d02c7, top 30 passed at 51193c4,
 record release-1.0, tag v1.0 on 9ec33b3). Make rebuilt its layouts
-byte-identical after the supply points change (cfdf692) and in the release
-1.1 clone at ca1b7bc; other commits were not rebuilt one by one.
+byte-identical after the supply points change (cfdf692), in the release
+1.1 clone at ca1b7bc and in the working build at e6ded25 with the release
+1.2 flow scripts; other commits were not rebuilt one by one.
 
 **Release 1.1** (below) is **signed off**. One `make signoff THREADS=14
 SIGNOFF_FLAGS=--release` on a clean clone of commit ca1b7bc beside the
