@@ -243,9 +243,15 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   paths (three HB1 cells, 117 ps at SS, on the worst), where by their own
   delays they could go (design review, finding RC2). The setup goal is met
   with them in place, and they were not removed.
-- The release 1.2 top's power goal rests on a small margin: the first
-  layout read 64.56 mW against 64.5 mW, and the register clusters' drivers
-  were cut to reach it (rev2-layout-1, section 2).
+- The release 1.2 top's power goal rests on a small margin: 64.435 mW
+  against 64.5 mW (rev2-signoff-3). The first layout read 64.56 mW, and
+  the register clusters' drivers were cut to reach it (rev2-layout-1,
+  section 2).
+- The release 1.2 top's 8 ps hold margin assumed that sign-off reads at
+  most 3 ps below the flow once extraction and port references match. On
+  the new top sign-off still read up to 6.5 ps below the flow at the
+  calibration SRAM pins, from its own extraction, and the cause was not
+  found; sign-off's hold of +12.0 ps meets the goal (rev2-signoff-3).
 - Mutant 103, a high bit of lane 5's drop counter, needs 2^22 drops
   (4.7 ms of simulated time). Only the long run `test=drop_count` catches
   it, outside the sign-off set (`make long-tests-mutants`, mutants-2), so
