@@ -64,7 +64,7 @@ row names another run.
 | Hand-off views (`make handoff`) | built for the lane and the three tops (handoff-6, 134 files, 1,228 MB, manifest `runs/handoff-6-manifest.tsv`); the lane's, the released top's and the ECO top's files are byte-identical to handoff-4, and the release 1.2 top's LEF to the released top's; open: the view check reads the SS pulse outputs 17.0 ps (16.9 ps on the release 1.2 top) worse than flat timing on every top, about 2 ps over its bound (handoff-2, handoff-4, handoff-5, handoff-6, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | pass on the release 1.2 top, +2.0 to +4.8 ps at SS and -2.9 to -5.1 ps at FF (rev2-layout-1); open on the released and ECO tops, where lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1, spares-1, handoff-5, rev2-layout-1); the patch application failed on a planted patch (eco-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,476 s at commit b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,463 s at commit 9b2ce34 beside the release 1.2 run (ci-1.2); 1,476 s at b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds
