@@ -99,3 +99,4 @@ rev2-signoff-3,vinca_gpe_rev2,signoff,b19b828,118.3,0.0,12.0,,0,4292.0,28192,,ru
 flat-timing-rev2,vinca_gpe_rev2,flat,9b2ce34,67.2,0.0,10.0,,,,,,runs/rev2-signoff-3.rst
 handoff-6,all,handoff,f2bd023,,,,,,,,,runs/release-1.2.rst
 ci-1.2,both,ci,9b2ce34,,,,,,,,,runs/release-1.2.rst
+release-1.2,all,release,9b2ce34,118.3,0.0,12.0,,0,4292.0,28192,,runs/release-1.2.rst

@@ -22,10 +22,16 @@ top and the release 1.1 ECO top are pictured in
 release 1.1 function, to cut its hold buffers and to add spare cells.
 It reached SIGNOFF PASS with its goals in the `--record` run
 rev2-signoff-3 (30 passed, commit b19b828), and every own check passed on
-that layout. The release run, one `make signoff THREADS=15
-SIGNOFF_FLAGS=--release` on a clean clone of commit 9b2ce34 beside the
-locked limits, with an empty HOME, is in progress; until it ends, release
-1.2 is not released.
+that layout. Release 1.2 is **signed off**: one `make signoff
+THREADS=15 SIGNOFF_FLAGS=--release` on a clean clone of commit 9b2ce34
+beside the locked limits, with an empty HOME, rebuilt all four levels
+(byte-identical to the working build, and the lane, the released top and
+the ECO top to release 1.1) and ended with exit 0 in 9,911 s: SIGNOFF PASS
+for the lane (28 passed), the released top (30), the ECO top (31) and the
+release 1.2 top (31, goals, frozen abstract and record included), with
+every own check passing on every top (record release-1.2). The release
+commit adds that record and is tagged v1.2. Figures of release 1.2 below
+come from rev2-signoff-3 and release-1.2.
 
 **Release 1.0** is signed off: both levels reached SIGNOFF PASS in one
 `make signoff` on a clean clone of ccbe49d (signoff-5) and in the
@@ -53,6 +59,7 @@ row names another run.
 | Lane / top, whole sign-off run | SIGNOFF PASS, 27 / 29 passed, lock judged (signoff-5) |
 | Release 1.0 runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
 | Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
+| Release 1.2 runs (`--release`), lane / top / ECO top / release 1.2 top | SIGNOFF PASS, 28 / 30 / 31 / 31 passed, one commit, 9,911 s (release-1.2) |
 | ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
 | ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, within 0.2 ps of release 1.0 |
 | Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic |
