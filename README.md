@@ -30,7 +30,7 @@ the ECO top to release 1.1) and ended with exit 0 in 9,911 s: SIGNOFF PASS
 for the lane (28 passed), the released top (30), the ECO top (31) and the
 release 1.2 top (31, goals, frozen abstract and record included), with
 every own check passing on every top (record release-1.2). The release
-commit adds that record and is tagged v1.2. Figures of release 1.2 below
+commit 3472d25 adds that record and is tagged v1.2. Figures of release 1.2 below
 come from rev2-signoff-3 and release-1.2.
 
 **Release 1.0** is signed off: both levels reached SIGNOFF PASS in one
