@@ -18,8 +18,8 @@ cores each, then every own check of every top.
 1 Verdicts
 ==========
 
-The run ended with exit 0 in 9,911 s (165 minutes: about 8 to build, 40
-for the lane, 113 for the three tops side by side, and 7 for the own
+The run ended with exit 0 in 9,911 s (165 minutes: about 8 to build, 37
+for the lane, 112 for the three tops side by side, and 8 for the own
 checks). The verdict lines, each with the release bars and the record
 compared::
 

@@ -93,6 +93,7 @@ spares-1,vinca_gpe_rev2,final,5665187,,,,0,0,42.1,,,runs/spares-1.rst
 rev2-layout-r5,vinca_gpe_rev2,final,c8da0c1,76.5,0.0,4.8,0,0,171.7,2803,,runs/rev2-layout-1.rst
 rev2-signoff-1,vinca_gpe_rev2,signoff,c8da0c1,84.1,0.0,12.1,,0,4330.2,28958,,runs/rev2-layout-1.rst
 rev2-layout-r8,vinca_gpe_rev2,final,3a79e19,63.8,0.0,8.4,0,0,92.5,1417,,runs/rev2-layout-1.rst
+rev2-signoff-2,vinca_gpe_rev2,signoff,3a79e19,,,,,,,,,runs/rev2-signoff-3.rst
 rev2-layout-r15,vinca_gpe_rev2,final,e6ded25,109.6,0.0,12.4,0,0,119.9,1911,,runs/rev2-layout-1.rst
 view-check-rev2,vinca_gpe_rev2,handoff,6346506,,,,,,,,,runs/rev2-layout-1.rst
 rev2-signoff-3,vinca_gpe_rev2,signoff,b19b828,118.3,0.0,12.0,,0,4292.0,28192,,runs/rev2-signoff-3.rst
