@@ -444,8 +444,10 @@ Offset         Name             Access       Contents
 =============  ===============  ===========  ============================================
 0x0000         ID               RO           0x56475031
 0x0004         STATUS           RO           [0] core in reset, [1] load busy,
-                                             [15:8] waveform side of lane *i* in reset
+                                             [2] error seen, [15:8] waveform side of
+                                             lane *i* in reset
 0x0008         CTRL             WO, reads 0  [0] write 1 to clear the three error counters
+                                             and STATUS[2]
 0x0010         ERR_FIELD        RO           Gates with a nonzero reserved field
 0x0014         ERR_SAME_FRAME   RO           TWO_QUBIT gates that name one frame twice
 0x0018         ERR_ORDER        RO           Gates whose start was earlier than the highest
@@ -461,6 +463,16 @@ Offset         Name             Access       Contents
 Unlisted bits read 0. Every counter clears on a core reset. CTRL[0] clears
 ERR_FIELD, ERR_SAME_FRAME and ERR_ORDER only. GATE_COUNT and DROP_COUNT
 clear only on a core reset.
+
+STATUS[2] (error seen) reads 1 once ERR_FIELD, ERR_SAME_FRAME or ERR_ORDER
+has counted an event since the last clear, and 0 otherwise. It is a
+clk_core register, set in the clk_core cycle in which a counter counts and
+cleared in the cycle in which the three counters clear. It therefore reads
+1 exactly when one of them has counted an event since the last CTRL[0]
+clear or core reset, also after that counter has wrapped to 0. A CTRL[0]
+write of 1 and a core reset clear it, and a configuration reset alone
+leaves it, as it leaves the counters. Releases 1.2 and earlier read
+STATUS[2] as 0.
 
 7.2 Access rules
 ----------------
@@ -483,11 +495,15 @@ clear only on a core reset.
 * A LOAD_CMD write commits a load only when its value, with the bytes whose
   strobe is 0 read as 0, is exactly 1 or 2. Any other LOAD_CMD write is
   ignored.
-* A counter read returns the count at one clk_core cycle between the read's
-  address handshake and its data. Events counted in the clk_cfg cycle in
-  which a clear is applied may or may not be counted. A read whose address
-  handshake follows the B response of the CTRL write returns no event from
-  before the clear.
+* A read of a counter or of STATUS[2] returns its value at one clk_core
+  cycle between the read's address handshake and its data. An event counted
+  before the clk_cfg cycle of the handshake is always seen, and one counted
+  in that cycle may or may not be.
+* Events in the clk_cfg cycle in which a clear is applied may or may not be
+  counted, and such an event sets STATUS[2] exactly when it is counted. A
+  read whose address handshake follows the B response of the CTRL write
+  returns no event from before the clear, and STATUS[2] then reads 0 unless
+  a later event has been counted.
 
 7.3 Loads
 ---------
@@ -606,11 +622,11 @@ Reset             Minimum length  Clears                                      Ke
 ================  ==============  ==========================================  ==========================================
 rst_core_n        16 clk_core     Ingress, busy map, hold queue, highest      Calibration and frame SRAMs, the cfg
                   cycles          start, release time, credits, every lane's  registers and staging, AXI traffic
-                                  queue and FIFO, all counters, and each
-                                  lane's waveform side with it
+                                  queue and FIFO, all counters, STATUS[2],
+                                  and each lane's waveform side with it
 rst_cfg_n         16 clk_core     AXI slave, open accesses, staging           All core state and traffic, counters,
-                  cycles (8       registers, CTRL                             SRAM contents, clk_cfg (it keeps running)
-                  clk_cfg)
+                  cycles (8       registers, CTRL                             STATUS[2], SRAM contents, clk_cfg (it
+                  clk_cfg)                                                    keeps running)
 rst_wg<i>_n       16 clk_wg<i>    Waveform side of lane *i*, and every pulse  Frames and their updates, other lanes,
                   cycles          of lane *i* in its queue and FIFO or        the gate bus, counters other than
                                   arriving in its queue while the reset is    DROP_COUNT<i>

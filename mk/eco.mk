@@ -9,7 +9,9 @@
 
 ECO_DIR      = build/eco
 ECO_SRC      = $(ECO_DIR)/src
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+# The release 1.1 and 1.2 levels read exactly these patches. Later
+# releases' patches are applied to copies of their own.
+ECO_PATCHES  = eco/10-rtl-slverr.patch eco/20-bench-responses.patch eco/40-bench-lane.patch
 ECO_MAKE     = $(MAKE) --no-print-directory -f mk/eco.mk ECO_LEVEL=vinca_gpe BUILD=$(BUILD)
 
 ifeq ($(ECO_LEVEL),)
