@@ -26,11 +26,25 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # ASAP7 has one set of extraction rules, so every corner's file holds the
 # same parasitics. Each corner reads its own, as sign-off does.
-set_via_resistance
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner $::env(CORNERS) {
-    write_spef $::env(STAGE_OUT).$corner.spef
+if {[info exists ::env(EXTRACT_RUN)]} {
+    # Sign-off's extractor keeps a long wire as one resistor with its
+    # coupling at one end, where the flow's own spreads it along the wire,
+    # and hold at the calibration SRAMs read up to 6.5 ps better in the flow
+    # (extraction-1). EXTRACT_RUN runs sign-off's extractor on the DEF.
+    set ::env(EXTRACT_DEF)  $::env(STAGE_OUT).def
+    set ::env(EXTRACT_SPEF) $::env(STAGE_OUT).extracted.spef
+    exec {*}$::env(EXTRACT_RUN) $::env(FLOW_DIR)/extract.tcl > $report_dir/extract.log 2>@1
+    foreach corner $::env(CORNERS) {
+        file copy -force $::env(STAGE_OUT).extracted.spef $::env(STAGE_OUT).$corner.spef
+    }
+    file delete $::env(STAGE_OUT).extracted.spef
+} else {
+    set_via_resistance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach corner $::env(CORNERS) {
+        write_spef $::env(STAGE_OUT).$corner.spef
+    }
 }
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(STAGE_OUT).$corner.spef
