@@ -28,6 +28,14 @@ SIM_TOOL     := poppy
 EQUIV_TOOL   := eqcheck
 
 # --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# Sign-off's own extractor, which a level's final stage may run on its DEF
+# (flow/extract.tcl)
+EXTRACT_TOOL := openroad -no_splash -no_init -exit
+
+# --------------------------------------------------------------------------
 # Versions
 # --------------------------------------------------------------------------
 
