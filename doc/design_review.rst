@@ -631,3 +631,220 @@ commit 3a79e19 (run rev2-layout-1).
 * RC6: the comment gives the run's figures, and the margin stays 8 ps.
   The release 1.2 sign-off run's hold figures are set against the flow's
   in its run record.
+
+5. Release 1.3 Review
+=====================
+
+Release 1.3 adds STATUS[2] (error seen) to the release 1.2 top as a
+metal-only change built from spare group 28. Section 11 of the Vinca-GPE
+Design Specification and its edit list
+(``flow/vinca_gpe_rev2_eco.edits.tsv``) were reviewed against sections
+7.1, 7.2 and 9.1 of the Vinca-GPE Interface Specification, the release 1.2
+RTL (ingress and same-frame counters, read mux, clocks and resets) and the
+release 1.2 top's final netlist and layout. Every pin that the edits join
+was traced gate by gate on the final netlist with a scratch netlist
+reader, back to registers and ports.
+
+Timing was taken on the routed ECO database that the shared build came to
+hold during the review (``vinca_gpe_rev2_eco`` final stage, stamp
+``111b0098``), in the flow's own tool, one mode a session with both
+corners, on the final stage's SPEF with the SDC read again behind it. That
+SPEF comes from the open extractor and the release 1.2 one from the
+router's, so the ECO database was also extracted with the router's
+extractor as release 1.2 was, and before-and-after figures use that pair.
+The placement estimate of section 11.5 was not made again. A scratch
+four-state simulation of the traced cone (reset synchronizer, event and
+clear registers, keep term and the nine spare cells, with the kit's cell
+models and buffers left out) ran the reset, event and clear cases. The
+scan shift check's trace and the spare cell check were run on the routed
+ECO netlist and layout. The scratch scripts are not kept. No release 1.3
+RTL exists yet, so equivalence and the bench's test=errors were not run.
+Neither were the scan shift simulation, the trunk report, the four-state
+reset simulation of the whole top nor any sign-off run of the ECO top.
+
+The cases below showed no fault.
+
+* Logic. On the netlist the next state is keep AND (field OR order OR
+  same-frame OR error_seen), as section 11.1 gives. ``_05610_``,
+  ``_05621_`` and ``_05618_`` are the QN pins of u_ingress.field_seen,
+  u_ingress.order_seen and u_order.same_frame_seen, whose D is the event
+  AND the synchronized core reset, so each register holds its event.
+  ``_11828_`` is the inverse of (QN of u_ingress.clear_seen AND the
+  synchronized core reset), which is NOT keep. u_order.clear_seen shares
+  that register's D net and leaf.
+* Event and clear in one clk_core cycle. With clear_seen and field_seen
+  both 1 at an edge, NOT keep is 1, ``spare_g28_nor2`` gives 0 and the
+  flop takes 0. The three counters clear at the same edge, since the clear
+  wins over the event in the RTL, so the event is not counted and
+  STATUS[2] stays 0, as section 7.2 of the interface specification
+  requires. This was simulated, together with a set by each of the three
+  events, a hold while set and a CTRL[0] clear alone.
+* Clock. From clkbuf_leaf_37_clk_core_leaf to the clk_core pin the tree
+  passes clkbuf_3_1__f, clkbuf_1_0_0 and clkbuf_0 of clk_core_leaf,
+  clk_core_tap, eight BUFx2 pads of the ungated branch and
+  clk_core_root_buf, all of them buffers. The whole clk_core_leaf tree
+  holds 147 buffers and no clock gate, and all ten ICGs hang from
+  clk_core_root beside it. The event registers sit on leaves 30, 39 and 3,
+  both clear_seen registers on 37, and the core reset reaches the keep term
+  from the synchronizer's second stage on leaf 132 (first stage on 87),
+  all on that tree.
+* Resets. The core reset reaches the flop's logic directly only through
+  ``_11828_``, and clears the event registers as well. From an unknown
+  state with the pin held low, the synchronizer is known at the second
+  clk_core edge, NOT keep is then 1 and ``spare_g28_nor2`` forces 0
+  whatever the event registers hold. The OA22 passes it with scan_en at 0
+  whatever err_order[28] holds, so STATUS[2] reads a known 0 from the third
+  edge after the pin falls, inside the 16-cycle minimum. A configuration
+  reset reaches the cone only through u_cfg.clear_errors, which it holds at
+  0, so it can neither clear nor set the register. In the simulation 16
+  cycles without a clear left STATUS[2] at 1.
+* Read select. ``_09629_`` (AND3 ``_25219_``) was evaluated on the netlist
+  for all 16,384 values of axi_araddr[15:2] and is 1 at exactly 1. With B1
+  and B2 both on ``_10247_`` the AO22 gives (select AND error_seen) OR
+  ``_10247_``, so every other offset keeps its bit 2. ``_10247_`` carries
+  ERR_FIELD[2] and ERR_SAME_FRAME[2] at 0x10 and 0x14 and is 0 at STATUS.
+* New paths. The STATUS path launches at the clk_core edge of 1,111 ps and
+  is captured at the clk_cfg edge of 2,222 ps, one clk_core period later.
+  The AO22 adds 50 to 57 ps at SS to the address-port paths through
+  ``_10247_``, which keep 483.7 ps on the router's extractor. The endpoint's worst path (481.1 ps)
+  runs through another OR4 input, against 481.8 ps in release 1.2. In
+  func mode no path runs from err_order[28] into the new flop, and in
+  shift mode none from the event nets.
+* Released paths. On the router's extractor the 30 registers of leaf 37
+  arrive 0.9 to 2.1 ps later at SS (late) and 0.3 to 1.4 ps later at FF
+  (early) than in release 1.2. Over these registers and every other load
+  of the ten touched existing nets, the least hold at FF falls from 15.2
+  to 14.7 ps (u_ingress.err_order[28] SI) and the least setup at SS from
+  319.3 to 292.9 ps (``_26675_`` behind order_seen). The final stage's own
+  reports read 12.0 ps of clk_core hold at FF and 101.2 ps of setup at SS.
+* Gated share and trunk. The trunk report's walk counts every DFF, SDF or
+  ASYNC master that it reaches from a clock port through buffers, so it
+  counts the new flop behind port:clk_core, among the ungated registers.
+  The share becomes 34,422 of 39,100, 88.04% as before (88.038% to
+  88.036%), against the 85% goal. On the final SPEF the leaf's registers
+  arrive at 420.0 to 421.3 ps at SS, inside the 411.9 to 427.6 ps of the
+  ungated registers in the release 1.2 trunk run, and the lanes set the
+  clk_core insertion delay (438.5 ps).
+* Rerouted nets. The route stage's wire report finds 19 nets changed and
+  19 touched, the ten existing nets and the nine new ones of section 11.6,
+  and no other. Of the existing nets only ``_05618_`` used M6 in release
+  1.2 (RD3). The leaf clock net went from M2 and M3 to M2 to M4.
+
+The new endpoints' least slack is compared below with the estimate of
+section 11.5, in ps. Both routed columns are from the same database.
+
+=========================================  ========  =============  ================
+Endpoint, mode, check                      Estimate  Routed, final  Routed, router's
+                                                     SPEF           extractor
+=========================================  ========  =============  ================
+spare_g28_flop1 D, func, setup SS          +583.1    +587.7         +581.6
+spare_g28_flop1 D, func, hold SS           +122.9    +124.0         +127.0
+spare_g28_flop1 D, func, setup FF          +824.7    +828.0         +825.9
+spare_g28_flop1 D, func, hold FF           +56.3     +56.9          +58.3
+spare_g28_flop1 D, shift, hold SS          +94.8     +93.4          +95.3
+spare_g28_flop1 D, shift, hold FF          +43.1     +42.2          +43.2
+err_order[29] SI, shift, hold SS           +51.2     +51.3          +52.9
+err_order[29] SI, shift, hold FF           +21.6     +21.8          +22.6
+u_cfg.axi_rdata[2] D, worst, setup SS      +482.7    +490.8         +481.1
+u_cfg.axi_rdata[2] D, worst, setup FF      +824.4    +827.2         +823.0
+STATUS path from the flop, setup SS        --        +692.4         +685.6
+STATUS path from the flop, hold FF         --        +56.4          +61.0
+=========================================  ========  =============  ================
+
+The least hold into the flop is its own loop through four cells, and the
+event registers keep at least 62.7 ps of hold at FF (order_seen) on the
+router's extractor. Every figure above meets the 5 ps hold goal.
+
+The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RD1 Scan shift check stops at the multiplexed flop
+     - The check's trace follows a chain only through buffers, inverters
+       and the SI pin of a cell whose model has SI and SE. The OA22 is
+       logic to it and DFFHQNx1 has no SI, so it would not count the flop
+       as a scan cell even once reached. On the routed ECO netlist with the
+       release 1.2 stitch record it reports "chain 85: ends after 46 cells
+       without reaching scan_out" and 360 of 40,144 scan cells on no chain,
+       where the release 1.2 netlist traces all 96 chains. Section 11.4
+       says that the check follows the multiplexer, and the new level has
+       no stitch record of its own yet.
+     - Major
+     - Give the level its own stitch record, with a row for
+       spare_g28_flop1 that names the multiplexer and its scan pin
+       (spare_g28_oa1 B2, source err_order[28]) and err_order[29] SI with
+       source spare_g28_flop1. In ``checks/scan_shift.py``, read such rows,
+       step from the source net through the named pin to the flop's D,
+       take the flop's polarity from its output (QN inverts) and probe it
+       like a scan cell. The simulation then proves the multiplexer with
+       scan_en at 1.
+     - make scan-sim on the new level, and once on a copy with the OA22's
+       A1 and B1 swapped, which must fail
+   * - RD2 Chain 85 is 406 cells long, not 418
+     - Section 11.4 gives 418 growing to 419. Chain 85 holds 406 cells in
+       the release 1.2 final netlist and the tree stage's stitch record,
+       with err_order[28] and err_order[29] at positions 45 and 46 from
+       scan_in[85]. The new flop takes position 46, the chain holds 407
+       and becomes the longest top chain, and every later cell and
+       scan_out[85] read inverted against release 1.2.
+     - Minor
+     - Give 406 to 407 cells and the position in section 11.4, and state
+       that the tester's patterns of chain 85 change from position 46 on.
+     - The scan shift check's chain table (chain 85, 407 cells, output
+       polarity inverted)
+   * - RD3 The M6 and V5 masks change
+     - In release 1.2 ``_05618_`` (QN of u_order.same_frame_seen) ran
+       6.9 um on M6 with six VIA56 cuts. The ECO destroys the wires of
+       each touched net and routes it again on M2 to M5, so that net's M6
+       wire and V5 cuts are deleted. The M6 and V5 masks then change,
+       against section 11.6 (M1 to M5 and V1 to V4 at most) and its rule
+       that the change moves no M6 wire. The net now runs about 58 um on
+       M2 to M5, about 50 um before, and its loads keep at least
+       429.9 ps of setup at SS (438.4 ps before) on the router's
+       extractor.
+     - Major
+     - Keep the released wires of the ten existing nets and route only
+       the new branches, joined at the nearest released piece on M2 to
+       M5, which also keeps the released timing of their other loads. If
+       the whole net must be routed again, let ``_05618_`` keep its M6
+       path, or list M6 and V5 among the changed masks. Have the route
+       stage's wire report fail when a released piece of a touched net on
+       a layer outside ECO_LAYERS is gone.
+     - The route stage's wire report, by layer for every existing touched
+       net, before and after
+   * - RD4 Spare cell check fails the ECO top
+     - Section 10.4 holds every group to its ties and open outputs, and
+       section 11 does not say how the check treats cells that a change
+       uses. On the routed ECO layout, with the release 1.2 scan stage as
+       reference, it fails with 29 faults, all on the inputs and outputs
+       of the nine group 28 cells that the edits connect. No cell moved,
+       was resized or was removed.
+     - Minor
+     - Pass the level's edit list to the check. Cells that it names are
+       exempt from the tie and open-output rules and must be off their
+       tie. The reach is then taken from the cells still free.
+     - Spare cell check of the ECO top, and once with one edited cell left
+       on its tie, which must fail
+   * - RD5 Figures and targets in section 11
+     - Section 11.2 says that every connected cell lies within 15 um of
+       the group except the same-frame register, but its own table gives
+       17.5 um (field_seen), 21.4 um (order_seen) and 15.9 um
+       (``_27418_``), and same_frame_seen stands 51.7 um away at (25.4,
+       120.2) um. Section 11.3 lists leaves 30, 39, 3 and 37 and leaves out
+       leaf 132 of the reset synchronizer. The +482.7 ps of section 11.5
+       for u_cfg.axi_rdata[2] is the endpoint's worst path from the
+       address ports, while the STATUS path keeps 692.4 ps. Section 11.5
+       names ``make eco13-estimate`` and the configuration names
+       ``build/eco13/design.json``, but no rule in the tree makes either.
+     - Minor
+     - Correct the text, and add the estimate target and the rule that
+       writes the level's design description with the release 1.3
+       sources.
+     - Reading section 11 against the netlist and the make rules

@@ -813,44 +813,52 @@ any of the three counters' event registers.
 
 The spare flops are plain DFFHQNx1 cells with an inverted output, so the
 new register holds error_seen and drives its complement, and its scan
-input is made by a multiplexer from an OA22 and an inverter. Every input
-is an existing net of the release 1.2 top. The event registers drive only
-their complements (QN), and the counters' keep term (core out of reset and
-no clear) exists inverted as net ``_11828_``.
+input is made by a multiplexer from the group's AO22. Every input is an
+existing net of the release 1.2 top. The field and order event registers
+drive only their complements (QN), the same-frame event exists in true
+form behind the inverter ``_26454_`` (net ``_10864_``), and the counters'
+keep term (core out of reset and no clear) exists inverted as net
+``_11828_``.
 
-==================  ========  ========================================================  ======================
-Cell                Type      Inputs                                                    Output
-==================  ========  ========================================================  ======================
-spare_g28_nand1     NAND2     ~field_seen (``_05610_``), ~order_seen (``_05621_``)      field or order event
-spare_g28_nand2     NAND2     ~same_frame_seen (``_05618_``), ~error_seen               same-frame event or set
-spare_g28_nor1      NOR2      the two NAND2 outputs                                     no event and not set
-spare_g28_nor2      NOR2      nor1, ~keep (``_11828_``)                                 error_seen next
-spare_g28_inv1      INV       scan_en (``net1321``)                                     scan_en inverted
-spare_g28_oa1       OA22      scan_en, next; inverted scan_en, scan input               D: next, or scan input
-spare_g28_flop1     DFFHQNx1  D, clknet_leaf_37_clk_core_leaf                           ~error_seen
-spare_g28_inv2      INV       ~error_seen                                               error_seen
-spare_g28_ao1       AO22      STATUS select (``_09629_``), error_seen; ``_10247_`` on   read data bit 2 term
-                              both B inputs
-==================  ========  ========================================================  ======================
+==================  ========  =========================================================  =========================
+Cell                Type      Inputs                                                     Output
+==================  ========  =========================================================  =========================
+spare_g28_nand1     NAND2     ~field_seen (``_05610_``), ~order_seen (``_05621_``)       field or order event
+spare_g28_nor1      NOR2      nand1, same_frame_seen (``_10864_``)                       no event
+spare_g28_nand2     NAND2     nor1, ~error_seen                                          any event, or set
+spare_g28_nor2      NOR2      scan_en (``net1321``), ~keep (``_11828_``)                 keep and not shifting
+spare_g28_ao1       AO22      scan_en and scan input (``_00413_``); nor2 and nand2       D
+spare_g28_flop1     DFFHQNx1  D, clknet_leaf_37_clk_core_leaf                            ~error_seen
+spare_g28_inv1      INV       ~error_seen                                                error_seen
+spare_g28_oa1       OA22      ``_10247_`` and STATUS select (``_09629_``); ``_10247_``   read data bit 2 term
+                              and error_seen
+==================  ========  =========================================================  =========================
 
-The next state is keep AND (field OR order OR same-frame OR error_seen),
-as in the RTL. The OA22 gives (scan_en OR next) AND (NOT scan_en OR scan
-input), which is next with scan_en at 0 and the scan input with scan_en at
-1. In the read path, ``_10247_`` is one input of the OR4 (``_25846_``) that
-gathers bit 2 of the read mux ahead of ``u_cfg.axi_rdata[2]``. The AO22
-takes that input's place and adds the STATUS select (axi_araddr[15:2]
-equal to 1, traced to the address ports) AND error_seen to it, so the
-other offsets read bit 2 as before. The group keeps one flop, the buffer
-and its TIELO, whose net still holds their inputs.
+The AO22 gives (scan_en AND scan input) OR (NOT scan_en AND keep AND
+(field OR order OR same-frame OR error_seen)). With scan_en at 0 this is
+the RTL's next state, and with scan_en at 1 the scan input, so the keep
+term shares the NOR2 that inverts scan_en. In the read path, ``_10247_``
+is one input of the OR4 (``_25846_``) that gathers bit 2 of the read mux
+ahead of ``u_cfg.axi_rdata[2]``. The OA22 takes that input's place and
+gives (``_10247_`` OR select) AND (``_10247_`` OR error_seen), which is
+``_10247_`` OR (select AND error_seen). The STATUS select is axi_araddr[15:2]
+equal to 1, traced to the address ports, so every other offset reads bit 2
+as before. The group keeps one flop, one inverter, the buffer and its
+TIELO, whose net still holds their inputs.
+
+The first route of the change (run eco13-1) took the same-frame event from
+the register's own output net ``_05618_``, with a NAND2 and a NOR2 for the
+keep term and an inverter for scan_en. Rerouted whole, that net left its
+old M6 segment, so M6 and V5 changed. Its inverted copy ``_10864_`` runs
+on M2 to M4 only, and the logic above takes it instead.
 
 11.2 Group
 ----------
 
 Group 28 stands at (21.7, 168.2) um, at the west edge of the core's top
 band, beside the ingress and ordering counters and the configuration
-read mux. Every cell that the change connects lies within 15 um of it,
-except the same-frame event register, whose net already reaches the
-ordering counters at (20, 160) um. The next groups are 24 (45.5, 147.7)
+read mux. Every cell that the change connects lies within 22 um of it
+(Manhattan), as listed below. The next groups are 24 (45.5, 147.7)
 and 19 (22.0, 127.7), 40 um away. One group holds the whole change, so
 its new nets stay inside a box of about 15 x 15 um.
 
@@ -859,8 +867,7 @@ Connected point                             Place (um)        From group
 ==========================================  ================  ============
 u_ingress.field_seen                        (17.4, 155.0)     17.5
 u_ingress.order_seen                        (13.0, 155.5)     21.4
-u_order.same_frame_seen (net at the         (20.1, 160.1)     9.7
-ordering counters)
+same-frame inverter ``_26454_``             (20.1, 159.8)     8.7
 ~keep inverter ``_27418_``                  (17.1, 156.9)     15.9
 STATUS select and ``_10247_`` (OR4 input)   (21.2, 160.7)     8.0
 u_ingress.err_order[28], [29] (scan)        (18.4, 166.1)     5.5
@@ -877,8 +884,9 @@ counter bits. The leaf is on clk_core_leaf, the ungated branch of section
 It therefore runs whenever clk_core runs, and clk_core must run during
 every reset (interface specification, section 9.1). An event register,
 the clear and a core reset all reach the new flop from registers that are
-themselves on ungated leaves (30, 39, 3 and 37), so no input can change
-while its clock stands. The idle gated share gains one ungated register,
+themselves on ungated leaves (30, 39 and 3 for the events, 37 for both
+clear_seen registers, 87 and 132 for the core reset synchronizer), so no
+input can change while its clock stands. The idle gated share gains one ungated register,
 and the trunk report a sink on a leaf that it already counts.
 
 11.4 Scan
@@ -886,51 +894,57 @@ and the trunk report a sink on a leaf that it already counts.
 
 Every functional register of the top is on a chain, and the new one joins chain 85
 between u_ingress.err_order[28] and u_ingress.err_order[29], both on the
-same leaf and 5.5 um from the group. The OA22 takes err_order[28]'s output
+same leaf and 5.5 um from the group. The AO22 takes err_order[28]'s output
 as its scan input, and the new flop's output drives err_order[29]'s scan
-input, so the chain grows from 418 to 419 cells and gains one inversion.
-The chain record of the new level adds that link, and the scan shift check
-follows the multiplexer into the flop.
+input. The new flop takes the 47th place from scan_in[85], and the
+chain grows from 406 to 407 cells, the longest of the top, and gains one
+inversion, so the tester's patterns of chain 85 change from that place
+on. The chain record of the new level adds that link, and the scan shift
+check follows the multiplexer into the flop.
 
 11.5 Timing
 -----------
 
 Before routing, the new paths were timed on the release 1.2 final
 database with the edits applied and wires estimated from placement
-(``make eco13-estimate``). Each corner's least slack on the new endpoints
-is listed below.
+(``make eco13-estimate``), and after it on the final stage's SPEF
+(``make eco13-new-paths``). The least slack of each new endpoint, in ps,
+is listed below for the change as built (run eco13-2).
 
-=========================================  =========  =========  =========  =========
-Endpoint, mode                             Setup SS   Hold SS    Setup FF   Hold FF
-=========================================  =========  =========  =========  =========
-spare_g28_flop1 D, func                    +583.1     +122.9     +824.7     +56.3
-spare_g28_flop1 D, shift (scan link)       --         +94.8      --         +43.1
-err_order[29] SI, shift                    --         +51.2      --         +21.6
-u_cfg.axi_rdata[2] D, func                 +482.7     --         +824.4     --
-=========================================  =========  =========  =========  =========
+==========================================  ========  ========  ========  ========
+Endpoint, mode                              Setup SS  Hold SS   Setup FF  Hold FF
+==========================================  ========  ========  ========  ========
+spare_g28_flop1 D, func                     +592.7    +84.7     +829.9    +37.6
+spare_g28_flop1 D, shift (scan link)        --        +85.7     --        +37.3
+err_order[29] SI, shift                     --        +50.8     --        +21.6
+u_cfg.axi_rdata[2] D, func, worst path      +500.1    +141.5    +828.7    +52.2
+==========================================  ========  ========  ========  ========
 
-The least hold is the new flop's own loop through four cells, and the
-scan links keep at least 21 ps at FF, far above the 5 ps goal, so no
-delay cell is needed. The group's buffer stays free for a hold repair if
-the routed wires should need one. The STATUS read path runs from a
-clk_core register into a clk_cfg register, which captures one clk_core
-period after launch at the earliest, and keeps over 480 ps. The AO22
-adds about 60 ps at SS to the bit 2 path of the other offsets, whose
-worst path starts at the address ports.
+The least hold is the new flop's own loop, and the scan links keep at
+least 21 ps at FF, far above the 5 ps goal, so no delay cell is needed.
+The group's buffer stays free for a hold repair. The STATUS read path runs
+from a clk_core register into a clk_cfg register, which captures one
+clk_core period after launch at the earliest. The worst path into
+u_cfg.axi_rdata[2] starts at the address ports, and the OA22 adds about 50
+ps at SS to those through ``_10247_``.
 
 11.6 Routing and targets
 ------------------------
 
-The ECO routes its touched nets alone, on M2 to M5, in a session where
-every other net of the top is held as it stands. M6 and M7 carry the
-clock trunks, the power straps and the long inter-region wires, which the
-change must not move, and every new net is shorter than 25 um. The masks
-that change are then M1 to M5 and V1 to V4 at most. Antenna
-rules are met by jumping layers, without diodes. The nets touched are
-the ten existing nets that gain or lose a pin (the three event nets,
-``_11828_``, ``net1321``, ``_00413_``, the leaf clock net, ``_09629_``,
-``_10247_`` and group 28's tie net) and the nine new nets, 19 in all. The
-level's own targets follow from that and stand in its configuration:
+The ECO routes its touched nets alone, in a session where every other
+net of the top is held as it stands. The router rebuilds each touched net
+whole, so a net's old wire goes wherever it ran. The ten existing nets run
+on M2 to M4 in release 1.2, and the route keeps to M2 to M4, so that M5 and
+above, which carry the clock trunks, the power straps and the long
+inter-region wires, keep their masks. Every new net is shorter than 25 um.
+The masks that change are then M2 to M4 and V1 to V3 at most. Antenna
+rules are met by jumping layers, without diodes. The nets touched are the
+ten existing nets that gain or lose a pin (the two event nets ``_05610_``
+and ``_05621_``, ``_10864_``, ``_11828_``, ``net1321``, ``_00413_``, the
+leaf clock net, ``_09629_``, ``_10247_`` and group 28's tie net) and the
+eight new nets, 18 in all. The level's own targets were set from the
+first version of the change, with nine new nets, and stand in its
+configuration:
 
 =================  =====  ======================================================
 Figure             Max    Reason
@@ -939,7 +953,7 @@ cells_added        0      spare cells only
 cells_removed      0      spare cells keep their instance names
 cells_resized      0      no resizing in a metal-only change
 cells_moved        0      base layers as in release 1.2
-nets_rerouted      19     the touched nets above, and no other
+nets_rerouted      19     the touched nets of the first version, and no other
 =================  =====  ======================================================
 
 The goals are those of release 1.2. Equivalence of the final netlist with

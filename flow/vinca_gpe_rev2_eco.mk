@@ -19,9 +19,10 @@ export DESIGN_JSON = build/eco13/design.json
 # 11.1).
 export ECO_EDITS   = flow/vinca_gpe_rev2_eco.edits.tsv
 
-# The touched nets are routed below the clock trunks and the straps
-# (section 11.6).
-export ECO_LAYERS  = M2-M5
+# The touched nets are routed on the layers that their old wires used, so
+# that M5 and above keep their masks (section 11.6). Routed up to M5, the
+# first route left M6 where the same-frame net lost its old wire.
+export ECO_LAYERS  = M2-M4
 
 # --------------------------------------------------------------------------
 # Parasitics
