@@ -848,3 +848,179 @@ The findings follow.
        writes the level's design description with the release 1.3
        sources.
      - Reading section 11 against the netlist and the make rules
+
+5.1 Revision
+------------
+
+After RD3 the change was built again with the logic of section 11.1 as it
+now stands: the same-frame event taken from ``_10864_``, the inverted copy
+behind ``_26454_``, and the keep term folded into the AO22 that also serves
+as the scan multiplexer. The revised edit list
+(``flow/vinca_gpe_rev2_eco.edits.tsv``) and sections 11.1, 11.5 and 11.6 of
+the Vinca-GPE Design Specification were reviewed against the routed
+database of this revision in the shared build (``vinca_gpe_rev2_eco``,
+connect stage ``3254b26b``, route stage ``8cd0630c``, final stage
+``20f703c3``) and the release 1.2 final stage (``db4b6c85``). The shared
+build rewrote that final stage while the review ran. Its netlist was
+unchanged, and every ECO timing session was repeated on the rewritten files
+with the same results to the hundredth of a ps.
+
+Every pin that the edits join was traced gate by gate on the final
+netlist with a scratch netlist reader, back to registers and ports. The
+cells' functions were taken from the kit's Liberty files. The D and
+STATUS logic was then evaluated exhaustively, and the reset and clear
+cases were stepped in a scratch three-valued (0, 1, X) evaluator of the
+same netlist cone. That evaluator is not the simulator with the kit's
+cell models, and it holds every register outside the cone at X. Timing
+was taken in the flow's own tool with the flow's load script, both corners
+in one session, one mode a session. The final stage's SPEF was read per
+corner and the SDC read again behind it. The final SPEF comes from the
+open extractor and the release 1.2 one from the router's, so each session
+also extracted the ECO database with the router's extractor, as the
+release 1.2 final stage does, and timed it again. Before-and-after
+figures use that pair. The scratch scripts are not kept in the
+repository. The reviewed commit holds no release 1.3 RTL, so equivalence
+and the bench were not run. Neither were the scan shift simulation or
+check, the spare cell check, the trunk report, a four-state simulation of
+the whole top nor any sign-off run of the ECO top. RD1, RD2, RD4 and RD5
+were not checked again.
+
+The cases below showed no fault.
+
+* Logic. ``_05610_``, ``_05621_`` and ``_05618_`` are the QN pins of
+  u_ingress.field_seen, u_ingress.order_seen and u_order.same_frame_seen
+  (SDFH cells, QN the complement of the captured value). ``_10864_`` is
+  ``_26454_`` (INVx1) on ``_05618_``, so it is same_frame_seen in true
+  polarity. ``_11828_`` is the inverse of (QN of u_ingress.clear_seen AND
+  the core reset synchronizer's second stage through ``_25220_`` and
+  rebuffer2961), which is NOT keep. ``net1321`` reaches the scan_en port
+  through buffers only, and ``_00413_`` is the QN of
+  u_ingress.err_order[28], which fed err_order[29] SI in release 1.2. Over
+  all 256 values of the eight register and port variables, the AO22
+  output equals (scan_en AND ``_00413_``) OR (NOT scan_en AND keep AND
+  (field OR order OR same-frame OR error_seen)), and over all 8 values the
+  OA22 output equals ``_10247_`` OR (``_09629_`` AND error_seen).
+* Event and clear in one clk_core cycle. Both clear_seen registers take
+  the same D net (``_20475_``) on leaf 37. With clear_seen and any event
+  register at 1, the flop's next state is 0 whether it held 0 or 1. A
+  field, order or same-frame event alone sets it, it holds 1 with the
+  event registers at X, and a clear alone clears it.
+* Core reset alone. From X everywhere, with rst_core_n and scan_en held
+  at 0, the synchronizer's first stage is known at the first clk_core
+  edge and its second at the second. ``spare_g28_nor2`` then gives 0, the
+  AO22 gives 0 whatever err_order[28] holds, and the flop and
+  ``eco13_error_seen`` are a known 0 after the third edge, well inside the
+  16-cycle minimum. From a set flop the reset clears it at the same edge.
+  The read register u_cfg.axi_rdata[2] was not stepped.
+* Configuration reset alone. The flop's fan-in reaches rst_cfg_n only
+  through u_cfg.clear_errors, whose D takes the configuration reset
+  synchronizer and is a known 0 from the third edge with rst_cfg_n low.
+  With clear_errors held at 0 and the core out of reset, a set flop held
+  1 over 17 edges with the event registers at X. The evaluator holds the
+  AXI registers at X, so it cannot show clear_errors over the first two
+  edges of the reset. That rests on the RTL, where clear_errors follows
+  a CTRL write alone.
+* Shift mode. With scan_en at 1 and every other input at X, the AO22
+  gives ``_00413_``. In shift mode with the shift SDC's case analysis, no
+  timing path reaches the flop's D from the nand1, nor1, nand2 or nor2
+  pins, and only the A2 pin passes. In func mode A1 and A2 pass none.
+* New paths (table below). The STATUS path launches at the clk_core edge
+  of 1,111 ps and is captured at the clk_cfg edge of 2,222 ps, through
+  inv1, the OA22 (48.0 ps at SS) and the OR4 ``_25846_``. The figures of
+  section 11.5 repeat on the final SPEF to within 0.05 ps. Shift mode setup
+  is over 9,540 ps on both links.
+* Layers. Between the two final DEFs, everything outside the NETS section
+  is the same byte for byte, and exactly the 18 nets of
+  ``eco_wires.txt`` differ in NETS. Their route statements (614 in
+  release 1.2, 812 in the ECO) hold no piece on M5 or above and no via
+  above VIA34, before or after, so no wire or via on M5 and above
+  changed. Their M1 pieces are VIA12 landings only, with no M1 wire. The
+  route stage's own report reads PASS with 18 nets differing and 18
+  touched.
+
+The new endpoints' least slack is listed below in ps, with the figures
+of section 11.5 beside those of these sessions.
+
+============================================  ============  ======  =============
+Endpoint, mode, check                         Section 11.5  Final   Router's
+                                                            SPEF    extractor
+============================================  ============  ======  =============
+spare_g28_flop1 D, func, setup SS             +592.7        +592.7  +586.3
+spare_g28_flop1 D, func, hold SS              +84.7         +84.7   +87.5
+spare_g28_flop1 D, func, setup FF             +829.9        +829.9  +827.6
+spare_g28_flop1 D, func, hold FF              +37.6         +37.6   +38.6
+spare_g28_flop1 D, shift, hold SS             +85.7         +85.7   +87.9
+spare_g28_flop1 D, shift, hold FF             +37.3         +37.3   +38.1
+err_order[29] SI, shift, hold SS              +50.8         +50.8   +52.2
+err_order[29] SI, shift, hold FF              +21.6         +21.6   +22.3
+Through the OA22 into axi_rdata[2], setup SS  +500.1        +500.1  +486.4
+STATUS path from the flop, setup SS           --            +694.1  +688.3
+STATUS path from the flop, hold FF            --            +52.2   +56.3
+u_cfg.axi_rdata[2] D, any path, setup SS      --            +490.8  +481.2
+u_cfg.axi_rdata[2] D, any path, hold FF       --            +47.9   +51.6
+============================================  ============  ======  =============
+
+Every load of the ten existing touched nets in release 1.2 was timed
+through that pin (a leaf 37 clock pin from and to its register), hold at
+FF and setup at SS, in both modes. The least slack over each net's loads
+is listed below in ps. Release 1.2 is its final SPEF, which comes from the
+router's extractor. ``net1321`` drives only SE pins, which both modes hold
+constant, and group 28's tie net only spare inputs, so neither has a
+timed path.
+
+================================  ========  ========  ========  ========  ========  ========
+Net                               Hold FF   Hold FF   Hold FF   Setup SS  Setup SS  Setup SS
+                                  rel. 1.2  router's  final     rel. 1.2  router's  final
+================================  ========  ========  ========  ========  ========  ========
+``_05610_`` (field event)         25.1      33.9      32.8      607.0     583.2     588.8
+``_05621_`` (order event)         17.4      24.8      24.1      319.3     291.7     298.5
+``_10864_`` (same-frame event)    66.5      76.8      74.0      763.5     736.1     743.5
+``_11828_`` (NOT keep)            92.4      97.8      96.2      388.3     373.2     380.8
+``_00413_`` (err_order[28] QN)    23.4      22.3      21.6      670.3     665.8     670.0
+clknet_leaf_37_clk_core_leaf      15.1      14.7      13.9      355.8     354.1     363.6
+``_09629_`` (STATUS select)       65.8      70.0      67.3      530.4     520.3     531.2
+``_10247_`` (OR4 input)           59.7      56.3      52.2      558.9     486.4     500.1
+================================  ========  ========  ========  ========  ========  ========
+
+The least hold moves from 15.1 ps (u_order.err_same_frame[25] SI) to
+14.7 ps (u_ingress.err_order[28] SI from u_dispatch.drop_count[119]) on
+the router's extractor, 13.9 ps on the final SPEF. The least setup at SS
+moves from 319.3 to 291.7 ps, on the order_seen path through ``_26675_``
+into u_ingress.err_order[15]. The ``_00413_`` hold figure after the change
+is the new link into err_order[29] SI. Through ``_10247_`` the read path
+loses 72.5 ps at SS, the OA22 in series and its load. Every hold figure
+meets the 5 ps goal, and every setup figure is positive.
+
+The finding follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 28 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RD6 Read path row of section 11.5 mixes paths
+     - The row "u_cfg.axi_rdata[2] D, func, worst path" gives +500.1,
+       +141.5, +828.7 and +52.2 ps. These are the estimate's paths through
+       the spare cells: the setup figures run from the address ports
+       through ``_10247_`` and the OA22, and the hold figures are the
+       STATUS path from the new flop. The endpoint's worst paths read
+       +490.8 ps setup at SS (from axi_araddr[2] through another OR4
+       input), +118.2 ps hold at SS and +47.9 ps hold at FF. The text also
+       gives about 50 ps at SS for the OA22 on the paths through
+       ``_10247_``, where they lose 72.5 ps against release 1.2 on the
+       router's extractor (558.9 to 486.4 ps).
+     - Minor
+     - Name the row for the paths through the change, add rows for the
+       STATUS path (+694.1 ps setup at SS, +52.2 ps hold at FF) and the
+       endpoint's worst paths, and give the measured 72.5 ps. Have the
+       new-path report also time the endpoint with -to.
+     - ``make eco13-new-paths``, with the endpoint's own worst paths in
+       its log
+
+Not checked in this revision: whether each VIA12 landing lies within its
+pin's M1 shape, so that the M1 mask stays the same, as section 11.6
+assumes in listing V1 but not M1 among the changed masks.

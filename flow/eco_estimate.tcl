@@ -22,4 +22,6 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min -through $spares -group_path_count 8 -format end
     report_checks -corner $corner -path_delay min -through $spares -fields {cap slew} -digits 1
     report_checks -corner $corner -path_delay max -through $spares -fields {cap slew} -digits 1
+    report_checks -corner $corner -path_delay min_max -to [get_pins $::env(ECO_ENDPOINTS)] \
+        -group_path_count 4 -format end
 }

@@ -117,12 +117,12 @@ $(OUT)/connect/stamp: FORCE
 # Every other net is held as it stands, so the route changes the touched
 # nets alone, which the wire comparison then confirms.
 $(OUT)/route/stamp: $(OUT)/connect/stamp FORCE
-	$(call stage,route,$< flow/eco_route.tcl flow/eco_db.tcl checks/eco_wires.py, \
-	    STAGE_IN=$(OUT)/connect/$(DESIGN).def STAGE_OUT=$(OUT)/route/$(DESIGN) \
+	$(call stage,route,$< flow/eco_route.tcl flow/eco_rules.tcl checks/eco_wires.py, \
+	    STAGE_IN=$(OUT)/connect/$(DESIGN).odb STAGE_OUT=$(OUT)/route/$(DESIGN) \
 	        ECO_NETS=$(OUT)/connect/$(DESIGN).touched ROUTING_LAYERS=$(ECO_LAYERS) \
 	        $(PNR) flow/eco_route.tcl && \
-	    STAGE_IN=$(OUT)/route/$(DESIGN).def STAGE_OUT=$(OUT)/route/$(DESIGN) \
-	        $(PNR) flow/eco_db.tcl && \
+	    STAGE_IN=$(OUT)/route/$(DESIGN).odb STAGE_OUT=$(OUT)/route/$(DESIGN) \
+	        $(PNR) flow/eco_rules.tcl && \
 	    $(PYTHON) checks/eco_wires.py --start $(RELEASED)/final/$(DESIGN).def \
 	        --routed $(OUT)/route/$(DESIGN).def --touched $(OUT)/connect/$(DESIGN).touched \
 	        --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) > $(OUT)/route/eco_wires.txt)
@@ -149,11 +149,13 @@ $(OUT)/final/stamp: $(OUT)/route/stamp FORCE
 
 # The new paths on placement wires before the route, for the plan, and on
 # the final SPEF after it, in func and in shift.
-ECO_CELLS   = spare_g28_*/*
-ESTIMATE    = STAGE_IN=$(OUT)/connect/$(DESIGN).odb ECO_CELLS='$(ECO_CELLS)' $(POST_CTS)
-NEW_PATHS   = STAGE_IN=$(OUT)/final/$(DESIGN).odb ECO_CELLS='$(ECO_CELLS)' ECO_SPEF=$(OUT)/final/$(DESIGN) \
-              $(POST_CTS)
-SHIFT_SDC   = STAGE_SDC=constraints/$(DESIGN).shift.sdc
+ECO_CELLS     = spare_g28_*/*
+ECO_ENDPOINTS = u_cfg.axi_rdata\[2\]$$_DFFE_PP_/D
+ESTIMATE      = STAGE_IN=$(OUT)/connect/$(DESIGN).odb ECO_CELLS='$(ECO_CELLS)' \
+                ECO_ENDPOINTS='$(ECO_ENDPOINTS)' $(POST_CTS)
+NEW_PATHS     = STAGE_IN=$(OUT)/final/$(DESIGN).odb ECO_CELLS='$(ECO_CELLS)' \
+                ECO_ENDPOINTS='$(ECO_ENDPOINTS)' ECO_SPEF=$(OUT)/final/$(DESIGN) $(POST_CTS)
+SHIFT_SDC     = STAGE_SDC=constraints/$(DESIGN).shift.sdc
 
 estimate: $(OUT)/connect/stamp
 	$(ESTIMATE) $(PNR) flow/eco_estimate.tcl > $(OUT)/connect/estimate_func.log 2>&1
@@ -178,6 +180,41 @@ image: $(OUT)/final/stamp
 	LAYOUT_PNG=$(OUT)/image/full.png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
 	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
 	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN)_rev2_eco.png
+
+# --------------------------------------------------------------------------
+# Hand-off views and files
+# --------------------------------------------------------------------------
+
+# As the release 1.2 top's: one corner a session on its own SPEF, with an
+# SDC without the port driver.
+HANDOFF_DIR ?= $(BUILD)/handoff
+VIEWS        = $(OUT)/handoff_views
+VIEW_RUN     = STAGE_IN=$(OUT)/final/$(DESIGN).odb STAGE_SDC=$(VIEWS)/view.sdc \
+               CLOCK_TREE_BUILT=1 VIEW_DIR=$(VIEWS)
+VIEW_FILES   = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*.lib
+
+.PHONY: views collect
+
+views: $(VIEWS)/stamp
+
+$(VIEWS)/stamp: $(OUT)/final/stamp FORCE
+	$(call stage,handoff_views,$< flow/views.tcl $(SDC_FILE) $(LOAD_TCL), \
+	    grep -v set_driving_cell $(SDC_FILE) > $(VIEWS)/view.sdc && \
+	    $(VIEW_RUN) VIEW_CORNER=slow VIEW_SPEF=$(OUT)/final/$(DESIGN).slow.spef \
+	        VIEW_LEF=$(VIEWS)/$(DESIGN).lef MACRO_LIBS="$(MACRO_LIBS_SLOW)" \
+	        $(PNR) flow/views.tcl && \
+	    $(VIEW_RUN) VIEW_CORNER=typical VIEW_SPEF=$(OUT)/final/$(DESIGN).typical.spef \
+	        LIB_FILES="$(LIB_FILES_TYPICAL)" MACRO_LIBS="$(MACRO_LIBS_TYPICAL)" \
+	        $(PNR) flow/views.tcl && \
+	    $(VIEW_RUN) VIEW_CORNER=fast VIEW_SPEF=$(OUT)/final/$(DESIGN).fast.spef \
+	        LIB_FILES="$(LIB_FILES_FAST)" MACRO_LIBS="$(MACRO_LIBS_FAST)" \
+	        $(PNR) flow/views.tcl,$(VIEW_FILES))
+
+collect: $(VIEWS)/stamp
+	@mkdir -p $(HANDOFF_DIR)/vinca_gpe_rev2_eco
+	cp $(addprefix $(OUT)/final/$(DESIGN).,odb gds v slow.spef typical.spef fast.spef) \
+	    $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib) \
+	    constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc $(HANDOFF_DIR)/vinca_gpe_rev2_eco/
 
 FORCE:
 
