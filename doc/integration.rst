@@ -601,7 +601,66 @@ the cells' own M1 are not changed, and M8 and M9 carry only the supply
 grid. A clock connection keeps to M4 to M7, as the block's clock nets
 do.
 
-12. Known Weaknesses
+12. Release 1.3 Change
+======================
+
+Release 1.3 adds STATUS[2] (error seen, Vinca-GPE Interface
+Specification, section 7.1) to the release 1.2 top as a metal-only change.
+Every cell, fill and tap of the release 1.2 top keeps its master, place and
+orientation, and only wires and vias change. The change takes eight cells
+of spare group 28 (design specification, section 11).
+
+12.1 Views
+----------
+
+The top's ports, pins, pin order and outline are those of release 1.2,
+and its abstract LEF is byte-identical to the release 1.2 top's. The
+Liberty views are written again from the changed layout, one corner a
+session, and differ from release 1.2 only in the arcs of the ports whose
+paths pass the touched nets. The SDC files are unchanged.
+
+12.2 Masks
+----------
+
+The GDS was compared with the release 1.2 GDS layer by layer
+(``checks/gds_layers.py``, run eco13-2). The layers below differ, all
+within a box of 15.2 x 16.6 um at the west end of the core's top band,
+from (13.1, 156.2) to (28.3, 172.9) um. Every other layer, M1, M5 to M9
+and the base layers included, is identical, so the change needs these six
+masks.
+
+=========  ==================  ==========
+Layer      GDS layer/datatype  Polygons
+=========  ==================  ==========
+M2         20/0                361
+V1         21/0                74
+V2         25/0                178
+M3         30/0                383
+V3         35/0                88
+M4         40/0                124
+=========  ==================  ==========
+
+12.3 Scan
+---------
+
+The new register is scanned through a multiplexer made of the group's
+AO22 and joins chain 85 between u_ingress.err_order[28] and
+u_ingress.err_order[29], 47th from scan_in[85]. The chain grows from 406
+to 407 cells and gains one inversion, so the tester's patterns of chain
+85 change from that place on, scan_out[85] included. The other 95 chains
+are unchanged.
+
+12.4 Spare cells left
+---------------------
+
+Group 28 keeps one flop (spare_g28_flop2), one inverter (spare_g28_inv2),
+the buffer (spare_g28_buf1) and its TIELO, whose net still holds their
+inputs. The other 29 groups are untouched, so the top holds 29 whole
+groups and these four cells, 352 spare cells in all. Section 11.3 holds
+for them, except that a spare flop can join a chain through a multiplexer
+made of an AO22 and the scan enable, as the release 1.3 register does.
+
+13. Known Weaknesses
 ====================
 
 The weaknesses below concern integration.

@@ -914,22 +914,22 @@ is listed below for the change as built (run eco13-2).
 ==============================================  ========  ========  ========  ========
 Endpoint and paths, mode                        Setup SS  Hold SS   Setup FF  Hold FF
 ==============================================  ========  ========  ========  ========
-spare_g28_flop1 D, func                         +592.7    +84.7     +829.9    +37.6
-spare_g28_flop1 D, shift (scan link)            --        +85.7     --        +37.3
-err_order[29] SI, shift                         --        +50.8     --        +21.6
-u_cfg.axi_rdata[2] D, paths through the OA22    +500.1    +141.5    +828.7    +52.2
-u_cfg.axi_rdata[2] D, all paths                 +490.8    +118.2    --        +47.9
+spare_g28_flop1 D, func                         +593.9    +85.7     +830.4    +38.0
+spare_g28_flop1 D, shift (scan link)            --        +86.2     --        +37.7
+err_order[29] SI, shift                         --        +51.1     --        +21.3
+u_cfg.axi_rdata[2] D, paths through the OA22    +498.0    +142.4    +827.9    +52.3
+u_cfg.axi_rdata[2] D, all paths                 +489.9    +118.2    +826.7    +47.9
 ==============================================  ========  ========  ========  ========
 
 The least hold is the new flop's own loop, and the scan links keep at
 least 21 ps at FF, far above the 5 ps goal, so no delay cell is needed.
 The group's buffer stays free for a hold repair. The STATUS read path runs
 from a clk_core register into a clk_cfg register, which captures one
-clk_core period after launch at the earliest, and keeps +694.1 ps of setup
-at SS and +52.2 ps of hold at FF. The paths through the OA22 that start at
+clk_core period after launch at the earliest, and keeps about 694 ps of
+setup at SS and 52 ps of hold at FF (design review, section 5.1). The paths through the OA22 that start at
 the address ports lose 72.5 ps at SS against release 1.2, and the worst
-path into u_cfg.axi_rdata[2] (+490.8 ps) runs through another input of the
-OR4 (design review, section 5.1).
+path into u_cfg.axi_rdata[2] (+489.9 ps) runs through another input of the
+OR4.
 
 11.6 Routing and targets
 ------------------------
