@@ -44,6 +44,39 @@ def drop_ports(text, top, ports):
     return head + header + body + tail
 
 
+def instance_name(name):
+    """A name as a netlist declares it, escaped unless a plain identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def declaration(name):
+    return re.compile(r"^(\s*[A-Za-z_]\w*\s+)" + re.escape(instance_name(name).rstrip()) + r"(?=\s*\()",
+                      re.M)
+
+
+def rename_registers(text, path, synthesized):
+    """The netlist with each register of the map under its synthesis name.
+
+    The checker pairs free registers by name, so a register that the
+    layout made of another cell gets back the name that synthesis gave it.
+    """
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(fields):
+            raise SystemExit(f"{path}:{number}: not SYNTHESIS NAME and LAYOUT NAME")
+        synthesis, layout = fields
+        if synthesized is not None and len(declaration(synthesis).findall(synthesized)) != 1:
+            raise SystemExit(f"{path}:{number}: the synthesized netlist has no cell {synthesis}")
+        if declaration(synthesis).search(text):
+            raise SystemExit(f"{path}:{number}: the netlist already holds {synthesis}")
+        text, count = declaration(layout).subn(lambda match: match.group(1) + instance_name(synthesis), text)
+        if count != 1:
+            raise SystemExit(f"{path}:{number}: {layout} is declared {count} times in the netlist")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json of the level")
@@ -56,6 +89,8 @@ def main():
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--ignore-cells", nargs="*", default=[])
     parser.add_argument("--hints", help="folder of the synthesis stages")
+    parser.add_argument("--register-map", help="rows 'SYNTHESIS NAME<tab>LAYOUT NAME' of renamed registers")
+    parser.add_argument("--synthesized", help="synthesized netlist, which must hold the map's synthesis names")
     parser.add_argument("--wall", type=int, default=900)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -68,6 +103,9 @@ def main():
     clocks = [clock["port"] for clock in design["clocks"]]
 
     netlist = Path(args.netlist).read_text()
+    if args.register_map:
+        synthesized = Path(args.synthesized).read_text() if args.synthesized else None
+        netlist = rename_registers(netlist, args.register_map, synthesized)
     candidate = inputs / f"{args.name}.v"
     candidate.write_text(drop_ports(netlist, top, args.remove_ports))
 
