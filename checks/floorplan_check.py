@@ -362,6 +362,19 @@ def clock_of(layout, masters, nets, inst, clock_map, generated):
     return None
 
 
+def read_muxes(path):
+    rows = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3:
+                sys.exit(f"{path}:{number}: not FLOP, MUX and SCAN_PIN")
+            rows.append(tuple(fields[:3]))
+    return rows
+
+
 def check_chains(args, layout, masters, settings, findings):
     nets = pin_nets(layout)
     clock_map = dict(item.split("=") for item in args.clock_map)
@@ -382,9 +395,16 @@ def check_chains(args, layout, masters, settings, findings):
     for (inst, pin), net in nets.items():
         if pin == "SI":
             readers[net] = inst
+    # A plain flop behind a scan multiplexer reads the multiplexer's scan input
+    for flop, mux, scan_pin in args.scan_muxes:
+        if (mux, scan_pin) not in nets:
+            findings.fail(f"scan multiplexer {mux} of {flop} has no net on {scan_pin}")
+            continue
+        readers[nets[(mux, scan_pin)]] = flop
     # Repair may buffer a link, or drive it from an inverter pair that shares
-    # the flop's own inverter, so a chain goes on through the buffers and
-    # inverters on a net to the one scan input or scan output behind them.
+    # the flop's own inverter, so a chain goes on through the buffers, hold
+    # buffers and inverters on a net to the one scan input or scan output
+    # behind them.
     def follow(net):
         waiting = [net]
         reached = []
@@ -399,7 +419,7 @@ def check_chains(args, layout, masters, settings, findings):
                 reached.append(net)
             for inst, pin in layout.nets.get(net, []):
                 if inst != "PIN" and pin == "A" and \
-                        re.match(r"(BUF|INV)", layout.components[inst].master):
+                        re.match(r"(BUF|HB|INV)", layout.components[inst].master):
                     waiting.append(nets.get((inst, "Y")))
         return reached[0] if len(reached) == 1 else None
 
@@ -480,7 +500,10 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--clock-map", nargs="*", default=[])
     parser.add_argument("--generated", nargs="*", default=[])
+    parser.add_argument("--scan-muxes", help="table of plain flops fed by a scan multiplexer: "
+                                             "FLOP, MUX, SCAN_PIN, ...")
     args = parser.parse_args()
+    args.scan_muxes = read_muxes(args.scan_muxes) if args.scan_muxes else []
 
     masters = read_lef(args.lef)
     layout = read_def(args.layout)

@@ -236,6 +236,19 @@ def report(rows, stage_names, free, placed, out):
             target.write("\n".join(tsv) + "\n")
 
 
+def report_total(path):
+    """Count of all hold cells in the table of an earlier report."""
+    with open(path) as table:
+        rows = [line.rstrip("\n").split("\t") for line in table]
+    if not rows or "total" not in rows[0]:
+        raise Unclassified(f"{path} has no total column")
+    column = rows[0].index("total")
+    totals = [row[column] for row in rows[1:] if row[0] == "all" and len(row) > column]
+    if len(totals) != 1 or not totals[0].isdigit():
+        raise Unclassified(f"{path} has no total of all hold cells")
+    return int(totals[0])
+
+
 def keepout_box(layout):
     die = layout.die
     boxes = [box for box in layout.placement_blockages
@@ -255,6 +268,8 @@ def main():
                         help="hold repair records in flow order, in place of --stage: every "
                              "cell that a record lists counts, whatever its name or master")
     parser.add_argument("--max", type=int, help="fail above this many hold cells")
+    parser.add_argument("--same-as", metavar="TSV",
+                        help="table of the level that this one changes: fail unless the count is its own")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out")
@@ -295,6 +310,7 @@ def main():
         layout.components = {name: component for name, component in layout.components.items()
                              if masters[component.master].kind != "CORE SPACER"}
         placed, free = utilization(layout, masters, halo, keepout_box(layout))
+        earlier = report_total(args.same_as) if args.same_as else None
     except (Unclassified, OSError, KeyError, ValueError, IndexError) as fault:
         print(f"hold buffers: FAIL {fault}")
         return 1
@@ -303,7 +319,12 @@ def main():
     if args.max is not None and len(rows) > args.max:
         print(f"hold buffers: FAIL {len(rows)} hold cells, over {args.max}")
         return 1
+    if earlier is not None and len(rows) != earlier:
+        print(f"hold buffers: FAIL {len(rows)} hold cells, {args.same_as} counts {earlier}")
+        return 1
     bound = f" of at most {args.max}" if args.max is not None else ""
+    if earlier is not None:
+        bound += f", as in {args.same_as}"
     print(f"hold buffers: PASS, {len(rows)} classified{bound}")
     return 0
 

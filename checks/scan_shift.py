@@ -349,14 +349,17 @@ class Design:
 # Chain trace
 # --------------------------------------------------------------------------
 
-def trace_chains(design, scan_in, scan_out):
+def trace_chains(design, scan_in, scan_out, muxes=None):
     """Follow each chain from its input port through SI pins to its output.
 
     Each chain is a list of (path, output pin, polarity), where the polarity
     is what the cell's output holds against the bit that scan_in gave it,
     with the polarity at scan_out. The nets that the first step passes are
-    kept to tell which partition pin a chain enters.
+    kept to tell which partition pin a chain enters. A multiplexer's scan
+    input (muxes, from mux_flops) stands for the SI pin of its flop.
     """
+    muxes = muxes or {}
+    mux_inputs = {(mux, pin): flop for flop, (mux, pin, _) in muxes.items()}
     loads = design.loads()
     top = design.top
     inputs = Design.port_bits(top, scan_in)[::-1]
@@ -385,6 +388,8 @@ def trace_chains(design, scan_in, scan_out):
                 model = design.cells[cell]
                 if model.kind == "scan" and pin == "SI":
                     found.append((path, parity))
+                elif (path, pin) in mux_inputs:
+                    found.append((mux_inputs[(path, pin)], parity))
                 elif model.kind in ("buffer", "inverter"):
                     output = connections[path][1].get(model.outputs[0])
                     if output is not None:
@@ -422,7 +427,7 @@ def trace_chains(design, scan_in, scan_out):
             seen.add(path)
             cell, pins = connections[path]
             model = design.cells[cell]
-            parity ^= model.invert
+            parity ^= muxes[path][2] if path in muxes else model.invert
             chain.append((path, model.outputs[0], parity))
             output = pins.get(model.outputs[0])
             if output is None:
@@ -432,6 +437,7 @@ def trace_chains(design, scan_in, scan_out):
         chains.append((chain, out_invert))
 
     scan_cells = [path for cell, path, pins in design.instances if design.cells[cell].kind == "scan"]
+    scan_cells += list(muxes)
     unchained = [path for path in scan_cells if path not in seen]
     if unchained:
         names = ", ".join(show(path) for path in unchained[:4])
@@ -441,6 +447,83 @@ def trace_chains(design, scan_in, scan_out):
 
 def show(path):
     return "/".join(part.lstrip("\\") for part in path)
+
+
+# --------------------------------------------------------------------------
+# Multiplexed scan flops
+# --------------------------------------------------------------------------
+
+def reaches_port(design, net, port, drivers, connections):
+    """Whether a net comes from a top port through buffers and inverters
+    alone, and whether it is inverted on the way."""
+    target = design.nets.find(port)
+    parity = False
+    for _ in range(64):
+        root = design.nets.find(net)
+        if root == target:
+            return True, parity
+        if root not in drivers:
+            return False, parity
+        cell, path = drivers[root]
+        model = design.cells[cell]
+        net = connections[path][1].get(model.inputs[0]) if model.inputs else None
+        if model.kind not in ("buffer", "inverter") or net is None:
+            return False, parity
+        parity ^= model.invert
+    return False, parity
+
+
+def mux_flops(design, path, scan_enable):
+    """Plain flops whose D comes from a scan multiplexer, from a table of
+    rows 'FLOP MUX SCAN_PIN SELECT_PIN ...', names as the netlist has them.
+
+    The select pin must hang on the scan enable without an inversion, as
+    A1 of an OA22 or AO22 does. Returns {flop path: (mux path, scan pin,
+    inverts)} and the faults found.
+    """
+    by_name = {show(inner): (cell, inner, pins) for cell, inner, pins in design.instances}
+    connections = {inner: (cell, pins) for cell, inner, pins in design.instances}
+    drivers = {}
+    for cell, inner, pins in design.instances:
+        for pin in design.cells[cell].outputs:
+            if pin in pins:
+                drivers[design.nets.find(pins[pin])] = (cell, inner)
+
+    muxes = {}
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if not line.strip() or line.startswith("#"):
+            continue
+        if len(fields) < 4:
+            faults.append(f"{path}:{number}: not FLOP, MUX, SCAN_PIN and SELECT_PIN")
+            continue
+        flop_name, mux_name, scan_pin, select_pin = fields[:4]
+        if flop_name not in by_name or mux_name not in by_name:
+            faults.append(f"scan mux {mux_name} or its flop {flop_name} is not in the netlist")
+            continue
+        flop_cell, flop_path, flop_pins = by_name[flop_name]
+        mux_cell, mux_path, mux_pins = by_name[mux_name]
+        flop_model, mux_model = design.cells[flop_cell], design.cells[mux_cell]
+        if flop_model.kind == "scan" or "D" not in flop_model.inputs or len(flop_model.outputs) != 1:
+            faults.append(f"{flop_name} ({flop_cell}) is not a plain flop with one output")
+            continue
+        missing = [pin for pin in (scan_pin, select_pin) if pin not in mux_model.inputs]
+        if missing or len(mux_model.outputs) != 1:
+            faults.append(f"{mux_name} ({mux_cell}) has no input {' or '.join(missing)}, or not one output")
+            continue
+        output = mux_pins.get(mux_model.outputs[0])
+        if output is None or design.nets.find(output) != design.nets.find(flop_pins.get("D", "")):
+            faults.append(f"{mux_name}/{mux_model.outputs[0]} does not drive {flop_name}/D")
+            continue
+        reached, inverted = reaches_port(design, mux_pins.get(select_pin, ""), scan_enable,
+                                         drivers, connections)
+        if not reached or inverted:
+            faults.append(f"{mux_name}/{select_pin} is not on {scan_enable}"
+                          f"{' but on its complement' if reached else ''}")
+            continue
+        muxes[flop_path] = (mux_path, scan_pin, flop_model.outputs[0].endswith("N"))
+    return muxes, faults
 
 
 # --------------------------------------------------------------------------
@@ -761,6 +844,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--order", required=True, help="stitch record of the level")
     parser.add_argument("--partition-order", nargs="*", default=[], help="MODULE=RECORD of each partition")
+    parser.add_argument("--scan-muxes", help="table of plain flops fed by a scan multiplexer")
     parser.add_argument("--out", required=True, help="folder for the testbench and chain table")
     args = parser.parse_args()
 
@@ -778,7 +862,11 @@ def main():
     design = Design(netlist, cells, top)
     faults = [f"no model for cell {name}" for name in sorted(design.unknown_cells)]
 
-    chains, entries, trace_faults, scan_cells = trace_chains(design, args.scan_in, args.scan_out)
+    muxes = {}
+    if args.scan_muxes:
+        muxes, mux_faults = mux_flops(design, args.scan_muxes, args.scan_enable)
+        faults += mux_faults
+    chains, entries, trace_faults, scan_cells = trace_chains(design, args.scan_in, args.scan_out, muxes)
     faults += trace_faults
 
     record = read_order(args.order, args.scan_in)
@@ -792,7 +880,7 @@ def main():
     # Cells are probed where the stitch record puts them, with the polarity
     # that the traced chain has at that place.
     by_name = {show(path): path for cell, path, _ in design.instances
-               if design.cells[cell].kind == "scan"}
+               if design.cells[cell].kind == "scan" or path in muxes}
     probes = []
     for index, (chain, _) in enumerate(chains):
         chain_probes = []

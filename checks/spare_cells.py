@@ -257,6 +257,20 @@ def farthest(x0, x1, y0, y1, centres):
 # Checks
 # --------------------------------------------------------------------------
 
+def read_edits(path):
+    """Pins that an ECO moved, one 'CELL<tab>PIN<tab>NET' a line."""
+    edits = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not all(fields):
+                raise Unparsed(f"{path}:{number}: not CELL, PIN and NET")
+            edits[(fields[0], fields[1])] = fields[2]
+    return edits
+
+
 def kind_of(master):
     for kind, patterns, _ in KINDS:
         if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns):
@@ -272,6 +286,7 @@ def main():
     parser.add_argument("--reach", type=float, default=30.0)
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--reference", help="DEF of the stage that placed the spares")
+    parser.add_argument("--used", help="edit table of the ECO that connected spare cells")
     args = parser.parse_args()
 
     try:
@@ -279,11 +294,15 @@ def main():
         sites = read_sites(args.lef)
         layout = read_def(args.layout, args.prefix)
         reference = read_def(args.reference, args.prefix) if args.reference else None
+        edits = read_edits(args.used) if args.used else {}
     except (OSError, Unparsed) as error:
         print(f"spare check: FAIL cannot read the layout: {error}")
         return 1
 
     faults = []
+    used = {cell for cell, _ in edits if cell.startswith(args.prefix)}
+    if args.used and not used:
+        faults.append(f"the edit table {args.used} names no spare cell")
     unknown = sorted({c[0] for c in layout.components.values() if c[0] not in masters})
     if unknown:
         print(f"spare check: FAIL masters not in the LEF files: {', '.join(unknown[:5])}")
@@ -342,6 +361,12 @@ def main():
                 if pin in ("VDD", "VSS"):
                     continue
                 net = layout.pin_net.get((name, pin))
+                if name in used:
+                    if (name, pin) not in edits:
+                        faults.append(f"{name}/{pin} of a used cell is not in the edit table")
+                    elif net in ties:
+                        faults.append(f"{name}/{pin} of a used cell is still on the tie net {net}")
+                    continue
                 if direction == "INPUT" and net not in ties:
                     faults.append(f"input {name}/{pin} is on "
                                   f"{'no net' if net is None else net}, not on the "
@@ -355,6 +380,14 @@ def main():
         centres.append(centre)
         contents = ", ".join(f"{counts[kind]} {kind}" for kind, _, _ in KINDS if kind in counts)
         table.append(f"{group:6s} {centre[0]:9.3f} {centre[1]:9.3f}  {contents}")
+
+    # Pins that the ECO moved, spare or not, on the nets that it names
+    for (cell, pin), net in sorted(edits.items()):
+        found = layout.pin_net.get((cell, pin))
+        if cell.startswith(args.prefix) and cell not in layout.components:
+            faults.append(f"{cell} of the edit table is not in the layout")
+        elif found != net:
+            faults.append(f"{cell}/{pin} is on {found or 'no net of a spare cell'}, the edit table has {net}")
 
     # Unchanged since the stage that placed them
     if reference is not None:
@@ -400,6 +433,12 @@ def main():
     print("spare check: group      x (um)    y (um)  cells")
     for line in table:
         print(f"spare check: {line}")
+    if used:
+        print("spare check: used cell        pin  net")
+        for (cell, pin), net in sorted(edits.items()):
+            if cell in used:
+                print(f"spare check: {cell:16s} {pin:4s} {net}")
+        print(f"spare check: {len(used)} spare cells used, {len(edits)} pins moved")
     print(f"spare check: {len(groups)} groups, {cells} cells, {spare_area:.3f} um2; "
           f"standard cell area {area:.1f} um2, farthest point {worst[0]:.2f} um "
           f"(Manhattan, to a group's centre) at {worst[1]:.3f} {worst[2]:.3f}")

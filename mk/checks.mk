@@ -84,6 +84,10 @@ EQUIV_STAGES  = synth place
 EQUIV_LIBS    = $(LIB_FILES) $(MACRO_LIBS)
 EQUIV_HINTS   = $(wildcard $(OUT)/synth/stages)
 
+# Registers that a layout made of other cells, by synthesis and layout name
+EQUIV_MAP           =
+EQUIV_SYNTH_NETLIST = $(OUT)/synth/$(DESIGN).v
+
 equiv:
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(equiv_reference) || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
@@ -102,6 +106,9 @@ SCAN_NETLIST     = $(OUT)/place/$(DESIGN).v
 SCAN_RECORD      = $(OUT)/place/scan_edits.tsv
 SCAN_SIM_MODELS  = tb/models/icg_asap7.v tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v
 
+# A table of plain flops that a scan multiplexer feeds puts them on the chains
+SCAN_MUXES       =
+
 # The top's chains of lane i run through that lane's own netlist
 ifeq ($(FLOORPLAN_KIND),top)
 SCAN_PARTITIONS  = $(BUILD)/gpe_lane/place/gpe_lane.v
@@ -115,7 +122,8 @@ scan-sim:
 	@start=$$(date +%s); \
 	$(PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) $(SCAN_PARTITIONS) \
 	    --design $(DESIGN_JSON) --models $(SCAN_SIM_DIR)/cells.v $(SCAN_SIM_MODELS) \
-	    --order $(SCAN_RECORD) $(SCAN_PARTITION_RECORDS) --out $(SCAN_SIM_DIR) \
+	    --order $(SCAN_RECORD) $(SCAN_PARTITION_RECORDS) $(if $(SCAN_MUXES),--scan-muxes $(SCAN_MUXES)) \
+	    --out $(SCAN_SIM_DIR) \
 	    > $(SCAN_SIM_DIR)/trace.txt 2>&1; trace=$$?; \
 	cat $(SCAN_SIM_DIR)/trace.txt; \
 	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(SCAN_SIM_MODELS) $(SCAN_SIM_DIR)/extra_cells.v \

@@ -37,12 +37,16 @@ report:
 	    --out $(HOLD_OUT)/$(DESIGN).tsv
 
 HOLD_CELL_LIMIT ?= 3800
+HOLD_RECORDS    ?= $(foreach stage,repair global_route eco/first eco,$(subst /,_,$(stage))=$(OUT)/$(stage)/$(DESIGN).hold_cells)
+
+# HOLD_SAME_AS names the table of a level that this one changes, whose
+# count of hold cells it must keep.
+HOLD_SAME_AS    ?=
 
 records:
 	@mkdir -p $(HOLD_OUT)
 	python3 checks/hold_buffers.py --def $(OUT)/final/$(DESIGN).def \
-	    --records $(foreach stage,repair global_route eco/first eco,$(subst /,_,$(stage))=$(OUT)/$(stage)/$(DESIGN).hold_cells) \
-	    --max $(HOLD_CELL_LIMIT) \
+	    --records $(HOLD_RECORDS) --max $(HOLD_CELL_LIMIT) $(if $(HOLD_SAME_AS),--same-as $(HOLD_SAME_AS)) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
 	    --out $(HOLD_OUT)/$(LEVEL).tsv
 

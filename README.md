@@ -315,6 +315,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 | `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
 | `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
 | `make own-checks-rev2` | the project's own checks on the release 1.2 top: equivalence, four-state reset, scan shift, floorplan and SLVT, flat timing, trunk report, supply points, spare cells (`make spare-check-rev2`), hold cells at most 3,800 (`make hold-report-rev2`) and clock pairing within 8 ps (`make clock-pairing-rev2`) |
+| `make own-checks-rev2eco`, `make faults-rev2eco` | the project's own checks on the release 1.3 ECO top, as on the release 1.2 top, with the spare cells that the ECO used checked against its edit table, the multiplexed spare flop on scan chain 85, no hold cell added and the new register matched to its spare flop for equivalence, and the planted faults that these checks must catch |
 | `make hold-causes`, `make hold-correlation`, `make power-groups` | the hold needs of a tree stage by class and cause, the flow's hold against a sign-off run's, and the top's power at a sign-off run's workload by group (hold-causes-1) |
 | `make handoff` | the hand-off files and views of the lane and the three tops, the view check of every top's views against flat timing with a summary, and the trunk reports of the released and the release 1.2 top, in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
