@@ -85,6 +85,26 @@ if {[llength [$block getInsts]] != $cell_count} {
 }
 
 # --------------------------------------------------------------------------
+# Nets rerouted with their pins
+# --------------------------------------------------------------------------
+
+# A listed net keeps its pins and only loses its wire, so that the route
+# lays it again, for example around a detour box that adds delay.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
+foreach net_name $reroute {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "eco: no net $net_name to reroute"
+    } elseif {[$net isSpecial]} {
+        error "eco: $net_name is a special net"
+    } elseif {[dict exists $touched $net_name]} {
+        error "eco: $net_name is already touched by an edit"
+    }
+    dict set touched $net_name $net
+    puts "eco: reroute $net_name"
+}
+
+# --------------------------------------------------------------------------
 # Old wires of the touched nets
 # --------------------------------------------------------------------------
 

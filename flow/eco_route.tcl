@@ -74,6 +74,33 @@ lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 
 set cell_count [llength [$block getInsts]]
 
+# --------------------------------------------------------------------------
+# Detour boxes
+# --------------------------------------------------------------------------
+
+# Each box (x0 y0 x1 y1, um) blocks every routing layer of the route, so
+# that a net rerouted for delay has to go around it. The boxes exist for
+# this session alone and are removed before the database is written.
+set tech [ord::get_db_tech]
+set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set detours [expr {[info exists ::env(ECO_DETOURS)] ? $::env(ECO_DETOURS) : ""}]
+if {[llength $detours] % 4 != 0} {
+    error "eco: detour boxes are not groups of four numbers: $detours"
+}
+set blockages {}
+foreach {x0 y0 x1 y1} $detours {
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $bottom_level && $level <= $top_level} {
+            lappend blockages [odb::dbObstruction_create $block $layer \
+                [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+                [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        }
+    }
+    puts "eco: detour box ($x0 $y0) ($x1 $y1) on $bottom_layer-$top_layer"
+}
+
 # Global routing sees none of the held wiring, so a guide may cross a full
 # gcell and leave the detour to the detailed route. Antennas are cured by
 # layer jumps alone, since the ECO adds no diode.
@@ -84,6 +111,10 @@ detailed_route -output_drc $report_dir/drc.rpt \
 
 if {[llength [$block getInsts]] != $cell_count} {
     error "eco: the route changed the cell count"
+}
+
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
 }
 
 # ASAP7's technology LEF has no antenna rules, so this check reads zero
@@ -103,6 +134,12 @@ foreach net $held {
 }
 foreach {wire net} $detached {
     $wire attach $net
+}
+
+# The router's last check saw the detour boxes, which held wires cross, so
+# its report is made again without them.
+if {[llength $blockages]} {
+    drt::check_drc -output_file $report_dir/drc.rpt
 }
 
 write_db  $::env(STAGE_OUT).odb

@@ -7,7 +7,7 @@
 # release 1.2 top's.
 include flow/vinca_gpe_rev2.mk
 
-LEVEL_ONLY += ECO_EDITS ECO_LAYERS EXTRACT_RUN
+LEVEL_ONLY += ECO_EDITS ECO_LAYERS ECO_REROUTE ECO_DETOURS EXTRACT_RUN
 
 export DESIGN_JSON = build/eco13/design.json
 
@@ -23,6 +23,13 @@ export ECO_EDITS   = flow/vinca_gpe_rev2_eco.edits.tsv
 # that M5 and above keep their masks (section 11.6). Routed up to M5, the
 # first route left M6 where the same-frame net lost its old wire.
 export ECO_LAYERS  = M2-M4
+
+# Lane 6's free clock reads early against its gated clock at FF with
+# sign-off's extraction. The pad net ahead of its BUFx12 is rerouted around
+# a wall on M2-M4 between the two cell rows, which it has to pass at the
+# wall's west end.
+export ECO_REROUTE = clk_pad_lane6_free_net_3845
+export ECO_DETOURS = 83.1 133.628 95.0 133.672
 
 # --------------------------------------------------------------------------
 # Parasitics
