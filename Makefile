@@ -50,19 +50,19 @@ early-top: synth-top
 
 # The lane is judged first, because each top's levels check reads the
 # lane's verdict on the same GDS and failed when the lane and the top ran
-# side by side. The released top, the release 1.1 ECO top and the release
-# 1.2 top then run side by side, each on a third of the cores, since none
-# reads another. The project's own checks follow on every top even where
-# a sign-off run fails, and the target fails if any of them did.
+# side by side. The four tops then run side by side, each on a quarter of
+# the cores, since none reads another's run, and the release 1.3 top is
+# started last. The project's own checks follow on every top even where a
+# sign-off run fails, and the target fails if any of them did.
 # SIGNOFF_FLAGS passes --record or --release to every run.
 SIGNOFF_LOGS  = $(BUILD)/signoff_logs
 SIGNOFF_FLAGS ?=
-TOP_LEVELS    = vinca_gpe vinca_gpe_eco vinca_gpe_rev2
-TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+TOP_LEVELS    = vinca_gpe vinca_gpe_eco vinca_gpe_rev2 vinca_gpe_rev2_eco
+TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 3) / 4 )))
 
 signoff_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
-signoff: final-lane final-top eco-final final-rev2
+signoff: final-lane final-top eco-final final-rev2 eco13-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call signoff_run,gpe_lane,$(THREADS)) || status=1; \
@@ -76,7 +76,7 @@ signoff: final-lane final-top eco-final final-rev2
 	    test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || status=1; \
 	    tail -n 30 $(SIGNOFF_LOGS)/$$level.log; \
 	done; \
-	$(MAKE) -k own-checks own-checks-eco own-checks-rev2 || status=1; \
+	$(MAKE) -k own-checks own-checks-eco own-checks-rev2 own-checks-rev2eco || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure,

@@ -21,7 +21,7 @@ FUNCTION_JOBS ?= 12
 # items run at a lower one, because in the first three minutes the lane
 # flow, the early checks and equivalence ask for more cores than the
 # machine has, and they have over 15 minutes in hand beside the benches.
-CI_BENCHES = eco-function function
+CI_BENCHES = eco13-function eco-function function
 CI_NICE    = 10
 
 # --------------------------------------------------------------------------
