@@ -21,4 +21,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
+# LAYOUT_AREA (x0 y0 x1 y1, um) narrows the picture to a region.
+if {[info exists ::env(LAYOUT_AREA)]} {
+    save_image -area $::env(LAYOUT_AREA) -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
+} else {
+    save_image -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
+}
