@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect", nargs="*", default=None,
                         help="layer names that may differ; any other difference fails")
+    parser.add_argument("--diff", help="GDS file to write the differing shapes to")
     args = parser.parse_args()
 
     names = layer_names(args.layers)
@@ -46,6 +47,9 @@ def main():
     pairs = sorted({(info.layer, info.datatype) for info in before.layer_infos()} |
                    {(info.layer, info.datatype) for info in after.layer_infos()})
     changed = []
+    output = db.Layout()
+    output.dbu = before.dbu
+    top = output.create_cell(before.top_cell().name)
     print("layer\tname\tpolygons\tarea_um2\tbox_um")
     for layer, datatype in pairs:
         regions = []
@@ -64,7 +68,10 @@ def main():
         print(f"{layer}/{datatype}\t{name}\t{count}\t{area:.4f}\t{box}", flush=True)
         if count:
             changed.append(name)
+            top.shapes(output.layer(layer, datatype)).insert(difference)
 
+    if args.diff:
+        output.write(args.diff)
     print(f"gds_layers: {len(changed)} of {len(pairs)} layers differ: {', '.join(changed) or 'none'}")
     if args.expect is not None:
         unexpected = [name for name in changed if name not in args.expect]

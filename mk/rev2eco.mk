@@ -19,7 +19,7 @@ ifeq ($(ECO13_LEVEL),)
 
 ECO13_STAGES = synth connect route final
 
-.PHONY: eco13-src eco13-function eco13-estimate eco13-new-paths eco13-image $(addprefix eco13-,$(ECO13_STAGES))
+.PHONY: eco13-src eco13-function eco13-estimate eco13-new-paths eco13-masks eco13-image $(addprefix eco13-,$(ECO13_STAGES))
 
 eco13-src:
 	@python3 eco/apply.py --out $(ECO13_SRC) --patches $(ECO13_PATCHES) \
@@ -31,7 +31,7 @@ eco13-function: eco13-src
 
 # The ECO starts from the release 1.2 top's final database as make
 # rebuilds it.
-$(addprefix eco13-,$(ECO13_STAGES)) eco13-estimate eco13-new-paths: eco13-src final-rev2
+$(addprefix eco13-,$(ECO13_STAGES)) eco13-estimate eco13-new-paths eco13-masks: eco13-src final-rev2
 	@$(ECO13_MAKE) $(@:eco13-%=%)
 
 eco13-image: eco13-final
@@ -180,6 +180,30 @@ image: $(OUT)/final/stamp
 	LAYOUT_PNG=$(OUT)/image/full.png LAYOUT_WIDTH=$(IMAGE_WIDTH) \
 	    openroad -exit -no_init -no_splash flow/image.tcl > $(OUT)/image/log.txt 2>&1
 	convert $(OUT)/image/full.png -colors 16 -strip $(OUT)/image/$(DESIGN)_rev2_eco.png
+
+# --------------------------------------------------------------------------
+# Masks of the change
+# --------------------------------------------------------------------------
+
+# The GDS against release 1.2's, layer by layer. Any layer outside the
+# plan's six fails, and the differing shapes are drawn in red over the
+# region of the change: group 28 with the counters and the read mux, and
+# lane 6's free pads.
+ECO_MASKS = M2 V1 V2 M3 V3 M4
+ECO_AREA  = 8 128 95 176
+KLAYOUT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: masks
+
+masks: $(OUT)/final/stamp
+	@mkdir -p $(OUT)/masks
+	$(PYTHON) checks/gds_layers.py --before $(RELEASED)/final/$(DESIGN).gds \
+	    --after $(OUT)/final/$(DESIGN).gds --layers $(KLAYOUT_LAYERS) --threads $(PNR_THREADS) \
+	    --expect $(addsuffix ' drawing',$(ECO_MASKS)) --diff $(OUT)/masks/diff.gds \
+	    > $(OUT)/masks/gds_layers.txt; status=$$?; tail -n 1 $(OUT)/masks/gds_layers.txt; exit $$status
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/diff_image.py --gds $(OUT)/final/$(DESIGN).gds \
+	    --diff $(OUT)/masks/diff.gds --layers $(KLAYOUT_LAYERS) --area $(ECO_AREA) \
+	    --width $(IMAGE_WIDTH) --out $(OUT)/masks/change.png
 
 # --------------------------------------------------------------------------
 # Hand-off views and files
