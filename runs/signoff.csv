@@ -55,3 +55,17 @@ vinca_gpe_rev2,setup_slack_ns,0.11831
 vinca_gpe_rev2,synth_cells,21842
 vinca_gpe_rev2,timed_endpoints,34352
 vinca_gpe_rev2,wire_length_um,295504
+vinca_gpe_rev2_eco,bench_gate_rate_mgps,900.1
+vinca_gpe_rev2_eco,cell_area_um2,4292.02
+vinca_gpe_rev2_eco,core_area_um2,61033
+vinca_gpe_rev2_eco,die_area_um2,61600.5
+vinca_gpe_rev2_eco,excepted_endpoints,44
+vinca_gpe_rev2_eco,exceptions,6
+vinca_gpe_rev2_eco,hold_slack_ns,0.012005
+vinca_gpe_rev2_eco,max_delays_ns,1
+vinca_gpe_rev2_eco,period_ns,1.111
+vinca_gpe_rev2_eco,power_mw,64.4296
+vinca_gpe_rev2_eco,setup_slack_ns,0.11831
+vinca_gpe_rev2_eco,synth_cells,21692
+vinca_gpe_rev2_eco,timed_endpoints,34354
+vinca_gpe_rev2_eco,wire_length_um,295618
