@@ -616,28 +616,31 @@ of spare group 28 (design specification, section 11).
 The top's ports, pins, pin order and outline are those of release 1.2,
 and its abstract LEF is byte-identical to the release 1.2 top's. The
 Liberty views are written again from the changed layout, one corner a
-session, and differ from release 1.2 only in the arcs of the ports whose
-paths pass the touched nets. The SDC files are unchanged.
+session. The SDC files are unchanged. The longer pad net delays lane 6's
+free clock pin by about 4.8 ps at SS and 2.6 ps at FF (design
+specification, section 11.7), inside the top.
 
 12.2 Masks
 ----------
 
 The GDS was compared with the release 1.2 GDS layer by layer
-(``checks/gds_layers.py``, run eco13-2). The layers below differ, all
-within a box of 15.2 x 16.6 um at the west end of the core's top band,
-from (13.1, 156.2) to (28.3, 172.9) um. Every other layer, M1, M5 to M9
-and the base layers included, is identical, so the change needs these six
-masks.
+(``checks/gds_layers.py``, run eco13-2). The layers below differ, in two
+places: a box of 15.2 x 16.6 um at the west end of the core's top band,
+from (13.1, 156.2) to (28.3, 172.9) um, which holds the STATUS[2] logic,
+and a strip of 6.3 x 0.5 um from (83.0, 133.3) to (89.3, 133.8) um, where
+the pad net of lane 6's free clock takes a longer path (design
+specification, section 11.7). Every other layer, M1, M5 to M9 and the base
+layers included, is identical, so the change needs these six masks.
 
 =========  ==================  ==========
 Layer      GDS layer/datatype  Polygons
 =========  ==================  ==========
-M2         20/0                361
-V1         21/0                74
-V2         25/0                178
-M3         30/0                383
-V3         35/0                88
-M4         40/0                124
+M2         20/0                375
+V1         21/0                78
+V2         25/0                182
+M3         30/0                398
+V3         35/0                94
+M4         40/0                133
 =========  ==================  ==========
 
 12.3 Scan

@@ -945,9 +945,9 @@ rules are met by jumping layers, without diodes. The nets touched are the
 ten existing nets that gain or lose a pin (the two event nets ``_05610_``
 and ``_05621_``, ``_10864_``, ``_11828_``, ``net1321``, ``_00413_``, the
 leaf clock net, ``_09629_``, ``_10247_`` and group 28's tie net) and the
-eight new nets, 18 in all. The level's own targets were set from the
-first version of the change, with nine new nets, and stand in its
-configuration:
+eight new nets, 18 in all, and one more for lane 6's clock pair (section
+11.7). The level's own targets were set from the first version of the
+change, with nine new nets, and stand in its configuration:
 
 =================  =====  ======================================================
 Figure             Max    Reason
@@ -962,3 +962,21 @@ nets_rerouted      19     the touched nets of the first version, and no other
 The goals are those of release 1.2. Equivalence of the final netlist with
 the release 1.3 sources maps ``u_ingress.error_seen`` to
 ``spare_g28_flop1``.
+
+11.7 Lane 6 clock pair
+----------------------
+
+With sign-off's extraction (extraction-1) in the final stage, lane 6's
+free registers read 8.3 ps early against its gated ones at FF, over the 8
+ps of the clock pairing check, and +0.6 ps at SS. The release 1.2 layout
+reads the same with that extraction, while its own stages' extraction put
+lane 6 at -4.3 ps. Pads cannot be resized in a metal-only change, so the
+change delays the free pin by wire. The net ``clk_pad_lane6_free_net_3845``
+between the last two pads of lane 6's free branch (a BUFx4 driving the
+BUFx12 of the pin) is rerouted around a wall on M2 to M4 that stands for
+the route only, from (83.1, 133.628) to (95.0, 133.672) um on the boundary
+of the two rows of the pads. The net grows from 1.3 to 11.8 um, on M2 to
+M4, and lane 6 reads +5.4 ps at SS and -5.7 ps at FF. A wire on the
+BUFx4's output adds about 0.46 ps/um at SS and 0.25 ps/um at FF, so the
+length that balances the two margins is about 10 um. With this net the
+change reroutes 19 nets, the plan's limit.

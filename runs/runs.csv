@@ -101,3 +101,10 @@ flat-timing-rev2,vinca_gpe_rev2,flat,9b2ce34,67.2,0.0,10.0,,,,,,runs/rev2-signof
 handoff-6,all,handoff,f2bd023,,,,,,,,,runs/release-1.2.rst
 ci-1.2,both,ci,9b2ce34,,,,,,,,,runs/release-1.2.rst
 release-1.2,all,release,9b2ce34,118.3,0.0,12.0,,0,4292.0,28192,,runs/release-1.2.rst
+extraction-1,vinca_gpe_rev2,final,4aa9d18,,,,,,,,,runs/extraction-1.rst
+eco13-1,vinca_gpe_rev2_eco,route,9f4e5b1,101.2,0.0,12.0,,0,,,,runs/eco13-1.rst
+eco13-signoff-1,vinca_gpe_rev2_eco,signoff,7477097,,,,,,,,,runs/eco-bench-2.rst
+eco-bench-2,vinca_gpe_rev2_eco,bench,09b556f,,,,,,,,,runs/eco-bench-2.rst
+eco13-2,vinca_gpe_rev2_eco,route,e010ffd,101.2,0.0,12.0,,0,4292.0,28192,,runs/eco13-2.rst
+eco13-signoff-3,vinca_gpe_rev2_eco,signoff,09b556f,118.3,0.0,12.0,,0,4292.0,28192,,runs/eco13-2.rst
+ci-1.3,all,ci,88478d6,,,,,,,,,runs/eco13-2.rst

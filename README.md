@@ -10,13 +10,30 @@ waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 900 MHz as a top level (`vinca_gpe`, 351.0 x 175.5 um) with eight hardened
 lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 250.182 x 21.6 um).
 
-![Routed release 1.2 top level](runs/images/vinca_gpe_rev2-1.png)
+![Routed release 1.3 top level](runs/images/vinca_gpe_rev2_eco-1.png)
 
-The release 1.2 top is pictured above (rev2-layout-1). The release 1.0
-top and the release 1.1 ECO top are pictured in
+The release 1.3 top is pictured above (eco13-2). Its base layers and
+nearly all of its wiring are those of release 1.2, and the shapes that
+differ are drawn in red over the region of the change in
+`runs/images/vinca_gpe_rev2_eco_change-1.png`. The release 1.2, 1.0 and
+1.1 tops are pictured in `runs/images/vinca_gpe_rev2-1.png`,
 `runs/images/vinca_gpe_flow-route-4.png` and `runs/images/vinca_gpe_eco-1.png`.
 
 ## Status
+
+**Release 1.3** (below) adds STATUS[2] (error seen) to the release 1.2
+top as a metal-only ECO made of spare cells (level `vinca_gpe_rev2_eco`).
+Its base layers are those of release 1.2, and six masks change (M2 to M4
+and V1 to V3). It reached SIGNOFF PASS with the release 1.2 goals, its
+frozen check (base layers and clock tree included) and its own targets in
+the `--record` run eco13-signoff-3 (30 passed, commit 09b556f), and every
+own check passed on its layout but flat timing, which waited for that
+run (eco13-2). The release run, one `make signoff THREADS=15
+SIGNOFF_FLAGS=--release` on a clean clone of commit 6a9f487 beside the
+locked limits with an empty HOME, was started and had not ended at the
+commit of this README; release 1.3 is **not yet signed off** until it
+has, and is recorded in `runs/release-1.3.rst`. Figures of release 1.3
+below come from eco13-signoff-3 and eco13-2.
 
 **Release 1.2** (below) lays the top out again from placement with the
 release 1.1 function, to cut its hold buffers and to add spare cells.
@@ -60,6 +77,9 @@ row names another run.
 | Release 1.0 runs (`--release`), lane / top | SIGNOFF PASS, 28 / 30 passed (release-1.0) |
 | Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
 | Release 1.2 runs (`--release`), lane / top / ECO top / release 1.2 top | SIGNOFF PASS, 28 / 30 / 31 / 31 passed, one commit, 9,911 s (release-1.2) |
+| Release 1.3 top, `--record` run | SIGNOFF PASS, 30 passed, frozen base layers and own targets included (eco13-signoff-3) |
+| Release 1.3 runs (`--release`), every level | started on a clean clone of 6a9f487, not ended at this README's commit |
+| Own checks on the release 1.3 top | pass but flat timing, not yet run (eco13-2); seven planted faults caught (`make faults-rev2eco`) |
 | ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
 | ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, within 0.2 ps of release 1.0 |
 | Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic |
@@ -71,7 +91,7 @@ row names another run.
 | Hand-off views (`make handoff`) | built for the lane and the three tops (handoff-6, 134 files, 1,228 MB, manifest `runs/handoff-6-manifest.tsv`); the lane's, the released top's and the ECO top's files are byte-identical to handoff-4, and the release 1.2 top's LEF to the released top's; open: the view check reads the SS pulse outputs 17.0 ps (16.9 ps on the release 1.2 top) worse than flat timing on every top, about 2 ps over its bound (handoff-2, handoff-4, handoff-5, handoff-6, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | pass on the release 1.2 top, +2.0 to +4.8 ps at SS and -2.9 to -5.1 ps at FF (rev2-layout-1); open on the released and ECO tops, where lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1, spares-1, handoff-5, rev2-layout-1); the patch application failed on a planted patch (eco-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass, 13 items, 1,463 s at commit 9b2ce34 beside the release 1.2 run (ci-1.2); 1,476 s at b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 14 items, 2,489 s at commit 88478d6 (ci-1.3, eco13-2), set by the release 1.3 bench item; 13 items, 1,463 s at commit 9b2ce34 beside the release 1.2 run (ci-1.2); 1,476 s at b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds
@@ -79,6 +99,74 @@ only the view check's miss, under a key of the project's own that the
 sign-off command does not judge. `runs/signoff.csv` holds the main figures
 of each level, written by the `--record` runs of signoff-5 and
 eco-signoff-2, against which the record check compares every later run.
+
+## Release 1.3
+
+Release 1.3 adds one function to the release 1.2 top: STATUS[2] (error
+seen) reads 1 once ERR_FIELD, ERR_SAME_FRAME or ERR_ORDER has counted an
+event since the last CTRL[0] clear or core reset, and a configuration
+reset leaves it (interface specification, sections 7.1, 7.2 and 9.1).
+Release 1.2 and earlier read it as 0. The change is made in metal alone,
+as the level `vinca_gpe_rev2_eco` (`flow/vinca_gpe_rev2_eco.mk`,
+`mk/rev2eco.mk`, `build/vinca_gpe_rev2_eco`), on the release 1.2 final
+database:
+
+- Every cell of the release 1.2 top keeps its master, place and
+  orientation, fill and taps included, so its base layers are those of
+  release 1.2. Eight cells of spare group 28 make the register, its next
+  state, its scan multiplexer (it joins scan chain 85) and the read path
+  (design specification, section 11; integration notes, section 12).
+- The 19 touched nets are routed alone on M2 to M4 while every other net
+  is held as it stands. The masks that change are M2, V1, V2, M3, V3 and
+  M4, from a layer-by-layer comparison of the two GDS files (`make
+  eco13-masks`). The abstract LEF is byte-identical to release 1.2's.
+- The final stage extracts with sign-off's own extractor, which places a
+  long wire's coupling at its far end and read hold at the calibration
+  SRAMs up to 6.5 ps worse than the router's extractor (extraction-1).
+  With it, lane 6's clock pair read -8.3 ps at FF, over the 8 ps of the
+  clock pairing check, and a 10.5 um detour of one pad net brought it to
+  -5.7 ps (design specification, section 11.7).
+
+The sources of release 1.3 are the release 1.1 patches followed by two
+more, applied by `make eco13-src` to a copy of their own in `build/eco13`,
+so that `build/eco/src` and every level built from it stay as released:
+
+| Patch | Change |
+|---|---|
+| `eco/50-rtl-error-seen.patch` | the error_seen register in the ingress unit, STATUS[2] in the read mux, and the model |
+| `eco/60-bench-error-seen.patch` | STATUS[2] checked against the reference and the counters in every run, and directed cases in `test=errors`; 510 failures in six runs on the release 1.2 sources (eco-bench-2) |
+
+The plan was reviewed before the first ECO run and again after its
+revision (design review, sections 5 and 5.1), and the ECO runs are
+recorded in eco13-1 (first version, which changed M6) and eco13-2 (as
+built).
+
+The own targets and goals stand in `signoff/vinca_gpe_rev2_eco.toml` as
+set from the plan before the first ECO run. The figures are those of
+eco13-signoff-3 and the own checks of eco13-2.
+
+| Target | Limit | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Cells added, removed, resized, moved (own targets) | 0 each | - | 0, 0, 0, 0 |
+| Nets rerouted (own target) | 19 | - | 19 |
+| Frozen ports, pins, pin order, outline, base layers, clock tree | unchanged | - | pass, one new clock sink (spare_g28_flop1) excepted |
+| Power at the workload (goal) | 64.5 mW | 64.435 mW | 64.430 mW |
+| Setup, worst, SS (goal) | +40 ps | +118.3 ps | +118.3 ps |
+| Hold, worst, FF (goal) | +5 ps | +12.0 ps | +12.0 ps |
+| Hold cells added (`make hold-report-rev2eco`) | none | - | none (1,911 in all, as release 1.2) |
+| Clock pairing, all lanes, SS / FF (`make clock-pairing-rev2eco`) | 8 ps | +4.8 / -5.1 ps (router's extraction) | +6.2 / -5.7 ps (sign-off's extraction) |
+| Masks changed (`make eco13-masks`) | - | - | M2, V1, V2, M3, V3, M4 |
+| Abstract LEF | unchanged | - | byte-identical to release 1.2's |
+| Spare cells (`make spare-check-rev2eco`) | - | 360 in 30 groups | 8 used, 352 left |
+| Static IR drop | 2.5% | 2.24% | 2.24% |
+| Coverage, lines / branches | 90% | 97.78% / 95.39% | 97.79% / 95.42% |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 30 of 30 / 18 of 20 |
+
+`make` still rebuilds the lane, the release 1.0 top, the release 1.1 ECO
+top and the release 1.2 top from the same sources and flow (`make
+final-lane final-top eco-final final-rev2`), and the release 1.3 top is
+`make eco13-final`. Their files are compared with
+`runs/handoff-6-manifest.tsv` in the release run's record.
 
 ## Release 1.2
 
@@ -177,7 +265,11 @@ ECO top's hand-off files and views are collected by `make handoff` into
 
 The top's figures are those of the release 1.2 top (rev2-signoff-3, its
 flat timing, and the trunk report of rev2-layout-1); the lane's and the
-release 1.0 top's are those of signoff-5.
+release 1.0 top's are those of signoff-5. The release 1.3 top reads the
+same setup, hold, IR drop, area and gate rate in sign-off and 64.430 mW
+(eco13-signoff-3). Its trunk report, on sign-off's extraction, met all 57
+targets with clk_core at 441.1 ps insertion and 29.8 ps skew, clk_cfg at
+410.9 and 1.8 ps, and the gated share at 88.04% (eco13-2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -255,10 +347,32 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   the register clusters' drivers were cut to reach it (rev2-layout-1,
   section 2).
 - The release 1.2 top's 8 ps hold margin assumed that sign-off reads at
-  most 3 ps below the flow once extraction and port references match. On
-  the new top sign-off still read up to 6.5 ps below the flow at the
-  calibration SRAM pins, from its own extraction, and the cause was not
-  found; sign-off's hold of +12.0 ps meets the goal (rev2-signoff-3).
+  most 3 ps below the flow once extraction and port references match.
+  Sign-off read up to 6.5 ps below the flow at the calibration SRAM pins
+  (rev2-signoff-3). The cause is the extractor: sign-off's keeps a long
+  wire as one resistor with its coupling at the far end, where the
+  router's spreads it along the wire (extraction-1). Only the release 1.3
+  top's final stage runs sign-off's extractor; the released levels keep
+  the router's, so that they rebuild byte-identically, and their stages
+  before the final one still read those paths up to 6.5 ps optimistic.
+- Timed with sign-off's extraction, the release 1.2 layout reads lane 6's
+  free registers 8.3 ps early at FF against its gated ones, over the 8 ps
+  of the clock pairing check, which it passed on the router's extraction
+  (-4.3 ps). The release 1.3 top mends it by a longer pad net (-5.7 ps);
+  the released tops are unchanged. Flat timing, which both pass, times
+  the paths between the two trees.
+- The release 1.3 route rebuilds each touched net whole, so the leaf clock
+  net of 31 registers and the scan enable net of 30 were routed again for
+  one new pin each, and the release 1.2 paths through the touched nets
+  moved (least hold at FF 15.1 to 14.7 ps on the router's extraction,
+  design review, section 5.1). The change uses all 19 rerouted nets that
+  its target allows.
+- A start exactly 2^47 ahead of the highest start does not move the
+  release time in the RTL of every release, and a later gate behind it is
+  then held, where the interface specification, section 5.2, has the
+  release time follow the highest start on an idle bus. It was seen while
+  the release 1.3 bench was written (eco-bench-2) and was not taken
+  further; the bench keeps clear of it.
 - Mutant 103, a high bit of lane 5's drop counter, needs 2^22 drops
   (4.7 ms of simulated time). Only the long run `test=drop_count` catches
   it, outside the sign-off set (`make long-tests-mutants`, mutants-2), so
@@ -286,10 +400,11 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   `axi_bresp[1]` and `axi_rresp[1]` after shift (design specification,
   section 9.1). The release 1.2 top puts them on chain 95. Its spare flops
   stand on no chain until a change puts them to use.
-- CI takes about 22 minutes (1,342 s in ci-2-after), over its 20-minute
-  aim, because one C++ file of the release 1.1 testbench, its main
-  initial block, compiles for about 1,300 s on one core in the ECO's bench
-  item (ci-time-2). `make signoff` runs the three top sign-off runs side
+- CI takes about 41 minutes (2,489 s in ci-1.3), over its 20-minute
+  aim, because one C++ file of the release 1.3 testbench, its main
+  initial block, compiles for most of 2,486 s on one core in the release
+  1.3 bench item; the release 1.1 bench item took 1,419 s (ci-1.3,
+  ci-time-2). `make signoff` runs the four top sign-off runs side
   by side after the lane, to fit the release run into the session.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
@@ -308,16 +423,18 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, lock, design and bench of the release 1.1 ECO top on the patched copy (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
+| `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, lock, design and bench of the release 1.1 ECO top and of the release 1.3 top on their patched copies (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
 | `make final-rev2` | the release 1.2 top from the release 1.1 sources to GDS in `build/vinca_gpe_rev2` (about 4 minutes once the lane is built) |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO and the release 1.2 top included, the sign-off command on the lane and then on the released top, the ECO top and the release 1.2 top side by side, then the project's own checks on every top; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO top and the release 1.2 and 1.3 tops included, the sign-off command on the lane and then on the four tops side by side (the release 1.3 top started last), then the project's own checks on every top; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
 | `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
 | `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
 | `make own-checks-rev2` | the project's own checks on the release 1.2 top: equivalence, four-state reset, scan shift, floorplan and SLVT, flat timing, trunk report, supply points, spare cells (`make spare-check-rev2`), hold cells at most 3,800 (`make hold-report-rev2`) and clock pairing within 8 ps (`make clock-pairing-rev2`) |
+| `make eco13-src`, `make eco13-final` | the release 1.3 sources in `build/eco13/src`, and the release 1.3 top from the release 1.2 top's final database in `build/vinca_gpe_rev2_eco`: spare connections, route of the touched nets alone with the wire comparison, extraction, timing and GDS (about two minutes once the release 1.2 top is built) |
+| `make eco13-estimate`, `make eco13-new-paths`, `make eco13-masks` | the new paths timed on placement wires before the route and on the final SPEF after it, and the GDS compared with release 1.2's layer by layer, failing on any layer outside M2 to M4 and V1 to V3, with a picture of the differing shapes |
 | `make own-checks-rev2eco`, `make faults-rev2eco` | the project's own checks on the release 1.3 ECO top, as on the release 1.2 top, with the spare cells that the ECO used checked against its edit table, the multiplexed spare flop on scan chain 85, no hold cell added and the new register matched to its spare flop for equivalence, and the planted faults that these checks must catch |
 | `make hold-causes`, `make hold-correlation`, `make power-groups` | the hold needs of a tree stage by class and cause, the flow's hold against a sign-off run's, and the top's power at a sign-off run's workload by group (hold-causes-1) |
-| `make handoff` | the hand-off files and views of the lane and the three tops, the view check of every top's views against flat timing with a summary, and the trunk reports of the released and the release 1.2 top, in `build/handoff`, with a manifest of sizes and SHA-256 |
+| `make handoff` | the hand-off files and views of the lane and the four tops, the view check of every top's views against flat timing with a summary, and the trunk reports of the released and the release 1.2 top, in `build/handoff`, with a manifest of sizes and SHA-256 |
 | `make trunk-report`, `make clock-pairing`, `make hold-report` | the trunk report, the clock pin pairing check and the top's hold buffers by class, on the final layouts |
 | `make power-sources`, `make power-sources-check` | copies the supply points that the top's pdn stage writes to `signoff/vinca_gpe.power.toml`, and fails while the two differ or either differs from the stage's bump plan |
 | `make check-faults` | plants a bad input for each own check and expects it to fail |
@@ -332,7 +449,7 @@ build/ is a scratch folder and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
-| `eco/` | the release 1.1 change as patches to the released RTL, testbench and design description, and the script that applies them to a copy |
+| `eco/` | the release 1.1 and 1.3 changes as patches to the released RTL, model, testbench and design description, and the script that applies them to a copy |
 | `tb/`, `tests/` | testbench, SRAM and clock gate models, test vectors, mutant patches, fault plants |
 | `model/` | reference model, vector generator, protocol models |
 | `constraints/` | SDC by level and mode |
