@@ -1024,3 +1024,37 @@ The finding follows.
 Not checked in this revision: whether each VIA12 landing lies within its
 pin's M1 shape, so that the M1 mask stays the same, as section 11.6
 assumes in listing V1 but not M1 among the changed masks.
+
+5.2 Disposition
+---------------
+
+Each finding of sections 5 and 5.1 was taken up as below. The figures are
+those of runs eco13-2 and eco13-signoff-3.
+
+=======  ===============================================================
+Finding  Disposition
+=======  ===============================================================
+RD1      The scan shift check follows a multiplexed flop named in the
+         level's table (``flow/vinca_gpe_rev2_eco.scan_muxes.tsv``), and
+         the level's chain record links it in. Chain 85 traces 407 cells
+         and the shift simulation passes; an OA22 in place of the AO22 and
+         a table naming the functional pin both fail (``make
+         faults-rev2eco``).
+RD2      Section 11.4 gives 406 to 407 cells, the 47th place and the
+         changed patterns of chain 85.
+RD3      The logic takes the same-frame event from ``_10864_`` and the
+         route keeps to M2 to M4. The GDS comparison finds M2, V1, V2, M3,
+         V3 and M4 changed and fails on any other layer (``make
+         eco13-masks``).
+RD4      The spare cell check reads the edit table, lists the used cells
+         with their nets and fails on a used pin off its listed net; a
+         wrong net in the table fails.
+RD5      Section 11 corrected: 22 um, leaves 87 and 132, the read path's
+         figures; ``make eco13-estimate`` and ``make eco13-src`` exist.
+RD6      Section 11.5 names the rows by the paths they hold and gives the
+         endpoint's own worst paths, which ``make eco13-new-paths`` times.
+=======  ===============================================================
+
+The open point of section 5.1 is settled by the GDS comparison, which
+finds M1 identical to release 1.2's, so every VIA12 landing lies within
+metal that release 1.2 already had.
