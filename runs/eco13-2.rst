@@ -132,15 +132,24 @@ uncovered.txt`` of the run) holds no line or branch of the change in
 5 Own checks
 ============
 
-On this layout every own check of ``make own-checks-rev2eco`` passed but
-flat timing, which had no sign-off run yet: equivalence with the register
+On this layout every own check of ``make own-checks-rev2eco`` passed:
+flat timing with the eight routed lanes on eco13-signoff-3's parasitics
+(setup +67.2 ps at SS, hold +10.0 ps at FF, shift +410.0 ps), equivalence with the register
 map (5 s), four-state reset, scan shift (96 chains, 40,145 cells, chain 85
 of 407 with the multiplexed flop 47th), floorplan and SLVT, trunk report
 (57 met), supply points, spare cells (8 used, 29 pin moves, no fault),
 hold cells (1,911, as in release 1.2) and clock pairing (all lanes within
-8 ps). ``make faults-rev2eco`` caught all seven planted faults. The view
-check of the top's views read the pulse outputs' setup 17.0 ps worse
-than flat timing at SS, the known miss of every top (``signoff/pending``).
+8 ps). ``make faults-rev2eco`` caught all seven planted faults.
+
+``make handoff`` at commit 6ec2c4a (run handoff-7, in the main build after
+every stage was rebuilt) collected 178 files, manifest in
+``runs/handoff-7-manifest.tsv``. Every file of the lane, the released
+top, the release 1.1 ECO top and the release 1.2 top is byte-identical to
+handoff-6; only the trunk reports' logs and the view check summary
+differ. The release 1.3 top's LEF is byte-identical to the release 1.2
+top's. The view check read the pulse outputs' setup 17.0 ps worse than
+flat timing at SS through the release 1.3 top's views, the known miss of
+every top (16.9 to 17.0 ps, ``signoff/pending``).
 
 6 CI
 ====
