@@ -141,7 +141,7 @@ of 407 with the multiplexed flop 47th), floorplan and SLVT, trunk report
 hold cells (1,911, as in release 1.2) and clock pairing (all lanes within
 8 ps). ``make faults-rev2eco`` caught all seven planted faults.
 
-``make handoff`` at commit 6ec2c4a (run handoff-7, in the main build after
+``make handoff`` at commit 6a9f487 (run handoff-7, in the main build after
 every stage was rebuilt) collected 178 files, manifest in
 ``runs/handoff-7-manifest.tsv``. Every file of the lane, the released
 top, the release 1.1 ECO top and the release 1.2 top is byte-identical to

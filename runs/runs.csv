@@ -108,4 +108,4 @@ eco-bench-2,vinca_gpe_rev2_eco,bench,09b556f,,,,,,,,,runs/eco-bench-2.rst
 eco13-2,vinca_gpe_rev2_eco,route,e010ffd,101.2,0.0,12.0,,0,4292.0,28192,,runs/eco13-2.rst
 eco13-signoff-3,vinca_gpe_rev2_eco,signoff,09b556f,118.3,0.0,12.0,,0,4292.0,28192,,runs/eco13-2.rst
 ci-1.3,all,ci,88478d6,,,,,,,,,runs/eco13-2.rst
-handoff-7,all,handoff,6ec2c4a,,,,,,,,,runs/eco13-2.rst
+handoff-7,all,handoff,6a9f487,,,,,,,,,runs/eco13-2.rst
