@@ -184,3 +184,12 @@ the others. Which model is closer to the silicon was not judged. The
 change was seen to fail on a bad input: with a missing technology LEF
 the extractor stopped and the final stage exited with status 1 and wrote
 no SPEF.
+
+6 Use
+=====
+
+The release 1.3 top (level ``vinca_gpe_rev2_eco``) sets ``EXTRACT_RUN``
+in its final stage, through make. Its final stage read clk_core hold
++12.0 ps at FF, as its sign-off run did (eco13-2, eco13-signoff-3). The
+released levels' final stages, run again after the change in the main
+build, gave files identical to handoff-6 (handoff-7).
