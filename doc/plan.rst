@@ -774,9 +774,10 @@ still read hold up to 6.5 ps below the flow at the calibration SRAM pins
 (4.0 ps on the median), from its own extraction, whose cause was not
 found then. Sign-off read 12.0 ps of hold there, so the goal holds, but
 the allowance is not borne out, and a margin derived from that run would
-be 5 + 6.5 = 11.5 ps. The cause was found later in the extractor, whose
-long wires sign-off models differently (extraction-1), and the release
-1.3 top's final stage extracts as sign-off does. Hold repair
+be 5 + 6.5 = 11.5 ps. The cause was found later: sign-off's extractor
+keeps a long wire as one resistor with its coupling at the far end
+(extraction-1), and the release 1.3 top's final stage extracts as
+sign-off does. Hold repair
 may take the kit's delay cells HB1 to HB4 (RVT), which give 35 to 42 ps at
 FF against 17 ps for BUFx2. The other repairs keep to buffers and
 inverters.
