@@ -125,6 +125,11 @@ sink of the clock tree. The equivalence check proved the final netlist
 against the resynthesized release 1.3 sources without a register map of
 its own, in 2,603 s.
 
+The gate simulation check ran every bench run, the STATUS[2] checks
+included, on the resynthesized netlist and on the ECO's final netlist
+(24 items, all passed), so the new checks pass at RTL and on the final
+netlist.
+
 The coverage check's list of what was not reached (``coverage/
 uncovered.txt`` of the run) holds no line or branch of the change in
 ``gpe_ingress``, ``gpe_order``, ``gpe_cfg`` or ``vinca_gpe``.
