@@ -367,6 +367,10 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   moved (least hold at FF 15.1 to 14.7 ps on the router's extraction,
   design review, section 5.1). The change uses all 19 rerouted nets that
   its target allows.
+- The release 1.3 top's SPEF files are written by sign-off's extractor,
+  which puts the time of the run in their header (`*DATE`), so two
+  rebuilds of that top give SPEF files that differ in that line alone; its
+  GDS, DEF, database and netlist rebuild byte-identically.
 - A start exactly 2^47 ahead of the highest start does not move the
   release time in the RTL of every release, and a later gate behind it is
   then held, where the interface specification, section 5.2, has the
