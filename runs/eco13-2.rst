@@ -139,8 +139,8 @@ uncovered.txt`` of the run) holds no line or branch of the change in
 
 On this layout every own check of ``make own-checks-rev2eco`` passed:
 flat timing with the eight routed lanes on eco13-signoff-3's parasitics
-(setup +67.2 ps at SS, hold +10.0 ps at FF, shift +410.0 ps), equivalence with the register
-map (5 s), four-state reset, scan shift (96 chains, 40,145 cells, chain 85
+(setup +67.2 ps at SS, hold +10.0 ps at FF, shift +410.0 ps),
+equivalence with the register map (5 s), four-state reset, scan shift (96 chains, 40,145 cells, chain 85
 of 407 with the multiplexed flop 47th), floorplan and SLVT, trunk report
 (57 met), supply points, spare cells (8 used, 29 pin moves, no fault),
 hold cells (1,911, as in release 1.2) and clock pairing (all lanes within

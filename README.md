@@ -29,15 +29,15 @@ frozen check (base layers and clock tree included) and its own targets in
 the `--record` run eco13-signoff-3 (30 passed, commit 09b556f), and every
 own check passed on its layout (eco13-2). The release run, one `make
 signoff THREADS=15 SIGNOFF_FLAGS=--release` on a clean clone of commit
-6a9f487 beside the locked limits with an empty HOME, started at 15:45 UTC
-and had, at 19:11, given SIGNOFF PASS for the lane (28 passed), the
-released top (30), the release 1.1 ECO top (31) and the release 1.2 top
-(31), while the release 1.3 top's run (started last) had passed 8 checks
-and failed none, with its benches and equivalence still running, and the
-own checks of every top were still to come. The clone's layout files of
-all five levels equal the working build's. Release 1.3 is therefore
-**not signed off** at this commit and is not tagged. Figures of release
-1.3 below come from eco13-signoff-3 and eco13-2.
+6a9f487 beside the locked limits with an empty HOME, gave SIGNOFF PASS
+for the lane (28 passed), the released top (30), the release 1.1 ECO top
+(31) and the release 1.2 top (31). It was stopped unfinished after four
+hours, with the release 1.3 top's run at 17 checks passed and none failed
+and the own checks not yet run, so that the session ended between runs
+(release-1.3-1). The clone's GDS, databases and netlists of all five
+levels equal the working build's. Release 1.3 is therefore **not signed
+off** and not tagged. Figures of release 1.3 below come from
+eco13-signoff-3 and eco13-2.
 
 **Release 1.2** (below) lays the top out again from placement with the
 release 1.1 function, to cut its hold buffers and to add spare cells.
@@ -82,9 +82,9 @@ row names another run.
 | Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
 | Release 1.2 runs (`--release`), lane / top / ECO top / release 1.2 top | SIGNOFF PASS, 28 / 30 / 31 / 31 passed, one commit, 9,911 s (release-1.2) |
 | Release 1.3 top, `--record` run | SIGNOFF PASS, 30 passed, frozen base layers and own targets included (eco13-signoff-3) |
-| Release 1.3 runs (`--release`), every level | clean clone of 6a9f487: lane / top / ECO top / release 1.2 top SIGNOFF PASS, 28 / 30 / 31 / 31 passed; the release 1.3 top's run and the own checks had not ended at this README's commit |
+| Release 1.3 runs (`--release`), every level | open: clean clone of 6a9f487, lane / top / ECO top / release 1.2 top SIGNOFF PASS, 28 / 30 / 31 / 31 passed; stopped with the release 1.3 top at 17 passed, 0 failed, and no own check run (release-1.3-1) |
 | Own checks on the release 1.3 top | pass, flat timing +67.2 / +10.0 ps (eco13-2); seven planted faults caught (`make faults-rev2eco`) |
-| Hand-off, release 1.3 | 178 files of the lane and the four tops (handoff-7, manifest `runs/handoff-7-manifest.tsv`); the lane's and the three earlier tops' files byte-identical to handoff-6, the release 1.3 top's LEF to the release 1.2 top's; view check 17.0 ps, the known miss |
+| Hand-off, release 1.3 | 178 files of the lane and the four tops at commit 6a9f487 (handoff-7, manifest `runs/handoff-7-manifest.tsv`); the lane's and the three earlier tops' files byte-identical to handoff-6, the release 1.3 top's LEF to the release 1.2 top's; view check 17.0 ps, the known miss |
 | ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
 | ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, within 0.2 ps of release 1.0 |
 | Coverage and mutants, release 1.1 bench on the patched RTL | lines 97.78%, branches 95.39%; 30 of 30 over all modules, 18 of 20 in control logic |
@@ -414,7 +414,9 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   initial block, compiles for most of 2,486 s on one core in the release
   1.3 bench item; the release 1.1 bench item took 1,419 s (ci-1.3,
   ci-time-2). `make signoff` runs the four top sign-off runs side
-  by side after the lane, to fit the release run into the session.
+  by side after the lane, at four cores each; the release 1.3 top's run
+  then takes one long check at a time, and the first release run of
+  release 1.3 did not end within its session (release-1.3-1).
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
