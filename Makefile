@@ -50,32 +50,37 @@ early-top: synth-top
 
 # The lane is judged first, because each top's levels check reads the
 # lane's verdict on the same GDS and failed when the lane and the top ran
-# side by side. The four tops then run side by side, each on a quarter of
-# the cores, since none reads another's run. A top's run holds about 12 GB
-# while its benches compile, in its first quarter of an hour, so the
-# release 1.3 top starts last, once the other three are past that, to keep
-# the four within the machine's 47 GB. The project's own checks follow on
-# every top even where a sign-off run fails, and the target fails if any
-# of them did. SIGNOFF_FLAGS passes --record or --release to every run.
+# side by side. The three released tops then run side by side, each on a
+# third of the cores, since none reads another's run; a top's run holds
+# about 12 GB while its benches compile. The release 1.3 top runs last, on
+# all the cores, once the other three have ended: at a quarter of the cores
+# beside them its checks ran one long job at a time and had not ended after
+# three hours (release-1.3-1). The ECO's synthesis is a prerequisite,
+# because the release 1.3 top's equivalence and size checks read the
+# resynthesized netlist, which its layout stages do not need. The project's
+# own checks follow on every top even where a sign-off run fails, and the
+# target fails if any of them did. SIGNOFF_FLAGS passes --record or
+# --release to every run.
 SIGNOFF_LOGS  = $(BUILD)/signoff_logs
 SIGNOFF_FLAGS ?=
-TOP_LEVELS    = vinca_gpe vinca_gpe_eco vinca_gpe_rev2 vinca_gpe_rev2_eco
-TOP_THREADS   = $(shell echo $$(( ($(THREADS) + 3) / 4 )))
-LAST_TOP_WAIT = 840
+RELEASED_TOPS = vinca_gpe vinca_gpe_eco vinca_gpe_rev2
+LAST_TOP      = vinca_gpe_rev2_eco
+TOP_LEVELS    = $(RELEASED_TOPS) $(LAST_TOP)
+TOP_THREADS   = $(shell echo $$(( $(THREADS) >= 3 ? $(THREADS) / 3 : 1 )))
 
 signoff_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
-signoff: final-lane final-top eco-final final-rev2 eco13-final
+signoff: final-lane final-top eco-final final-rev2 eco13-synth eco13-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(call signoff_run,gpe_lane,$(THREADS)) || status=1; \
 	tail -n 30 $(SIGNOFF_LOGS)/gpe_lane.log; \
-	for level in $(TOP_LEVELS); do \
-	    test $$level != $(lastword $(TOP_LEVELS)) || sleep $(LAST_TOP_WAIT); \
+	for level in $(RELEASED_TOPS); do \
 	    { $(call signoff_run,$$level,$(TOP_THREADS)); echo $$? > $(SIGNOFF_LOGS)/$$level.status; } & \
 	    sleep 60; \
 	done; \
 	wait; \
+	$(call signoff_run,$(LAST_TOP),$(THREADS)); echo $$? > $(SIGNOFF_LOGS)/$(LAST_TOP).status; \
 	for level in $(TOP_LEVELS); do \
 	    test "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 || status=1; \
 	    tail -n 30 $(SIGNOFF_LOGS)/$$level.log; \

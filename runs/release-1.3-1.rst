@@ -28,11 +28,24 @@ Four levels ended, each with the release bars and the record compared::
 
 When stopped, the release 1.3 top's run had passed 17 checks (lock,
 placement, grid, structure, design, frozen, lvs, crossings, rtl, routing,
-macros, bench, coverage, parasitics, electrical, slack, corners) and
-failed none. Equivalence, mutants, gate simulation, DRC, IR, power, the
-SDC checks, goals and record had not ended. At four cores its checks ran
-one long job at a time, so equivalence, which took 2,603 s in
-eco13-signoff-3, had not started after three hours.
+macros, bench, coverage, parasitics, electrical, slack, corners), and two
+had ended in error at its start::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/vinca_gpe_rev2_eco/synth/vinca_gpe.v
+    ERROR equiv        0 of 1 items passed, 42 s
+            error run: files.synth: there is no file build/vinca_gpe_rev2_eco/synth/vinca_gpe.v
+
+The release 1.3 top's ``[files] synth`` is the resynthesized netlist of
+the release 1.3 sources, which the ECO's layout stages do not read, and
+``make signoff`` built only those stages, so the clean clone had no such
+file; the working build had it from an earlier synthesis run. This was
+first read from the run's log in the session after the run, and the
+first version of this record said wrongly that none had failed. The
+``signoff`` target now has the ECO's synthesis among its prerequisites.
+Mutants, gate simulation, DRC, IR, power, the SDC checks, goals and
+record had not ended. At four cores its checks ran one long job at a
+time.
 
 2 Rebuild
 =========

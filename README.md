@@ -32,9 +32,11 @@ signoff THREADS=15 SIGNOFF_FLAGS=--release` on a clean clone of commit
 6a9f487 beside the locked limits with an empty HOME, gave SIGNOFF PASS
 for the lane (28 passed), the released top (30), the release 1.1 ECO top
 (31) and the release 1.2 top (31). It was stopped unfinished after four
-hours, with the release 1.3 top's run at 17 checks passed and none failed
-and the own checks not yet run, so that the session ended between runs
-(release-1.3-1). The clone's GDS, databases and netlists of all five
+hours, so that the session ended between runs, with the own checks not
+yet run and the release 1.3 top's run at 17 checks passed and two in
+error: its size and equivalence checks found no resynthesized netlist,
+because `make signoff` did not build the ECO's synthesis stage, which the
+layout stages do not need (release-1.3-1). `make signoff` now builds it. The clone's GDS, databases and netlists of all five
 levels equal the working build's. Release 1.3 is therefore **not signed
 off** and not tagged. Figures of release 1.3 below come from
 eco13-signoff-3 and eco13-2.
@@ -82,7 +84,7 @@ row names another run.
 | Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
 | Release 1.2 runs (`--release`), lane / top / ECO top / release 1.2 top | SIGNOFF PASS, 28 / 30 / 31 / 31 passed, one commit, 9,911 s (release-1.2) |
 | Release 1.3 top, `--record` run | SIGNOFF PASS, 30 passed, frozen base layers and own targets included (eco13-signoff-3) |
-| Release 1.3 runs (`--release`), every level | open: clean clone of 6a9f487, lane / top / ECO top / release 1.2 top SIGNOFF PASS, 28 / 30 / 31 / 31 passed; stopped with the release 1.3 top at 17 passed, 0 failed, and no own check run (release-1.3-1) |
+| Release 1.3 runs (`--release`), every level | open: clean clone of 6a9f487, lane / top / ECO top / release 1.2 top SIGNOFF PASS, 28 / 30 / 31 / 31 passed; stopped with the release 1.3 top at 17 passed and 2 in error (size, equiv: no resynthesized netlist in a clean build), and no own check run (release-1.3-1) |
 | Own checks on the release 1.3 top | pass, flat timing +67.2 / +10.0 ps (eco13-2); seven planted faults caught (`make faults-rev2eco`) |
 | Hand-off, release 1.3 | 178 files of the lane and the four tops at commit 6a9f487 (handoff-7, manifest `runs/handoff-7-manifest.tsv`); the lane's and the three earlier tops' files byte-identical to handoff-6, the release 1.3 top's LEF to the release 1.2 top's; view check 17.0 ps, the known miss |
 | ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
@@ -413,10 +415,12 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   aim, because one C++ file of the release 1.3 testbench, its main
   initial block, compiles for most of 2,486 s on one core in the release
   1.3 bench item; the release 1.1 bench item took 1,419 s (ci-1.3,
-  ci-time-2). `make signoff` runs the four top sign-off runs side
-  by side after the lane, at four cores each; the release 1.3 top's run
-  then takes one long check at a time, and the first release run of
-  release 1.3 did not end within its session (release-1.3-1).
+  ci-time-2). The first release run of release 1.3 ran the four top
+  sign-off runs side by side after the lane, at four cores each; the
+  release 1.3 top's run then took one long check at a time and did not
+  end within its session (release-1.3-1). `make signoff` now runs the
+  three released tops side by side at a third of the cores each, and
+  then the release 1.3 top on all of them.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
@@ -437,7 +441,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 | `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top, lock, design and bench of the release 1.1 ECO top and of the release 1.3 top on their patched copies (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make final-lane final-top` | both levels from RTL to GDS (about 4 minutes) |
 | `make final-rev2` | the release 1.2 top from the release 1.1 sources to GDS in `build/vinca_gpe_rev2` (about 4 minutes once the lane is built) |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO top and the release 1.2 and 1.3 tops included, the sign-off command on the lane and then on the four tops side by side (the release 1.3 top started last), then the project's own checks on every top; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO top and the release 1.2 and 1.3 tops included, the sign-off command on the lane, then on the three released tops side by side at a third of `THREADS` each, then on the release 1.3 top at `THREADS`, then the project's own checks on every top; `SIGNOFF_FLAGS=--record` or `--release` is passed to every run |
 | `make eco-src`, `make eco-final` | the patched copy of the sources in `build/eco/src`, and the ECO top from the released top's final database in `build/vinca_gpe_eco` (about a minute once the released top is built) |
 | `make own-checks-eco`, `make lane-draw-eco` | the project's own checks on the ECO top, and the lane's mutant draw on the release 1.1 bench |
 | `make own-checks-rev2` | the project's own checks on the release 1.2 top: equivalence, four-state reset, scan shift, floorplan and SLVT, flat timing, trunk report, supply points, spare cells (`make spare-check-rev2`), hold cells at most 3,800 (`make hold-report-rev2`) and clock pairing within 8 ps (`make clock-pairing-rev2`) |
