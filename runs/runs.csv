@@ -110,3 +110,5 @@ eco13-signoff-3,vinca_gpe_rev2_eco,signoff,09b556f,118.3,0.0,12.0,,0,4292.0,2819
 ci-1.3,all,ci,88478d6,,,,,,,,,runs/eco13-2.rst
 handoff-7,all,handoff,6a9f487,,,,,,,,,runs/eco13-2.rst
 release-1.3-1,all,release,6a9f487,,,,,,,,,runs/release-1.3-1.rst
+ci-1.3-2,all,ci,ead99ec,,,,,,,,,runs/release-1.3.rst
+release-1.3,all,release,ead99ec,118.3,0.0,12.0,,0,4292.0,28192,,runs/release-1.3.rst

@@ -27,19 +27,21 @@ Its base layers are those of release 1.2, and six masks change (M2 to M4
 and V1 to V3). It reached SIGNOFF PASS with the release 1.2 goals, its
 frozen check (base layers and clock tree included) and its own targets in
 the `--record` run eco13-signoff-3 (30 passed, commit 09b556f), and every
-own check passed on its layout (eco13-2). The release run, one `make
-signoff THREADS=15 SIGNOFF_FLAGS=--release` on a clean clone of commit
-6a9f487 beside the locked limits with an empty HOME, gave SIGNOFF PASS
-for the lane (28 passed), the released top (30), the release 1.1 ECO top
-(31) and the release 1.2 top (31). It was stopped unfinished after four
-hours, so that the session ended between runs, with the own checks not
-yet run and the release 1.3 top's run at 17 checks passed and two in
-error: its size and equivalence checks found no resynthesized netlist,
-because `make signoff` did not build the ECO's synthesis stage, which the
-layout stages do not need (release-1.3-1). `make signoff` now builds it. The clone's GDS, databases and netlists of all five
-levels equal the working build's. Release 1.3 is therefore **not signed
-off** and not tagged. Figures of release 1.3 below come from
-eco13-signoff-3 and eco13-2.
+own check passed on its layout (eco13-2). Release 1.3 is **signed off**:
+one `make signoff THREADS=15 SIGNOFF_FLAGS=--release` on a clean clone of
+commit ead99ec beside the locked limits, with an empty HOME, rebuilt all
+five levels (the lane and the three earlier tops byte-identical to
+handoff-6, the release 1.3 top's GDS, database and netlist to the working
+build's) and ended with exit 0 in 13,469 s: SIGNOFF PASS for the lane (28
+passed), the released top (30), the release 1.1 ECO top (31), the release
+1.2 top (31) and the release 1.3 top (31: goals, own targets, frozen base
+layers and record included), with every own check passing on every top
+(record release-1.3). A first release run at 6a9f487 was stopped
+unfinished, and its release 1.3 top had its size and equivalence checks
+in error because `make signoff` did not build the resynthesized netlist
+that they read (release-1.3-1); ead99ec builds it. The release commit,
+which adds the record, is tagged v1.3. Figures of release 1.3 below come
+from release-1.3, eco13-signoff-3 and eco13-2.
 
 **Release 1.2** (below) lays the top out again from placement with the
 release 1.1 function, to cut its hold buffers and to add spare cells.
@@ -84,8 +86,8 @@ row names another run.
 | Release 1.1 runs (`--release`), lane / top / ECO top | SIGNOFF PASS, 28 / 30 / 31 passed, one commit (release-1.1) |
 | Release 1.2 runs (`--release`), lane / top / ECO top / release 1.2 top | SIGNOFF PASS, 28 / 30 / 31 / 31 passed, one commit, 9,911 s (release-1.2) |
 | Release 1.3 top, `--record` run | SIGNOFF PASS, 30 passed, frozen base layers and own targets included (eco13-signoff-3) |
-| Release 1.3 runs (`--release`), every level | open: clean clone of 6a9f487, lane / top / ECO top / release 1.2 top SIGNOFF PASS, 28 / 30 / 31 / 31 passed; stopped with the release 1.3 top at 17 passed and 2 in error (size, equiv: no resynthesized netlist in a clean build), and no own check run (release-1.3-1) |
-| Own checks on the release 1.3 top | pass, flat timing +67.2 / +10.0 ps (eco13-2); seven planted faults caught (`make faults-rev2eco`) |
+| Release 1.3 runs (`--release`), lane / top / ECO top / release 1.2 top / release 1.3 top | SIGNOFF PASS, 28 / 30 / 31 / 31 / 31 passed, one commit (ead99ec), 13,469 s, every own check passing (release-1.3); the first release run at 6a9f487 was stopped, with the release 1.3 top's size and equivalence checks in error (release-1.3-1) |
+| Own checks on the release 1.3 top | pass, flat timing +67.2 / +10.0 ps (eco13-2, release-1.3); seven planted faults caught (`make faults-rev2eco`) |
 | Hand-off, release 1.3 | 178 files of the lane and the four tops at commit 6a9f487 (handoff-7, manifest `runs/handoff-7-manifest.tsv`); the lane's and the three earlier tops' files byte-identical to handoff-6, the release 1.3 top's LEF to the release 1.2 top's; view check 17.0 ps, the known miss |
 | ECO top, frozen layout and own targets | pass: 73 cells added (target 86), 2 removed (2), 0 resized (0), 0 moved (0), 138 nets rerouted (314); ports, pins, pin order, outline, placement and clock tree unchanged but for the four excepted cells |
 | ECO top, timing | setup +54.1 ps at SS, hold +15.0 ps at FF, within 0.2 ps of release 1.0 |
@@ -98,7 +100,7 @@ row names another run.
 | Hand-off views (`make handoff`) | built for the lane and the three tops (handoff-6, 134 files, 1,228 MB, manifest `runs/handoff-6-manifest.tsv`); the lane's, the released top's and the ECO top's files are byte-identical to handoff-4, and the release 1.2 top's LEF to the released top's; open: the view check reads the SS pulse outputs 17.0 ps (16.9 ps on the release 1.2 top) worse than flat timing on every top, about 2 ps over its bound (handoff-2, handoff-4, handoff-5, handoff-6, listed in `signoff/pending`) |
 | Clock pin pairing within 8 ps (`make clock-pairing`, not a sign-off check) | pass on the release 1.2 top, +2.0 to +4.8 ps at SS and -2.9 to -5.1 ps at FF (rev2-layout-1); open on the released and ECO tops, where lanes 6 and 7 are 10.2 and 9.7 ps late at SS (flow-route-4) |
 | Own checks seen failing on planted inputs | every one (own-check-faults-2, trunk-report-1, handoff-1, clock-pairing-1, hold-buffers-1, power-sources-1, spares-1, handoff-5, rev2-layout-1); the patch application failed on a planted patch (eco-1) |
-| CI (`.ci/run`, clean clone, empty HOME) | pass, 14 items, 2,489 s at commit 88478d6 (ci-1.3, eco13-2), set by the release 1.3 bench item; 13 items, 1,463 s at commit 9b2ce34 beside the release 1.2 run (ci-1.2); 1,476 s at b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
+| CI (`.ci/run`, clean clone, empty HOME) | pass, 14 items, 2,489 s at commit 88478d6 (ci-1.3, eco13-2), set by the release 1.3 bench item, and 2,261 s at ead99ec under `nice` beside the release 1.3 run (ci-1.3-2); 13 items, 1,463 s at commit 9b2ce34 beside the release 1.2 run (ci-1.2); 1,476 s at b18cde7 beside the release 1.1 run (ci-1.1-2), and 1,524 s at 93a71d5 (ci-1.1); `make test` from an empty build folder, 1,475 s at 3ec4149 and 1,342 s at 46ca62e with the other items below the two bench items' priority (ci-time-2); the ECO bench item is the longest, set by one C++ compile of its testbench |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
 each with its figure and cause, stand in `signoff/pending`, which holds
@@ -150,7 +152,8 @@ built).
 
 The own targets and goals stand in `signoff/vinca_gpe_rev2_eco.toml` as
 set from the plan before the first ECO run. The figures are those of
-eco13-signoff-3 and the own checks of eco13-2.
+eco13-signoff-3 and the own checks of eco13-2; the release run
+release-1.3 read the same figures.
 
 | Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -171,8 +174,9 @@ eco13-signoff-3 and the own checks of eco13-2.
 
 `make` still rebuilds the lane, the release 1.0 top, the release 1.1 ECO
 top and the release 1.2 top from the same sources and flow (`make
-final-lane final-top eco-final final-rev2`), and the release 1.3 top is
-`make eco13-final`. Their files are compared with
+final-lane final-top eco-final final-rev2`); the release 1.3 top is
+`make eco13-final`, and `make eco13-synth` gives the resynthesized
+netlist against which its equivalence is proved. Their files are compared with
 `runs/handoff-6-manifest.tsv` in the release run's record.
 
 ## Release 1.2
@@ -420,7 +424,9 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   release 1.3 top's run then took one long check at a time and did not
   end within its session (release-1.3-1). `make signoff` now runs the
   three released tops side by side at a third of the cores each, and
-  then the release 1.3 top on all of them.
+  then the release 1.3 top on all of them: 13,469 s for every level at
+  fifteen cores (release-1.3), during which the load average stayed at
+  about five to nine while the three released tops ran.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes. The bench checks that gates open again, not that
   they close.
