@@ -89,8 +89,9 @@ again at ead99ec.
 
 CI (``.ci/run`` on a clean clone of ead99ec with an empty HOME, under
 ``nice`` beside this release run) passed its 14 items in 2,261 s
-(ci-1.3-2). That time was taken on a shared machine; ci-1.3's 2,489 s at
-88478d6 is the figure without the release run beside it.
+(ci-1.3-2). That time was taken on a machine shared with the release
+run, so it is not a measure of CI alone; the CI time listed against the
+20-minute aim stays ci-1.3's 2,489 s at 88478d6.
 
 4 Not run
 =========

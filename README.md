@@ -39,8 +39,8 @@ layers and record included), with every own check passing on every top
 (record release-1.3). A first release run at 6a9f487 was stopped
 unfinished, and its release 1.3 top had its size and equivalence checks
 in error because `make signoff` did not build the resynthesized netlist
-that they read (release-1.3-1); ead99ec builds it. The release commit,
-which adds the record, is tagged v1.3. Figures of release 1.3 below come
+that they read (release-1.3-1); ead99ec builds it. The release commit
+1c2d10c, which adds the record, is tagged v1.3. Figures of release 1.3 below come
 from release-1.3, eco13-signoff-3 and eco13-2.
 
 **Release 1.2** (below) lays the top out again from placement with the
