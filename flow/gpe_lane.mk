@@ -3,7 +3,7 @@
 # ==========================================================================
 
 export DESIGN          = gpe_lane
-export DESIGN_JSON     = designs/gpe_lane.json
+export DESIGN_JSON     = build/sources/gpe_lane.json
 export SDC_FILE        = constraints/gpe_lane.func.sdc
 FLOORPLAN_KIND         = lane
 

@@ -26,24 +26,28 @@ ifeq ($(LEVEL),)
 equiv-lane: place-lane
 	@$(CHECK_MAKE) LEVEL=gpe_lane equiv
 
-equiv-top: place-top
-	@$(CHECK_MAKE) LEVEL=vinca_gpe equiv
+# The top's synthesized, placed and final netlists
+equiv-top: final-top
+	@$(CHECK_MAKE) LEVEL=vinca_gpe equiv EQUIV_STAGES="synth place final"
 
 scan-sim-lane: place-lane
 	@$(CHECK_MAKE) LEVEL=gpe_lane scan-sim
 
-scan-sim-top: place-lane place-top
-	@$(CHECK_MAKE) LEVEL=vinca_gpe scan-sim
+# The top's chains are those of the tree stage's order, through the final
+# netlist.
+scan-sim-top: place-lane final-top
+	@$(CHECK_MAKE) LEVEL=vinca_gpe scan-sim SCAN_NETLIST=$(BUILD)/vinca_gpe/final/vinca_gpe.v \
+	    SCAN_RECORD=$(BUILD)/vinca_gpe/cts/scan_edits.tsv
 
 # --------------------------------------------------------------------------
 # Reset X check on the RTL
 # --------------------------------------------------------------------------
 
 XCHECK_DIR    = $(BUILD)/checks/xcheck
-XCHECK_DESIGN = design.json
+XCHECK_DESIGN = build/sources/design.json
 XCHECK_MODELS = tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v tb/models/icg_asap7.v
 
-xcheck:
+xcheck: sources
 	@mkdir -p $(XCHECK_DIR)
 	@$(PYTHON) checks/sim_files.py $(XCHECK_DESIGN) --extra $(XCHECK_MODELS) tb/xcheck_tb.sv \
 	    --out $(XCHECK_DIR)/files.f

@@ -6,23 +6,20 @@
 # Job counts and priority
 # --------------------------------------------------------------------------
 
-# Each testbench build holds one C++ file, the bench's main initial block,
-# that compiles on one core alone and sets the time of its item: about
-# 1,000 s for the released bench, 1,300 to 1,500 s for the release 1.1
-# bench, whose two bench patches make that file a sixth larger, and about
-# 2,500 s for the release 1.3 bench, whose directed cases grow it again.
-# The release 1.3 bench item is therefore the longest, and no job count
-# shortens it. FUNCTION_JOBS lets the sign-off command build the released
-# bench, coverage and mutant benches at once and then run the mutants on
-# 12 cores, while the two ECO builds keep a core each.
+# The bench build holds one C++ file, the bench's main initial block, that
+# compiles on one core alone and sets the time of the function item: about
+# 1,000 s for the release 1.0 bench and about 2,500 s with the patches of
+# releases 1.1 and 1.3, whose directed cases grow it. No job count shortens
+# it. FUNCTION_JOBS lets the sign-off command build the bench, coverage and
+# mutant benches at once and then run the mutants on 12 cores.
 CI_JOBS       ?= 6
 FUNCTION_JOBS ?= 12
 
-# The three bench items start first and keep the normal priority. The other
+# The bench item starts first and keeps the normal priority. The other
 # items run at a lower one, because in the first three minutes the lane
 # flow, the early checks and equivalence ask for more cores than the
-# machine has, and they have over 15 minutes in hand beside the benches.
-CI_BENCHES = eco13-function eco-function function
+# machine has, and they have over 15 minutes in hand beside the bench.
+CI_BENCHES = function
 CI_NICE    = 10
 
 # --------------------------------------------------------------------------

@@ -14,16 +14,13 @@ ifeq ($(LEVEL),)
 # Level targets
 # --------------------------------------------------------------------------
 
-.PHONY: cts-lane cts-top cts-rev2
+.PHONY: cts-lane cts-top
 
-cts-lane:
+cts-lane: sources
 	@$(CLOCK_MAKE) LEVEL=gpe_lane cts
 
-cts-top:
+cts-top: sources
 	@$(CLOCK_MAKE) LEVEL=vinca_gpe cts
-
-cts-rev2: eco-src
-	@$(CLOCK_MAKE) LEVEL=vinca_gpe_rev2 cts
 
 else
 

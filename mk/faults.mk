@@ -53,9 +53,9 @@ faults-floorplan-top: place-top
 
 # The ingress buffer's fill count loses its reset, so gate_ready, which is
 # decoded from it, stays unknown after every reset.
-faults-xcheck:
-	@$(PLANT) reset-drop --file rtl/gpe_ingress.sv --register skid_count \
-	    --out $(FAULTS_DIR)/xcheck
+faults-xcheck: sources
+	@$(PLANT) reset-drop --design $(SOURCES_DIR)/design.json --file gpe_ingress.sv \
+	    --register skid_count --out $(FAULTS_DIR)/xcheck
 	@$(call expect_fault,xcheck_gate_ready, \
 	    $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(FAULTS_DIR)/xcheck \
 	        XCHECK_DESIGN=$(FAULTS_DIR)/xcheck/design.json, \

@@ -19,32 +19,24 @@ LANE_STAGES = synth floorplan pdn scan global-place place place-views repair \
 TOP_STAGES  = synth floorplan pdn scan global-place place repair global-route \
               route eco fill final image
 
-.PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) \
-        $(addsuffix -rev2,$(TOP_STAGES)) ci-flow floorplan-check floorplan-check-top \
-        floorplan-check-rev2
+.PHONY: $(addsuffix -lane,$(LANE_STAGES)) $(addsuffix -top,$(TOP_STAGES)) ci-flow \
+        floorplan-check floorplan-check-top
 
-$(addsuffix -lane,$(LANE_STAGES)):
+# Both levels are built from the patched sources.
+$(addsuffix -lane,$(LANE_STAGES)): sources
 	@$(FLOW_MAKE) LEVEL=gpe_lane $(@:-lane=)
 
-$(addsuffix -top,$(TOP_STAGES)):
+$(addsuffix -top,$(TOP_STAGES)): sources
 	@$(FLOW_MAKE) LEVEL=vinca_gpe $(@:-top=)
 
-# The release 1.2 top is laid out again from the release 1.1 sources, which
-# the ECO's patches write.
-$(addsuffix -rev2,$(TOP_STAGES)): eco-src
-	@$(FLOW_MAKE) LEVEL=vinca_gpe_rev2 $(@:-rev2=)
-
-ci-flow:
+ci-flow: sources
 	@$(FLOW_MAKE) LEVEL=gpe_lane ci
 
-floorplan-check:
+floorplan-check: sources
 	@$(FLOW_MAKE) LEVEL=gpe_lane check
 
-floorplan-check-top:
+floorplan-check-top: sources
 	@$(FLOW_MAKE) LEVEL=vinca_gpe check
-
-floorplan-check-rev2: place-rev2
-	@$(FLOW_MAKE) LEVEL=vinca_gpe_rev2 check
 
 else
 

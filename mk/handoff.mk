@@ -18,39 +18,21 @@ ifeq ($(LEVEL),)
 
 .PHONY: handoff handoff-views view-check view-check-summary
 
-# Tops whose views are checked against flat timing, one line a top. Each
-# is a level of the flow, built in $(BUILD)/LEVEL, or the ECO top.
-VIEW_CHECK_TOPS  = vinca_gpe
-VIEW_CHECK_TOPS += vinca_gpe_eco
-VIEW_CHECK_TOPS += vinca_gpe_rev2
-VIEW_CHECK_TOPS += vinca_gpe_rev2_eco
-
-VIEW_CHECK_ROOT  = $(HANDOFF_DIR)/view_check
+VIEW_CHECK_TOPS = vinca_gpe
+VIEW_CHECK_ROOT = $(HANDOFF_DIR)/view_check
 
 # The folder is written afresh, so that it holds nothing from an earlier
-# run, and the manifest is written last. It holds the lane, the released
-# top, the release 1.1 ECO top, the release 1.2 top and the release 1.3
-# top. Every top's view
-# check runs even where another's fails, and so do the trunk reports, so
-# that the folder and the summary are whole. The target fails if any of
-# them did.
-handoff: final-lane final-top eco-final final-rev2 eco13-final
+# run, and the manifest is written last. The view check and the trunk
+# report run even where the other fails, so that the folder is whole, and
+# the target fails if either did.
+handoff: final-lane final-top
 	rm -rf $(HANDOFF_DIR)
 	@$(HANDOFF_MAKE) LEVEL=gpe_lane collect
 	@$(HANDOFF_MAKE) LEVEL=vinca_gpe collect
-	@$(ECO_MAKE) collect HANDOFF_DIR=$(HANDOFF_DIR)
-	@$(HANDOFF_MAKE) LEVEL=vinca_gpe_rev2 collect
-	@$(ECO13_MAKE) collect HANDOFF_DIR=$(HANDOFF_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory -k view-check || status=1; \
 	$(MAKE) --no-print-directory trunk-report TRUNK_TOP_DB=$(BUILD)/vinca_gpe/final/vinca_gpe.odb \
 	    TRUNK_DIR=$(HANDOFF_DIR)/trunk TRUNK_RUN=handoff || status=1; \
-	$(MAKE) --no-print-directory -f mk/trunk.mk BUILD=$(BUILD) LEVEL=vinca_gpe_rev2 trunk-report \
-	    TRUNK_TOP_DB=$(BUILD)/vinca_gpe_rev2/final/vinca_gpe.odb \
-	    TRUNK_DIR=$(HANDOFF_DIR)/trunk_rev2 TRUNK_RUN=handoff || status=1; \
-	$(MAKE) --no-print-directory -f mk/trunk.mk BUILD=$(BUILD) LEVEL=vinca_gpe_rev2 trunk-report \
-	    TRUNK_TOP_DB=$(BUILD)/vinca_gpe_rev2_eco/final/vinca_gpe.odb \
-	    TRUNK_DIR=$(HANDOFF_DIR)/trunk_rev2_eco TRUNK_RUN=handoff || status=1; \
 	python3 flow/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv || status=1; \
 	exit $$status
 
@@ -67,18 +49,6 @@ view-check:
 
 view-check-%:
 	@$(HANDOFF_MAKE) LEVEL=$* view-check
-
-# The ECO top is no level of the flow. Its views are those of mk/eco.mk,
-# and the released top's settings serve, as module and ports are the same.
-view-check-vinca_gpe_eco: eco-final
-	@$(ECO_MAKE) views
-	@$(HANDOFF_MAKE) LEVEL=vinca_gpe VIEW_TOP=vinca_gpe_eco view-check
-
-# The release 1.3 top's views are those of mk/rev2eco.mk, and the release
-# 1.2 top's settings serve, as its cells and ports are the same.
-view-check-vinca_gpe_rev2_eco: eco13-final
-	@$(ECO13_MAKE) views
-	@$(HANDOFF_MAKE) LEVEL=vinca_gpe_rev2 VIEW_TOP=vinca_gpe_rev2_eco view-check
 
 view-check-summary:
 	@mkdir -p $(VIEW_CHECK_ROOT)

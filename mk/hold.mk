@@ -7,15 +7,12 @@ HOLD_MAKE   = $(MAKE) --no-print-directory -f mk/hold.mk BUILD=$(BUILD)
 
 ifeq ($(LEVEL),)
 
-.PHONY: hold-report hold-report-rev2
+.PHONY: hold-report
 
+# The top counts every cell in its hold repair records, and fails above
+# the limit.
 hold-report: final-top
-	@$(HOLD_MAKE) LEVEL=vinca_gpe report
-
-# The release 1.2 top counts every cell in its hold repair records, and
-# fails above the release's limit.
-hold-report-rev2: final-rev2
-	@$(HOLD_MAKE) LEVEL=vinca_gpe_rev2 records
+	@$(HOLD_MAKE) LEVEL=vinca_gpe records
 
 else
 
@@ -25,16 +22,7 @@ include flow/$(LEVEL).mk
 OUT        = $(BUILD)/$(LEVEL)
 HOLD_OUT   = $(BUILD)/checks/hold_buffers
 
-.PHONY: report records
-
-# A buffer counts in the first stage whose layout holds it
-report:
-	@mkdir -p $(HOLD_OUT)
-	python3 checks/hold_buffers.py --def $(OUT)/final/$(DESIGN).def \
-	    --stage repair=$(OUT)/repair/$(DESIGN).def \
-	        global_route=$(OUT)/global_route/$(DESIGN).def eco=$(OUT)/eco/$(DESIGN).def \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/$(LEVEL).mk \
-	    --out $(HOLD_OUT)/$(DESIGN).tsv
+.PHONY: records
 
 HOLD_CELL_LIMIT ?= 3800
 HOLD_RECORDS    ?= $(foreach stage,repair global_route eco/first eco,$(subst /,_,$(stage))=$(OUT)/$(stage)/$(DESIGN).hold_cells)

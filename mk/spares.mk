@@ -4,7 +4,7 @@
 
 BUILD       ?= build
 SPARE_MAKE   = $(MAKE) --no-print-directory -f mk/spares.mk BUILD=$(BUILD)
-SPARE_LEVEL ?= vinca_gpe_rev2
+SPARE_LEVEL ?= vinca_gpe
 
 ifeq ($(LEVEL),)
 

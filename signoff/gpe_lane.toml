@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = "signoff/gpe_lane.limits.toml"
-design  = "designs/gpe_lane.json"
+design  = "build/sources/gpe_lane.json"
 
 [files]
 synth = "build/gpe_lane/synth/gpe_lane.v"

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include  = ["signoff/vinca_gpe.limits.toml", "signoff/vinca_gpe.power.toml"]
-design   = "design.json"
+design   = "build/sources/design.json"
 patience = 4
 
 [vars]
@@ -41,7 +41,7 @@ output_pct = [0.0, 30.0]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after the first placement"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan, stitched after the first placement and ordered again behind the clock tree"
 
 # --------------------------------------------------------------------------
 # Macros
@@ -69,8 +69,8 @@ lib  = { slow = "$lane_views/gpe_lane_slow.lib", typical = "$lane_views/gpe_lane
 
 [[allow]]
 what   = "constant_output"
-names  = ["axi_bresp", "axi_rresp"]
-reason = "every AXI access answers OKAY, unmapped addresses included"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "an access answers OKAY (0) or SLVERR (2), so bit 0 of either response is always 0"
 
 [[allow]]
 what   = "unread_input"
@@ -90,3 +90,26 @@ reason = "asynchronous reset pins, each released through a two-flop synchronizer
 scheme = "other"
 from   = ["rst_wg*_n"]
 reason = "asynchronous waveform reset pins, passed straight to their lanes, whose own sign-off checks the synchronizers on clk_wg and clk_core_free"
+
+# --------------------------------------------------------------------------
+# Goals
+# --------------------------------------------------------------------------
+
+# The goals of release 1.2, which this layout keeps. The release 1.3 top
+# read 4,292.0 um2, 64.430 mW, +118.3 ps setup at SS and +12.0 ps hold at
+# FF.
+[[goal]]
+figure = "cell_area_um2"
+max    = 4550
+
+[[goal]]
+figure = "power_mw"
+max    = 64.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
