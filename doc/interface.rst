@@ -328,6 +328,12 @@ both frames follow this rule, and later gates on either frame see both of
 its updates. The place of a frame load in this order is given in section
 8.
 
+In the cycle after a TWO_QUBIT gate with both frames in one lane issues, no
+gate issues, so such gates that wait on each other fill the hold queue
+faster than other gates. Five of them back to back on one pair of frames,
+followed by gates that can issue, already take gate_ready low twice
+(section 6.1).
+
 5.2 Release of pulses
 ---------------------
 
@@ -347,7 +353,9 @@ it delayed by the latency from issue to queue. It is undefined from a core
 reset until the first gate that passes the order check, and no lane
 releases while it is undefined. With the gate bus idle and no gate held,
 the release time equals the highest start time, so every queued pulse is
-delivered as its waveform generator takes it.
+delivered as its waveform generator takes it. A lane with queued pulses
+offers the first on pulse<i>_valid within 32 clk_core cycles of the last
+acceptance when no gate is held.
 
 5.3 Pulse order on each lane
 ----------------------------
@@ -383,10 +391,12 @@ register and a two-entry skid buffer, so it never depends on gate_valid in
 the same cycle.
 
 gate_ready falls when the pipeline cannot take more gates. This happens when
-the hold queue (8 entries) is full and the next gate cannot issue, when the
-pulse lane of the next gate has no queue credit, for one cycle when a frame
-load enters the ordering unit, for one cycle when a waiting calibration load
-takes its bank, and while the core is in reset.
+the hold queue (8 entries) holds 8 gates, or 7 and the gate that entered the
+ordering unit in the cycle before, whether or not that gate can issue, when
+the pulse lane of the next gate has no queue credit, for one cycle when a
+frame load enters the ordering unit, for one cycle when a waiting
+calibration load takes its bank, and while the core is in reset. A frame
+load in the ordering unit counts as a gate here.
 
 6.2 Pulse ports
 ---------------
@@ -425,8 +435,8 @@ second, for as long as every condition below holds.
   clk_core cycles earlier writes it. The second frame read of a TWO_QUBIT
   gate whose frames lie in one lane counts as a wait of one cycle.
 * No lane is sent pulses faster than its waveform generator takes them.
-  Over any interval the pulses sent to lane *i* do not exceed the
-  clk_wg<i> cycles in it, and pulse<i>_ready stays 1.
+  Over any interval the gates with a pulse for lane *i* exceed the rising
+  edges of clk_wg<i> in it by at most one, and pulse<i>_ready stays 1.
 * No load commits and no reset is asserted.
 
 7. Configuration Registers
@@ -482,7 +492,9 @@ STATUS[2] as 0.
   given in the next clk_cfg cycle. A LOAD_CMD write that commits a load is
   the exception (section 7.3).
 * The data of a read is given in the clk_cfg cycle after its address
-  handshake.
+  handshake. A read returns the value that the register holds before the
+  clk_cfg edge of its address handshake, so it does not see a write that
+  executes, or a load that lands, at that edge.
 * One write and one read are open at a time. axi_arready is 1 while no
   read data waits to be taken. axi_awready and axi_wready are 1 until their
   own handshake and again within 2 clk_cfg cycles after the B response is
@@ -499,6 +511,14 @@ STATUS[2] as 0.
   cycle between the read's address handshake and its data. An event counted
   before the clk_cfg cycle of the handshake is always seen, and one counted
   in that cycle may or may not be.
+* A counter counts a gate at the clk_core edge after the one at which the
+  gate is accepted (GATE_COUNT), leaves the skid buffer (ERR_FIELD,
+  ERR_ORDER) or is dropped at the entry of the ordering unit
+  (ERR_SAME_FRAME). While a gate waits for a queue credit, no gate behind
+  it reaches the ordering unit and at most two leave the skid buffer, apart
+  from gates with a nonzero reserved field, which leave it as they reach
+  its head. The others are counted in the error counters only when that
+  wait ends.
 * Events in the clk_cfg cycle in which a clear is applied may or may not be
   counted, and such an event sets STATUS[2] exactly when it is counted. A
   read whose address handshake follows the B response of the CTRL write
@@ -523,21 +543,26 @@ several addresses by rewriting LOAD_ADDR alone.
 
 A load waits until the gates that were past the gate bus when it reached
 the core side have moved on, so that they see the old word. Those gates
-move only while the pipeline moves. While it is held, for example by a
-gate whose pulse lane has no queue credit, the load waits with it. Each
-bound below therefore counts from the later of the point that it names and
-the cycle from which the pipeline ahead of the load moves again, with the
-core out of reset.
+move only while the pipeline moves. The pipeline is held while a gate ahead
+of the load waits for a queue credit or the core is in reset. A full hold
+queue slows it but does not hold it. Each bound below counts from the later
+of the point that it names and the cycle from which the pipeline ahead of
+the load moves again.
 
 * A calibration load is written in a cycle in which its bank is not read.
-  After it has waited 16 clk_core cycles, the calibration read stage takes
-  no gate for one cycle, so the load lands within 18 clk_core cycles of
-  reaching the core side even under full-rate traffic on its bank. Its B
-  response is given within 32 clk_core cycles of the LOAD_CMD write's
-  handshake.
+  Once it has waited 16 clk_core cycles and the gates ahead of it have been
+  read, the calibration read stage takes no gate for one cycle, so traffic
+  on its bank cannot starve it. Its B response is given within 32 clk_core
+  cycles of the handshake at which the LOAD_CMD write executes, because at
+  most 3 gates ahead of it are unread and each can wait 9 cycles for a
+  place in a full hold queue.
 * A frame load enters the ordering unit with priority over the new gate of
   that cycle and waits, like a gate, for earlier writes of its frame. Its B
-  response is given within 128 clk_core cycles of the handshake.
+  response is given within 142 clk_core cycles of the handshake. The bound
+  allows for 13 gates on its frame ahead of it (5 between the gate bus and
+  the ordering unit, 8 in it) that issue 9 cycles apart, as TWO_QUBIT gates
+  with both frames in one lane do, and for later such gates on other frames
+  delaying the last 6 of them and the load by a cycle each.
 
 Without backpressure, a calibration load landed 5 clk_core cycles and a
 frame load 13 cycles after reaching the core side in a smoke simulation of
@@ -570,7 +595,8 @@ during a load (section 7.3), an unmapped one too, and answers once the load
 has landed. axi_bresp and axi_rresp are 0 after a configuration reset.
 
 Release 1.0 of the engine answers OKAY to every access, unmapped offsets
-included. SLVERR is given from release 1.1 on.
+included, and reads unmapped offsets as 0. SLVERR is given from release 1.1
+on.
 
 8. Requests on One Resource
 ===========================
@@ -600,6 +626,8 @@ Gate earlier than the highest   Executed, ERR_ORDER + 1, pulse may leave after l
 start                           pulses of its lane (section 5.3).
 Two loads                       The second LOAD_CMD write is held until the first
                                 load lands.
+Read and a write or load on     The read returns the value from before the edge of
+one register                    its address handshake (section 7.2).
 Load while the core is in       Waits until the core leaves reset, then lands.
 reset
 ==============================  ====================================================
@@ -651,12 +679,14 @@ pin changes.
 ==============  ================================  ===============================================
 Reset           During the reset                  After the reset ends
 ==============  ================================  ===============================================
-rst_core_n      gate_ready is 0 from at most 3    gate_ready can first be 1 within 4 clk_core
-                clk_core cycles after the pin     cycles. Every pulse<i>_valid is 0 until the
-                falls. Every pulse<i>_valid       lane has a pulse released after the reset.
-                is 0 from at most 6 clk_wg<i>
-                cycles after it falls. STATUS[0]
-                reads 1.
+rst_core_n      gate_ready is 0 from at most 3    gate_ready is 1 by the 4th rising edge of
+                clk_core cycles after the pin     clk_core after the pin rises, unless a cause
+                falls. Every pulse<i>_valid       of section 6.1 holds. Every pulse<i>_valid is
+                is 0 from at most 6 clk_wg<i>     0 until the lane has a pulse released after
+                cycles after it falls. STATUS[0]  the reset.
+                reads 1. STATUS[15:8] reads 1
+                from at most 10 clk_core cycles
+                after the pin falls.
 rst_cfg_n       axi_awready, axi_wready and       Each ready responds normally within 4 clk_cfg
                 axi_arready are 0 from at most 3  cycles, and bvalid and rvalid are 0 until an
                 clk_cfg cycles after the pin      access completes.
@@ -682,6 +712,10 @@ response.
 
 A configuration reset during a busy load ends the access without a
 response. The load lands whole or not at all. The core side goes on.
+STATUS[1], LOAD_CMD[0] and the write readies then behave as with no load
+busy, whether or not the load lands. A load of the same kind committed
+after the reset lands after it, and the bound of section 7.3 for a frame
+load then counts from that landing.
 
 A configuration reset drops a write of which only one handshake was taken,
 and every response that waits. A master that still offers the other
@@ -695,9 +729,8 @@ pulses accepted before the pin rose are delivered and which are dropped is
 free, but each is one or the other, and the drops are counted.
 
 Resets may be asserted together and in any overlap. Each then has its own
-effect, and when all have ended the engine is in the state that a core
-reset leaves. Drops during a core reset are not counted, because the
-counters are held clear.
+effect of section 9.1. Drops during a core reset are not counted, because
+the counters are held clear.
 
 9.4 Power-up
 ------------
