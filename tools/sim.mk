@@ -41,9 +41,10 @@ bench: $(BENCH_DIR)/obj/bench
 # Four-state runs
 # --------------------------------------------------------------------------
 
-# $(call sim_run,FILES,TOP,PLUSARGS,LOG): compile and run in one step
+# $(call sim_run,FILES,TOP,PLUSARGS,LOG[,INCLUDE]): compile and run in one
+# step, with the bench's include folder tb/ unless INCLUDE names another
 sim_run = \
-    $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) -Itb $(1) --top $(2) $(3) \
+    $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) -I$(or $(5),tb) $(1) --top $(2) $(3) \
         +period_ns=1.111 > $(4) 2>&1
 
 bench-fourstate:
