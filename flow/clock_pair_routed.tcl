@@ -125,6 +125,7 @@ foreach lane $lanes {
             }
         }
         set change "removed [$pad getName]"
+        lappend ::pair_nets $input
         set cells [lsearch -all -inline -not -exact $cells $pad]
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $output

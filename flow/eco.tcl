@@ -31,6 +31,7 @@ proc cell_places {block} {
 # Where PAIR_PIN_AIM is set, the lanes' clock pairs are trimmed first, and
 # the repair below then legalizes and routes the cells that changed.
 set ::pair_cells {}
+set ::pair_nets  {}
 if {[info exists ::env(PAIR_PIN_AIM)]} {
     set before [cell_places $block]
     source $::env(FLOW_DIR)/clock_pair_routed.tcl
@@ -72,6 +73,9 @@ if {$needs_repair || [llength $::pair_cells]} {
         # Only the trimmed pads may move, so that every other wire stays.
         dict for {name place} $before {
             set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
             if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::pair_cells $inst] < 0} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -101,6 +105,10 @@ if {$needs_repair || [llength $::pair_cells]} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    # A removed pad's loads join its input net, whose wire is redone too.
+    foreach net $::pair_nets {
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]
