@@ -30,10 +30,10 @@ ifeq ($(LEVEL),)
 # --------------------------------------------------------------------------
 
 .PHONY: check-faults faults-scan-lane faults-scan-top faults-xcheck faults-floorplan-lane \
-        faults-floorplan-top faults-power-sources
+        faults-floorplan-top faults-power-sources faults-gating-probe
 
 check-faults: faults-scan-lane faults-scan-top faults-xcheck faults-floorplan-lane \
-              faults-floorplan-top faults-power-sources
+              faults-floorplan-top faults-power-sources faults-gating-probe
 
 faults-scan-lane: place-lane
 	@$(FAULTS_MAKE) LEVEL=gpe_lane scan
@@ -69,6 +69,20 @@ faults-xcheck: sources
 # east, off its strap, and then the check reads a pdn folder that does not
 # exist. This plant is written here rather than in plant.py, because tests/
 # keeps its released content.
+# The release 1.3 RTL under the current bench keeps a lane's gate open while
+# its waveform reset is held, which the gating probe must catch.
+GATING_FAULTS = $(FAULTS_DIR)/gating
+
+faults-gating-probe:
+	@python3 eco/apply.py --out $(GATING_FAULTS)/src \
+	    --patches $(filter-out eco/70-rtl-fixes.patch,$(SOURCES_PATCHES)) \
+	    --designs design.json=$(GATING_FAULTS)/design.json > $(GATING_FAULTS).apply.log 2>&1 || \
+	    { cat $(GATING_FAULTS).apply.log; exit 1; }
+	@$(call expect_fault,gating_share_release_1_3, \
+	    $(MAKE) --no-print-directory gating-probe GATING_SOURCES=$(GATING_FAULTS) \
+	        GATING_DIR=$(GATING_FAULTS)/run, \
+	    CHECK gated_share)
+
 POWER_FAULTS = $(FAULTS_DIR)/power_sources
 
 faults-power-sources: pdn-top

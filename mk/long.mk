@@ -119,3 +119,28 @@ reset-window-probe:
 	grep -E '^(PROBE|BENCH|CHECK)' $(PROBE_DIR)/$(PROBE_NAME)/log.txt; \
 	echo "reset window probe $(PROBE_NAME): exit $$status in $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -qx 'BENCH PASS' $(PROBE_DIR)/$(PROBE_NAME)/log.txt
+
+# --------------------------------------------------------------------------
+# Gating probe
+# --------------------------------------------------------------------------
+
+# Runs test=gating of the patched sources under a top that counts the edges
+# of every regional gate, and fails where fewer than 85% of the clk_core
+# registers stand behind a closed gate in any cycle of an idle stretch, one
+# with lane 0's waveform reset held included. GATING_SOURCES names another
+# patched copy (a design.json beside its src/).
+GATING_SOURCES ?= $(SOURCES_DIR)
+GATING_DIR     ?= $(BUILD)/tb/gating_probe
+GATING_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(GATING_SOURCES)/design.json")); \
+                      print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: gating-probe
+
+gating-probe: sources
+	@rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	@start=$$(date +%s); \
+	$(call sim_run,$(GATING_FILES) $(GATING_SOURCES)/src/tests/probes/gating_probe.sv,gating_probe, \
+	    +test=gating,$(GATING_DIR)/log.txt,$(GATING_SOURCES)/src/tb); status=$$?; \
+	grep -E '^(PROBE|BENCH|CHECK)' $(GATING_DIR)/log.txt; \
+	echo "gating probe: exit $$status in $$(( $$(date +%s) - start )) s, log in $(GATING_DIR)/log.txt"; \
+	test $$status -eq 0 && grep -qx 'BENCH PASS' $(GATING_DIR)/log.txt
