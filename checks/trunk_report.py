@@ -41,6 +41,7 @@ TABLE_MATCH_PS = 0.5
 IDLE_CASES = [
     ("lanes drained", {"lane", "calibration"}),
     ("lanes holding pulses", {"lane", "calibration"}),
+    ("one lane in waveform reset", {"lane", "calibration"}),
 ]
 
 METHOD = """\
@@ -50,13 +51,16 @@ own registers count behind its pins, and clk_cfg registers are left out.
 Which gates close is read from the RTL. A lane gate opens only for a
 wake-up, a dispatch, a write-back in flight or the lane's need_clock,
 which is set while the queue head can be released (due, with FIFO room),
-while the lane is out of RUN and while FIFO drops are owed. The
-calibration gate opens only for an SRAM access, an address move or a full
-record buffer. Drained lanes, and lanes holding pulses behind waveform
-generators that take none (FIFO full, so no release), therefore close the
-same nine gates. The count is static and was not measured in simulation.
-With gates still waiting above full lanes the bus is stalled rather than
-idle, and the calibration gate can stay open."""
+while a queued pulse is to be dropped in a waveform reset, while FIFO
+drops are owed and when the release time enters a new eighth of its
+range. The calibration gate opens only for an SRAM access, an address
+move or a full record buffer. Drained lanes, lanes holding pulses behind
+waveform generators that take none (FIFO full, so no release) and a lane
+whose waveform reset is held, with an empty queue and no drops owed,
+therefore close the same nine gates. The count is static; make
+gating-probe sees the gates close in simulation. With gates still
+waiting above full lanes the bus is stalled rather than idle, and the
+calibration gate can stay open."""
 
 
 class ReportError(Exception):
