@@ -126,7 +126,7 @@ release_time     in   48     clk_core_free  Release time from the top (ungated r
 release_valid    in   1      clk_core_free  Release time is defined
 credit_return    out  1      clk_core_free  One queue entry freed this cycle
 pulse_dropped    out  1      clk_core_free  One pulse dropped this cycle
-need_clock       out  1      clk_core_free  A release is possible or a waveform reset is handled
+need_clock       out  1      clk_core_free  A release or a drop is possible, or the release time enters a new eighth of its range
 wg_in_reset      out  1      clk_core_free  Waveform side in reset
 pulse_valid      out  1      clk_wg         Pulse command valid (registered)
 pulse_data       out  112    clk_wg         Pulse command (registered)
@@ -310,6 +310,12 @@ below follow.
 * The first such gate after a core reset sets the highest start time
   without a comparison and is never an order error.
 
+Each new highest start lies less than 2^47 after the one before, so the
+highest starts follow one time line that continues past 2^48, and every
+start lies on it at the highest start or less than 2^47 before it. The
+release time and the start order of sections 5.2 and 5.3 are taken on
+this time line.
+
 A TWO_QUBIT gate that names one frame twice is order-checked like any
 other gate, so it can count in ERR_ORDER as well as in ERR_SAME_FRAME.
 
@@ -341,19 +347,23 @@ Each lane keeps up to QUEUE_DEPTH (16) pulses in start-time order and
 passes them through an 8-entry FIFO to its pulse port. The command shown
 on pulse<i>_data takes one of the 8 entries until it is delivered. The top
 keeps a release time and a lane releases the earliest pulse of its queue
-when the FIFO has room and the pulse's start is not later than the release
-time, compared modulo 2^48 as in section 4.6.
+when the FIFO has room and the release time has reached the pulse's start.
+A pulse that the release time has reached stays releasable however far the
+release time then moves.
 
 The release time is formed from two values, the highest start time of the
 gates that have entered the ordering unit and the start time of the oldest
 gate held there. A gate that has been accepted but waits ahead of the
-ordering unit, for example for a queue credit, does not raise it. It is
-the lower of the two (modulo 2^48), it never decreases, and the lanes see
-it delayed by the latency from issue to queue. It is undefined from a core
-reset until the first gate that passes the order check, and no lane
-releases while it is undefined. With the gate bus idle and no gate held,
-the release time equals the highest start time, so every queued pulse is
-delivered as its waveform generator takes it. A lane with queued pulses
+ordering unit, for example for a queue credit, does not raise it. While a
+gate is held the release time follows the start of the oldest held gate,
+which is never later than the highest start, and otherwise the highest
+start. It never decreases, it moves by at most 2^46 at a time and holds
+each value for two cycles or more, so it follows a larger rise in several
+steps, and the lanes see it delayed by the latency from issue to queue. It
+is undefined from a core reset until the first gate that passes the order
+check, and no lane releases while it is undefined. With the gate bus idle
+and no gate held, the release time reaches the highest start time, so
+every queued pulse is delivered as its waveform generator takes it. A lane with queued pulses
 offers the first on pulse<i>_valid within 32 clk_core cycles of the last
 acceptance when no gate is held.
 
@@ -367,7 +377,11 @@ pulse<i>_valid and pulse<i>_ready.
 
 * When the gate bus delivers start times in nondecreasing order, the lane
   delivers its pulses in nondecreasing start order. Pulses with equal start
-  times leave in a free order.
+  times leave in a free order. Start order is the order on the time line of
+  section 4.6, also for pulses 2^47 or more apart. It holds while every
+  pulse reaches its lane's queue less than 2^47 after the release time that
+  the lane then sees. Where starts rise by more within the latency from
+  issue to queue, a lane can deliver pulses out of start order.
 * A gate whose start is earlier than the highest (an order error) is
   executed. Its pulse enters the queue in start order and leaves as soon as
   the FIFO has room, since its start is never later than the release time.

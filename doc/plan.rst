@@ -233,9 +233,12 @@ QUEUE_DEPTH credits, and the lane returns them one per cycle. A gate
 without a credit waits ahead of the ordering unit.
 
 A load first waits until the gates that were past the gate bus when it
-reached the core side have moved on, so that they see the old word. A
-calibration load waits for at most three gates to be read (skid buffer and
-address stage). A frame load waits for at most six gates to enter the
+reached the core side have moved on, so that they see the old word. It
+counts them when it starts and counts down as they leave. A gate discarded
+at the skid head for a nonzero reserved field counts only while the
+counted gates still reach into the skid buffer, because a gate accepted
+after the load started is not among them. A calibration load waits for at
+most three gates to be read (skid buffer and address stage). A frame load waits for at most six gates to enter the
 ordering unit (skid buffer to record stage), then enters it like a writing
 gate, with priority over the new gate of that cycle, and travels the lane
 pipeline as op LOAD. A calibration load is written in a cycle in which its
@@ -250,19 +253,43 @@ section 7.3.
 ----------------
 
 The release time keeps each lane's pulses in start order. In each cycle the
-candidate is the lower, modulo 2^48, of the oldest held gate's start time
-and the highest start time of the gates that have entered the ordering
-unit (a TWO_QUBIT gate that names one frame twice counts as it is dropped
-there). The highest start is taken at that entry, not at the gate bus,
-because a gate between the gate bus and the ordering unit can wait there
-for a credit for any length of time, and the release delay covers only
-issue to queue. The release time becomes the later of its previous value
-and the candidate, so it never decreases, and it is sent to the lanes
-through the 8-cycle delay of section 5.1. The maximum is formed in three
-register stages and moves at most every second cycle, so it can trail the
-candidate by a cycle, which only delays releases. A lane releases the
-earliest pulse of its queue when its FIFO has room and the pulse's start is
-not later than the release time.
+candidate is the start time of the oldest held gate while a gate with a
+start time is held, and otherwise the highest start time of the gates that
+have entered the ordering unit (a TWO_QUBIT gate that names one frame twice
+counts as it is dropped there). A held gate's start is never later than the
+highest start, since the highest start already includes it when it takes
+its slot, so the candidate is the lower of the two without comparing them.
+The highest start is taken at that entry, not at the gate bus, because a
+gate between the gate bus and the ordering unit can wait there for a credit
+for any length of time, and the release delay covers only issue to queue.
+
+The top two bits of the candidate's distance ahead of the release time,
+modulo 2^48, decide each move. Less than a quarter of the range ahead, the
+release time takes the candidate. A highest start a quarter or more ahead,
+or an oldest held start exactly one quarter ahead, moves it by exactly a
+quarter (2^46). An oldest held start two quarters or more ahead cannot be
+told from one behind, so the release time waits for that gate to issue.
+It therefore never decreases and never moves by more than 2^46, which the
+lanes rely on. It is formed in three register stages and moves at most
+every second cycle, so it can trail the candidate by a cycle, which only
+delays releases, and it is sent to the lanes through the 8-cycle delay of
+section 5.1.
+
+Each lane's queue compares starts as distances from the floor of the
+release time's octant (an eighth of the range). An entry is marked passed
+once the release time lies one to three octants above it, and stays
+releasable however far the release time then moves. A new pulse in
+another octant behind the release time is marked passed at insertion. The
+head is due when it is marked or lies in the release time's octant at or
+below it. Passed entries stand ahead of the others, and a new pulse is
+placed by distance among entries of its own kind. Since the release time
+moves by at most two octants and the lane opens its gated clock whenever
+the release time enters a new octant, no entry misses its mark. A pulse
+that reaches the queue 2^47 or more ahead of the release time that the
+lane sees is taken for one behind it and released at once, which can put
+it ahead of earlier pulses (Vinca-GPE Interface Specification, section
+5.3). Until the first release time after a core reset, distances count
+from four octants below the new pulse.
 
 After a core reset the release time is undefined and no lane releases. The
 first gate that passes the order check sets the highest start time and the
@@ -270,9 +297,11 @@ release time without a comparison. This avoids a comparison against the
 reset value 0, which for start times in the upper half of the 48-bit range
 would leave the release time stuck and let pulses leave out of order.
 
-Two Murphi models, run by ``make model``, check these rules. One covers the
-messages between the ordering unit and two lanes. The other runs the frame
-loop cycle by cycle with the busy map and the hold queue.
+Two Murphi models, run by ``make model``, check the ordering rules. One
+covers the messages between the ordering unit and two lanes, with start
+times as small integers that do not wrap, so the octant marking is outside
+it. The other runs the frame loop cycle by cycle with the busy map and the
+hold queue.
 
 5.4 Throughput
 --------------
@@ -348,12 +377,17 @@ configuration logic under the north edge and ends at clk_cfg_out.
 
 Each lane also has a clk_core_free pin on the ungated trunk. It clocks only
 lane_ctrl, the FIFO write pointer and read-pointer synchronizer, the
-waveform reset synchronizer and the release check, some tens of flip-flops.
-A lane's regional gate closes in every cycle in which the lane has no
-work: no request in its pipeline, no release possible, no load and no
-waveform reset being handled. A lane that holds pulses behind a waveform
-generator that takes none keeps its gate closed, and only clk_core_free
-watches for FIFO room.
+waveform reset synchronizer and the release time register, some tens of
+flip-flops. A lane's regional gate closes in every cycle in which the lane
+has no work: no request in its pipeline, no release possible, no load and
+no queued pulse to drop. The lane's need_clock asks for the gated clock
+while the queue head can be released, while a queued pulse is to be
+dropped in a waveform reset, while FIFO drops are owed and when the
+release time enters a new octant, so that the queue marks its passed
+entries. The waveform reset handshake runs on clk_core_free, so a lane
+idle in a held waveform reset keeps its gate closed. A lane that holds
+pulses behind a waveform generator that takes none keeps its gate closed,
+and only clk_core_free watches for FIFO room.
 
 The regional gates sit near the root, so their clock pins arrive early,
 while a register at leaf latency would present its enable late. Each
@@ -369,10 +403,10 @@ the FIFO read side and the output registers of that lane.
 
 The clock targets are listed in section 8, and the project's trunk report
 measures them. Skew is taken within each domain with the top-to-lane paths
-included. The gated share is measured with every lane drained and again with lanes
-holding pulses behind waveform generators that take none. clk_cfg
-flip-flops are not counted. The planning estimate in section 7.5 gives
-about 88%.
+included. The gated share is measured with every lane drained, with lanes
+holding pulses behind waveform generators that take none, and with one lane
+held in waveform reset. clk_cfg flip-flops are not counted. The planning
+estimate in section 7.5 gives about 88%.
 
 7. Floorplan
 ============
@@ -983,3 +1017,45 @@ M4, and lane 6 reads +5.4 ps at SS and -5.7 ps at FF. A wire on the
 BUFx4's output adds about 0.46 ps/um at SS and 0.25 ps/um at FF, so the
 length that balances the two margins is about 10 um. With this net the
 change reroutes 19 nets, the plan's limit.
+
+12. Release 1.4
+===============
+
+Release 1.4 mends three defects of the RTL of every earlier release and
+lays the lane and the top out again from their sources, with the release
+1.1 and 1.3 functions in RTL. Nothing else in the function changes, and
+the ports of both levels stay as they were.
+
+12.1 Logic
+----------
+
+===================  ==========================================================
+Unit                 Change
+===================  ==========================================================
+gpe_order,           A gate discarded at the skid head lowers the count of
+gpe_calib            gates ahead of a waiting load only while the counted
+                     gates reach into the skid buffer (section 5.2)
+gpe_order            The candidate is the oldest held start while a timed
+                     gate is held, and the release time moves by at most a
+                     quarter of the range (section 5.3)
+lane_queue           A passed bit per entry, and starts compared as
+                     distances from the release time's octant (section 5.3)
+lane_ctrl            need_clock asks for the gated clock only for a release,
+                     a drop or an octant change of the release time
+                     (section 6)
+===================  ==========================================================
+
+In synthesis the lane grows by 0.03% of its standard-cell area and the
+top's own cells shrink by 0.2%, since one compare replaces three in the
+release time.
+
+12.2 Layout
+-----------
+
+Both levels are built with the flow of release 1.2 (section 10), spare
+cells included, from one patched copy of the sources. The lane's outline
+follows its area and comes to 250.398 x 21.600 um, 0.216 um wider than
+before, so the strip between the lanes and the east edge narrows from
+3.832 to 3.616 um. The top keeps its outline, pins, pin order, macro
+places, power grid and bumps. The ECO levels of releases 1.1 and 1.3 are
+no longer built, since the layout holds their functions.
