@@ -2,8 +2,13 @@
 # gpe_lane.toml    Lane partition sign-off configuration
 # ==========================================================================
 
-include = "signoff/gpe_lane.limits.toml"
-design  = "build/sources/gpe_lane.json"
+include  = "signoff/gpe_lane.limits.toml"
+design   = "build/sources/gpe_lane.json"
+
+# The lane is tested where it stands, by the top's bench, whose coverage
+# build did not end within the 60 minutes of patience 3 on a shared
+# machine.
+patience = 6
 
 [files]
 synth = "build/gpe_lane/synth/gpe_lane.v"

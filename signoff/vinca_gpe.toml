@@ -4,7 +4,7 @@
 
 include  = ["signoff/vinca_gpe.limits.toml", "signoff/vinca_gpe.power.toml"]
 design   = "build/sources/design.json"
-patience = 4
+patience = 6
 
 [vars]
 lane_views = "build/gpe_lane/final"
