@@ -32,6 +32,17 @@ integration is the order of the top's scan chains and the place of chain
 timing views and layout, which ``make handoff`` writes to
 ``build/handoff/vinca_gpe_rev2``.
 
+Release 1.4 lays the lane and the top out again with the release 1.2
+flow, from sources that hold the release 1.1 and 1.3 functions and three
+RTL corrections (Vinca-GPE Design Specification, section 12). The top's
+outline, ports, pin shapes, pin order, macro places, power grid and bumps
+are those of the earlier releases, and its abstract LEF is byte-identical
+to theirs (handoff-8), so the LEF, pin map and bump plan serve unchanged.
+The lane is 250.398 um wide, 0.216 um more than in section 2.1. The scan
+chains are ordered and the spare cells placed by the same rules as in
+release 1.2, on the new layout, and ``make handoff`` writes the top's
+views and files to ``build/handoff/vinca_gpe``.
+
 2. Outline
 ==========
 

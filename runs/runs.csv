@@ -112,3 +112,9 @@ handoff-7,all,handoff,6a9f487,,,,,,,,,runs/eco13-2.rst
 release-1.3-1,all,release,6a9f487,,,,,,,,,runs/release-1.3-1.rst
 ci-1.3-2,all,ci,ead99ec,,,,,,,,,runs/release-1.3.rst
 release-1.3,all,release,ead99ec,118.3,0.0,12.0,,0,4292.0,28192,,runs/release-1.3.rst
+r14-rtl-1,both,function,dbe7fb0,,,,,,,,,runs/r14-1.rst
+r14-bench-1,vinca_gpe,bench,5d43648,,,,,,,,,runs/r14-1.rst
+r14-layout-1,vinca_gpe,eco,before 97ac1e8,,,,,,,,,runs/r14-1.rst
+r14-layout-2,vinca_gpe,final,21e46aa,60.8,0.0,12.2,,0,,,,runs/r14-1.rst
+r14-own-1,vinca_gpe,checks,30d34f7,,,,,,,,,runs/r14-1.rst
+handoff-8,both,handoff,3ba3678,,,,,,,,,runs/r14-1.rst
