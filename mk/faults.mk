@@ -62,18 +62,15 @@ faults-xcheck: sources
 	    gate_ready is x)
 
 # --------------------------------------------------------------------------
-# Supply points
+# Gating probe
 # --------------------------------------------------------------------------
 
-# The first VDD point of a copy of the committed supply points moves 2 um
-# east, off its strap, and then the check reads a pdn folder that does not
-# exist. This plant is written here rather than in plant.py, because tests/
-# keeps its released content.
 # The release 1.3 RTL under the current bench keeps a lane's gate open while
 # its waveform reset is held, which the gating probe must catch.
 GATING_FAULTS = $(FAULTS_DIR)/gating
 
 faults-gating-probe:
+	@mkdir -p $(FAULTS_DIR)
 	@python3 eco/apply.py --out $(GATING_FAULTS)/src \
 	    --patches $(filter-out eco/70-rtl-fixes.patch,$(SOURCES_PATCHES)) \
 	    --designs design.json=$(GATING_FAULTS)/design.json > $(GATING_FAULTS).apply.log 2>&1 || \
@@ -83,6 +80,14 @@ faults-gating-probe:
 	        GATING_DIR=$(GATING_FAULTS)/run, \
 	    CHECK gated_share)
 
+# --------------------------------------------------------------------------
+# Supply points
+# --------------------------------------------------------------------------
+
+# The first VDD point of a copy of the committed supply points moves 2 um
+# east, off its strap, and then the check reads a pdn folder that does not
+# exist. This plant is written here rather than in plant.py, because tests/
+# keeps its released content.
 POWER_FAULTS = $(FAULTS_DIR)/power_sources
 
 faults-power-sources: pdn-top
