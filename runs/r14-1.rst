@@ -93,6 +93,18 @@ of the half-range case put all four steps on one lane, where the pulses
 span half the range and no delivery order meets the start order; it
 failed on the mended RTL too and was moved to four lanes.
 
+r14-bench-2 is the later bench patch ``eco/90-bench-passed.patch``, which
+adds a ``test=ordering`` case for the mutants that survived in the
+queue's passed bits (r14-signoff-1): passed and unpassed pulses meet in
+the queue at depths 1 to 14 on every lane while the release time moves an
+octant and an earlier PULSE gate is held. With that mutant applied by hand
+at entry 1 to 14 the case fails, for example ``lane 0 delivered start
+0x400001234561 ahead of start 0x400001234560``; at entry 15, which needs a
+seventeenth credit, it passes. Every run of the run list passed on the
+release 1.4 sources with the patch in the four-state simulator, also when
+run again at fc753c9 (``test=ordering`` 37.9 us of simulated time). It
+was not built in Verilator or run through sign-off.
+
 3 Layout
 ========
 

@@ -118,3 +118,7 @@ r14-layout-1,vinca_gpe,eco,before 97ac1e8,,,,,,,,,runs/r14-1.rst
 r14-layout-2,vinca_gpe,final,21e46aa,60.8,0.0,12.2,,0,,,,runs/r14-1.rst
 r14-own-1,vinca_gpe,checks,30d34f7,,,,,,,,,runs/r14-1.rst
 handoff-8,both,handoff,3ba3678,,,,,,,,,runs/r14-1.rst
+r14-bench-2,vinca_gpe,bench,fc753c9,,,,,,,,,runs/r14-1.rst
+ci-1.4,all,ci,30d34f7,,,,,,,,,runs/r14-signoff-1.rst
+r14-signoff-1,gpe_lane,signoff,72fe40e,60.3,0.0,11.0,,0,3341.5,18022,,runs/r14-signoff-1.rst
+r14-signoff-1-top,vinca_gpe,signoff,72fe40e,83.0,0.0,12.1,,,,,,runs/r14-signoff-1.rst

@@ -1,18 +1,18 @@
 name,figure,value
 gpe_lane,bench_gate_rate_mgps,900.1
-gpe_lane,cell_area_um2,3302.28
-gpe_lane,core_area_um2,5246.09
-gpe_lane,die_area_um2,5403.93
+gpe_lane,cell_area_um2,3341.53
+gpe_lane,core_area_um2,5250.64
+gpe_lane,die_area_um2,5408.6
 gpe_lane,excepted_endpoints,504
 gpe_lane,exceptions,14
-gpe_lane,hold_slack_ns,0.009968
+gpe_lane,hold_slack_ns,0.010956
 gpe_lane,max_delays_ns,1
 gpe_lane,period_ns,1.111
-gpe_lane,power_mw,2.10418
-gpe_lane,setup_slack_ns,0.067594
-gpe_lane,synth_cells,18208
-gpe_lane,timed_endpoints,17354
-gpe_lane,wire_length_um,134721
+gpe_lane,power_mw,2.10293
+gpe_lane,setup_slack_ns,0.060326
+gpe_lane,synth_cells,18022
+gpe_lane,timed_endpoints,17418
+gpe_lane,wire_length_um,133923
 vinca_gpe,bench_gate_rate_mgps,900.1
 vinca_gpe,cell_area_um2,4735.44
 vinca_gpe,core_area_um2,61033
