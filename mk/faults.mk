@@ -70,11 +70,8 @@ faults-xcheck: sources
 GATING_FAULTS = $(FAULTS_DIR)/gating
 
 faults-gating-probe:
-	@mkdir -p $(FAULTS_DIR)
-	@python3 eco/apply.py --out $(GATING_FAULTS)/src \
-	    --patches $(filter-out eco/70-rtl-fixes.patch,$(SOURCES_PATCHES)) \
-	    --designs design.json=$(GATING_FAULTS)/design.json > $(GATING_FAULTS).apply.log 2>&1 || \
-	    { cat $(GATING_FAULTS).apply.log; exit 1; }
+	@$(MAKE) --no-print-directory sources SOURCES_DIR=$(GATING_FAULTS) \
+	    SOURCES_PATCHES="$(filter-out eco/70-rtl-fixes.patch,$(SOURCES_PATCHES))"
 	@$(call expect_fault,gating_share_release_1_3, \
 	    $(MAKE) --no-print-directory gating-probe GATING_SOURCES=$(GATING_FAULTS) \
 	        GATING_DIR=$(GATING_FAULTS)/run, \
