@@ -4,6 +4,9 @@
 
 include  = ["signoff/vinca_gpe.limits.toml", "signoff/vinca_gpe.power.toml"]
 design   = "build/sources/design.json"
+
+# The top's bench, coverage and gate simulation builds of the release 1.4
+# bench each compile for about an hour, past the 60 minutes of patience 3.
 patience = 6
 
 [vars]
