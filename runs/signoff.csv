@@ -14,19 +14,19 @@ gpe_lane,synth_cells,18022
 gpe_lane,timed_endpoints,17418
 gpe_lane,wire_length_um,133923
 vinca_gpe,bench_gate_rate_mgps,900.1
-vinca_gpe,cell_area_um2,4735.44
+vinca_gpe,cell_area_um2,4299.35
 vinca_gpe,core_area_um2,61033
 vinca_gpe,die_area_um2,61600.5
 vinca_gpe,excepted_endpoints,44
 vinca_gpe,exceptions,6
-vinca_gpe,hold_slack_ns,0.014972
+vinca_gpe,hold_slack_ns,0.012081
 vinca_gpe,max_delays_ns,1
 vinca_gpe,period_ns,1.111
-vinca_gpe,power_mw,64.8462
-vinca_gpe,setup_slack_ns,0.054264
-vinca_gpe,synth_cells,21756
-vinca_gpe,timed_endpoints,34340
-vinca_gpe,wire_length_um,325661
+vinca_gpe,power_mw,64.3547
+vinca_gpe,setup_slack_ns,0.082988
+vinca_gpe,synth_cells,21845
+vinca_gpe,timed_endpoints,34160
+vinca_gpe,wire_length_um,295829
 vinca_gpe_eco,bench_gate_rate_mgps,900.1
 vinca_gpe_eco,cell_area_um2,4741.71
 vinca_gpe_eco,core_area_um2,61033
