@@ -20,27 +20,24 @@ pictured in `runs/images/vinca_gpe_rev2_eco-1.png` (release 1.3),
 ## Status
 
 **Release 1.4** (below) mends three RTL defects of every earlier release
-and lays the lane and the top out again. It is **not signed off**. The
-lane reached SIGNOFF PASS in its `--record` run at commit 72fe40e (27
-passed, working build, r14-signoff-1). The top's `--record` run at the
-same commit had passed 20 checks and failed none when it was stopped, to
-land this work between runs: its bench, coverage, mutant, gate
-simulation, power, IR drop, DRC, levels, goals and record checks had not
-ended, because each build of the release 1.4 bench compiles for about an
-hour. The top's timing in that run meets its goals (setup +83.0 ps at SS,
-hold +12.1 ps at FF), every own check passes on the layout (r14-own-1,
-flat timing +54.3 / +7.5 ps, `make check-faults` catching all twelve
-planted faults), and the top's abstract LEF is byte-identical to every
-earlier release's (handoff-8). No `--release` run was made; a clean clone
-of 30d34f7 rebuilt both levels' GDS byte-identical to the working build
-before its sign-off run was stopped. CI at 30d34f7 passed its 12 items in
-3,852 s (ci-1.4). Commit fc753c9 adds a bench case for mutants that
-survived in the new queue logic (`eco/90-bench-passed.patch`), run in the
-four-state simulator only, so the levels' sign-off runs above read the
-bench without it. The top's rows in `runs/signoff.csv` are still those
-of the release 1.0 top (signoff-5) until its `--record` run ends.
-Figures of release 1.4 come from r14-layout-2, r14-own-1, handoff-8,
-r14-signoff-1 and ci-1.4, at the commits that `runs/runs.csv` gives.
+and lays the lane and the top out again. **Both levels are at SIGNOFF
+PASS** at commit 3307e24 (r14-signoff-2): the lane with the release bars
+(`--release`, 28 passed) on a clean clone, and the top in a `--record`
+run in the working build (29 passed), which wrote the top's release 1.4
+figures to `runs/signoff.csv` (commit bda8eab); its levels check read
+the lane's PASS of r14-signoff-1 on the same GDS and RTL, whose bench
+lacked `eco/90-bench-passed.patch`. **The top has no
+`--release` run yet**: the sign-off command does not take `--release`
+with `--record`, so the top's figures had to be recorded first, and that
+run took 3 h 41 min; a release run of the top, which compares them, is
+still to be made. The clean clone rebuilt both levels' GDS byte-identical
+to the working build. Every own check passes on the layout at 3307e24
+(r14-own-2: flat timing +54.3 / +7.5 ps, trunk report 58 met), `make
+check-faults` catches all twelve planted faults (r14-own-1), and the
+top's abstract LEF is byte-identical to every earlier release's
+(handoff-8). CI passed at 922cc3a in 4,583 s (ci-1.4-2). Figures of
+release 1.4 come from r14-layout-2, r14-signoff-2, r14-own-2, handoff-8
+and ci-1.4-2, at the commits that `runs/runs.csv` gives.
 
 Releases 1.0 to 1.3 are signed off (below, Earlier releases).
 
@@ -49,8 +46,8 @@ each with its figure and cause, stand in `signoff/pending`, which holds
 only the view check's miss, under a key of the project's own that the
 sign-off command does not judge. `runs/signoff.csv` holds the main figures
 of each level, against which the record check compares every later run:
-the lane's were written by r14-signoff-1, and the top's are still those
-of signoff-5.
+the lane's were written by r14-signoff-1 (and compared in r14-signoff-2),
+the top's by r14-signoff-2.
 
 ## Release 1.4
 
@@ -88,6 +85,7 @@ sign-off configurations and the own checks are built:
 | `eco/60-bench-error-seen.patch` | release 1.3 bench: STATUS[2] checks |
 | `eco/70-rtl-fixes.patch` | release 1.4: the three RTL defects above |
 | `eco/80-bench-fixes.patch` | release 1.4 bench: directed cases for each defect in `test=loads`, `test=ordering` and `test=gating`, and the gating probe `tests/probes/gating_probe.sv` |
+| `eco/90-bench-passed.patch` | release 1.4 bench: a `test=ordering` case where passed and unpassed pulses meet in the lane queue |
 
 Each directed case fails on the release 1.3 RTL and passes on release 1.4
 (r14-bench-1): 24 of 37 load cases and 13 ordering failures, and the
@@ -108,46 +106,45 @@ of releases 1.1 and 1.3 and the earlier top layouts are no longer built
 (below).
 
 The goals stand in `signoff/vinca_gpe.toml` as set for release 1.2. The
-top's figures below are those that its sign-off run r14-signoff-1 had
-read when this commit landed, and the own checks' of r14-own-1 and
-handoff-8.
+top's figures below are those of its sign-off run r14-signoff-2, the own
+checks' of r14-own-2 and the trunk report's of handoff-8.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
 | Setup, worst, SS (goal) | +40 ps | +118.3 ps | +83.0 ps |
 | Hold, worst, FF (goal) | +5 ps | +12.0 ps | +12.1 ps |
 | Flat timing, top with eight routed lanes, setup SS / hold FF | >= 0 | +67.2 / +10.0 ps | +54.3 / +7.5 ps |
-| Cell area, spare cells in (goal) | 4,550 um2 | 4,292.0 um2 | not read yet |
-| Power at the workload (goal) | 64.5 mW | 64.430 mW | not read yet |
+| Cell area, spare cells in (goal) | 4,550 um2 | 4,292.0 um2 | 4,299.4 um2 |
+| Power at the workload (goal) | 64.5 mW | 64.430 mW | 64.355 mW |
 | Hold cells (`make hold-report`) | 3,800 | 1,911 | 2,752 |
 | Clock pairing, all lanes, SS / FF (`make clock-pairing`) | 8 ps | +6.2 / -5.7 ps | +6.2 / -3.0 ps |
 | Gated share, idle, one lane in waveform reset (trunk report, gating probe) | 85% | 77.2% (the defect) | 88.18% / 88.04% |
 | Top abstract LEF | unchanged | byte-identical to 1.0 | byte-identical to 1.0 (handoff-8) |
-| Coverage, lines / branches (CI at 30d34f7) | 90% | 97.79% / 95.42% | 97.83% / 95.49% |
-| Mutants caught, all / control logic (CI at 30d34f7) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 28 of 30 / 16 of 20 |
+| Coverage, lines / branches (top's sign-off run) | 90% | 97.79% / 95.42% | 97.83% / 95.49% |
+| Mutants caught, all / control logic (top's sign-off run) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 29 of 30 / 17 of 20 |
 
 ## Targets against measured results
 
-The top's figures are those of r14-signoff-1 as far as it had run, the
-own checks of r14-own-1 and the trunk report of handoff-8, all on the
-layout r14-layout-2; the lane's are those of its run in r14-signoff-1.
+The figures are those of the sign-off runs r14-signoff-2 (lane with the
+release bars, top with `--record`), the own checks of r14-own-2 and the
+trunk report of handoff-8, all on the layout r14-layout-2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup / hold at every mode and corner, top with lane views | >= 0 | +83.0 ps (SS) / +12.1 ps (FF) | r14-signoff-1 |
-| Setup / hold, lane alone | >= 0 | +60.3 ps at SS / +11.0 ps at FF | r14-signoff-1 |
-| Flat timing, top with eight routed lanes | >= 0 | setup +54.3 ps at SS, hold +7.5 ps at FF | r14-signoff-1 (own check) |
+| Setup / hold at every mode and corner, top with lane views | >= 0 | +83.0 ps (SS) / +12.1 ps (FF) | r14-signoff-2 |
+| Setup / hold, lane alone | >= 0 | +60.3 ps at SS / +11.0 ps at FF | r14-signoff-2 |
+| Flat timing, top with eight routed lanes | >= 0 | setup +54.3 ps at SS, hold +7.5 ps at FF | r14-own-2 (own check) |
 | Insertion delay, clk_core / clk_cfg / clk_wg | 595 / 714 / 595 ps | 448.7 / 416.9 / 108.7 ps | handoff-8, trunk report |
 | Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 30.6 / 4.4 / 4.6 ps at the registers | handoff-8, trunk report |
 | Regional gate outputs matched | 30 ps | 3.9 ps | handoff-8, trunk report |
 | Idle gated clk_core flops: drained, holding pulses, one lane in waveform reset | 85% | 88.18% each | handoff-8, trunk report |
-| Static IR drop, top / lane | 2.5% / 0.5% | not read yet / 0.16% | r14-signoff-1 |
-| Power at the workload, top / one lane | | not read yet / 2.10 mW | r14-signoff-1 |
-| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | ci-1.4 |
-| SLVT share, lane / top (placed) | 28% | 4.4% / 1.7% | r14-own-1 |
+| Static IR drop, top / lane | 2.5% / 0.5% | 2.16% (VSS) / 0.16% | r14-signoff-2 |
+| Power at the workload, top / one lane | | 64.355 / 2.103 mW | r14-signoff-2 |
+| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | r14-signoff-2 |
+| SLVT share, lane / top (placed) | 28% | 4.4% / 1.7% | r14-own-2 |
 | Starting utilization, lane / top | 58% / 53% (2 points either way) | 58.0% / 52.1% | r14-own-1 |
 | Die area, lane / top | 5,420 / 64,900 um2 | 5,408.6 / 61,600.5 um2 | r14-layout-2 |
-| DRC and LVS, lane / top | clean | pass / LVS pass, DRC not read yet | r14-signoff-1 |
+| DRC and LVS, lane / top | clean | pass / pass | r14-signoff-2 |
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power,
 SRAM timing) are estimates.
@@ -221,24 +218,30 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   up to 6.5 ps worse than the router's at the calibration SRAM pins and
   lane 6's clock pair 8.3 ps early at FF (extraction-1); the release 1.4
   layout was not timed with sign-off's extractor outside the sign-off run.
-- The new lane queue logic leaves mutants alive in the release 1.4 bench
-  of the sign-off runs: four in the passed bits' shift (an entry taking
-  the passed bit of the entry above in an idle clocked cycle, survivors
-  22, 28, 102 and 109 of the top's draw) and one in the lanes' draw (109,
-  an entry one to three octants ahead taken as passed). `eco/90-bench-passed.patch`
-  adds a case to `test=ordering` that fails the first kind for every entry
-  but the last; it was run in the four-state simulator only (every run
-  passes, r14-bench-2), and not through sign-off or Verilator. The last
-  entry needs a sixteenth pulse below a passed one with an earlier pulse
-  still held, which the lane's 16 credits do not allow, so no start-order
-  check can see it there. Whether the lanes' survivor 109 is caught was
-  not checked. The earlier survivors stand: 103 and 104 in the top's
-  draw, and 96, 98 and 105 in the lanes' (lane_survivors).
-- CI took 3,852 s at 30d34f7 (ci-1.4), far over its 20-minute aim, because
-  the release 1.4 bench's main initial block compiles for about an hour
-  on one core; the sign-off runs' bench, coverage, gate simulation and
-  activity builds of the same bench take about as long each, so a level's
-  sign-off run takes two hours or more.
+- The new lane queue logic leaves mutants alive in the release 1.4 bench:
+  in the top's draw of r14-signoff-2, 28 and 102, the `TAKE_ABOVE` match
+  of the queue's passed-bit update stuck at 1 in lanes 5 and 6 (an entry
+  taking the passed bit of the entry above in an idle clocked cycle), and
+  in the lane's draw 109, an entry one to three octants ahead of the
+  release time taken as passed. `eco/90-bench-passed.patch` adds a case to
+  `test=ordering` that catches the same match's mutants 22 and 109 of the
+  top's draw, and caught that mutant at entries 1 to 14 when applied by
+  hand (r14-bench-2); why 28 and 102 survive it was not looked into. The
+  last entry needs a sixteenth pulse below a passed one with an earlier
+  pulse still held, which the lane's 16 credits do not allow, so no
+  start-order check can see it there. The earlier survivors stand: 103 and
+  104 in the top's draw, and 96, 98 and 105 in the lanes'
+  (lane_survivors).
+- The top has no `--release` run of release 1.4: its figures had to be
+  recorded in a run of their own first (r14-signoff-2), and a level's
+  sign-off run takes three hours or more on this machine.
+- CI took 3,852 s at 30d34f7 (ci-1.4) and 4,583 s at 922cc3a (ci-1.4-2),
+  far over its 20-minute aim, because the release 1.4 bench's main initial
+  block compiles for about an hour on one core; the sign-off runs' bench,
+  coverage, gate simulation, activity and mutant builds of the same bench
+  take about as long each, and some wait for others, so a level's
+  sign-off run took 3 h 26 min (lane) and 3 h 41 min (top) side by side in
+  r14-signoff-2.
 - The top's views cannot time the AXI ports, the last scan chain or the
   reset bound (handoff-1); those must be timed on the netlist and SPEF.
   Where they can, the SS view reads the pulse outputs 18.8 ps pessimistic,
