@@ -43,6 +43,21 @@ chains are ordered and the spare cells placed by the same rules as in
 release 1.2, on the new layout, and ``make handoff`` writes the top's
 views and files to ``build/handoff/vinca_gpe``.
 
+The sign-off figures of release 1.4 (runs r14-signoff-2 and r14-own-2)
+that differ from those of the later sections are listed below. The lane's
+run applied the release bars; the top's recorded its figures and has no
+release run yet.
+
+=================================  ===========================
+Figure                             Release 1.4
+=================================  ===========================
+Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps
+Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps
+Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps
+Static drop, lane / top            0.16% / 2.16%, 2.32% together
+Power at the workload, top / lane  64.36 mW / 2.10 mW
+=================================  ===========================
+
 2. Outline
 ==========
 
