@@ -161,3 +161,11 @@ top's record run were made side by side, each at part of the machine.
 CI was not run at 3307e24; the CI service's run at 922cc3a (ci-1.4-2)
 passed in 4,583 s, and 3307e24 differs from 922cc3a only in a comment of
 ``signoff/vinca_gpe.toml``.
+
+6 CI (ci-1.4-3)
+===============
+
+``.ci/run`` on a clean clone of e6f1d4c beside the project's checkout,
+with an empty HOME, after the runs above, passed its 12 items in 5,023 s;
+its function item took 5,018 s (bench 23 of 23, mutants and coverage
+passing).

@@ -126,3 +126,4 @@ ci-1.4-2,all,ci,922cc3a,,,,,,,,,runs/r14-signoff-2.rst
 r14-signoff-2,gpe_lane,release,3307e24,60.3,0.0,11.0,,0,3341.5,18022,,runs/r14-signoff-2.rst
 r14-signoff-2-top,vinca_gpe,signoff,3307e24,83.0,0.0,12.1,,0,4299.4,21845,,runs/r14-signoff-2.rst
 r14-own-2,both,checks,3307e24,,,,,,,,,runs/r14-signoff-2.rst
+ci-1.4-3,all,ci,e6f1d4c,,,,,,,,,runs/r14-signoff-2.rst
