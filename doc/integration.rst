@@ -54,7 +54,8 @@ Figure                             Release 1.4
 Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps
 Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps
 Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps
-Static drop, lane / top            0.16% / 2.16%, 2.32% together
+Static drop, VSS, lane + top       0.12% + 2.16% = 2.28%
+Static drop, VDD, lane + top       0.16% + 1.64% = 1.80%
 Power at the workload, top / lane  64.36 mW / 2.10 mW
 =================================  ===========================
 

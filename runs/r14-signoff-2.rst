@@ -20,8 +20,8 @@ and the project's own checks that followed.
 Run                        Where, command               Result
 =========================  ===========================  ====================================
 Release and record in one  clean clone in a folder      ``SIGNOFF ERROR: CI and releases
-                           under ``/var/cache``, ``make  compare figures with the record;
-                           signoff THREADS=15            write it in a run of your own`` at
+                           under ``/var/cache``,         compare figures with the record;
+                           ``make signoff THREADS=15     write it in a run of your own`` at
                            SIGNOFF_FLAGS="--release      both levels, after the 677 s build;
                            --record"``                   no check ran
 Lane, release, first       the same clone, ``signoff     stopped after about a minute: from
@@ -56,8 +56,8 @@ top), as in the clone of 30d34f7 (r14-signoff-1).
 
     SIGNOFF PASS gpe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The record check compared the 16 main figures with those that
-r14-signoff-1 wrote, and all lie within its bounds; the figures are the
+The record check compared the main figures with those that r14-signoff-1
+wrote, and passed its 16 items; the figures are the
 same as that run's (setup +60.3 ps at SS, hold +11.0 ps at FF, 3,341.5 um2
 of cells, 2.103 mW at the workload, 18,022 synthesized cells). The lock
 check compared the locked limits (3 of 3 items).

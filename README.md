@@ -38,7 +38,7 @@ top's abstract LEF is byte-identical to every earlier release's
 (handoff-8). CI passed at 922cc3a in 4,583 s (ci-1.4-2), and `.ci/run` on
 a clean clone of e6f1d4c with an empty HOME passed its 12 items in
 5,023 s (ci-1.4-3). Figures of
-release 1.4 come from r14-layout-2, r14-signoff-2, r14-own-2, handoff-8
+release 1.4 come from r14-layout-2, r14-signoff-2, r14-own-2, handoff-8,
 ci-1.4-2 and ci-1.4-3, at the commits that `runs/runs.csv` gives.
 
 Releases 1.0 to 1.3 are signed off (below, Earlier releases).
