@@ -111,22 +111,21 @@ rst_wg_n         in   1      async          Waveform reset pin, raw
 req_valid        in   1      clk_core       Request this cycle
 req_op           in   3      clk_core       Operation (table below)
 req_frame        in   6      clk_core       Frame number in this lane
-req_start        in   48     clk_core       Start time
+req_start        in   50     clk_core       Start time on the time line of section 4.6, as two lap bits above the gate's 48 bits
 req_angle        in   32     clk_core       Angle, new frequency or frame B increment
 req_amplitude    in   16     clk_core       Record amplitude (signed)
 req_envelope     in   8      clk_core       Record envelope
 req_duration     in   16     clk_core       Record duration
 req_offset       in   16     clk_core       Record phase offset
-req_load         in   64     clk_core       Frame word of a frame load
 frame_rdata      in   64     clk_core       Frame word of req_frame, same cycle as req_valid
 wb_valid         out  1      clk_core       Write-back valid (registered)
 wb_frame         out  6      clk_core       Frame written back
 wb_data          out  64     clk_core       New frame word
-release_time     in   48     clk_core_free  Release time from the top (ungated register)
+release_time     in   50     clk_core_free  Release time from the top on the same time line (ungated register)
 release_valid    in   1      clk_core_free  Release time is defined
 credit_return    out  1      clk_core_free  One queue entry freed this cycle
 pulse_dropped    out  1      clk_core_free  One pulse dropped this cycle
-need_clock       out  1      clk_core_free  A release or a drop is possible, or the release time enters a new eighth of its range
+need_clock       out  1      clk_core_free  A release or a drop is possible, or the release time enters a new octant (2^47) of its 2^50 range
 wg_in_reset      out  1      clk_core_free  Waveform side in reset
 pulse_valid      out  1      clk_wg         Pulse command valid (registered)
 pulse_data       out  112    clk_wg         Pulse command (registered)
@@ -149,7 +148,7 @@ Code  Name       Fields read                                           Write-bac
 3     TQ_PULSE   frame (frame A), start, amplitude, envelope,          yes
                  duration, offset
 4     TQ_ADD     frame (frame B), angle (shifted increment B)          yes
-5     LOAD       frame, load                                           yes
+5     LOAD       frame, start[31:0], angle (the frame word)            yes
 ====  =========  ====================================================  ===========
 
 A request presented in cycle C is captured at the end of C together with
@@ -310,7 +309,7 @@ below follow.
 * The first such gate after a core reset sets the highest start time
   without a comparison and is never an order error.
 
-Each new highest start lies less than 2^47 after the one before, so the
+Each new highest start lies at most 2^47 after the one before, so the
 highest starts follow one time line that continues past 2^48, and every
 start lies on it at the highest start or less than 2^47 before it. The
 release time and the start order of sections 5.2 and 5.3 are taken on
@@ -357,11 +356,12 @@ gate held there. A gate that has been accepted but waits ahead of the
 ordering unit, for example for a queue credit, does not raise it. While a
 gate is held the release time follows the start of the oldest held gate,
 which is never later than the highest start, and otherwise the highest
-start. It never decreases, it moves by at most 2^46 at a time and holds
-each value for two cycles or more, so it follows a larger rise in several
-steps, and the lanes see it delayed by the latency from issue to queue. It
-is undefined from a core reset until the first gate that passes the order
-check, and no lane releases while it is undefined. With the gate bus idle
+start. It never decreases and moves by at most 2^47 in a cycle, so it
+keeps pace with the highest start and follows a larger rise, as after a
+held gate, in steps of 2^47. The lanes see it delayed by the latency from
+issue to queue. It is undefined from a core reset until the first gate
+that passes the order check, which sets it to that gate's start, and no
+lane releases while it is undefined. With the gate bus idle
 and no gate held, the release time reaches the highest start time, so
 every queued pulse is delivered as its waveform generator takes it. A lane with queued pulses
 offers the first on pulse<i>_valid within 32 clk_core cycles of the last
@@ -378,10 +378,7 @@ pulse<i>_valid and pulse<i>_ready.
 * When the gate bus delivers start times in nondecreasing order, the lane
   delivers its pulses in nondecreasing start order. Pulses with equal start
   times leave in a free order. Start order is the order on the time line of
-  section 4.6, also for pulses 2^47 or more apart. It holds while every
-  pulse reaches its lane's queue less than 2^47 after the release time that
-  the lane then sees. Where starts rise by more within the latency from
-  issue to queue, a lane can deliver pulses out of start order.
+  section 4.6, also for pulses 2^47 or more apart.
 * A gate whose start is earlier than the highest (an order error) is
   executed. Its pulse enters the queue in start order and leaves as soon as
   the FIFO has room, since its start is never later than the release time.
@@ -407,10 +404,18 @@ the same cycle.
 gate_ready falls when the pipeline cannot take more gates. This happens when
 the hold queue (8 entries) holds 8 gates, or 7 and the gate that entered the
 ordering unit in the cycle before, whether or not that gate can issue, when
-the pulse lane of the next gate has no queue credit, for one cycle when a
-frame load enters the ordering unit, for one cycle when a waiting
-calibration load takes its bank, and while the core is in reset. A frame
-load in the ordering unit counts as a gate here.
+the pulse lane of the next gate has no queue credit, while the start of
+the next gate lies four or five octants (2^47 each) past the octant of the
+release time on the time line of section 4.6, for one cycle when a frame
+load enters the ordering unit, for one cycle when a waiting calibration
+load takes its bank, and while the core is in reset. A frame load in the
+ordering unit counts as a gate here. While no gate has been held, the
+release time trails the next gate's start by at most three gates, so it is
+never that far behind. After a gate has been held, the gates that follow
+back to back each pass through the hold queue and the release time trails
+by four gates until the gate bus pauses. Starts that rise by more than
+3 x 2^45 a gate can then make a gate wait, and so can larger rises while a
+gate is held (section 5.2).
 
 6.2 Pulse ports
 ---------------
@@ -558,7 +563,8 @@ several addresses by rewriting LOAD_ADDR alone.
 A load waits until the gates that were past the gate bus when it reached
 the core side have moved on, so that they see the old word. Those gates
 move only while the pipeline moves. The pipeline is held while a gate ahead
-of the load waits for a queue credit or the core is in reset. A full hold
+of the load waits for a queue credit or for the release time (section 6.1),
+or while the core is in reset. A full hold
 queue slows it but does not hold it. Each bound below counts from the later
 of the point that it names and the cycle from which the pipeline ahead of
 the load moves again.

@@ -252,50 +252,78 @@ section 7.3.
 5.3 Release time
 ----------------
 
-The release time keeps each lane's pulses in start order. In each cycle the
-candidate is the start time of the oldest held gate while a gate with a
-start time is held, and otherwise the highest start time of the gates that
-have entered the ordering unit (a TWO_QUBIT gate that names one frame twice
-counts as it is dropped there). A held gate's start is never later than the
-highest start, since the highest start already includes it when it takes
-its slot, so the candidate is the lower of the two without comparing them.
-The highest start is taken at that entry, not at the gate bus, because a
-gate between the gate bus and the ordering unit can wait there for a credit
-for any length of time, and the release delay covers only issue to queue.
+The release time keeps each lane's pulses in start order. Inside the core
+every start carries two lap bits above its 48 bits, so that starts lie on
+the time line of the Vinca-GPE Interface Specification, section 4.6, taken
+modulo 2^50. The order check at the skid head forms them: a later start
+below the highest start's 48 bits has wrapped into the next lap, and an
+earlier start above them lies in the lap before. Every start between the
+gate bus and the lane queues lies less than 2^49 ahead of the release time
+or less than 2^47 behind it, so compares modulo 2^50 are exact. A queued
+pulse that the release time has passed can wait behind a full FIFO while
+the release time runs on any distance, and the lane marks it (below).
 
-The top two bits of the candidate's distance ahead of the release time,
-modulo 2^48, decide each move. Less than a quarter of the range ahead, the
-release time takes the candidate. A highest start a quarter or more ahead,
-or an oldest held start exactly one quarter ahead, moves it by exactly a
-quarter (2^46). An oldest held start two quarters or more ahead cannot be
-told from one behind, so the release time waits for that gate to issue.
-It therefore never decreases and never moves by more than 2^46, which the
-lanes rely on. It is formed in three register stages and moves at most
-every second cycle, so it can trail the candidate by a cycle, which only
-delays releases, and it is sent to the lanes through the 8-cycle delay of
-section 5.1.
+In each cycle the candidate is the start time of the oldest held gate while
+a gate with a start time is held, and otherwise the highest start time of
+the gates that have entered the ordering unit (a TWO_QUBIT gate that names
+one frame twice counts as it is dropped there). A held gate's start is
+never later than the highest start, since the highest start already
+includes it when it takes its slot, so the candidate is the lower of the
+two without comparing them. The highest start is taken at that entry, not
+at the gate bus, because a gate between the gate bus and the ordering unit
+can wait there for a credit for any length of time, and the release delay
+covers only issue to queue.
+
+The top three bits of the candidate's distance ahead of the release time,
+modulo 2^50, decide each move. Less than an octant (2^47) ahead, the
+release time takes the candidate. One to three octants ahead, it moves by
+exactly one octant. Behind, it keeps its value. It therefore never
+decreases and never moves by more than 2^47 in a cycle, which keeps pace
+with starts that rise by up to 2^47 a gate. It is formed in three register
+stages and sent to the lanes through the 8-cycle delay of section 5.1.
+
+Without a held gate, the release time that a lane sees when a pulse
+reaches its queue is the highest start of the gates that entered the
+ordering unit three cycles or more before the pulse's gate, so the pulse
+lies at most 3 x 2^47 ahead of it. A held gate keeps the release time at
+its start while later starts rise, and after a hold the gates that follow
+back to back each pass through the hold queue, which adds a gate to the
+lag until the gate bus pauses. A gate therefore waits in the record stage
+while its start lies four or five octants past the octant of the release
+time as it stands in the next cycle, the earliest value that its lane can
+see with its pulse. This keeps every start less than 2^49 ahead. The check
+takes octant numbers without a borrow, so it also waits at some distances
+between three and four octants, which no gate reaches unless a gate has
+been held. The rate of the Interface Specification, section 6.4, is kept,
+since its conditions allow no hold.
 
 Each lane's queue compares starts as distances from the floor of the
-release time's octant (an eighth of the range). An entry is marked passed
-once the release time lies one to three octants above it, and stays
-releasable however far the release time then moves. A new pulse in
-another octant behind the release time is marked passed at insertion. The
-head is due when it is marked or lies in the release time's octant at or
-below it. Passed entries stand ahead of the others, and a new pulse is
-placed by distance among entries of its own kind. Since the release time
-moves by at most two octants and the lane opens its gated clock whenever
-the release time enters a new octant, no entry misses its mark. A pulse
-that reaches the queue 2^47 or more ahead of the release time that the
-lane sees is taken for one behind it and released at once, which can put
-it ahead of earlier pulses (Vinca-GPE Interface Specification, section
-5.3). Until the first release time after a core reset, distances count
-from four octants below the new pulse.
+release time's octant. An entry is marked passed once the release time
+lies one to three octants above it, and stays releasable however far the
+release time then moves. It is also marked far once two to four octants
+lie between them. A new pulse lies less than four octants ahead of the
+release time or less than one behind it, so it is marked passed at
+insertion when it lies in the octant below. The head is due when it is
+marked or lies in the release time's octant at or below it. Passed entries
+stand ahead of the others and far entries ahead of all passed ones, and a
+new pulse is placed by distance among the other entries of its own kind.
+The lane opens its gated clock whenever the release time enters a new
+octant. The edge comes two cycles later and may see the next value, so the
+queue sees the release time move by at most two octants from one edge to
+the next, and no entry misses either mark. The first gate after a core
+reset sets the release time as it enters the ordering unit, and its pulse
+reaches the queue in the cycle in which the lane first sees that value, so
+no pulse arrives before the lane has a release time. This rests on the
+release delay of 8 cycles and the lane's queue latency of 5, and the queue
+asserts it in simulation.
 
 After a core reset the release time is undefined and no lane releases. The
 first gate that passes the order check sets the highest start time and the
-release time without a comparison. This avoids a comparison against the
-reset value 0, which for start times in the upper half of the 48-bit range
-would leave the release time stuck and let pulses leave out of order.
+release time without a comparison, in the cycle in which it enters the
+ordering unit, so that its lane sees a release time when its pulse
+arrives. This avoids a comparison against the reset value 0, which for
+start times in the upper half of the 48-bit range would leave the release
+time stuck and let pulses leave out of order.
 
 Two Murphi models, run by ``make model``, check the ordering rules. One
 covers the messages between the ordering unit and two lanes, with start
