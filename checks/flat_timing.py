@@ -4,6 +4,8 @@
 # ==========================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -210,7 +212,26 @@ def run_one(args, mode, corner, inputs):
 # Inputs
 # --------------------------------------------------------------------------
 
+def judged_layout(run):
+    """Fails unless the sign-off run judged the layout that the build now holds."""
+    report = run / "report.json"
+    if not report.is_file():
+        raise CheckError(f"missing input: {report}")
+    inputs = json.loads(report.read_text()).get("inputs") or {}
+    layout = [name for name in inputs if name.endswith((".def", ".gds"))]
+    if not layout:
+        raise CheckError(f"{report} names no DEF or GDS among its inputs")
+    for name in layout:
+        path = Path(name)
+        if not path.is_file():
+            raise CheckError(f"{report} judged {name}, which the build no longer holds")
+        if hashlib.sha256(path.read_bytes()).hexdigest() != inputs[name]:
+            raise CheckError(f"{report} judged another {name} than the build now holds")
+
+
 def gather(args):
+    judged_layout(args.top_run)
+    judged_layout(args.lane_run)
     missing = []
 
     def need(path):
