@@ -1058,3 +1058,110 @@ RD6      Section 11.5 names the rows by the paths they hold and gives the
 The open point of section 5.1 is settled by the GDS comparison, which
 finds M1 identical to release 1.2's, so every VIA12 landing lies within
 metal that release 1.2 already had.
+
+6. Release 1.5 Review
+=====================
+
+Release 1.5 carries every start in the core on a time line of 2^50,
+moves the release time every cycle by at most 2^47, holds a gate in the
+record stage while its start lies four or five octants past the release
+time, and marks far passed entries in each lane queue. Sections 5.1 to 5.3
+and 6 of the Vinca-GPE Design Specification and sections 2.2, 4.6, 5.2,
+5.3, 6.1 and 6.4 of the Vinca-GPE Interface Specification, as first
+written for the change, were reviewed against the statement of work and
+the release 1.5 RTL as it then stood (before the far mark). Each case was
+worked by hand and then simulated in the four-state simulator on a copy of
+the sources, with a scratch test and monitors that check, in every cycle,
+that each start in the ordering unit and each unmarked queue entry lies
+less than 2^49 ahead of or 2^47 behind the release time that it is
+compared with, that no pulse enters a queue before its lane has a release
+time, and that the pulses of each lane other than order errors leave in
+start order on the unbounded time line. The scratch test and monitors are
+not kept. Timing, power, the layout, netlist simulation and the protocol
+models were not reviewed.
+
+6.1 Findings
+------------
+
+The findings below were shown by the cases that they give.
+
+======  ==============================================================  ========
+Id      Failing case                                                    Severity
+======  ==============================================================  ========
+R15-1   A lane's FIFO is full and a passed pulse P waits in its queue   Medium
+        while eight gates on other lanes raise the starts by 2^47
+        each. An order-error pulse E that lies 2^50 - 1000 after P on
+        the time line then enters the queue ahead of P and leaves
+        first, since passed entries were ordered by distance modulo
+        2^50. Interface section 5.3 puts E behind P.
+R15-2   test=loads fails in four-state simulation: its VIRTUAL_Z gates  High
+        carry an undefined start, because the bench sets the traffic
+        start only later, and the record-stage wait turns the unknown
+        into an unknown pop, so the record stage stops. The load
+        liveness cases after that point never run.
+R15-3   A stream of 400 gates rising by 2^47 - 1 over eight lanes is    Medium
+        delivered in time-line order, but the bench's scoreboard
+        compares starts modulo 2^48 and reports 396 pulse_order
+        failures.
+R15-4   The bench's passed-boundary case still uses the release 1.4     Medium
+        octant of 2^45, so only 28 of its 112 runs cross a 2^47
+        boundary, and a mutant that never clocks the queue on an
+        octant change passes the whole bench.
+R15-5   A calibration load behind a gate that waits in the record       Low
+        stage answers 52 cycles after its handshake, beyond the 32 of
+        interface section 7.3, which counted only credit waits and
+        resets as holding the pipeline.
+R15-6   After one cycle of hold for a TWO_QUBIT gate with both frames   Low
+        in one lane, every later back-to-back gate passes through the
+        hold queue and the release time trails by four gates, so gates
+        rising by 0.78 x 2^47 wait. Interface section 6.1 said that
+        only a held gate with rises over 2^47 could cause a wait.
+R15-7   With a release delay of 8 and a lane queue latency of 5 the     Low
+        first pulse arrives in the cycle in which its lane first sees
+        the release time, so the queue's rule for pulses before the
+        first release time could never act.
+R15-8   Interface section 4.6 said that a new highest start lies less   Low
+        than 2^47 after the one before; a start exactly 2^47 after is
+        not an order error.
+======  ==============================================================  ========
+
+The cases below showed no fault: streams of 400 gates rising by 2^47 and
+by 2^47 - 1 over eight lanes, with no wait and an empty hold queue, and
+the release time three gates behind from the first gate after a core
+reset; VIRTUAL_Z chains, held order errors and full hold queues under the
+bound monitor (about 420,000 checks); frame and calibration loads, stopped
+lanes, waveform resets and a core reset while a gate waits in the record
+stage, all of which drained; octant marking with a stopped lane and octant
+changes in most cycles; lap bits for the first gate, order errors on
+either side of the highest start's low bits and a start exactly 2^47
+after it; and 18 to 20 cycles from the last acceptance to pulse<i>_valid
+after a 55-cycle hold.
+
+6.2 Disposition
+---------------
+
+Each finding was taken up as below.
+
+=======  ===============================================================
+Finding  Disposition
+=======  ===============================================================
+R15-1    The queue marks a passed entry far once two to four octants
+         lie between it and the release time, and places a new passed
+         pulse, which lies less than an octant behind, after every far
+         entry (design specification, section 5.3). The review's case
+         now delivers P before E, and its stress runs show no time-line
+         misorder but one where the later order error had left the
+         queue in the cycle in which the earlier one arrived, as
+         section 5.3 of the interface specification allows.
+R15-2    The bench sets the traffic start before the load cases.
+R15-3    The scoreboard orders each lane's pulses on the time line.
+R15-4    The passed-boundary case uses the 2^47 octant.
+R15-5    Interface section 7.3 counts the record-stage wait among the
+         holds of the pipeline.
+R15-6    Interface section 6.1 gives the four-gate lag after a hold and
+         the rise of 3 x 2^45 a gate from which a gate can wait.
+R15-7    The rule and its logic are gone; the queue asserts in
+         simulation that no pulse arrives before the release time, and
+         the design specification states what this rests on.
+R15-8    Section 4.6 says at most 2^47.
+=======  ===============================================================

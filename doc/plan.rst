@@ -279,8 +279,13 @@ modulo 2^50, decide each move. Less than an octant (2^47) ahead, the
 release time takes the candidate. One to three octants ahead, it moves by
 exactly one octant. Behind, it keeps its value. It therefore never
 decreases and never moves by more than 2^47 in a cycle, which keeps pace
-with starts that rise by up to 2^47 a gate. It is formed in three register
-stages and sent to the lanes through the 8-cycle delay of section 5.1.
+with starts that rise by up to 2^47 a gate. While the candidate and the
+highest start both lie in the release time's own block of 2^43, it moves
+at most every second cycle, as in earlier releases, which halves the
+toggling of the release time and of the lanes' compares at the small steps
+of ordinary traffic and adds less than 2^43 to its lag. It is formed in
+three register stages and sent to the lanes through the 8-cycle delay of
+section 5.1.
 
 Without a held gate, the release time that a lane sees when a pulse
 reaches its queue is the highest start of the gates that entered the
@@ -1087,3 +1092,65 @@ before, so the strip between the lanes and the east edge narrows from
 3.832 to 3.616 um. The top keeps its outline, pins, pin order, macro
 places, power grid and bumps. The ECO levels of releases 1.1 and 1.3 are
 no longer built, since the layout holds their functions.
+
+13. Release 1.5
+===============
+
+Release 1.5 mends the comparison of start times, queued pulses and the
+release time, which in every earlier release took distances modulo 2^48
+and so could put a lane's pulses out of start order, or leave a queued
+pulse undelivered, once starts rose by 2^47 or more within the latency
+from issue to queue (section 5.3). It lays the lane and the top out
+again. The top's ports stay as they were, and the lane gains two bits on
+req_start and release_time and loses req_load.
+
+13.1 Logic
+----------
+
+The changes by unit are listed below.
+
+===================  ==========================================================
+Unit                 Change
+===================  ==========================================================
+gpe_ingress          Two lap bits on each start at the order check, so that
+                     starts lie on the time line modulo 2^50 (section 5.3)
+gpe_calib,           Carry the 50-bit start
+gpe_dispatch
+gpe_order            The release time moves in every cycle, by at most an
+                     octant of 2^47, and the first gate after a core reset
+                     sets it as it enters; it moves at most every second
+                     cycle while the candidate and the highest start lie
+                     within its block of 2^43; a gate waits in the record
+                     stage while its start lies four or five octants past
+                     the release time of the next cycle, read from an octant
+                     register loaded a cycle ahead (section 5.3)
+lane_queue           Compares on the 50-bit line, marks far passed entries
+                     and places a new passed pulse behind them, and marks a
+                     new pulse passed by its octant alone; the rule for
+                     pulses before the first release time is gone
+                     (section 5.3)
+gpe_lane             req_start and release_time widen to 50 bits; req_load,
+                     which only repeated req_angle and req_start[31:0], and
+                     its 64 input flip-flops are gone
+lane_ctrl            50-bit release time register
+===================  ==========================================================
+
+In synthesis the lane's standard-cell area falls from 2,718.9 to 2,712.6
+um2 and its scan flip-flops from 4,294 to 4,246, since the removed input
+register outweighs the new bits. The top's own cells grow from 3,263.0 to
+3,304.2 um2, with the two lap bits through the calibration pipeline and
+the hold queue, the wider release time and its pipe to the lanes, and the
+octant register's two compares.
+
+13.2 Layout
+-----------
+
+Both levels are built with the flow of release 1.2 (section 10), spare
+cells included, from one patched copy of the sources. The lane's outline
+follows its area and comes to 249.804 x 21.600 um, 0.594 um narrower than
+in release 1.4, so the strip between the lanes and the east edge widens
+from 3.616 to 4.210 um. With four new pins and 64 fewer, the lane's west
+edge holds 362 pins instead of 422. The top keeps its outline, pins, pin
+order, macro places, power grid and bumps. The first layout of the change,
+which kept req_load, left one short on M6 among the dense pins in front of
+lane 5 after detailed routing.

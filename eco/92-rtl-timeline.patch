@@ -334,7 +334,7 @@
      end
    end
  
-@@ -707,28 +718,63 @@
+@@ -707,28 +718,87 @@
      end
    end
  
@@ -350,6 +350,14 @@
 +  // than the highest start, so the oldest held start is the candidate while
 +  // a timed gate is held. It may lie behind the release time (an order
 +  // error), and the release time then keeps its value.
++  //
++  // The release time moves in every cycle, to a candidate less than an
++  // octant (2^47) ahead, or by exactly one octant toward one farther ahead.
++  // It so keeps pace with starts that rise by up to 2^47 a gate, and each
++  // lane, which clocks its queue whenever the release time enters a new
++  // octant, never sees it jump by more than two octants between two of its
++  // edges. The first gate after a core reset sets it at once, so that its
++  // lane already sees a release time when the pulse reaches the queue.
    //
 -  // A move is shorter than a quarter of the range, or exactly a quarter
 -  // toward a candidate farther ahead, because each lane marks its queued
@@ -359,26 +367,34 @@
 -  logic [1:0]         candidate_quarters;
 -  logic               release_move;
 -  logic               release_step;
-+  // The release time moves in every cycle, to a candidate less than an
-+  // octant (2^47) ahead, or by exactly one octant toward one farther ahead.
-+  // It so keeps pace with starts that rise by up to 2^47 a gate, and each
-+  // lane, which clocks its queue whenever the release time enters a new
-+  // octant, never sees it jump by more than two octants between two of its
-+  // edges. The first gate after a core reset sets it at once, so that its
-+  // lane already sees a release time when the pulse reaches the queue.
++  // While the candidate and the highest start both lie in the release
++  // time's own block of 2^43, it moves at most every second cycle, which
++  // halves the toggling of the release time and the lanes' compares at the
++  // usual small steps, and adds less than 2^43 to the distance that the
++  // record-stage wait sees.
++  localparam int BLOCK_LOW = TIME_W - 7;
++
 +  logic [TIME_W-1:0] candidate_next;
 +  logic [2:0]        candidate_octants;
 +  logic              release_first;
++  logic              release_near;
++  logic              release_holds;
++  logic              release_changed;
 +
 +  assign candidate_next    = oldest_valid ? oldest_start : bound_highest;
 +  assign candidate_octants = time_octants(release_start, candidate_start);
 +  assign release_first     = !release_formed & rec_pop & rec_in_order;
++  assign release_near      = (candidate_start[TIME_W-1:BLOCK_LOW] == release_start[TIME_W-1:BLOCK_LOW])
++                           & (highest_start[TIME_W-1:BLOCK_LOW] == release_start[TIME_W-1:BLOCK_LOW]);
++  assign release_holds     = release_changed & release_near;
 +
 +  always_comb begin
 +    release_moved = release_start;
 +    if (candidate_valid & !candidate_octants[2]) begin
 +      if (candidate_octants == 3'd0) begin
-+        release_moved = candidate_start;
++        if (!release_holds) begin
++          release_moved = candidate_start;
++        end
 +      end else begin
 +        release_moved[TIME_W-1:TIME_W-3] = release_start[TIME_W-1:TIME_W-3] + 3'd1;
 +      end
@@ -393,31 +409,39 @@
 +  logic              next_borrow;
 +  logic [2:0]        next_octants;
 +  logic [2:0]        next_octant;
- 
--  assign candidate_next     = oldest_valid ? oldest_start : bound_highest;
--  assign candidate_quarters = start_quarters(release_start, candidate_next);
-+  assign release_takes = candidate_valid & (candidate_octants == 3'd0);
++
++  assign release_takes = candidate_valid & (candidate_octants == 3'd0) & !release_holds;
 +  assign moved_octant  = release_moved[TIME_W-1:TIME_W-3];
 +  assign next_borrow   = release_takes ? (candidate_next[TIME_W-4:0] < candidate_start[TIME_W-4:0])
 +                                       : (candidate_next[TIME_W-4:0] < release_start[TIME_W-4:0]);
 +  assign next_octants  = candidate_next[TIME_W-1:TIME_W-3] - moved_octant - 3'(next_borrow);
  
--  assign release_move = candidate_valid & (!release_formed | (!release_moved & (candidate_near | candidate_far)));
--  assign release_step = release_formed & candidate_far;
+-  assign candidate_next     = oldest_valid ? oldest_start : bound_highest;
+-  assign candidate_quarters = start_quarters(release_start, candidate_next);
 +  always_comb begin
 +    next_octant = moved_octant;
 +    if (bound_valid & !next_octants[2]) begin
 +      next_octant = (next_octants == 3'd0) ? candidate_next[TIME_W-1:TIME_W-3] : moved_octant + 3'd1;
 +    end
 +  end
-+
+ 
+-  assign release_move = candidate_valid & (!release_formed | (!release_moved & (candidate_near | candidate_far)));
+-  assign release_step = release_formed & candidate_far;
 +  always_ff @(posedge clk_core) begin
 +    wait_octant <= release_first ? rec_start[TIME_W-1:TIME_W-3] : next_octant;
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (!core_rst_n) begin
++      release_changed <= 1'b0;
++    end else begin
++      release_changed <= release_takes | (candidate_valid & !candidate_octants[2] & (candidate_octants != 3'd0));
++    end
 +  end
  
    always_ff @(posedge clk_core) begin
      if (!core_rst_n) begin
-@@ -736,13 +782,11 @@
+@@ -736,13 +806,11 @@
        bound_valid     <= 1'b0;
        candidate_valid <= 1'b0;
        release_formed  <= 1'b0;
@@ -432,7 +456,7 @@
      end
    end
  
-@@ -750,22 +794,14 @@
+@@ -750,22 +818,14 @@
      oldest_start    <= oldest_start_next;
      bound_highest   <= highest_start;
      candidate_start <= candidate_next;
@@ -457,7 +481,7 @@
    logic [RELEASE_STAGES-1:0]              release_pipe_valid;
  
    always_ff @(posedge clk_core) begin
-@@ -814,4 +850,17 @@
+@@ -814,4 +874,26 @@
      end
    end
  
@@ -466,9 +490,18 @@
 +  // ------------------------------------------------------------------------
 +
 +  // The octant register foresees the release time, and a gate that enters
-+  // in order lies less than four octants ahead of it.
++  // in order lies less than four octants ahead of it. The checks wait for
++  // a first reset, because a simulation may start from any register state.
++  logic reset_seen = 1'b0;
++
 +  always_ff @(posedge clk_core) begin
-+    if (core_rst_n && release_formed) begin
++    if (!core_rst_n) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (core_rst_n && reset_seen && release_formed) begin
 +      assert (wait_octant == release_moved[TIME_W-1:TIME_W-3]);
 +      assert (!(rec_pop && rec_in_order) || !time_octants(release_moved, rec_start)[2]);
 +    end
