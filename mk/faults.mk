@@ -66,12 +66,15 @@ faults-xcheck: sources
 # --------------------------------------------------------------------------
 
 # The release 1.3 RTL under the current bench keeps a lane's gate open while
-# its waveform reset is held, which the gating probe must catch.
+# its waveform reset is held, which the gating probe must catch. The RTL
+# patches of releases 1.4 and 1.5 are left out, since the later one applies
+# only on top of the earlier.
 GATING_FAULTS = $(FAULTS_DIR)/gating
+GATING_LATER  = eco/70-rtl-fixes.patch eco/92-rtl-timeline.patch
 
 faults-gating-probe:
 	@$(MAKE) --no-print-directory sources SOURCES_DIR=$(GATING_FAULTS) \
-	    SOURCES_PATCHES="$(filter-out eco/70-rtl-fixes.patch,$(SOURCES_PATCHES))"
+	    SOURCES_PATCHES="$(filter-out $(GATING_LATER),$(SOURCES_PATCHES))"
 	@$(call expect_fault,gating_share_release_1_3, \
 	    $(MAKE) --no-print-directory gating-probe GATING_SOURCES=$(GATING_FAULTS) \
 	        GATING_DIR=$(GATING_FAULTS)/run, \
