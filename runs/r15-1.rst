@@ -11,8 +11,8 @@ starts in flight, queued pulses and the release time compare exactly also
 when starts rise by 2^47 a gate or while a gate is held. The RTL is
 ``eco/92-rtl-timeline.patch``, the bench cases ``eco/94-bench-timeline.patch``
 and the bench's compile-time change ``eco/96-bench-compile.patch``. This
-record covers the runs that decided something before the sign-off runs of
-r15-signoff-1.
+record covers the runs that decided something before the first sign-off
+run, r15-record-1.
 
 1 RTL and bench (r15-rtl-1, r15-bench-1)
 ========================================
@@ -62,7 +62,7 @@ simulator. Against the same sources without ``eco/96-bench-compile.patch``
 every line of every run's log is the same. With the sign-off's own
 command lines the bench's build took 190 s for a trial of the release 1.5
 sources, where the release 1.4 bench took about 75 minutes; the sign-off
-run of the lane built and ran the whole bench in 542 s (r15-signoff-1).
+run of the lane built and ran the whole bench in 542 s (r15-record-1).
 
 2 Layout
 ========

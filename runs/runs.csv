@@ -127,3 +127,11 @@ r14-signoff-2,gpe_lane,release,3307e24,60.3,0.0,11.0,,0,3341.5,18022,,runs/r14-s
 r14-signoff-2-top,vinca_gpe,signoff,3307e24,83.0,0.0,12.1,,0,4299.4,21845,,runs/r14-signoff-2.rst
 r14-own-2,both,checks,3307e24,,,,,,,,,runs/r14-signoff-2.rst
 ci-1.4-3,all,ci,e6f1d4c,,,,,,,,,runs/r14-signoff-2.rst
+r15-layout-5,gpe_lane,final,acdd4ae,66.4,0.0,12.5,0,0,3297,17710,58.0,runs/r15-1.rst
+r15-layout-6,vinca_gpe,final,5449b30,63.1,0.0,12.2,0,0,,,52.3,runs/r15-1.rst
+r15-record-1,gpe_lane,signoff,acdd4ae,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-1.rst
+r15-record-1-top,vinca_gpe,signoff,acdd4ae,48.2,0.0,11.9,,0,4332.8,22043,,runs/r15-1.rst
+r15-own-1,both,checks,acdd4ae,,,,,,,,,runs/r15-1.rst
+r15-signoff-1,gpe_lane,signoff,a49fe6a,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-signoff-1.rst
+r15-signoff-1-top,vinca_gpe,signoff,a49fe6a,70.2,0.0,11.9,,0,4371.9,21860,,runs/r15-signoff-1.rst
+r15-own-2,both,checks,a49fe6a,,,,,,,,,runs/r15-signoff-1.rst

@@ -1,32 +1,32 @@
 name,figure,value
 gpe_lane,bench_gate_rate_mgps,900.1
-gpe_lane,cell_area_um2,3341.53
-gpe_lane,core_area_um2,5250.64
-gpe_lane,die_area_um2,5408.6
+gpe_lane,cell_area_um2,3282.42
+gpe_lane,core_area_um2,5238.13
+gpe_lane,die_area_um2,5395.77
 gpe_lane,excepted_endpoints,504
 gpe_lane,exceptions,14
-gpe_lane,hold_slack_ns,0.010956
+gpe_lane,hold_slack_ns,0.010678
 gpe_lane,max_delays_ns,1
 gpe_lane,period_ns,1.111
-gpe_lane,power_mw,2.10293
-gpe_lane,setup_slack_ns,0.060326
-gpe_lane,synth_cells,18022
-gpe_lane,timed_endpoints,17418
-gpe_lane,wire_length_um,133923
+gpe_lane,power_mw,2.11071
+gpe_lane,setup_slack_ns,0.075846
+gpe_lane,synth_cells,17710
+gpe_lane,timed_endpoints,17394
+gpe_lane,wire_length_um,132625
 vinca_gpe,bench_gate_rate_mgps,900.1
-vinca_gpe,cell_area_um2,4299.35
+vinca_gpe,cell_area_um2,4371.86
 vinca_gpe,core_area_um2,61033
 vinca_gpe,die_area_um2,61600.5
 vinca_gpe,excepted_endpoints,44
 vinca_gpe,exceptions,6
-vinca_gpe,hold_slack_ns,0.012081
+vinca_gpe,hold_slack_ns,0.011915
 vinca_gpe,max_delays_ns,1
 vinca_gpe,period_ns,1.111
-vinca_gpe,power_mw,64.3547
-vinca_gpe,setup_slack_ns,0.082988
-vinca_gpe,synth_cells,21845
-vinca_gpe,timed_endpoints,34160
-vinca_gpe,wire_length_um,295829
+vinca_gpe,power_mw,64.4811
+vinca_gpe,setup_slack_ns,0.07015
+vinca_gpe,synth_cells,21860
+vinca_gpe,timed_endpoints,33468
+vinca_gpe,wire_length_um,292095
 vinca_gpe_eco,bench_gate_rate_mgps,900.1
 vinca_gpe_eco,cell_area_um2,4741.71
 vinca_gpe_eco,core_area_um2,61033
