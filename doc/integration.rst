@@ -43,21 +43,31 @@ chains are ordered and the spare cells placed by the same rules as in
 release 1.2, on the new layout, and ``make handoff`` writes the top's
 views and files to ``build/handoff/vinca_gpe``.
 
-The sign-off figures of release 1.4 (runs r14-signoff-2 and r14-own-2)
-that differ from those of the later sections are listed below. The lane's
-run applied the release bars; the top's recorded its figures and has no
-release run yet.
+Release 1.5 lays both levels out again with the same flow, from sources
+in which every start carries two lap bits and the lane's req_start and
+release_time ports are 50 bits wide, while its req_load port is gone
+(Vinca-GPE Design Specification, section 13). The top's outline, ports,
+pin shapes, pin order, macro places, power grid and bumps stay as they
+were. The lane is 249.804 um wide and its west edge holds 362 pins, not
+the 422 of section 3.2. Each lane holds 4,246 scan flip-flops in chains 10i to
+10i + 8 of 458 and chain 10i + 9 of 124, and the top's chains 80 to 93
+hold 407, chain 94 408 and chain 95 169, 40,242 in all; test patterns must
+be made from the tree stage's ``scan_edits.tsv`` of this layout.
 
-=================================  ===========================
-Figure                             Release 1.4
-=================================  ===========================
-Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps
-Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps
-Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps
-Static drop, VSS, lane + top       0.12% + 2.16% = 2.28%
-Static drop, VDD, lane + top       0.16% + 1.64% = 1.80%
-Power at the workload, top / lane  64.36 mW / 2.10 mW
-=================================  ===========================
+The sign-off figures of releases 1.4 (runs r14-signoff-2 and r14-own-2)
+and 1.5 (r15-signoff-1 and r15-own-2) that differ from those of the later
+sections are listed below.
+
+=================================  ======================  ======================
+Figure                             Release 1.4             Release 1.5
+=================================  ======================  ======================
+Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps     +75.8 ps / +10.7 ps
+Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps     +70.2 ps / +11.9 ps
+Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps      +69.3 ps / +4.7 ps
+Static drop, VSS, lane + top       0.12% + 2.16% = 2.28%   0.14% + 2.27% = 2.41%
+Static drop, VDD, lane + top       0.16% + 1.64% = 1.80%   0.15% + 1.64% = 1.79%
+Power at the workload, top / lane  64.36 mW / 2.10 mW      64.48 mW / 2.11 mW
+=================================  ======================  ======================
 
 2. Outline
 ==========

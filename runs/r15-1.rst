@@ -131,3 +131,34 @@ those were still release 1.4's, so it passed with their figures. It now
 fails unless the runs judged the DEF and GDS that the build holds
 (commit 1be4765); on this build it failed with ``build/signoff/vinca_gpe/
 report.json judged another build/gpe_lane/final/gpe_lane.gds``.
+
+4 First sign-off run (r15-record-1)
+===================================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` in the working build at
+7a4c64a (``eco/92`` of acdd4ae with ``eco/94`` and ``eco/96``), 04:00 to
+04:50 UTC, failed at both levels:
+
+::
+
+    SIGNOFF FAIL gpe_lane (not signed off): 25 passed; failed: mutants, gatesim
+    SIGNOFF FAIL vinca_gpe (not signed off): 27 passed; failed: levels, goals
+
+* Gate simulation of the lane, from random start states: ``%Error:
+  gpe_order.sv:861: Assertion failed`` at time 0 in every run from seeds 2
+  and 3. The order unit's new assertions ran before any reset, with the
+  reset synchronizer's output and release_formed at random values. They
+  now wait for a first reset, as the queue's checks do.
+* Mutants of the lane: ``control: 65 % (at least 70), 13 of 20``. Nine
+  survivors changed the queue's far mark, which no bench case exercised.
+  ``eco/98-bench-far.patch`` adds one.
+* The top's power goal: ``power_mw: 64.53 (at most 64.5)``, with each lane
+  at 2.115 mW. A power-only run of each level on the next RTL, in which
+  the release time holds a cycle at small steps, read 2.1107 mW for the
+  lane and 64.514 mW for the top with the old lane figure, so 64.48 mW
+  with the new one.
+* The top's levels check failed on the lane's FAIL.
+
+The top's setup came to +48.2 ps at SS and its cell area to 4,332.8 um2.
+The own checks that followed all passed, flat timing among them (+32.5 /
++11.8 ps, now on runs of the layout that the build holds).

@@ -129,9 +129,11 @@ r14-own-2,both,checks,3307e24,,,,,,,,,runs/r14-signoff-2.rst
 ci-1.4-3,all,ci,e6f1d4c,,,,,,,,,runs/r14-signoff-2.rst
 r15-layout-5,gpe_lane,final,acdd4ae,66.4,0.0,12.5,0,0,3297,17710,58.0,runs/r15-1.rst
 r15-layout-6,vinca_gpe,final,5449b30,63.1,0.0,12.2,0,0,,,52.3,runs/r15-1.rst
-r15-record-1,gpe_lane,signoff,acdd4ae,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-1.rst
-r15-record-1-top,vinca_gpe,signoff,acdd4ae,48.2,0.0,11.9,,0,4332.8,22043,,runs/r15-1.rst
+r15-record-1,gpe_lane,signoff,7a4c64a,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-1.rst
+r15-record-1-top,vinca_gpe,signoff,7a4c64a,48.2,0.0,11.9,,0,4332.8,22043,,runs/r15-1.rst
 r15-own-1,both,checks,acdd4ae,,,,,,,,,runs/r15-1.rst
 r15-signoff-1,gpe_lane,signoff,a49fe6a,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-signoff-1.rst
 r15-signoff-1-top,vinca_gpe,signoff,a49fe6a,70.2,0.0,11.9,,0,4371.9,21860,,runs/r15-signoff-1.rst
 r15-own-2,both,checks,a49fe6a,,,,,,,,,runs/r15-signoff-1.rst
+r15-own-3,both,checks,5285e5f,,,,,,,,,runs/r15-signoff-1.rst
+handoff-9,both,handoff,101db91,,,,,,,,,runs/r15-signoff-1.rst
