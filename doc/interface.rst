@@ -410,8 +410,9 @@ release time on the time line of section 4.6, for one cycle when a frame
 load enters the ordering unit, for one cycle when a waiting calibration
 load takes its bank, and while the core is in reset. A frame load in the
 ordering unit counts as a gate here. While no gate has been held, the
-release time trails the next gate's start by at most three gates, so it is
-never that far behind. After a gate has been held, the gates that follow
+release time trails the next gate's start by at most the rises of three
+gates, or by less than 2^47 + 2^43 in a cycle in which it holds at small
+steps, so it is never that far behind. After a gate has been held, the gates that follow
 back to back each pass through the hold queue and the release time trails
 by four gates until the gate bus pauses. Starts that rise by more than
 3 x 2^45 a gate can then make a gate wait, and so can larger rises while a

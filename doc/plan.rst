@@ -289,7 +289,8 @@ section 5.1.
 
 Without a held gate, the release time that a lane sees when a pulse
 reaches its queue is the highest start of the gates that entered the
-ordering unit three cycles or more before the pulse's gate, so the pulse
+ordering unit three cycles or more before the pulse's gate, or a value
+less than 2^43 below the latest highest start where it holds, so the pulse
 lies at most 3 x 2^47 ahead of it. A held gate keeps the release time at
 its start while later starts rise, and after a hold the gates that follow
 back to back each pass through the hold queue, which adds a gate to the
