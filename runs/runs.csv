@@ -137,3 +137,7 @@ r15-signoff-1-top,vinca_gpe,signoff,a49fe6a,70.2,0.0,11.9,,0,4371.9,21860,,runs/
 r15-own-2,both,checks,a49fe6a,,,,,,,,,runs/r15-signoff-1.rst
 r15-own-3,both,checks,5285e5f,,,,,,,,,runs/r15-signoff-1.rst
 handoff-9,both,handoff,101db91,,,,,,,,,runs/r15-signoff-1.rst
+r15-signoff-2,gpe_lane,release,101db91,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-signoff-1.rst
+r15-signoff-2-top,vinca_gpe,release,101db91,70.2,0.0,11.9,,0,4371.9,21860,,runs/r15-signoff-1.rst
+r15-bench-1,both,bench,a49fe6a,,,,,,,,,runs/r15-1.rst
+ci-1.5,all,ci,64e3a0c,,,,,,,,,runs/r15-signoff-1.rst

@@ -8,76 +8,85 @@ each gate's calibration record from four 256x64 SRAMs, tracks the phase of
 flight, and sends 112-bit pulse commands in start-time order to eight
 waveform generators through asynchronous FIFOs. It is built in ASAP7 at
 900 MHz as a top level (`vinca_gpe`, 351.0 x 175.5 um) with eight hardened
-lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 250.398 x 21.6 um).
+lane partitions (`gpe_lane`, `u_lane0` to `u_lane7`, 249.804 x 21.6 um).
 
-![Routed release 1.4 top level](runs/images/vinca_gpe-1.4.png)
+![Routed release 1.5 top level](runs/images/vinca_gpe-1.5.png)
 
-The release 1.4 top is pictured above (r14-layout-2). Earlier tops are
-pictured in `runs/images/vinca_gpe_rev2_eco-1.png` (release 1.3),
+The release 1.5 top is pictured above (r15-layout-6). Earlier tops are
+pictured in `runs/images/vinca_gpe-1.4.png` (release 1.4),
+`runs/images/vinca_gpe_rev2_eco-1.png` (1.3),
 `runs/images/vinca_gpe_rev2-1.png` (1.2), `runs/images/vinca_gpe_eco-1.png`
 (1.1) and `runs/images/vinca_gpe_flow-route-4.png` (1.0).
 
 ## Status
 
-**Release 1.4** (below) mends three RTL defects of every earlier release
-and lays the lane and the top out again. **Both levels are at SIGNOFF
-PASS** at commit 3307e24 (r14-signoff-2): the lane with the release bars
-(`--release`, 28 passed) on a clean clone, and the top in a `--record`
-run in the working build (29 passed), which wrote the top's release 1.4
-figures to `runs/signoff.csv` (commit bda8eab); its levels check read
-the lane's PASS of r14-signoff-1 on the same GDS and RTL, whose bench
-lacked `eco/90-bench-passed.patch`. **The top has no
-`--release` run yet**: the sign-off command does not take `--release`
-with `--record`, so the top's figures had to be recorded first, and that
-run took 3 h 41 min; a release run of the top, which compares them, is
-still to be made. The clean clone rebuilt both levels' GDS byte-identical
-to the working build. Every own check passes on the layout at 3307e24
-(r14-own-2: flat timing +54.3 / +7.5 ps, trunk report 58 met), `make
-check-faults` catches all twelve planted faults (r14-own-1), and the
-top's abstract LEF is byte-identical to every earlier release's
-(handoff-8). CI passed at 922cc3a in 4,583 s (ci-1.4-2), and `.ci/run` on
-a clean clone of e6f1d4c with an empty HOME passed its 12 items in
-5,023 s (ci-1.4-3). Figures of
-release 1.4 come from r14-layout-2, r14-signoff-2, r14-own-2, handoff-8,
-ci-1.4-2 and ci-1.4-3, at the commits that `runs/runs.csv` gives.
+**Release 1.5** (below) mends how start times, queued pulses and the
+release time are compared, so that start order and release follow the
+time line of the interface specification, section 4.6, for every start
+sequence, and lays the lane and the top out again. **Both levels are at
+SIGNOFF PASS** with the release bars: `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of 101db91 beside the checkout, with an empty HOME,
+rebuilt both GDS byte-identical to the working build, passed the lane (28
+passed) and then the top (30 passed), each comparing its figures with
+the record that r15-signoff-1 wrote, and ran every own check, all passing,
+in 52 minutes (r15-signoff-2). The own checks pass in both runs (flat
+timing +69.3 / +4.7 ps, trunk report 58 met), `make check-faults` catches
+all twelve planted faults (r15-own-3), and the top's abstract LEF is
+byte-identical to every earlier release's (handoff-9). `.ci/run` on a
+clean clone of 64e3a0c with an empty HOME passed its 12 items in 495 s
+(ci-1.5), against 5,023 s for release 1.4. Figures of release 1.5 come from
+r15-layout-5, r15-layout-6, r15-signoff-1, r15-signoff-2, r15-own-2,
+r15-own-3, handoff-9 and ci-1.5, at the commits that `runs/runs.csv`
+gives.
 
-Releases 1.0 to 1.3 are signed off (below, Earlier releases).
+Releases 1.0 to 1.4 are signed off (below, Earlier releases; the release
+1.4 top had a `--record` run only).
 
 Only the sign-off command's SIGNOFF PASS counts as signed off. Open items,
-each with its figure and cause, stand in `signoff/pending`, which holds
-only the view check's miss, under a key of the project's own that the
-sign-off command does not judge. `runs/signoff.csv` holds the main figures
-of each level, against which the record check compares every later run:
-the lane's were written by r14-signoff-1 (and compared in r14-signoff-2),
-the top's by r14-signoff-2.
+each with its figure and cause, stand in `signoff/pending`, which now holds
+none: the view check of the top's views, which missed its 15 ps bound in
+every earlier release, passes on the release 1.5 top with the SS view
+12.9 ps pessimistic on the pulse outputs (handoff-9). `runs/signoff.csv`
+holds the main figures of each level, written by r15-signoff-1, against
+which the record check compares every later run.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 mends three defects of the RTL of every earlier release and
-lays the lane and the top out again from their sources:
+Every earlier release compared starts in flight, queued pulses and the
+release time modulo 2^48, which holds only while every start lies within
+2^47 of the release time that the lanes see. Starts that rise by 2^47 a
+gate, or by less while a gate is held, made a lane deliver out of start
+order, and a pulse queued 2^47 after a held start could stay undelivered on
+an idle bus once later starts passed 2^48. Release 1.5 changes the core as
+follows (design specification, sections 5.3 and 13):
 
-- A frame or calibration load no longer overtakes a gate accepted before
-  its LOAD_CMD handshake when a later gate with a nonzero reserved field is
-  discarded. The count of gates ahead of the load falls for a discard only
-  while the counted gates still reach into the skid buffer.
-- The release time moves past a step of exactly half the range, in steps
-  of at most 2^46, and a queued pulse that the release time has reached
-  stays releasable however far it then moves: each queue entry carries a
-  passed bit, set from the octant of the release time.
-- A lane idle in a held waveform reset lets its regional clock gate close.
-  need_clock asks for the gated clock only for a release, a drop or an
-  octant change of the release time.
+- Every start in the core carries two lap bits from the order check, so
+  that starts lie on the time line modulo 2^50, and the lane's req_start
+  and release_time ports widen to 50 bits.
+- The release time moves in every cycle, by at most 2^47, and keeps pace
+  with starts that rise by up to 2^47 a gate; at the small steps of usual
+  traffic it moves at most every second cycle. The first gate after a core
+  reset sets it as it enters the ordering unit.
+- A gate waits in the record stage while its start lies four or five
+  octants (2^47 each) past the release time, which keeps every start in
+  flight less than 2^49 ahead of it. This needs a held gate, so the rate of
+  the interface specification, section 6.4, stands.
+- Each lane queue compares on the 50-bit line and marks passed pulses
+  that a full FIFO keeps far behind the release time, so that a later
+  order error takes its place behind them.
+- The lane's req_load port, which repeated req_angle and req_start[31:0],
+  goes with its 64 input flip-flops. This freed the west-edge pins that
+  the top's first release 1.5 route had left a short among.
 
-The rules and their text changed together (interface specification,
-sections 4.6, 5.2 and 5.3, and the lane's port table; design
-specification, sections 5.2, 5.3, 6 and 12). The interface specification
-was also corrected where it misstated the design or left a reader to
-guess (sections 5.1, 5.2, 6.1, 6.4, 7.2, 7.3, 7.4, 8, 9.2 and 9.3).
+The interface specification states the rules as they now hold (sections
+2.2, 4.6, 5.2, 5.3, 6.1 and 7.3); section 5.3 no longer holds a condition
+on 2^47. The change was reviewed before sign-off (Vinca-GPE Design Review,
+section 6), and its findings were taken up.
 
-The sources of release 1.4 are `rtl/`, `tb/`, `model/` and `tests/` as
-released in 1.0, with every release patch applied in name order by `make
-sources` to a copy in `build/sources`, from which both levels, their
-sign-off configurations and the own checks are built:
+The sources are `rtl/`, `tb/`, `model/` and `tests/` as released in 1.0,
+with every release patch applied in name order by `make sources` to a copy
+in `build/sources`, from which both levels, their sign-off configurations
+and the own checks are built:
 
 | Patch | Change |
 |---|---|
@@ -85,68 +94,73 @@ sign-off configurations and the own checks are built:
 | `eco/20-bench-responses.patch`, `eco/40-bench-lane.patch` | release 1.1 bench: response checks, stronger lane stimulus |
 | `eco/50-rtl-error-seen.patch` | release 1.3: STATUS[2] (error seen) |
 | `eco/60-bench-error-seen.patch` | release 1.3 bench: STATUS[2] checks |
-| `eco/70-rtl-fixes.patch` | release 1.4: the three RTL defects above |
-| `eco/80-bench-fixes.patch` | release 1.4 bench: directed cases for each defect in `test=loads`, `test=ordering` and `test=gating`, and the gating probe `tests/probes/gating_probe.sv` |
-| `eco/90-bench-passed.patch` | release 1.4 bench: a `test=ordering` case where passed and unpassed pulses meet in the lane queue |
+| `eco/70-rtl-fixes.patch` | release 1.4: loads behind discarded gates, the release time at a half-range step, the regional gate in a held waveform reset |
+| `eco/80-bench-fixes.patch`, `eco/90-bench-passed.patch` | release 1.4 bench: directed cases for those defects, the gating probe `tests/probes/gating_probe.sv`, and passed and unpassed pulses meeting in the lane queue |
+| `eco/92-rtl-timeline.patch` | release 1.5: the time line of the core, above |
+| `eco/94-bench-timeline.patch` | release 1.5 bench: time-line cases in `test=ordering`, the scoreboard's order on the time line, defined starts in `test=loads`, the passed-boundary case at the 2^47 octant |
+| `eco/96-bench-compile.patch` | release 1.5 bench: one initial block a run and the failure log in a class, which cut the bench's build for the sign-off's simulator from 82 minutes to about 3 |
+| `eco/98-bench-far.patch` | release 1.5 bench: passed pulses nine octants behind the release time, met by order errors |
 
-Each directed case fails on the release 1.3 RTL and passes on release 1.4
-(r14-bench-1): 24 of 37 load cases and 13 ordering failures, and the
-gating probe reads 77.15% of the clk_core registers behind a closed gate
-with lane 0's waveform reset held, against 88.04% on release 1.4. The
-bench cannot see a clock gate, so the gated share is judged by the probe
-(`make gating-probe`, planted fault `make faults-gating-probe`) and by the
-trunk report's idle case with one lane in waveform reset, both outside the
-sign-off command.
+The time-line cases fail on the release 1.4 RTL (52 failures: the four
+gates delivered as 4 1 2 3 or 3 4 1 2, the queued pulse never delivered)
+and pass on release 1.5 (r15-bench-1). The far case fails on each mutant
+of the far mark reproduced in the RTL and passes on release 1.5.
 
 The layout uses the release 1.2 flow (clock groups, scan order behind the
 tree, 8 ps hold margin, spare cells, lane clock pairs trimmed on the
 routed top; design specification, section 10). The lane's outline follows
-its area and is 0.216 um wider than before; the top keeps its outline,
-pins, pin order, macro places, power grid and bumps, and its final DEF's
-pin section is identical to release 1.2's (r14-layout-2). The ECO levels
-of releases 1.1 and 1.3 and the earlier top layouts are no longer built
-(below).
+its area and is 0.594 um narrower than in release 1.4; the top keeps its
+outline, pins, pin order, macro places, power grid and bumps.
 
 The goals stand in `signoff/vinca_gpe.toml` as set for release 1.2. The
-top's figures below are those of its sign-off run r14-signoff-2, the own
-checks' of r14-own-2 and the trunk report's of handoff-8.
+figures below are those of the sign-off runs r14-signoff-2 and
+r15-signoff-1, the own checks of r14-own-2 and r15-own-2, the hand-off
+runs handoff-8 and handoff-9 (trunk report of release 1.4, view check),
+the trunk report of r15-own-2 and the CI runs ci-1.4-3 and ci-1.5.
 
-| Target | Limit | Release 1.3 | Release 1.4 |
+| Target | Limit | Release 1.4 | Release 1.5 |
 |---|---|---|---|
-| Setup, worst, SS (goal) | +40 ps | +118.3 ps | +83.0 ps |
-| Hold, worst, FF (goal) | +5 ps | +12.0 ps | +12.1 ps |
-| Flat timing, top with eight routed lanes, setup SS / hold FF | >= 0 | +67.2 / +10.0 ps | +54.3 / +7.5 ps |
-| Cell area, spare cells in (goal) | 4,550 um2 | 4,292.0 um2 | 4,299.4 um2 |
-| Power at the workload (goal) | 64.5 mW | 64.430 mW | 64.355 mW |
-| Hold cells (`make hold-report`) | 3,800 | 1,911 | 2,752 |
-| Clock pairing, all lanes, SS / FF (`make clock-pairing`) | 8 ps | +6.2 / -5.7 ps | +6.2 / -3.0 ps |
-| Gated share, idle, one lane in waveform reset (trunk report, gating probe) | 85% | 77.2% (the defect) | 88.18% / 88.04% |
-| Top abstract LEF | unchanged | byte-identical to 1.0 | byte-identical to 1.0 (handoff-8) |
-| Coverage, lines / branches (top's sign-off run) | 90% | 97.79% / 95.42% | 97.83% / 95.49% |
-| Mutants caught, all / control logic (top's sign-off run) | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | 29 of 30 / 17 of 20 |
+| Setup, worst, SS (goal) | +40 ps | +83.0 ps | +70.2 ps |
+| Hold, worst, FF (goal) | +5 ps | +12.1 ps | +11.9 ps |
+| Flat timing, top with eight routed lanes, setup SS / hold FF | >= 0 | +54.3 / +7.5 ps | +69.3 / +4.7 ps |
+| View check, worst view minus flat timing (`make handoff`) | 15 ps | 18.8 ps (a miss) | 13.5 ps |
+| Cell area, spare cells in (goal) | 4,550 um2 | 4,299.4 um2 | 4,371.9 um2 |
+| Power at the workload (goal) | 64.5 mW | 64.355 mW | 64.481 mW |
+| Lane power at the workload | | 2.103 mW | 2.111 mW |
+| Hold cells (`make hold-report`) | 3,800 | 2,752 | 2,610 |
+| Clock pairing, all lanes, SS / FF (`make clock-pairing`) | 8 ps | +6.2 / -3.0 ps | -1.8 / +1.5 ps |
+| Gated share, idle, each case (trunk report, gating probe) | 85% | 88.18% / 88.04% | 88.04% / 88.04% |
+| Top abstract LEF | unchanged | byte-identical to 1.0 | byte-identical to 1.0 (handoff-9) |
+| Coverage, lines / branches, top's run | 90% | 97.83% / 95.49% | 97.90% / 95.70% |
+| Coverage, lines / branches, lane's run | 90% | 96.89% / 90.76% | 96.94% / 90.60% |
+| Mutants caught, all / control logic, top's run | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 30 of 30 / 16 of 20 |
+| Mutants caught, all / control logic, lane's run | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 28 of 30 / 16 of 20 |
+| Sign-off run, lane / top, one after the other | | 3 h 26 min / 3 h 41 min, side by side | 20 min / 21 min |
+| CI, `.ci/run` on a clean clone (aim) | 20 min | 5,023 s (ci-1.4-3) | 495 s (ci-1.5) |
 
 ## Targets against measured results
 
-The figures are those of the sign-off runs r14-signoff-2 (lane with the
-release bars, top with `--record`), the own checks of r14-own-2 and the
-trunk report of handoff-8, all on the layout r14-layout-2.
+The figures are those of the sign-off runs r15-signoff-1 (both levels,
+`--record`) and r15-signoff-2 (both levels, `--release`, the same
+figures), and of the own checks and trunk report of
+r15-own-2, all on the layouts r15-layout-5 (lane) and r15-layout-6 (top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup / hold at every mode and corner, top with lane views | >= 0 | +83.0 ps (SS) / +12.1 ps (FF) | r14-signoff-2 |
-| Setup / hold, lane alone | >= 0 | +60.3 ps at SS / +11.0 ps at FF | r14-signoff-2 |
-| Flat timing, top with eight routed lanes | >= 0 | setup +54.3 ps at SS, hold +7.5 ps at FF | r14-own-2 (own check) |
-| Insertion delay, clk_core / clk_cfg / clk_wg | 595 / 714 / 595 ps | 448.7 / 416.9 / 108.7 ps | handoff-8, trunk report |
-| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 30.6 / 4.4 / 4.6 ps at the registers | handoff-8, trunk report |
-| Regional gate outputs matched | 30 ps | 3.9 ps | handoff-8, trunk report |
-| Idle gated clk_core flops: drained, holding pulses, one lane in waveform reset | 85% | 88.18% each | handoff-8, trunk report |
-| Static IR drop, top / lane | 2.5% / 0.5% | 2.16% (VSS) / 0.16% | r14-signoff-2 |
-| Power at the workload, top / one lane | | 64.355 / 2.103 mW | r14-signoff-2 |
-| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | r14-signoff-2 |
-| SLVT share, lane / top (placed) | 28% | 4.4% / 1.7% | r14-own-2 |
-| Starting utilization, lane / top | 58% / 53% (2 points either way) | 58.0% / 52.1% | r14-own-1 |
-| Die area, lane / top | 5,420 / 64,900 um2 | 5,408.6 / 61,600.5 um2 | r14-layout-2 |
-| DRC and LVS, lane / top | clean | pass / pass | r14-signoff-2 |
+| Setup / hold at every mode and corner, top with lane views | >= 0 | +70.2 ps (SS) / +11.9 ps (FF) | r15-signoff-1 |
+| Setup / hold, lane alone | >= 0 | +75.8 ps at SS / +10.7 ps at FF | r15-signoff-1 |
+| Flat timing, top with eight routed lanes | >= 0 | setup +69.3 ps at SS, hold +4.7 ps at FF | r15-own-2 (own check) |
+| Insertion delay, clk_core / clk_cfg / clk_wg | 595 / 714 / 595 ps | 449.5 / 425.2 / 125.5 ps | r15-own-2, trunk report |
+| Skew clk_core (lanes included) / clk_cfg / clk_wg | 100 ps | 27.7 / 3.0 / 6.0 ps at the registers | r15-own-2, trunk report |
+| Regional gate outputs matched | 30 ps | 3.8 ps | r15-own-2, trunk report |
+| Idle gated clk_core flops: drained, holding pulses, one lane in waveform reset | 85% | 88.04% each | r15-own-2, trunk report |
+| Static IR drop, top / lane | 2.5% / 0.5% | 2.27% (VSS) / 0.15% (VDD) | r15-signoff-1 |
+| Power at the workload, top / one lane | | 64.481 / 2.111 mW | r15-signoff-1 |
+| Gate rate at the throughput condition | 900 Mgates/s | 900.1 Mgates/s | r15-signoff-1 |
+| SLVT share, lane / top (placed) | 28% | 6.6% / 2.6% | r15-own-2 |
+| Starting utilization, lane / top | 58% / 53% (2 points either way) | 58.0% / 52.3% | r15-own-2 |
+| Die area, lane / top | 5,420 / 64,900 um2 | 5,395.8 / 61,600.5 um2 | r15-signoff-1 |
+| DRC and LVS, lane / top | clean | pass / pass | r15-signoff-1 |
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power,
 SRAM timing) are estimates.
@@ -165,34 +179,50 @@ specification (`doc/plan.rst`).
 | Level | Width | Height | die_area_um2 |
 |---|---|---|---|
 | vinca_gpe | 351.000 um | 175.500 um | 61,600.5 |
-| gpe_lane | 250.398 um | 21.600 um | 5,408.6 |
+| gpe_lane | 249.804 um | 21.600 um | 5,395.8 |
 
 The keep-out is 52.65 x 44.01 um at the south-west corner.
 
 ## Known weaknesses
 
-- A lane can deliver pulses out of start order when a pulse reaches its
-  queue 2^47 or more ahead of the release time that the lane sees, which
-  trails the top's by about ten cycles: it takes such a pulse for one
-  behind the release time and releases it at once. Three back-to-back
-  gates that raise the start by 2^47 + 8 delivered their lane's four
-  pulses in the order 3, 4, 1, 2, all of them delivered (r14-rtl-1). The
-  interface specification, section 5.3, states the condition. Mending it
-  needs the order check's result at the lane or a gate held back while its
-  start runs that far ahead, both new behaviour, so neither was done.
-- That no pulse is lost is not proven once the highest start runs 2^48 or
-  more ahead of the release time, and an order error placed among passed
-  pulses that the release time left 2^48 or more behind can take the wrong
-  place among them; no simulated case lost a pulse (r14-rtl-1). While the
-  oldest held start lies two quarters or more ahead of the release time,
-  the release time waits for that gate to issue, and following a rise of
-  half the range takes up to four moves; both only delay releases.
+- Start order and delivery on the time line rest on the bounds of the
+  design specification, section 5.3: every start in flight less than 2^49
+  ahead of the release time or 2^47 behind it, and the queue seeing the
+  release time move by at most two octants between two of its edges. They
+  were derived by hand and worked through in the design review (Vinca-GPE
+  Design Review, section 6). In every simulation the order unit asserts
+  that each gate entering in order lies less than four octants ahead, and
+  the queue that no pulse arrives before its lane has a release time, but
+  the bounds are not proven, and the protocol models of `make model` hold
+  start times as small integers that do not wrap.
+- After a held gate, gates that follow back to back pass through the hold
+  queue until the gate bus pauses, and starts rising by more than 3 x 2^45
+  a gate then make gate_ready fall for the record-stage wait (interface
+  specification, section 6.1). Section 6.4's conditions allow no hold, so
+  its rate stands, but such traffic runs slower than one gate a cycle.
+- The top's power at the workload, 64.481 mW, lies 0.019 mW under its
+  goal of 64.5 mW, and the lane's branch coverage, 90.60%, 0.6 points over
+  its 90%. Release 1.5 adds 0.126 mW to the top's power over release
+  1.4.
+- Mutants survive the release 1.5 bench. In the lane's draw of
+  r15-signoff-1, 12, 26, 100 and 105 change the queue's far mark (its
+  octant condition, one write address, its reset), although the bench's
+  far case fails on each of them as reproduced in the RTL; why these
+  netlist mutations survive was not looked into. 98 (the
+  lane control's reset handshake) and 101 (the FIFO's halted flag) are
+  older. In the top's draw, 104 and 108 hold the queue's TAKE_ABOVE match
+  and its head-due octant match at 1 in lanes 6 and 7, 106 holds lane 4's
+  waveform reset seen at 1, and 105 holds a high bit of the drop counter,
+  which needs 2^22 drops and only the long run `test=drop_count` reaches,
+  outside the sign-off set. The written arguments for the lane's older
+  survivors (`tests/mutants/lane_survivors.rst`) were made on the release
+  1.0 lane and were not read again.
 - The gated share is a static count of the registers behind the gates
   that the RTL closes (trunk report), and the gating probe sees the gates
   close in simulation, outside the sign-off command. The probe weighs each
   gate with the release 1.3 netlist's register counts (4,255 a lane, 382
   for calibration, 39,100 in all), fixed in the probe, where the release
-  1.4 netlist counts 34,550 of 39,179 registers behind the nine gates.
+  1.5 netlist counts 34,508 of 39,198 registers behind the nine gates.
 - The released bench's frame load check allows 128 clk_core cycles,
   tighter than the 142 of the interface specification, section 7.3; a
   chain of TWO_QUBIT gates with both frames in one lane would fail the
@@ -200,59 +230,36 @@ The keep-out is 52.65 x 44.01 um at the south-west corner.
   bench patch widens it. The 142-cycle bound and the 10-cycle STATUS[15:8]
   figure of section 9.2 were derived from the release 1.3 RTL and seen in
   simulation, not proven; the 32-cycle release figure of section 5.2 was
-  derived on release 1.3 (22.4 cycles), and release 1.4's quarter steps
-  add up to 4 cycles after a rise of more than 2^46, by derivation only.
-- The protocol models of `make model` hold start times as small integers
-  that do not wrap, so they do not cover the octant marking.
+  derived on release 1.3, and after a hold of 55 cycles release 1.5 offered
+  the pulse 18 to 20 cycles after the last acceptance in simulation.
 - `make long-tests`, `make long-tests-mutants` and the reset window probe
   still build the release 1.0 RTL and bench, and were not run for
-  release 1.4. The written arguments for the lane's surviving mutants
-  (`tests/mutants/lane_survivors.rst`) were made on the release 1.0 lane
-  and were not read again against the release 1.4 `lane_ctrl`.
-- The top's global routing has little margin: on the way to the adopted
+  releases 1.4 and 1.5.
+- The top's global routing has little margin. On the way to the adopted
   floorplan most changes left one track of overflow on one to five gcell
-  edges (floorplan-1). The flow keeps fewer tracks back on M3, M5 and M6,
-  and its global route stage routes every net again where the incremental
-  route after repair left a track over in the lanes' west halo
-  (rev2-layout-1).
+  edges (floorplan-1), and the first release 1.5 layout, with four more
+  pins on each lane's west edge, left one short in front of lane 5 after
+  detailed routing (r15-layout-3); removing req_load took 64 pins off that
+  edge. The flow keeps fewer tracks back on M3, M5 and M6, and its global
+  route stage routes every net again where the incremental route after
+  repair left a track over in the lanes' west halo (rev2-layout-1).
 - The stages extract with the router's extractor, so that the layouts
   rebuild byte-identically. On release 1.2, sign-off's extractor read hold
   up to 6.5 ps worse than the router's at the calibration SRAM pins and
-  lane 6's clock pair 8.3 ps early at FF (extraction-1); the release 1.4
+  lane 6's clock pair 8.3 ps early at FF (extraction-1); the release 1.5
   layout was not timed with sign-off's extractor outside the sign-off run.
-- The new lane queue logic leaves mutants alive in the release 1.4 bench:
-  in the top's draw of r14-signoff-2, 28 and 102, the `TAKE_ABOVE` match
-  of the queue's passed-bit update stuck at 1 in lanes 5 and 6 (an entry
-  taking the passed bit of the entry above in an idle clocked cycle), and
-  in the lane's draw 109, an entry one to three octants ahead of the
-  release time taken as passed. `eco/90-bench-passed.patch` adds a case to
-  `test=ordering` that catches the same match's mutants 22 and 109 of the
-  top's draw, and caught that mutant at entries 1 to 14 when applied by
-  hand (r14-bench-2); why 28 and 102 survive it was not looked into. The
-  last entry needs a sixteenth pulse below a passed one with an earlier
-  pulse still held, which the lane's 16 credits do not allow, so no
-  start-order check can see it there. The earlier survivors stand: 103 and
-  104 in the top's draw, and 96, 98 and 105 in the lanes'
-  (lane_survivors).
-- The top has no `--release` run of release 1.4: its figures had to be
-  recorded in a run of their own first (r14-signoff-2), and a level's
-  sign-off run takes three hours or more on this machine.
-- CI took 3,852 s at 30d34f7 (ci-1.4) and 4,583 s at 922cc3a (ci-1.4-2),
-  far over its 20-minute aim, because the release 1.4 bench's main initial
-  block compiles for about an hour on one core; the sign-off runs' bench,
-  coverage, gate simulation, activity and mutant builds of the same bench
-  take about as long each, and some wait for others, so a level's
-  sign-off run took 3 h 26 min (lane) and 3 h 41 min (top) side by side in
-  r14-signoff-2.
+- The lane's scan chains are cut from one path out along the lane and
+  back, so the middle chains end up to 220 um from their scan_out pins on
+  the west edge. The slowest scan output takes 574 ps from the lane's
+  clock at SS (r15-layout-5) and 686 ps in r15-layout-2, where it set the
+  top's worst path (+25.0 ps).
 - The top's views cannot time the AXI ports, the last scan chain or the
   reset bound (handoff-1); those must be timed on the netlist and SPEF.
-  Where they can, the SS view reads the pulse outputs 18.8 ps pessimistic,
-  over the view check's 15 ps (handoff-8; 17.0 ps on the earlier tops).
+  Where they can, they read the pulse outputs up to 13.5 ps pessimistic
+  (handoff-9), inside the view check's 15 ps but close to it, because a
+  view cannot give back the clock reconvergence pessimism of the clk_wg
+  paths through the lane (handoff-2).
 - The spare flops stand on no scan chain until a change puts them to use.
-- Mutant 103, a high bit of lane 5's drop counter, needs 2^22 drops, and
-  only the long run `test=drop_count` catches it, outside the sign-off set
-  (mutants-2); mutant 104 cannot show at the ports under the specified
-  reset lengths (mutants-2).
 
 ## Building and testing
 
@@ -265,7 +272,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the tools listed in
 | `make test` | the CI set, side by side: lock, design, bench, coverage and mutants of the top on the patched sources (failing where a patch does not apply), the lane flow through global placement, the early checks of both levels, the floorplan check, equivalence of the lane, the four-state reset check, the lane's scan shift check and the top's supply points check |
 | `make sources` | the patched copy of the sources in `build/sources`, written again only when a source or patch changes |
 | `make final-lane final-top` | both levels from the patched sources to GDS (about 10 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the lane and then on the top, then the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs (about an hour in all, r15-signoff-1) |
 | `make own-checks` | the project's own checks: equivalence of the lane (synthesized and placed) and of the top (synthesized, placed and final), four-state reset, scan shift, floorplan and SLVT, flat timing, supply points, spare cells, hold cells at most 3,800, clock pairing within 8 ps and the trunk report |
 | `make gating-probe`, `make faults-gating-probe` | `test=gating` under a top that counts each regional gate's edges and fails below 85% gated in an idle cycle, and the release 1.3 RTL planted under it |
 | `make handoff` | the hand-off files and views of the lane and the top, the view check of the top's views against flat timing and the trunk report, in `build/handoff`, with a manifest of sizes and SHA-256 |
@@ -283,7 +290,11 @@ build/ is a scratch folder and is never committed.
 Releases 1.0 to 1.3 were signed off with `--release` runs of every level
 on clean clones, recorded in runs/release-1.0.rst to runs/release-1.3.rst,
 and are tagged v1.0 (9ec33b3), v1.1 (5cd1a1c), v1.2 (3472d25) and v1.3
-(1c2d10c). Release 1.0 laid out the lane and the top from `rtl/`; release
+(1c2d10c). Release 1.4 (commit d20a9f0) mended three RTL defects and laid
+both levels out again; its lane passed with the release bars and its top
+with `--record` only (runs/r14-signoff-2.rst), and its figures stand in
+the table of Release 1.5 above. Release 1.5 lays both levels out again with
+the same flow, so no script of release 1.4 went out of use. Release 1.0 laid out the lane and the top from `rtl/`; release
 1.1 added SLVERR as an ECO on the released top (`vinca_gpe_eco`); release
 1.2 laid the top out again with the release 1.1 function
 (`vinca_gpe_rev2`); release 1.3 added STATUS[2] as a metal-only ECO of
@@ -302,7 +313,7 @@ where `make signoff` rebuilds all five of those levels.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
-| `eco/` | the changes of releases 1.1 to 1.4 as patches to the released RTL, model, testbench and design description, and the script that applies them to a copy |
+| `eco/` | the changes of releases 1.1 to 1.5 as patches to the released RTL, model, testbench and design description, and the script that applies them to a copy |
 | `tb/`, `tests/` | testbench, SRAM and clock gate models, test vectors, mutant patches, fault plants, probes |
 | `model/` | reference model, vector generator, protocol models |
 | `constraints/` | SDC by level and mode |
