@@ -1152,6 +1152,4 @@ follows its area and comes to 249.804 x 21.600 um, 0.594 um narrower than
 in release 1.4, so the strip between the lanes and the east edge widens
 from 3.616 to 4.210 um. With four new pins and 64 fewer, the lane's west
 edge holds 362 pins instead of 422. The top keeps its outline, pins, pin
-order, macro places, power grid and bumps. The first layout of the change,
-which kept req_load, left one short on M6 among the dense pins in front of
-lane 5 after detailed routing.
+order, macro places, power grid and bumps.

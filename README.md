@@ -75,8 +75,8 @@ follows (design specification, sections 5.3 and 13):
   that a full FIFO keeps far behind the release time, so that a later
   order error takes its place behind them.
 - The lane's req_load port, which repeated req_angle and req_start[31:0],
-  goes with its 64 input flip-flops. This freed the west-edge pins that
-  the top's first release 1.5 route had left a short among.
+  goes with its 64 input flip-flops, which leaves 60 fewer pins on the
+  lane's west edge.
 
 The interface specification states the rules as they now hold (sections
 2.2, 4.6, 5.2, 5.3, 6.1 and 7.3); section 5.3 no longer holds a condition
