@@ -1152,10 +1152,14 @@ R15-1    The queue marks a passed entry far once two to four octants
          now delivers P before E, and its stress runs show no time-line
          misorder but one where the later order error had left the
          queue in the cycle in which the earlier one arrived, as
-         section 5.3 of the interface specification allows.
-R15-2    The bench sets the traffic start before the load cases.
-R15-3    The scoreboard orders each lane's pulses on the time line.
-R15-4    The passed-boundary case uses the 2^47 octant.
+         section 5.3 of the interface specification allows. The far
+         case of test=ordering (``eco/98-bench-far.patch``) covers it.
+R15-2    The bench sets the traffic start before the load cases, and
+         test=loads passes in four-state simulation.
+R15-3    The scoreboard orders each lane's pulses on the time line; the
+         time-line cases of test=ordering cover it.
+R15-4    The passed-boundary case uses the 2^47 octant and fails with
+         the queue's octant clock tied off.
 R15-5    Interface section 7.3 counts the record-stage wait among the
          holds of the pipeline.
 R15-6    Interface section 6.1 gives the four-gate lag after a hold and
