@@ -4,7 +4,6 @@
 # ==========================================================================
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -14,6 +13,10 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+
+from manifest import sha256  # noqa: E402
 
 SCRIPT = Path(__file__).with_name("flat_timing.tcl")
 
@@ -225,7 +228,7 @@ def judged_layout(run):
         path = Path(name)
         if not path.is_file():
             raise CheckError(f"{report} judged {name}, which the build no longer holds")
-        if hashlib.sha256(path.read_bytes()).hexdigest() != inputs[name]:
+        if sha256(path) != inputs[name]:
             raise CheckError(f"{report} judged another {name} than the build now holds")
 
 
