@@ -127,6 +127,10 @@ r14-signoff-2,gpe_lane,release,3307e24,60.3,0.0,11.0,,0,3341.5,18022,,runs/r14-s
 r14-signoff-2-top,vinca_gpe,signoff,3307e24,83.0,0.0,12.1,,0,4299.4,21845,,runs/r14-signoff-2.rst
 r14-own-2,both,checks,3307e24,,,,,,,,,runs/r14-signoff-2.rst
 ci-1.4-3,all,ci,e6f1d4c,,,,,,,,,runs/r14-signoff-2.rst
+r15-layout-1,gpe_lane,final,before acdd4ae,64.6,0.0,11.5,,0,3362,17833,58.0,runs/r15-1.rst
+r15-layout-2,vinca_gpe,final,before acdd4ae,25.0,0.0,11.2,0,0,,,,runs/r15-1.rst
+r15-layout-3,vinca_gpe,detail_route,before acdd4ae,,,,0,1,,,,runs/r15-1.rst
+r15-layout-4,gpe_lane,floorplan,before acdd4ae,,,,,,,17710,58.5,runs/r15-1.rst
 r15-layout-5,gpe_lane,final,acdd4ae,66.4,0.0,12.5,0,0,3297,17710,58.0,runs/r15-1.rst
 r15-layout-6,vinca_gpe,final,5449b30,63.1,0.0,12.2,0,0,,,52.3,runs/r15-1.rst
 r15-record-1,gpe_lane,signoff,7a4c64a,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-1.rst
