@@ -67,10 +67,10 @@ faults-xcheck: sources
 
 # The release 1.3 RTL under the current bench keeps a lane's gate open while
 # its waveform reset is held, which the gating probe must catch. The RTL
-# patches of releases 1.4 and 1.5 are left out, since the later one applies
-# only on top of the earlier.
+# patches of releases 1.4 to 1.6 are left out, since each later one applies
+# only on top of the one before.
 GATING_FAULTS = $(FAULTS_DIR)/gating
-GATING_LATER  = eco/70-rtl-fixes.patch eco/92-rtl-timeline.patch
+GATING_LATER  = eco/70-rtl-fixes.patch eco/92-rtl-timeline.patch eco/99-rtl-held-gates.patch
 
 faults-gating-probe:
 	@$(MAKE) --no-print-directory sources SOURCES_DIR=$(GATING_FAULTS) \
