@@ -6,8 +6,8 @@
  
 -  // Oldest held gate; frame loads carry no start time
 +  // Oldest held gate that stays past this cycle; frame loads carry no
-+  // start time. A gate issued now reaches its queue as the lanes first see
-+  // a value formed without it, and a gate entering a slot is bounded by the
++  // start time. A gate issued now is in its queue before the lanes see a
++  // value formed without it, and a gate entering a slot is bounded by the
 +  // highest start until the next cycle. Gates behind a held gate, each a
 +  // cycle in a slot, so trail no further than gates that issue at once.
    always_comb begin
