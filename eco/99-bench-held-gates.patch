@@ -61,7 +61,7 @@
      foreach (timeline_pulses[lane]) timeline_pulses[lane] = 0;
    endtask
  
-@@ -1439,6 +1453,216 @@
+@@ -1439,6 +1453,218 @@
      check_counters(check);
    endtask
  
@@ -138,6 +138,7 @@
 +
 +  logic [47:0] pass_rises [2]      = '{OCTANT - 48'd1, SIXTEENTH_RANGE};
 +  string       pass_rise_names [2] = '{"below_octant", "sixteenth"};
++  string       pass_kind_names [2] = '{"virtual_z", "pulses"};
 +
 +  task automatic held_pulse_passed(int lane, int passing, int gap, int rise, bit pulses);
 +    logic [47:0] start;
@@ -154,7 +155,7 @@
 +      else timeline_gates.push_back(spare_z(lane, k, start));
 +    end
 +    run_timeline($sformatf("held_pulse_passed_lane%0d_%0d_gap%0d_%s_%s", lane, passing, gap,
-+                           pass_rise_names[rise], pulses ? "pulses" : "virtual_z"), 1'b0);
++                           pass_rise_names[rise], pass_kind_names[pulses]), 1'b0);
 +  endtask
 +
 +  // From cycle 0 after a core reset, a chain on frame 40 of lane 6 in
@@ -175,6 +176,7 @@
 +
 +  int    chain_lengths [CHAIN_KINDS] = '{7, 8, 9, 5};
 +  string chain_names [CHAIN_KINDS]   = '{"z_1_6", "z_1_7", "z_1_8", "two_qubit_1_4"};
++  string chain_step_names [2]        = '{"one", "octant"};
 +
 +  task automatic ready_low_chain(int kind, bit octant_steps);
 +    string       name;
@@ -184,7 +186,7 @@
 +    logic [47:0] start;
 +    logic [47:0] step;
 +
-+    name = $sformatf("ready_low_%s_%s_cycles", chain_names[kind], octant_steps ? "octant" : "one");
++    name = $sformatf("ready_low_%s_%s_cycles", chain_names[kind], chain_step_names[octant_steps]);
 +    qubit = 16 * CHAIN_LANE + TIMELINE_QUBIT;
 +    step = octant_steps ? OCTANT : 48'd1;
 +    start = {3'(kind), 45'h0FED_CBA9_8765};
@@ -278,7 +280,7 @@
    task automatic test_ordering();
      run_vectors("ordering", 1'b0, 24,
                  '{"DR1_release_behind_held_pulse", "held_frame_order", "freq_set_then_pulse",
-@@ -1482,13 +1706,7 @@
+@@ -1482,13 +1708,7 @@
      end
  
      // Time line past 2^48
@@ -293,7 +295,7 @@
      for (int run = 0; run < 16; run++) timeline_order(run % 8, run >= 8);
      for (int lane = 0; lane < 8; lane++) timeline_idle_release(lane);
      for (int count = 6; count <= 17; count++) begin
-@@ -1497,9 +1715,53 @@
+@@ -1497,9 +1717,53 @@
  
      // Waiting pulses nine octants behind the release time
      for (int depth = 1; depth < QUEUE_ENTRIES; depth++) far_passed_order(depth % 8, depth);
@@ -347,7 +349,7 @@
    task automatic test_errors();
      logic [31:0] value;
      logic [31:0] gates;
-@@ -1572,6 +1834,19 @@
+@@ -1572,6 +1836,19 @@
      send(make_gate(0, 1, ONE, reference.highest + 48'd3, 6'h10));
      drain("counter_clear");
      check_counters("counter_clear");
@@ -367,7 +369,7 @@
    endtask
  
    // ------------------------------------------------------------------------
-@@ -1619,6 +1894,113 @@
+@@ -1619,6 +1896,114 @@
      race_gates.delete();
    endfunction
  
@@ -394,6 +396,7 @@
 +  string load_chain_names [3] = '{"z", "two_qubit_one_lane", "two_qubit_two_lanes"};
 +  string load_rise_names [3]  = '{"octant", "random", "zero_or_one"};
 +  string load_step_names [2]  = '{"large", "small"};
++  string load_kind_names [2]  = '{"calib", "frame"};
 +
 +  function automatic logic [47:0] chain_rise(int rise);
 +    case (rise)
@@ -412,7 +415,7 @@
 +    int          limit;
 +    logic [47:0] start;
 +
-+    name = $sformatf("%s_load_chain_%s_%s", frame_loads ? "frame" : "calib", load_chain_names[kind],
++    name = $sformatf("%s_load_chain_%s_%s", load_kind_names[frame_loads], load_chain_names[kind],
 +                     load_rise_names[rise]);
 +    qubit = 16 * LOAD_CHAIN_LANE + TIMELINE_QUBIT;
 +    lane_b = kind == 1 ? LOAD_CHAIN_LANE : 1;
@@ -473,7 +476,7 @@
 +      end
 +    end
 +    foreach (worst[i, j]) begin
-+      $display("FIGURE %s_load_chain_%s_steps_cycles %0d", j ? "frame" : "calib",
++      $display("FIGURE %s_load_chain_%s_steps_cycles %0d", load_kind_names[j],
 +               load_step_names[i], worst[i][j]);
 +    end
 +  endtask
@@ -481,7 +484,7 @@
    task automatic test_loads();
      int          frame_f;
      int          record_r;
-@@ -1814,6 +2196,15 @@
+@@ -1814,6 +2199,15 @@
      send(make_gate(0, 37, ONE, start));
      drain("load_busy_status");
      check_counters("counters");
