@@ -112,23 +112,25 @@ queue           Lane queue in start order
 
 A cycle is evaluated in the order below.
 
-1. The release candidate is formed from this cycle's state.
-2. Reads are checked against the frame store and against this cycle's
+1. Reads are checked against the frame store and against this cycle's
    writes.
-3. Frames whose write lands this cycle are taken as free by the issue
+2. Frames whose write lands this cycle are taken as free by the issue
    stage of the same cycle. A TWO_QUBIT gate frees both frames with its
    later write.
-4. Each lane releases its earliest pulse if the FIFOs take pulses and its
+3. Each lane releases its earliest pulse if the FIFOs take pulses and its
    start is not later than the presented release time. The credit reaches
    the ordering unit a cycle later.
-5. The loop advances, and pulses leaving the lane stage enter the queue.
+4. The loop advances, and pulses leaving the lane stage enter the queue.
+5. The release candidate is formed from this cycle's state, leaving out
+   the held entry that issues in this cycle.
 6. The issue stage issues the oldest eligible held entry, or else the new
    gate. A new gate that does not issue is held, and it stays in the
    new-gate register while the hold queue is full. The cycle after a
    TWO_QUBIT gate with both frames in one lane issues, nothing issues and
    that lane's frame store reads frame B.
-7. The release register takes the higher of its value and the candidate,
-   and the presented value takes the release register.
+7. The release register takes the higher of its value and the candidate.
+   A delay stage takes the release register, and the presented value
+   takes the delay stage.
 8. A frame load enters the new-gate register when it is free and no gate
    that was past the gate bus when the load arrived is still in calib.
    Otherwise the gate in calib enters. A gate that carries a pulse takes a
@@ -187,11 +189,15 @@ in the form given here.
   lets the release time pass a gate that is about to be held.
 * The release time a lane compares against must follow every request issued
   before that value was formed. In the message model it travels in the
-  request channel. In the frame loop the presented value is formed from the
-  state two cycles earlier, and a pulse reaches its queue three cycles
-  after it issues, so the delay is one cycle less than the issue-to-queue
-  latency, which is the least that works. The design meets the same rule
-  with its 8-cycle delay (Vinca-GPE Design Specification, section 5.1).
+  request channel. In the frame loop, as in the design, the candidate
+  leaves out the held entry that issues in the cycle in which it is formed.
+  The presented value is formed from the state three cycles earlier, and a
+  pulse reaches its queue three cycles after it issues, so the delay equals
+  the issue-to-queue latency, which is the least that works. With one
+  delay stage less, the lanes can pass the pulse that issued as the value
+  was formed (run frame_loop_leave_out_issued). The design meets the same
+  rule with two cycles to spare (Vinca-GPE Design Specification, sections
+  5.1 and 5.3).
 * A busy bit clears in the cycle its write lands, and the issue stage of that
   cycle may use the frame, because the new read comes a cycle later.
 * A pulse takes its credit when it enters the ordering unit. Taken at issue,
@@ -226,25 +232,25 @@ The models leave out the items below, which are left to the testbench.
 6. Results
 ==========
 
-The results below come from ``make model`` at commit ed62ae8 with Rumur
-2025.02.02, verifiers compiled by gcc with ``-O2 -mcx16``, four threads for
-the design runs and one thread for the known-bad rules. Each run has a
-limit of 300 seconds. ``make model`` fails when Rumur (Debian package
-rumur) or gcc is missing, when a design run finds an error or passes the
-limit, and when a known-bad rule is not caught.
+The results below come from ``make model`` on the patched sources (run
+r16-model-1), with Rumur 2025.02.02, verifiers compiled by gcc with ``-O2
+-mcx16``, four threads for the design runs and one thread for the
+known-bad rules. Each run has a limit of 300 seconds. ``make model`` fails when Rumur (Debian
+package rumur) or gcc is missing, when a design run finds an error or
+passes the limit, and when a known-bad rule is not caught.
 
 =================================  ========  ===========  =======
 Run                                Result    States       Seconds
 =================================  ========  ===========  =======
-order_messages                     pass        5,146,004     47.9
-frame_loop_gates                   pass        2,892,152    149.9
-frame_loop_loads                   pass        3,006,916    158.0
+order_messages                     pass        5,146,004     50.7
+frame_loop_gates                   pass        3,161,140    162.6
+frame_loop_loads                   pass        3,413,734    175.9
 =================================  ========  ===========  =======
 
 No design run found an error, a deadlock or an unexpected message. The two
-frame loop runs take about half of the time limit each, so a larger size,
-such as more start values or a third frame per lane, would need a further
-split.
+frame loop runs take more than half of the time limit each, so a larger
+size, such as more start values or a third frame per lane, would need a
+further split.
 
 7. Counterexamples
 ==================
@@ -258,14 +264,15 @@ The runs of the bad rules are listed below.
 ==============================  =========  =======  ===========================
 Run                                States  Seconds  Testbench case
 ==============================  =========  =======  ===========================
-order_messages_release_wire       869,318     19.3  pulse_passes_two_qubit_hold
-order_messages_credit_at_issue  4,895,114    104.2  credits_behind_held_pulse
-order_messages_last_issued        199,502      3.7  pulse_passes_two_qubit_hold
-frame_loop_bus_highest                797      0.0  two_qubit_passes_held_pulse
+order_messages_release_wire       869,318     20.8  pulse_passes_two_qubit_hold
+order_messages_credit_at_issue  4,895,114    110.2  credits_behind_held_pulse
+order_messages_last_issued        199,502      3.9  pulse_passes_two_qubit_hold
+frame_loop_bus_highest            126,701      6.3  two_qubit_passes_held_pulse
 frame_loop_no_delay                   794      0.0  two_qubit_passes_held_pulse
-frame_loop_early_clear             21,091      0.6  writes_two_cycles_apart
+frame_loop_early_clear             21,640      0.6  writes_two_cycles_apart
 frame_loop_load_first               3,456      0.1  load_behind_stalled_gate
-frame_loop_last_issued            472,655     44.1  release_behind_held_pulse
+frame_loop_last_issued            493,212     37.1  release_behind_held_pulse
+frame_loop_leave_out_issued       394,722     41.8  two_qubit_passes_held_pulse
 ==============================  =========  =======  ===========================
 
 The traces are described below.
@@ -289,16 +296,23 @@ order_messages_last_issued
    held, and the pulse at 1 leaves first.
 
 frame_loop_bus_highest
-   The highest start is taken at the gate bus. Kind 0 at 0 and kind 0 at 1
-   on consecutive cycles raise the presented release time to 1 while the
-   pulse at 0 is still on its way to the queue. With this check removed, kind 3 at 0,
-   kind 0 at 0 and kind 6 at 1 give the visible failure: the two-qubit
-   pulse at 1 leaves lane 0 before the pulse at 0 held behind the virtual Z.
+   The highest start is taken at the gate bus. Kind 3 at 0, kind 0 at 0 and
+   kind 0 at 1 on consecutive cycles raise the bound to 1 while the pulse at
+   0 is in the new-gate register, and the release time reaches 1 as that
+   pulse is held behind the virtual Z. The presented value reaches 1 in the
+   cycle in which the held pulse issues. Under this rule the release
+   register keeps its value when the candidate falls, as the design's does,
+   so that the run ends on the passed pulse and not on the fall. With this
+   check removed, kind 3 at 0, kind 0 at 0 and kind 6 at 1 give the visible
+   failure: the two-qubit pulse at 1 leaves lane 0 before the pulse at 0
+   held behind the virtual Z.
 
 frame_loop_no_delay
-   Lanes compare against the release register without the delay stage. The
-   same two traces fail, because the lanes see each value a cycle before a
-   pulse issued ahead of it can reach its queue.
+   Lanes compare against the release register without the delay stages.
+   Kind 0 at 0 and kind 0 at 1 on consecutive cycles raise the presented
+   release time to 1 in the cycle after the pulse at 0 issues, while it is
+   still on its way to the queue. With this check removed, the gates of the
+   visible failure above fail in the same way.
 
 frame_loop_early_clear
    A busy bit clears when the write-back leaves the lane. Kind 3 at 0,
@@ -316,3 +330,13 @@ frame_loop_last_issued
    kind 0 at 0 (held) and kind 2 at 1 set it to 1, and it falls back to 0
    when the held pulse issues. This is the failing case of design review
    finding DR1.
+
+frame_loop_leave_out_issued
+   The candidate leaves out the held entry that issues, and a single delay
+   stage follows the release register. Kind 3 at 0, kind 0 at 0 and kind 0
+   at 1 on consecutive cycles hold both pulses behind the virtual Z. The
+   pulse at 0 issues in the cycle in which the write lands, and the
+   candidate of that cycle leaves it out and takes 1 from the pulse still
+   held. The lanes see 1 two cycles later, while the pulse at 0 is still in
+   the lane stage. With this check removed, the gates of the visible failure
+   of frame_loop_bus_highest fail in the same way.

@@ -20,6 +20,7 @@ cases-check:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Protocol models, outside CI
-model:
-	$(PYTHON) model/murphi/run_models.py --build $(MODEL_BUILD)/murphi
+# Protocol models, outside CI. They run from the patched copy, because
+# model/ holds release 1.0.
+model: sources
+	$(PYTHON) $(SOURCES_DIR)/src/model/murphi/run_models.py --build $(MODEL_BUILD)/murphi

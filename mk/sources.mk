@@ -12,7 +12,8 @@ SOURCES_PATCHES = eco/10-rtl-slverr.patch eco/20-bench-responses.patch eco/40-be
                   eco/70-rtl-fixes.patch eco/80-bench-fixes.patch eco/90-bench-passed.patch \
                   eco/92-rtl-timeline.patch eco/94-bench-timeline.patch \
                   eco/96-bench-compile.patch eco/98-bench-far.patch \
-                  eco/99-bench-held-gates.patch eco/99-rtl-held-gates.patch
+                  eco/99-bench-held-gates.patch eco/99-model-held-gates.patch \
+                  eco/99-rtl-held-gates.patch
 SOURCES_INPUTS  = $(sort $(shell find rtl tb model tests designs -type f -not -name '*.pyc')) \
                   design.json eco/apply.py $(SOURCES_PATCHES)
 SOURCES_DESIGNS = $(SOURCES_DIR)/design.json $(SOURCES_DIR)/gpe_lane.json
