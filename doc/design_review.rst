@@ -1169,3 +1169,88 @@ R15-7    The rule and its logic are gone; the queue asserts in
          the design specification states what this rests on.
 R15-8    Section 4.6 says at most 2^47.
 =======  ===============================================================
+
+7. Release 1.6 Review
+=====================
+
+Release 1.6 counts a same-frame TWO_QUBIT gate once, as it leaves the
+record stage, and leaves the slot that issues in a cycle out of the
+release time's oldest held start (Vinca-GPE Design Specification, section
+14). The change to gpe_order was reviewed against the RTL of gpe_dispatch,
+gpe_lane, lane_ctrl, lane_queue and gpe_calib and against sections 4.6,
+5.1 to 5.3, 6.1, 6.4, 7.1 and 7.2 of the Vinca-GPE Interface
+Specification. The twelve bench runs were simulated on the patched
+sources, the random and reset_random runs also with seeds 2 to 11, all
+under a scratch monitor that unwraps every release value onto an
+unbounded time line and checks that no value that a lane compares with
+passes a pulse still on its way to that lane's queue, and copies with the
+release delay cut by 2, 3 and 4 cycles were run. The frame-loop protocol
+model was run with the change ported to it. The scratch monitor and the
+copies are not kept. Top-level timing, the layout and the order_messages
+model were not reviewed.
+
+7.1 Findings
+------------
+
+The findings below were shown by the evidence that they give.
+
+======  ==============================================================  ========
+Id      Finding                                                         Severity
+======  ==============================================================  ========
+R16-1   The change's first account said that a gate issued from a      Low
+        slot reaches its queue in the cycle in which the lanes first
+        see a value formed without it. Counted stage by stage, it can
+        be released from issue + 7 and the lanes first compare with
+        such a value at issue + 9, so the margin is 2 cycles, against
+        3 before the change and 3 for a gate issued from the new-gate
+        register. With the release delay cut by 2 cycles every run
+        passes, and with 3 the passed-boundary case fails.
+R16-2   The ERR_SAME_FRAME count had no bench case behind a held gate.  Low
+        A directed case counts 8 on release 1.5 and 1 with the change.
+R16-3   The frame-loop model still formed the candidate with the        Medium
+        issuing entry. Ported literally, it fails its invariant that
+        the release time never passes a pulse still to come, because
+        its release delay is the least that works for the old rule.
+        With one more delay stage it passes (3,161,140 and 3,413,734
+        states).
+R16-4   Interface section 6.1 and design specification sections 5.1     Low
+        and 5.3 described the lag of release 1.5 after a hold.
+R16-5   The oldest held start now follows slot_pick. In synthesis of    Low
+        gpe_order alone at SS its path lost 236 ps of its 420 ps of
+        slack; the top was not timed in the review.
+======  ==============================================================  ========
+
+No fault was found in the points below: the release time passing an
+in-order gate or pulse still to come (no monitor violation in any run),
+TWO_QUBIT gates with both frames in one lane (their pulse leaves dispatch
+on port A in the cycle after issue, like any other), frame loads and
+order errors in the hold queue, the first gate after a core reset, the
+simulation assertions of gpe_order and lane_queue, and any other count or
+action taken more than once for a gate that waits in the record stage
+(credits, the highest start, the loads' counts of gates ahead, the
+counters at the skid head).
+
+7.2 Disposition
+---------------
+
+Each finding was taken up as below.
+
+=======  ===============================================================
+Finding  Disposition
+=======  ===============================================================
+R16-1    The comment beside the oldest held start says that the issued
+         gate is in its queue before the lanes see such a value, and
+         design specification section 5.3 gives issue + 7 and + 9.
+R16-2    test=errors holds the case (same_frame_held, in
+         ``eco/99-bench-held-gates.patch``), which fails on release
+         1.5.
+R16-3    ``eco/99-model-held-gates.patch`` ports the rule to the frame
+         loop with one more delay stage, and adds the rule without it as
+         a known-bad run (frame_loop_leave_out_issued), which fails on
+         its invariant. ``make model`` now runs the models from the
+         patched copy and passes (run r16-model-1; Vinca-GPE Protocol
+         Models, section 6).
+R16-4    Rewritten for release 1.6.
+R16-5    Top synthesis estimates the worst path at +13.0 ps (release
+         1.5: -63.2 ps), and the sign-off figures stand in the README.
+=======  ===============================================================

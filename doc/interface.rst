@@ -409,14 +409,20 @@ the next gate lies four or five octants (2^47 each) past the octant of the
 release time on the time line of section 4.6, for one cycle when a frame
 load enters the ordering unit, for one cycle when a waiting calibration
 load takes its bank, and while the core is in reset. A frame load in the
-ordering unit counts as a gate here. While no gate has been held, the
-release time trails the next gate's start by at most the rises of three
-gates, or by less than 2^47 + 2^43 in a cycle in which it holds at small
-steps, so it is never that far behind. After a gate has been held, the gates that follow
-back to back each pass through the hold queue and the release time trails
-by four gates until the gate bus pauses. Starts that rise by more than
-3 x 2^45 a gate can then make a gate wait, and so can larger rises while a
-gate is held (section 5.2).
+ordering unit counts as a gate here.
+
+While no gate is held, the release time trails the next gate's start by
+at most the rises of three gates, or by less than 2^47 + 2^43 in a cycle
+in which it holds at small steps, so it is never that far behind. This
+also holds behind a gate that has been held and has issued, while the
+gates that follow it back to back pass through the hold queue for a cycle
+each. Where gates have waited on their frames at the same time, n gates
+that follow can wait in the hold queue for their turn to issue until the
+gate bus pauses. The release time then trails by the rises of n + 2
+gates, and a gate waits once they exceed 3 x 2^47. Each cycle of waiting
+lets one of the n gates go, so the wait lasts at most n - 1 cycles in all
+(one cycle for n = 2 at rises above 3 x 2^45). Larger rises can also make
+a gate wait while a gate is held (section 5.2).
 
 6.2 Pulse ports
 ---------------
@@ -458,6 +464,12 @@ second, for as long as every condition below holds.
   Over any interval the gates with a pulse for lane *i* exceed the rising
   edges of clk_wg<i> in it by at most one, and pulse<i>_ready stays 1.
 * No load commits and no reset is asserted.
+
+Gates that follow several gates that waited on their frames at the same
+time can still wait for the release time after the last of those waits
+has ended, for at most one cycle for each gate that then waits in the
+hold queue for its turn beyond the first, and only while their starts rise
+by more than 3 x 2^47 over n + 2 gates (section 6.1).
 
 7. Configuration Registers
 ==========================

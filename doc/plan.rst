@@ -263,10 +263,13 @@ or less than 2^47 behind it, so compares modulo 2^50 are exact. A queued
 pulse that the release time has passed can wait behind a full FIFO while
 the release time runs on any distance, and the lane marks it (below).
 
-In each cycle the candidate is the start time of the oldest held gate while
-a gate with a start time is held, and otherwise the highest start time of
-the gates that have entered the ordering unit (a TWO_QUBIT gate that names
-one frame twice counts as it is dropped there). A held gate's start is
+In each cycle the candidate is the start time of the oldest held gate that
+does not issue in that cycle, while there is one with a start time, and
+otherwise the highest start time of the gates that have entered the
+ordering unit (a TWO_QUBIT gate that names one frame twice counts as it is
+dropped there). A gate issued in cycle C can be released from C + 7, and
+the lanes first compare with a value formed from the slots of cycle C at
+C + 9, so the gate that issues need not bound it. A held gate's start is
 never later than the highest start, since the highest start already
 includes it when it takes its slot, so the candidate is the lower of the
 two without comparing them. The highest start is taken at that entry, not
@@ -292,16 +295,19 @@ reaches its queue is the highest start of the gates that entered the
 ordering unit three cycles or more before the pulse's gate, or a value
 less than 2^43 below the latest highest start where it holds, so the pulse
 lies at most 3 x 2^47 ahead of it. A held gate keeps the release time at
-its start while later starts rise, and after a hold the gates that follow
-back to back each pass through the hold queue, which adds a gate to the
-lag until the gate bus pauses. A gate therefore waits in the record stage
-while its start lies four or five octants past the octant of the release
-time as it stands in the next cycle, the earliest value that its lane can
-see with its pulse. This keeps every start less than 2^49 ahead. The check
+its start while later starts rise. After a hold the gates that follow
+back to back each pass through the hold queue for a cycle, which adds
+nothing to the lag, since the gate that issues is left out of the
+candidate. Where gates have waited on their frames at the same time,
+several of the gates that follow can wait there for their turn until the
+gate bus pauses, and each beyond the first adds a gate to the lag. A gate
+therefore waits in the record stage while its start lies four or five
+octants past the octant of the release time as it stands in the next
+cycle, the earliest value that its lane can see with its pulse. This keeps every start less than 2^49 ahead. The check
 takes octant numbers without a borrow, so it also waits at some distances
-between three and four octants, which no gate reaches unless a gate has
-been held. The rate of the Interface Specification, section 6.4, is kept,
-since its conditions allow no hold.
+between three and four octants, which no gate reaches unless gates have
+been held. The Interface Specification, sections 6.1 and 6.4, states what
+this can cost after gates that waited on their frames at the same time.
 
 Each lane's queue compares starts as distances from the floor of the
 release time's octant. An entry is marked passed once the release time
@@ -1153,3 +1159,39 @@ in release 1.4, so the strip between the lanes and the east edge widens
 from 3.616 to 4.210 um. With four new pins and 64 fewer, the lane's west
 edge holds 362 pins instead of 422. The top keeps its outline, pins, pin
 order, macro places, power grid and bumps.
+
+14. Release 1.6
+===============
+
+Release 1.6 mends two defects of the record-stage wait of release 1.5 in
+gpe_order and lays the top out again. The lane, the top's ports and every
+other unit stay as they were.
+
+14.1 Logic
+----------
+
+The changes are listed below.
+
+===================  ==========================================================
+Signal               Change
+===================  ==========================================================
+same_frame_seen      Taken when a TWO_QUBIT gate that names one frame twice
+                     leaves the record stage (rec_pop), so that a gate that
+                     waits there counts once in ERR_SAME_FRAME
+slot_timed           Leaves out the slot that issues in the cycle, so that
+                     the gates that follow a held gate back to back trail
+                     the release time no further than gates that issue at
+                     once (section 5.3)
+===================  ==========================================================
+
+In synthesis the top comes to 21,812 cells and 33,404.9 um2 with its
+macros, against 21,880 and 33,409.1 for release 1.5, and its estimated
+worst path, from oldest_valid to the octant register, gains 76 ps.
+
+14.2 Layout
+-----------
+
+The top is built again with the flow of release 1.2 (section 10) from the
+patched sources. Its outline, pins, pin order, macro places, power grid and
+bumps stay as they were. The lane's sources are unchanged, so its layout of
+release 1.5 is used as it stands, byte for byte.
