@@ -1,5 +1,29 @@
 name,figure,value
+gpe_lane,bench_calib_load_chain_large_steps_cycles,60
+gpe_lane,bench_calib_load_chain_small_steps_cycles,30
+gpe_lane,bench_frame_load_chain_large_steps_cycles,72
+gpe_lane,bench_frame_load_chain_small_steps_cycles,64
+gpe_lane,bench_full_rate_after_2_holds_above_three_eighths_cycles,1
+gpe_lane,bench_full_rate_after_2_holds_below_octant_cycles,1
+gpe_lane,bench_full_rate_after_2_holds_octant_cycles,1
+gpe_lane,bench_full_rate_after_2_holds_quarter_cycles,0
+gpe_lane,bench_full_rate_after_2_holds_seven_sixteenths_cycles,1
+gpe_lane,bench_full_rate_after_2_holds_three_eighths_cycles,0
+gpe_lane,bench_full_rate_after_3_holds_above_three_eighths_cycles,2
+gpe_lane,bench_full_rate_after_3_holds_below_octant_cycles,2
+gpe_lane,bench_full_rate_after_3_holds_octant_cycles,2
+gpe_lane,bench_full_rate_after_3_holds_quarter_cycles,0
+gpe_lane,bench_full_rate_after_3_holds_seven_sixteenths_cycles,2
+gpe_lane,bench_full_rate_after_3_holds_three_eighths_cycles,1
 gpe_lane,bench_gate_rate_mgps,900.1
+gpe_lane,bench_ready_low_two_qubit_1_4_octant_cycles,31
+gpe_lane,bench_ready_low_two_qubit_1_4_one_cycles,2
+gpe_lane,bench_ready_low_z_1_6_octant_cycles,41
+gpe_lane,bench_ready_low_z_1_6_one_cycles,0
+gpe_lane,bench_ready_low_z_1_7_octant_cycles,48
+gpe_lane,bench_ready_low_z_1_7_one_cycles,1
+gpe_lane,bench_ready_low_z_1_8_octant_cycles,55
+gpe_lane,bench_ready_low_z_1_8_one_cycles,5
 gpe_lane,cell_area_um2,3282.42
 gpe_lane,core_area_um2,5238.13
 gpe_lane,die_area_um2,5395.77
@@ -13,20 +37,44 @@ gpe_lane,setup_slack_ns,0.075846
 gpe_lane,synth_cells,17710
 gpe_lane,timed_endpoints,17394
 gpe_lane,wire_length_um,132625
+vinca_gpe,bench_calib_load_chain_large_steps_cycles,60
+vinca_gpe,bench_calib_load_chain_small_steps_cycles,30
+vinca_gpe,bench_frame_load_chain_large_steps_cycles,72
+vinca_gpe,bench_frame_load_chain_small_steps_cycles,64
+vinca_gpe,bench_full_rate_after_2_holds_above_three_eighths_cycles,1
+vinca_gpe,bench_full_rate_after_2_holds_below_octant_cycles,1
+vinca_gpe,bench_full_rate_after_2_holds_octant_cycles,1
+vinca_gpe,bench_full_rate_after_2_holds_quarter_cycles,0
+vinca_gpe,bench_full_rate_after_2_holds_seven_sixteenths_cycles,1
+vinca_gpe,bench_full_rate_after_2_holds_three_eighths_cycles,0
+vinca_gpe,bench_full_rate_after_3_holds_above_three_eighths_cycles,2
+vinca_gpe,bench_full_rate_after_3_holds_below_octant_cycles,2
+vinca_gpe,bench_full_rate_after_3_holds_octant_cycles,2
+vinca_gpe,bench_full_rate_after_3_holds_quarter_cycles,0
+vinca_gpe,bench_full_rate_after_3_holds_seven_sixteenths_cycles,2
+vinca_gpe,bench_full_rate_after_3_holds_three_eighths_cycles,1
 vinca_gpe,bench_gate_rate_mgps,900.1
-vinca_gpe,cell_area_um2,4371.86
+vinca_gpe,bench_ready_low_two_qubit_1_4_octant_cycles,31
+vinca_gpe,bench_ready_low_two_qubit_1_4_one_cycles,2
+vinca_gpe,bench_ready_low_z_1_6_octant_cycles,41
+vinca_gpe,bench_ready_low_z_1_6_one_cycles,0
+vinca_gpe,bench_ready_low_z_1_7_octant_cycles,48
+vinca_gpe,bench_ready_low_z_1_7_one_cycles,1
+vinca_gpe,bench_ready_low_z_1_8_octant_cycles,55
+vinca_gpe,bench_ready_low_z_1_8_one_cycles,5
+vinca_gpe,cell_area_um2,4351.21
 vinca_gpe,core_area_um2,61033
 vinca_gpe,die_area_um2,61600.5
 vinca_gpe,excepted_endpoints,44
 vinca_gpe,exceptions,6
-vinca_gpe,hold_slack_ns,0.011915
+vinca_gpe,hold_slack_ns,0.012015
 vinca_gpe,max_delays_ns,1
 vinca_gpe,period_ns,1.111
-vinca_gpe,power_mw,64.4811
-vinca_gpe,setup_slack_ns,0.07015
-vinca_gpe,synth_cells,21860
+vinca_gpe,power_mw,64.4751
+vinca_gpe,setup_slack_ns,0.088494
+vinca_gpe,synth_cells,21792
 vinca_gpe,timed_endpoints,33468
-vinca_gpe,wire_length_um,292095
+vinca_gpe,wire_length_um,291321
 vinca_gpe_eco,bench_gate_rate_mgps,900.1
 vinca_gpe_eco,cell_area_um2,4741.71
 vinca_gpe_eco,core_area_um2,61033
