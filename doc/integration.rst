@@ -54,20 +54,30 @@ the 422 of section 3.2. Each lane holds 4,246 scan flip-flops in chains 10i to
 hold 407, chain 94 408 and chain 95 169, 40,242 in all; test patterns must
 be made from the tree stage's ``scan_edits.tsv`` of this layout.
 
-The sign-off figures of releases 1.4 (runs r14-signoff-2 and r14-own-2)
-and 1.5 (r15-signoff-1 and r15-own-2) that differ from those of the later
-sections are listed below.
+Release 1.6 lays the top out again with the same flow, from sources in
+which only the ordering unit changes (Vinca-GPE Design Specification,
+section 14). The lane's release 1.5 layout, views and abstract are used
+as they stand. The top's outline, ports, pin shapes, pin order, macro
+places, power grid and bumps stay as they were. The top's chains keep
+their lengths, and the scan shift check of r16-own-1 counts 40,243 scan
+flip-flops in the 96 chains, but the order within each chain is that of
+the new layout, so test patterns must be made from its tree stage's
+``scan_edits.tsv``.
 
-=================================  ======================  ======================
-Figure                             Release 1.4             Release 1.5
-=================================  ======================  ======================
-Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps     +75.8 ps / +10.7 ps
-Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps     +70.2 ps / +11.9 ps
-Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps      +69.3 ps / +4.7 ps
-Static drop, VSS, lane + top       0.12% + 2.16% = 2.28%   0.14% + 2.27% = 2.41%
-Static drop, VDD, lane + top       0.16% + 1.64% = 1.80%   0.15% + 1.64% = 1.79%
-Power at the workload, top / lane  64.36 mW / 2.10 mW      64.48 mW / 2.11 mW
-=================================  ======================  ======================
+The sign-off figures of releases 1.4 (runs r14-signoff-2 and r14-own-2),
+1.5 (r15-signoff-1 and r15-own-2) and 1.6 (r16-signoff-1 and r16-own-1)
+that differ from those of the later sections are listed below.
+
+=================================  ======================  ======================  ======================
+Figure                             Release 1.4             Release 1.5             Release 1.6
+=================================  ======================  ======================  ======================
+Lane setup, func SS / hold, FF     +60.3 ps / +11.0 ps     +75.8 ps / +10.7 ps     +75.8 ps / +10.7 ps
+Top setup, func SS / hold, FF      +83.0 ps / +12.1 ps     +70.2 ps / +11.9 ps     +88.5 ps / +12.0 ps
+Flat timing, setup SS / hold FF    +54.3 ps / +7.5 ps      +69.3 ps / +4.7 ps      +57.7 ps / +12.0 ps
+Static drop, VSS, lane + top       0.12% + 2.16% = 2.28%   0.14% + 2.27% = 2.41%   0.14% + 2.45% = 2.59%
+Static drop, VDD, lane + top       0.16% + 1.64% = 1.80%   0.15% + 1.64% = 1.79%   0.15% + 1.65% = 1.80%
+Power at the workload, top / lane  64.355 mW / 2.103 mW    64.481 mW / 2.111 mW    64.475 mW / 2.111 mW
+=================================  ======================  ======================  ======================
 
 2. Outline
 ==========

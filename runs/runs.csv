@@ -145,3 +145,15 @@ r15-signoff-2,gpe_lane,release,101db91,75.8,0.0,10.7,,0,3282.4,17710,,runs/r15-s
 r15-signoff-2-top,vinca_gpe,release,101db91,70.2,0.0,11.9,,0,4371.9,21860,,runs/r15-signoff-1.rst
 r15-bench-1,both,bench,a49fe6a,,,,,,,,,runs/r15-1.rst
 ci-1.5,all,ci,64e3a0c,,,,,,,,,runs/r15-signoff-1.rst
+r16-bench-1,both,bench,72236b2,,,,,,,,,runs/r16-1.rst
+r16-layout-1,vinca_gpe,final,5e71a8e,74.9,0.0,12.4,0,0,,,52.2,runs/r16-1.rst
+r16-probe-1,vinca_gpe,signoff,5e71a8e,,,,,,,,,runs/r16-1.rst
+r16-layout-2,vinca_gpe,final,0750a26,74.9,0.0,12.4,0,0,,,52.2,runs/r16-1.rst
+r16-record-1,gpe_lane,signoff,0750a26,75.8,0.0,10.7,,0,3282.4,17710,,runs/r16-1.rst
+r16-record-1-top,vinca_gpe,signoff,0750a26,88.5,0.0,12.0,,0,4351.2,21792,,runs/r16-1.rst
+r16-model-1,both,model,6e943f9,,,,,,,,,runs/r16-1.rst
+r16-signoff-1,gpe_lane,signoff,4295410,75.8,0.0,10.7,,0,3282.4,17710,,runs/r16-1.rst
+r16-signoff-1-top,vinca_gpe,signoff,4295410,88.5,0.0,12.0,,0,4351.2,21792,,runs/r16-1.rst
+r16-own-1,both,checks,4295410,,,,,,,,,runs/r16-1.rst
+handoff-10,both,handoff,cc15fb8,,,,,,,,,runs/r16-1.rst
+r16-own-2,both,checks,cc15fb8,,,,,,,,,runs/r16-1.rst
