@@ -419,7 +419,7 @@ gates that follow it back to back pass through the hold queue for a cycle
 each. Where gates have waited on their frames at the same time, n gates
 that follow can wait in the hold queue for their turn to issue until the
 gate bus pauses. The release time then trails by the rises of n + 2
-gates, and a gate waits once they exceed 3 x 2^47. Each cycle of waiting
+gates, and a gate can wait once they exceed 3 x 2^47. Each cycle of waiting
 lets one of the n gates go, so the wait lasts at most n - 1 cycles in all
 (one cycle for n = 2 at rises above 3 x 2^45). Larger rises can also make
 a gate wait while a gate is held (section 5.2).
@@ -467,9 +467,9 @@ second, for as long as every condition below holds.
 
 Gates that follow several gates that waited on their frames at the same
 time can still wait for the release time after the last of those waits
-has ended, for at most one cycle for each gate that then waits in the
-hold queue for its turn beyond the first, and only while their starts rise
-by more than 3 x 2^47 over n + 2 gates (section 6.1).
+has ended, for at most one cycle for each gate beyond the first that then
+waits in the hold queue for its turn, and only while starts rise by more
+than 3 x 2^47 over n + 2 gates, where n counts those gates (section 6.1).
 
 7. Configuration Registers
 ==========================
