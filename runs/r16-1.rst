@@ -209,8 +209,10 @@ cells, trunk report 58 met), and the make target ended with exit 0.
 7 CI
 ====
 
-``.ci/run`` had not yet run on the release 1.6 sources when this record
-was written.
+``.ci/run`` on a clean clone of bd5411f, with its build folder linked to
+an empty folder and an empty HOME, passed its 12 items in 458 s (ci-1.6,
+10:36 to 10:44 UTC). The item that builds and runs the top's bench,
+coverage and mutants took 454 s, against 490 s in ci-1.5.
 
 8 Not run
 =========

@@ -159,3 +159,4 @@ handoff-10,both,handoff,cc15fb8,,,,,,,,,runs/r16-1.rst
 r16-own-2,both,checks,cc15fb8,,,,,,,,,runs/r16-1.rst
 r16-signoff-2,gpe_lane,release,cc15fb8,75.8,0.0,10.7,,0,3282.4,17710,,runs/r16-1.rst
 r16-signoff-2-top,vinca_gpe,release,cc15fb8,88.5,0.0,12.0,,0,4351.2,21792,,runs/r16-1.rst
+ci-1.6,all,ci,bd5411f,,,,,,,,,runs/r16-1.rst

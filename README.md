@@ -35,10 +35,10 @@ ran every own check, all passing, in 45 minutes (r16-signoff-2). The own
 checks pass (flat timing +57.7 / +12.0 ps, trunk report 58 met), `make
 check-faults` catches all twelve planted faults (r16-own-2), the view
 check passes at 13.7 ps, and the top's abstract LEF is byte-identical to
-every earlier release's (handoff-10). `.ci/run` has not yet run on the
-release 1.6 sources; it last passed on release 1.5 (ci-1.5, 495 s). Figures of release 1.6 come
+every earlier release's (handoff-10). `.ci/run` on a clean clone of
+bd5411f with an empty HOME passed its 12 items in 458 s (ci-1.6). Figures of release 1.6 come
 from r16-bench-1, r16-layout-2, r16-signoff-1, r16-signoff-2, r16-own-1,
-r16-own-2, r16-model-1 and handoff-10, at the commits that
+r16-own-2, r16-model-1, handoff-10 and ci-1.6, at the commits that
 `runs/runs.csv` gives.
 
 Release 1.6 does not restore two rules that release 1.4 met and release
@@ -121,7 +121,7 @@ ci-1.6.
 | Coverage, lines / branches, lane's run | 90% | 96.94% / 90.60% | 96.94% / 90.60% |
 | Mutants caught, all / control logic, top's run | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | 30 of 30 / 16 of 20 |
 | Mutants caught, all / control logic, lane's run | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | 28 of 30 / 16 of 20 |
-| CI, `.ci/run` on a clean clone (aim) | 20 min | 495 s (ci-1.5) | not yet run |
+| CI, `.ci/run` on a clean clone (aim) | 20 min | 495 s (ci-1.5) | 458 s (ci-1.6) |
 
 ## Release 1.5
 
